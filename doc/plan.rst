@@ -1,0 +1,955 @@
+=====================================
+Horsetail-DUC design specification
+=====================================
+
+Horsetail-DUC is the transmit digital up-converter of a 4T4R radio unit that three operators share in one
+12 MHz low band. For each of its four antennas it takes up to three carriers of 1.4, 3 or 5 MHz (16-bit I/Q at
+1.92, 3.84 or 7.68 Msps), interpolates each carrier to 15.36 Msps with half-band filters, mixes it to its place
+in the band and sums the carriers into one composite sample stream. A carrier can be added, retuned, resized or
+removed while the others keep transmitting. Its slot then runs the old and the new filter chain side by side and
+crossfades them with a raised-cosine ramp that ends inside one cyclic prefix.
+
+The block is built on IHP SG13G2 with a 138.24 MHz core clock (7.233 ns). It has about 81,000 placed cells and
+13 SRAM macros in two levels: four copies of one hardened antenna partition, and a top level that holds the
+oscillators, the handover scheduler, the register ring node and the port registers.
+
+The port and register behaviour that you verify against is in the interface specification. This document gives
+the function, the arithmetic and the sizes and margins behind the implementation.
+
+
+Function
+========
+
+Each antenna receives one sample stream per carrier from the sample router. A stream is tagged with its slot
+(``ing_slot``) and marks the first sample of every symbol (``ing_symbol``). Inside the partition every running
+chain has a FIFO, a cascade of one to three half-band interpolators, a complex mixer and a share of the
+crossfade sum. The partition emits one composite sample every 9 core cycles, which is 15.36 Msps.
+
+Four chains run per antenna: three carriers and one chain in transition. During a handover the new chain starts
+early enough to emit the first sample of the boundary symbol in the same output period as the old chain. The
+scheduler then ramps the new chain's gain up and the old chain's gain down over 64 output samples and releases
+the old chain. The cyclic prefix of a symbol is 72 samples (80 in a long symbol), so the ramp always ends inside
+it.
+
+The top level runs one numerically controlled oscillator per chain index. Chain *c* of every antenna uses
+oscillator *c*, and every antenna has the same chain configuration, so one oscillator serves the same carrier on
+all four antennas. The gain and the fade are applied in the oscillator value, once for all antennas.
+
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 14 18 28
+
+   * - Level
+     - Module
+     - Instances
+     - Planned size
+     - Macros
+   * - Antenna partition (hardened)
+     - ``hduc_antenna``
+     - ``u_ant0`` to ``u_ant3``
+     - 17,000 cells
+     - two ``RM_IHPSG13_1P_64x64_c2_bm_bist``, one ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+   * - Top
+     - ``hduc_top``
+     - one
+     - 13,000 own cells
+     - one ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+
+The partition's units, in data-flow order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``hduc_ingress``
+     - one 16-entry FIFO per chain (32 data bits and the symbol flag), filled by slot tag, the ready rule, drop
+       of unmapped tags, zero fill and discard after an underrun, symbol flag tracking
+   * - ``hduc_engine``
+     - the time-shared half-band engine with its two state RAMs and the coefficient RAM
+   * - ``hduc_mixer``
+     - one complex multiplier (four 16 x 18 products), used in four of the nine cycles of a period
+   * - ``hduc_fade_sum``
+     - sum of the four mixed chains, rounding and saturation to 16-bit I and Q, egress register
+   * - ``hduc_part_regs``
+     - chain configuration, the 4-entry coefficient write buffer, status and the configuration read path
+
+The top's units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``hduc_port_regs``
+     - a flop under every ingress and egress pin and one pipeline stage to and from each partition
+   * - ``hduc_ring_node``
+     - ring clock domain: forwarding, packet execution, the ring-domain register image, the write side of the
+       write FIFO and the receive side of the status snapshot
+   * - ``hduc_regs``
+     - core-domain registers, the partition configuration bus, the table holding register and the snapshot
+       send side
+   * - ``hduc_osc``
+     - four 32-bit phase accumulators and one lookup pipeline on the 256 x 32 quarter-wave table, gain and fade,
+       and the broadcast to the four partitions
+   * - ``hduc_sched``
+     - the time base, handover arming, start and release of chains, the fade ramp and the phase copy at the
+       boundary, and the symbol check of every antenna
+
+SRAMs, clock gates and synchronizers are used only through the wrappers ``hduc_ram_64x64``,
+``hduc_ram_256x32``, ``hduc_clock_gate`` (``sg13g2_slgcp_1``), ``hduc_reset_sync`` and ``hduc_sync_bit``. The
+wrappers tie the SRAMs' BIST port off (``A_BIST_EN`` = 0) and tie ``A_DLY`` to 1.
+
+
+Number formats and arithmetic
+=============================
+
+Every step below is bit-exact. The reference model of the testbench and the RTL compute the same integers.
+
+Samples are 16-bit two's complement. A 32-bit sample word carries I in [31:16] and Q in [15:0]. Coefficients are
+16-bit signed with the value *c*/32768. One rounding rule is used throughout:
+
+.. code-block:: text
+
+   round_sat16(v, s) = saturate(-32768, 32767, (v + 2^(s-1)) >>> s)
+
+It rounds half up, because the arithmetic shift rounds towards minus infinity.
+
+Half-band stage
+---------------
+
+A stage with *K* coefficient pairs has 4K-1 taps. The 23-tap stage has K = 6 and the 7-tap stage K = 2. For every
+input sample x[n] it emits two outputs, in this order:
+
+.. code-block:: text
+
+   y[2n]   = round_sat16( sum(i = 0 .. K-1) c[i] * (x[n-i] + x[n-2K+1+i]), 15 )
+   y[2n+1] = x[n-K+1]
+
+The pre-added sum is 17 bits and exact. I and Q use the same coefficients. Pair 0 is the outermost pair and pair
+K-1 the innermost. The delay line is zero when a chain starts (x[n] = 0 for n < 0). Input n appears at output
+2n + 2K - 1 through the centre tap, so a stage delays by 2K - 1 output samples.
+
+Chain types
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 22 12 30
+
+   * - Type
+     - Carrier
+     - Input rate
+     - Stages, in order
+     - Ratio r
+     - Group delay gd (output samples)
+   * - 0
+     - 5 MHz
+     - 7.68 Msps
+     - K = 6
+     - 2
+     - 11
+   * - 1
+     - 3 MHz
+     - 3.84 Msps
+     - K = 6, K = 2
+     - 4
+     - 2 x 11 + 3 = 25
+   * - 2
+     - 1.4 MHz
+     - 1.92 Msps
+     - K = 6, K = 2, K = 2
+     - 8
+     - 4 x 11 + 2 x 3 + 3 = 53
+
+Type 3 is reserved and runs as type 0. Stage 0, the lowest rate, is always the 23-tap stage. The chain output
+z[j] is the output of the last stage. Chain input x[i] first affects z[r i] and appears through the centre taps
+at z[r i + gd].
+
+Each stage output is rounded and saturated to 16 bits before it enters the next stage. This costs at most 0.5 LSB
+per stage and keeps every stage's delay line in 16 bits.
+
+Oscillator
+----------
+
+Chain *c* has a 32-bit phase accumulator that advances once per output period by the frequency word FREQ_c
+(modulo 2^32). The table holds a quarter wave of 256 entries, each a 16-bit sine value s in [31:16] and a 16-bit
+slope d in [15:0]. A phase p is looked up as follows:
+
+.. code-block:: text
+
+   q    = p[31:30]
+   a    = p[29:0], complemented (30 bits) when q[0] = 1
+   idx  = a[29:22]                        8-bit table index
+   frac = a[21:12]                        10-bit unsigned fraction
+   m    = s[idx] + ((d[idx] * frac + 512) >>> 10)
+   lookup(p) = -m when q[1] = 1, else m   17-bit signed result
+
+   sin_c(n) = lookup(phase_c(n))
+   cos_c(n) = lookup(phase_c(n) + 2^30)
+   e_c(n)   = (GAIN_c * FADE_c(n)) >> 15                     GAIN 0x8000 = 1.0, FADE 32768 = 1.0
+   osc_cos_c(n) = sat18( (cos_c(n) * e_c(n) + 2^14) >>> 15 ) sat18 limits to [-131072, 131071]
+   osc_sin_c(n) = sat18( (sin_c(n) * e_c(n) + 2^14) >>> 15 )
+
+The value 2^15 stands for 1.0 in the oscillator value. The table contents are whatever the host writes. The
+intended contents are s_i = round(32767 sin(pi i / 512)) and d_i = s_(i+1) - s_i with s_256 = 32767. With these
+contents the interpolated sine stays within 1.2 LSB of 32767 sin(2 pi p / 2^32) over 200,000 random
+phases.
+
+Mixer and sum
+-------------
+
+For chain *c* in period *n*, with the chain output z = (zi, zq):
+
+.. code-block:: text
+
+   mi_c = zi * osc_cos_c - zq * osc_sin_c        exact, 35 bits
+   mq_c = zi * osc_sin_c + zq * osc_cos_c
+   EI   = round_sat16( sum(c = 0 .. 3) mi_c, 15 )   sum exact, 37 bits
+   EQ   = round_sat16( sum(c = 0 .. 3) mq_c, 15 )
+
+A chain that is not running contributes 0. ``stat_saturate`` pulses in a period in which EI or EQ saturates.
+
+
+Time base and handover
+======================
+
+Periods and symbols
+-------------------
+
+An output period is 9 core cycles. The scheduler counts periods from n = 0, the first period after the core reset
+ends, and keeps the symbol count whether or not any chain runs. Symbol S (16 bits, wrapping) lasts L(S) periods:
+
+.. code-block:: text
+
+   L(S) = SYM_LONG_LEN   when S mod SYM_LONG_EVERY = 0
+   L(S) = SYM_LEN        otherwise
+
+The reset values are SYM_LEN = 1096, SYM_LONG_LEN = 1104 and SYM_LONG_EVERY = 7, which gives a 7,680-sample
+(0.5 ms) slot of one long and six short symbols. Symbol 0 starts in period 0, and B(S) is the first period of
+symbol S. A write to a symbol register while the time base runs takes effect at the next symbol boundary. The
+shortest legal SYM_LEN is 300 periods, which keeps the longest start-ahead (205 periods) inside one symbol. The
+router aligns every carrier's stream to this time base: the first input sample of symbol S carries
+``ing_symbol`` = 1.
+
+Chain timing
+------------
+
+A chain that the scheduler starts at map period A (``seq_start`` pulse in the first cycle of period A at the
+partition's pins) follows fixed rules, all counted in periods:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Period
+   * - its tag maps to its FIFO
+     - A
+   * - it consumes input sample i
+     - A + 4 + r i
+   * - its output z[j] is mixed
+     - A + 24 + j (0 before A + 24)
+   * - after ``seq_stop`` in period R, it contributes 0, its FIFO is flushed and its tag unmapped
+     - R
+   * - it may be started again
+     - R + 1
+
+Handover
+--------
+
+A handover names a new chain, an old chain, or both, and the symbol S at which the new chain takes over. An add
+has no old chain and a remove no new chain. The router sends the new chain W = 16 warm-up samples (the last 16
+samples of symbol S-1 of that carrier, or any samples for an add) and then symbol S from input index 16 on. The
+new chain's first sample of symbol S is z[16 r + gd], so the scheduler starts it C_t periods before the boundary:
+
+.. code-block:: text
+
+   A   = B(S) - C_t
+   C_t = 24 + 16 r + gd
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Type
+     - r
+     - gd
+     - C_t (periods)
+   * - 0
+     - 2
+     - 11
+     - 67
+   * - 1
+     - 4
+     - 25
+     - 113
+   * - 2
+     - 8
+     - 53
+     - 205
+
+The scheduler issues the start when the time base is in symbol S-1 at position L(S-1) - C_t. Because symbols have
+two lengths, the position uses the length of symbol S-1 itself, so a handover into the symbol after a long one
+starts 8 periods later within symbol S-1 than one after a short symbol.
+
+The fade ramp comes from a 64-entry constant table:
+
+.. code-block:: text
+
+   T[j] = round(16384 * (1 - cos(pi (j + 1) / 65))),   j = 0 .. 63   (T[0] = 19, T[63] = 32749)
+
+   FADE_new(n) = 0                 for n < B(S)
+               = T[n - B(S)]       for B(S) <= n < B(S) + 64
+               = 32768             afterwards
+   FADE_old(n) = 32768 - T[n - B(S)]  during the ramp
+
+The two fades add up to 32768 in every period of the ramp. The old chain gets ``seq_stop`` at period B(S) + 64.
+A chain that takes no part in a handover has FADE = 32768 while it runs. Its first start is always an add.
+
+The new oscillator starts at the phase that the old one reaches at the boundary, phase_new(B(S)) =
+phase_old(B(S)), so a retune keeps phase continuity. For an add, phase_new(B(S)) = 0. Before B(S) the new
+chain's phase is free because its fade is 0.
+
+One handover is armed or in progress at a time, from the arm to the old chain's release. The interface
+specification gives the outcome of a second arm, of a cancel and of the symbol check.
+
+
+Engine
+======
+
+The engine serves chain (t mod 4) in cycle t, so the state read, pre-add, multiply and accumulate switch chains
+in every cycle. A turn of one chain reads one 64-bit word from each state RAM and one 32-bit word from the
+coefficient RAM, forms two pre-added pairs for I and two for Q (17 bits each), multiplies them by two 16-bit
+coefficients in the four multipliers and adds the four products into the chain's I and Q accumulators. Each
+chain has its own accumulators, so the accumulator loop (select the chain's accumulator, add, write back) is one
+cycle long and never waits for another chain.
+
+Memory scheme
+-------------
+
+Both state RAMs receive every input sample of every stage. The new RAM is read for the newer half of a delay line
+(x[n] to x[n-K+1]) and the old RAM for the older half (x[n-K] to x[n-2K+1]), so one turn reads one sample of each
+pair from each RAM. A word holds two complex samples. New samples wait in a two-sample staging register and are
+written as one word, with the bit masks writing half words where needed. The staging register also feeds the
+pre-adder, which covers every read of a sample that is not yet written.
+
+The odd output y[2n+1] is the centre-tap sample. It is taken from the staging register or from the word that
+the innermost pair's turn reads, and it costs no turn.
+
+Word alignment changes with every input. For an input that completes a word (aligned), the pairs fall into K/2
+turns of two pairs each. For the other parity (misaligned), the outermost pair needs the staging register and the
+innermost pair lies inside one word, where the pre-adder adds the two halves of that word. The coefficient RAM
+holds every stage in both pairings, (c0,c1), (c2,c3), ... and c0, (c1,c2), (c3,c4), ..., so a turn always reads
+exactly the two coefficients it multiplies. A misaligned input costs K/2 + 1 turns.
+
+Turn budget
+-----------
+
+The frame is 72 cycles, eight output periods. Chain c owns cycles c, c + 4, ..., c + 68 of the frame, which are
+18 turns. In one frame a chain emits 8 output samples, and stage s of a chain of ratio r takes 8 x 2^s / r input
+samples. Half of these are aligned and half misaligned, except that stage 0 of type 2 takes one input per frame,
+which is aligned in every second frame. One write turn stores two input samples of one stage. The count below
+takes the worse parity in every frame:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 16 10 10 10
+
+   * - Type
+     - Inputs per frame, by stage
+     - Read turns, by stage
+     - Write turns
+     - Used
+     - Spare
+     - Of
+   * - 0
+     - 4
+     - 3 + 4 + 3 + 4 = 14
+     - 2
+     - 16
+     - 2
+     - 18
+   * - 1
+     - 2, 4
+     - 7, 6
+     - 1 + 2 = 3
+     - 16
+     - 2
+     - 18
+   * - 2
+     - 1, 2, 4
+     - 4, 3, 6
+     - 1 + 1 + 2 = 4
+     - 17
+     - 1
+     - 18
+
+Every configuration fits, and because each chain owns its own cycles, every mix of four chains fits as well. The
+worst mix is four type 2 chains, which uses 68 of the 72 cycles of the state RAMs and leaves the 16 write turns
+and 4 spare turns of the coefficient RAM for shadow writes.
+
+The coefficient RAM is read only in read turns. A logical coefficient write changes one half word in each of the
+two pairings, so it takes two coefficient RAM writes. The interface allows one logical write every 16 core cycles
+sustained, which is 4.5 logical writes or 9 RAM writes per frame. The worst mix leaves 20 free coefficient RAM
+cycles per frame, so the 4-entry write buffer drains faster than it fills.
+
+Pipeline and read-after-write
+-----------------------------
+
+A chain's consecutive turns are 4 cycles apart. A word that a write turn stores is read back no earlier than the
+same chain's next turn, so a write is always visible to the next read. A sample that is not yet in a RAM word is
+still in the staging register, which the pre-adder reads instead. A stage output y[2n] is ready only after the
+read, pre-add, multiply and accumulate pipeline of the turn that completes it. The next stage must not read that
+sample before it is in its staging register, and the spare turns of a frame give the schedule the room to keep
+that distance.
+
+The per-turn schedule of every configuration, the read-after-write distance of every stage boundary and the
+latency of each configuration are given in the table of the section Engine schedule below.
+
+Engine schedule
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - turn order per configuration over the 72-cycle frame
+     - given by the engine's schedule table in the RTL
+   * - read-after-write distance between stages
+     - given by the engine's schedule table in the RTL
+   * - latency from consumption of input i to the mix of z[r i]
+     - 20 periods by the chain timing rules, for every type
+
+
+Memories
+========
+
+Every partition has three SRAMs and the top one. All are single-port macros with a one-cycle read. The read
+data is valid in the cycle after the read and is captured in a flop beside the macro's pins with no logic in
+between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 12 40
+
+   * - Memory
+     - Macro
+     - Level
+     - Contents
+   * - state RAM new
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - partition
+     - newer half of every delay line, two complex samples a word
+   * - state RAM old
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - partition
+     - older half of every delay line, same packing
+   * - coefficient RAM
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - partition
+     - active and shadow banks, two 16-bit coefficients a word, both pairings of every stage
+   * - oscillator table
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - top
+     - 256 quarter-wave entries, sine in [31:16] and slope in [15:0]
+
+Use of the state RAMs
+---------------------
+
+A stage of K pairs keeps a circular buffer of K + 1 words in each state RAM. The buffer holds the 2K samples of
+the delay line and the word being assembled in the staging register. A 23-tap stage takes 7 words and a 7-tap
+stage 3 words, so a chain of type 0 needs 7, type 1 needs 10 and type 2 needs 13 words. Four type 2 chains take
+52 of the 64 words.
+
+Use of the coefficient RAM
+--------------------------
+
+The host writes coefficients through the logical address of the interface (bank, chain, stage, index), and the
+partition stores them in both pairings. A 23-tap stage needs at most 7 words (3 for the aligned pairing and 4 for
+the misaligned one) and a 7-tap stage at most 3. A type 2 chain therefore needs at most 13 words a bank, and four
+chains in two banks at most 104 of the 256 words.
+
+Use of the oscillator table
+---------------------------
+
+The table pipeline has 9 slots per output period. Slots 0 to 7 look up the cosine and the sine of chains 0 to 3,
+and slot 8 takes one posted 32-bit table write from the holding register. A table write therefore waits at most
+one output period (65.1 ns), and lookups use it from the next period on. A 256-entry table needs 512 ring
+packets, two per entry.
+
+
+Ingress FIFO and the router's lead
+==================================
+
+Ready and data each pass three registers between the pins and the FIFO: the top's pin flop, the top's pipeline
+stage and the partition's input register. When ready falls inside the partition, the router sees it three cycles
+later, and a sample that the router sent in that cycle reaches the FIFO three cycles after that. Up to six
+accepted samples of any tag can therefore be on their way when ready falls. Ready is low whenever any running
+chain's FIFO has fewer than 7 free entries, so six samples in flight always fit, with one entry to spare.
+
+A FIFO of 16 entries with ready falling at 7 free lets a slot hold up to 9 samples that the engine has not yet
+consumed. This is the router's lead. For a chain started at map period A, input i may be sent from the start of
+period max(A, A + 4 + r (i - 9)) + 1, which is after input i - 9 has been consumed, and must reach the pins at
+least 2 periods before period A + 4 + r i, when it is consumed. A router that keeps inside this window never sees
+ready fall, so one slot that runs at the full lead never stalls the others.
+
+The interface specification gives the pin-level cycles of these rules.
+
+
+Oscillator pipeline
+===================
+
+The value for period n is delivered to the partitions during period n - 1. One table access serves one value
+(the cosine or the sine of one chain), and the pipeline takes a new address in every cycle. From the table
+address register to the partition's input register the value passes these stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Cycle
+     - Stage
+     - Note
+   * - 0
+     - table address register
+     - phase plus 2^30 for the cosine, quarter folding
+   * - 1
+     - SRAM read
+     - 5.2 ns of the period at the slow corner
+   * - 2
+     - capture flop beside the macro
+     - no logic before it
+   * - 3, 4
+     - interpolation
+     - slope times fraction, add, sign
+   * - 5, 6
+     - gain multiply
+     - GAIN times FADE, then times the lookup, rounding and saturation
+   * - 7, 8
+     - broadcast register at the source, and one more stage where the wire needs it
+     - up to 1.9 mm to the farthest partition
+   * - 9 or 10
+     - partition input register
+     - end of the path
+
+The path is 9 or 10 cycles long, which meets the specification's limit of 10 cycles from the table address. The
+register at the source drives the four partitions' nets and nothing else, because these are the die-wide nets that
+the kit update's capacitance increase hits hardest.
+
+
+Clocks, resets and crossings
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 22 20
+
+   * - Clock
+     - Port
+     - func mode
+     - shift mode
+     - Level
+   * - ``core_clk``
+     - ``core_clk``
+     - 7.233 ns (138.24 MHz)
+     - 50 ns
+     - both
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 20 ns, asynchronous to ``core_clk``
+     - 50 ns
+     - top only
+
+The two modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``test_mode`` = 1,
+``scan_en`` = 1). Setup uncertainty is 0.22 ns on ``core_clk`` and 0.6 ns on ``ring_clk``, and hold uncertainty
+is 0.05 ns on both, in both modes.
+
+The only crossings are in the top: the write FIFO from the ring node to ``hduc_regs`` (Gray-coded pointers, 8
+entries of address and data), the status snapshot back to the ring node (a request and acknowledge handshake,
+both synchronized), the two reset synchronizers, and each domain's reset synchronized into the other domain. The
+partitions have one clock and no crossing. Their ``core_rst_n`` comes from the top's synchronizer and is timed
+as a synchronous signal (recovery and removal).
+
+Reset lengths
+-------------
+
+Both resets are asynchronous and active low, asserted at once and released through two flops of their own
+clock. Either reset clears both ends of the write FIFO and of the snapshot handshake, each end in its own domain.
+In the surviving domain the synchronized reset of the other domain first blocks FIFO reads (core side) or
+writes (ring side) and snapshot captures, and only then clears that end. The incoming Gray pointer is delayed by
+two flops more than the block, so a half-changed pointer never makes a stale entry look valid.
+
+The minimum length of each reset is 16 ``ring_clk`` cycles (320 ns). The parts it has to cover, at the slower
+clock of each step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cycles
+     - ns
+   * - other domain's synchronizer sees the assertion (ring side, worst case)
+     - 3 ``ring_clk``
+     - 60
+   * - block, then clear of that end of the FIFO and the handshake
+     - 2 ``ring_clk``
+     - 40
+   * - one snapshot handshake round trip in flight (request and acknowledge, each through two flops and a
+       register)
+     - 3 ``ring_clk`` + 3 ``core_clk``
+     - 82
+   * - sum
+     -
+     - 182
+   * - minimum reset length
+     - 16 ``ring_clk``
+     - 320
+
+The remaining 138 ns are margin. The interface specification gives what each reset does at every port.
+
+
+Test
+====
+
+Every flop is a scan flop, and every clock gate is forced open by ``scan_en``. Each partition has 4 chains
+(``scan_in[3:0]`` to ``scan_out[3:0]``). The top has 3 core chains and one ring chain. Top scan bits 4a to 4a+3
+serve partition a, bits 16 to 18 the top's core chains and bit 19 the ring chain. No chain mixes clock domains or
+ends on the first stage of a synchronizer. In ``shift`` mode both clocks run at 50 ns (20 MHz) and the reset
+synchronizers are bypassed by ``test_mode``, so the reset pins control the flops directly.
+
+The RTL has the scan ports, ties ``scan_out`` to 0 and leaves ``scan_in`` unread. The flow swaps the flops for
+scan flops after the floorplan and stitches the chains by location after a first global placement.
+
+
+Timing budgets
+==============
+
+SRAM read path
+--------------
+
+The SRAM read is the longest path of the design. The slow Liberty of both macros gives 5.15 to 5.30 ns from
+``A_CLK`` to ``A_DOUT`` for clock slews up to 0.2 ns and loads up to 10 fF, and this document uses 5.2 ns. The
+budget from the RAM clock pin to the capture flop at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - period
+     - 7.233
+   * - setup uncertainty
+     - -0.220
+   * - SRAM clock to output
+     - -5.200
+   * - 5% late derate on the read
+     - -0.260
+   * - setup of the capture flop (``sg13g2_sdfrbpq_1``, sharp slews)
+     - -0.340
+   * - left for the output net, clock skew and clock derate
+     - 1.213
+
+The macro's output slows by about 2.2 ps per fF of load, so 1.2 ns is ample for a short net and nothing else. A
+capture flop far from the pins, or any gate before it, would eat the margin. The RAM clock pins are fed by a
+shorter branch of the clock tree, so they are clocked earlier than the capture flops and the skew adds to this
+margin. The derate on the two uncommon clock branches takes 5% of their length back.
+
+The same early clock helps the hold of the RAM inputs. At the slow corner the macros need 0.85 ns of hold on
+``A_ADDR`` and 1.05 ns on ``A_DIN`` and ``A_BM``, against about 0.3 ns of clock to output of a flop. Without the
+early clock each input net would need about six hold buffers, about 1,200 cells per partition. The hold that
+remains is repaired with buffers, never with delay gates, because the kit update bans them.
+
+Port budgets
+------------
+
+The top's port budgets are the specification's: 3.3 ns of input delay on ingress, 3.6 ns of output delay on
+egress (``ing<a>_ready`` included) and 8 ns each way on the ring, all in ``func`` mode, and 10 ns on every port
+in ``shift`` mode. Ports are driven by ``sg13g2_buf_4`` and loaded with 15 fF. Because every top port has a flop
+at the pin, each budget is one register to pin path. The partition's ports are registered on both sides, so the
+partition budgets come from the top's own register to register paths across the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Port budget
+     - Value
+     - Source
+   * - top input delay, ingress and test inputs
+     - 3.3 ns
+     - specification
+   * - top output delay, egress and ``ing<a>_ready``
+     - 3.6 ns
+     - specification
+   * - ring input and output delay
+     - 8.0 ns
+     - specification
+   * - partition input and output delays
+     - to be measured
+     - derived by the flow from the top's boundary paths
+
+
+Floorplan
+=========
+
+The die is about 2.5:1. Four partitions sit in a row below a top strip, with channels of at most 30 um between
+them. All ingress and egress pins are on the north edge, the ingress group in the west half and the egress group
+in the east half, in the sample router's order, which puts the four antennas' copies of each bit side by side
+(``ing0_data[0]``, ``ing1_data[0]``, ``ing2_data[0]``, ``ing3_data[0]``, ``ing0_data[1]``, ...). The order is
+written once, as data, and the pin placement script reads it.
+
+Partition size
+--------------
+
+The partition's core is sized at 54% starting utilization, counting cells and macros over the core area as the
+placer does. Before the first synthesis the estimate is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Planned
+     - Measured
+   * - scan flops, about 4,700 at 63.5 um2 (``sg13g2_sdfrbpq_1``)
+     - 298,000 um2
+     - to be measured
+   * - other cells, about 13,000
+     - 152,000 um2
+     - to be measured
+   * - two 64 x 64 macros (784.48 x 64.36 um each)
+     - 100,978 um2
+     - 100,978 um2
+   * - one 256 x 32 macro (416.64 x 118.78 um)
+     - 49,489 um2
+     - 49,489 um2
+   * - total
+     - 600,500 um2
+     - to be measured
+   * - core at 54%
+     - 1.11 mm2
+     - to be measured
+
+The state RAMs are 784 um wide, and the traffic between the interface band and the engine band passes beside
+state RAM new in a gap of at least 100 um. With halos this sets the partition width at about 950 um, and the core
+is then about 950 x 1,170 um. The outline is set from the area of the first synthesis and the figures above are
+replaced by it.
+
+The partition has 165 pins, all on its north edge, which gives an average pitch of about 5.8 um on 950 um.
+
+Partition floorplan, from north to south:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Band
+     - Contents
+   * - interface band
+     - ingress FIFOs, oscillator and configuration registers, mixer, fade sum and egress under the north pins,
+       with the coefficient RAM (pins facing south)
+   * - state RAM new
+     - pins facing south, towards the engine
+   * - engine band
+     - pre-adders, multipliers, accumulators and the capture flops of both state RAMs
+   * - state RAM old
+     - on the south core edge, mirrored (MX) so that its pins face north, towards the engine
+
+IHP SRAMs are never rotated by 90 degrees, because their Metal2 signal pins and Metal4 supply pins need their
+own orientation. Each macro has a halo, and its capture flops sit beside its pins.
+
+Die size
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Planned
+     - Measured
+   * - row of partitions, 4 x 950 um + 3 channels of 30 um
+     - 3,890 um
+     - to be measured
+   * - die width with 15 um edges
+     - 3,920 um
+     - to be measured
+   * - partition core height
+     - 1,170 um
+     - to be measured
+   * - top strip height
+     - 340 um
+     - to be measured
+   * - die height (partitions, strip, one 30 um channel, edges)
+     - 1,570 um
+     - to be measured
+   * - aspect ratio
+     - 2.50
+     - to be measured
+
+Because the die keeps 2.5:1, a wider partition gives a taller top strip. The partition width is chosen so that the
+strip has the height that its logic and the interleaved buses need.
+
+Top strip
+---------
+
+The ring node is placed at the west end near ``ring_in_*`` and a retiming stage before ``ring_out_*`` at the east
+end. The oscillator, its table and the scheduler are at the middle, so the broadcast reaches each partition in at
+most 1.9 mm. The port flops are along the north edge under their pins, and each antenna's gather and scatter
+stage is above its own partition.
+
+The north edge carries 286 pins: 152 ingress pins (4 x 38), 132 egress pins (4 x 33), ``core_clk`` and
+``core_rst_n`` at the middle. Over the 3,920 um edge the mean pitch is about 13.7 um. Because of the interleaving,
+every antenna's bus spreads over half the die width and is gathered horizontally to its own partition. The
+widest vertical cut, at the middle of the die, is crossed by the ingress of antennas 2 and 3 (76 wires), the
+egress of antennas 0 and 1 (66 wires) and the broadcast and configuration buses, about 310 wires in all.
+Metal3 alone has about 800 horizontal tracks across a 340 um strip, so the strip keeps a low density and has
+room for the buses.
+
+
+Power grid
+==========
+
+The grid uses Metal1 rails, Metal5 horizontal straps, which also cross the SRAMs' Metal4 supply pins, and
+TopMetal1 vertical straps. Signals route on Metal1 to Metal5. A partition's supply pins are its TopMetal1 straps.
+The top's TopMetal1 straps use the same pitch and offset and run over the partitions, so the two levels join by
+overlap. TopMetal2 belongs to the chip, which feeds the top's TopMetal1 straps at their crossings with its
+TopMetal2 straps. Those crossings are the top's power sources.
+
+The drop inside a partition adds to the drop in the top grid that feeds it, so the specification's 2% static
+IR-drop limit per rail is shared out between the levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Level
+     - Limit
+     - Measured
+   * - partition, from its TopMetal1 straps to every cell
+     - 1.1%
+     - to be measured
+   * - top, from the TopMetal2 crossings to the partitions' straps and the top's cells
+     - 0.8%
+     - to be measured
+   * - sum against the specification's 2%
+     - 1.9%
+     - to be measured
+
+The 0.1% left over covers the difference between the partition's own analysis, which takes its straps as ideal
+sources, and the real strap voltage that the top delivers.
+
+
+Flow
+====
+
+The flow is the project's own Tcl, one script per stage, each reading the previous stage's database and writing
+its own, driven by make:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Stage
+     - Work
+   * - synthesis
+     - full RTL against the slow Liberty and the SRAM views, registers kept, same polarity, no delay gates
+   * - floorplan
+     - outline from the synthesis area, macros and pins placed by query
+   * - power grid
+     - rails and straps of the section Power grid
+   * - scan
+     - flop swap after the floorplan, chains stitched by location after a first global placement
+   * - placement
+     - global and detailed placement
+   * - clock tree
+     - with the early branch to the SRAM clock pins
+   * - routing
+     - Metal1 to Metal5
+   * - finishing
+     - fill, final checks
+   * - hand-off views
+     - GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+   * - ECO
+     - the kit update, on the signed-off databases
+
+The partition is hardened first, and the top reads its LEF and per-corner Liberty views. All four partitions are
+the same GDS. The tools that run each stage are listed in the tools README.
+
+Kit update ECO
+--------------
+
+After first sign-off the kit update bans ``sg13g2_nor3_1``, ``sg13g2_nor4_1``, ``sg13g2_mux4_1`` and the delay
+gates (``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``), and raises wire capacitance by 10% on Metal1 to Metal5
+and by 5% on TopMetal1. Scripts derive the updated views from the installed kit. The ECO starts from the
+signed-off databases, holds the outline, pins, macros and grid, closes the partition once for all four
+placements and then the top, and records each instance that it changes. Because hold is repaired with buffers
+from the start, the ECO has few delay gates to replace.
+
+
+Sizing parameter
+================
+
+``ENGINE_MULTS`` (M) is the number of engine multipliers and the number of chains per antenna. The specification
+accepts 3 to 6 and plans 4. Only M = 4 is built, and the RTL stops at elaboration for any other value, for these
+reasons:
+
+* At M = 3 an antenna has three chains, which are two carriers and one transition chain, so one of the three
+  carriers is lost. A turn also forms four products (two pairs for I and two for Q), which no longer fit three
+  multipliers.
+* At M = 5 and 6 the two state RAMs still deliver one word each per cycle, which holds at most four pre-added
+  products. The extra multipliers would have nothing to multiply, and the extra chains would need more RAM
+  bandwidth than the two macros give.
+
+If the first synthesis at M = 4 is far from 17,000 cells, the planned size in this document is corrected. The
+design is neither padded nor cut.
+
+
+Figures to be measured
+======================
+
+The figures below rest on synthesis or layout. They are filled in from the runs record when the runs have
+happened.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - Planned
+     - Measured
+   * - partition cells after synthesis
+     - 17,000
+     - to be measured
+   * - top own cells after synthesis
+     - 13,000
+     - to be measured
+   * - partition outline
+     - 950 x 1,170 um
+     - to be measured
+   * - die outline
+     - 3,920 x 1,570 um
+     - to be measured
+   * - worst setup slack, partition and top, slow corner
+     - 0 or more
+     - to be measured
+   * - hold slack at the SRAM inputs, slow and fast corners
+     - 0 or more
+     - to be measured
+   * - hold buffers in a partition
+     - well under 1,200
+     - to be measured
+   * - static IR drop, partition and top
+     - 1.1% and 0.8%
+     - to be measured
