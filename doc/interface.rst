@@ -1,0 +1,703 @@
+==============================
+Horsetail-DUC interface
+==============================
+
+Horsetail-DUC has two levels that you can verify at their ports. The top level ``hduc_top`` connects to the
+sample router on its north edge, to the register ring on its west and east edges and to the clock, reset and test
+pins. Each antenna partition ``hduc_antenna`` connects only to the top. This document gives every port and
+register of both levels, the handshakes, the packet format, the behaviour under each reset, and the outcome
+wherever two requests meet on one register or resource. The arithmetic and the time base that the ports carry are
+given in the design specification.
+
+All cycle counts are in ``core_clk`` cycles unless a ``ring_clk`` cycle is named. A period is 9 core cycles.
+
+
+Top-level ports
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 6 10 8 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Side
+     - Function
+   * - ``ing<a>_data`` (a = 0 to 3)
+     - in
+     - 32
+     - core
+     - north
+     - input sample, I in [31:16], Q in [15:0]
+   * - ``ing<a>_valid``
+     - in
+     - 1
+     - core
+     - north
+     - a sample is offered in this cycle
+   * - ``ing<a>_ready``
+     - out
+     - 1
+     - core
+     - north
+     - the antenna accepts a sample in this cycle
+   * - ``ing<a>_slot``
+     - in
+     - 3
+     - core
+     - north
+     - stream tag of the sample
+   * - ``ing<a>_symbol``
+     - in
+     - 1
+     - core
+     - north
+     - the sample is the first of a symbol
+   * - ``egr<a>_data``
+     - out
+     - 32
+     - core
+     - north
+     - composite sample, I in [31:16], Q in [15:0]
+   * - ``egr<a>_valid``
+     - out
+     - 1
+     - core
+     - north
+     - one pulse per period
+   * - ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 16, 1
+     - ring
+     - west
+     - register ring input
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 16, 1
+     - ring
+     - east
+     - register ring output
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     -
+     - north
+     - core clock (7.233 ns) and asynchronous active-low reset, at the middle of the edge
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1, 1
+     -
+     - west
+     - ring clock (20 ns, asynchronous to ``core_clk``) and asynchronous active-low reset
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     -
+     - west
+     - 0 and 0 in ``func`` mode, 1 and 1 in ``shift`` mode
+   * - ``scan_in``
+     - in
+     - 20
+     - both
+     - west
+     - scan chain inputs, bit 19 on ``ring_clk``, the others on ``core_clk``
+   * - ``scan_out``
+     - out
+     - 20
+     - both
+     - east
+     - scan chain outputs, same assignment
+
+Every input and output of the top has a flop at the pin. The ingress pins sit in the west half of the north edge
+and the egress pins in the east half, interleaved by antenna bit by bit (``ing0_data[0]``, ``ing1_data[0]``,
+``ing2_data[0]``, ``ing3_data[0]``, ``ing0_data[1]``, ...).
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Mode
+   * - ``ing<a>_*`` inputs
+     - 3.3 ns
+     -
+     - ``func``
+   * - ``ing<a>_ready``, ``egr<a>_*``, ``scan_out`` in ``func``
+     -
+     - 3.6 ns
+     - ``func``
+   * - ``ring_in_*``, ``ring_out_*``
+     - 8.0 ns
+     - 8.0 ns
+     - ``func``, on ``ring_clk``
+   * - every port
+     - 10 ns
+     - 10 ns
+     - ``shift``, both clocks at 50 ns
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs loaded with 15 fF.
+
+
+Ingress
+=======
+
+A transfer happens in every ``core_clk`` cycle in which ``ing<a>_valid`` and ``ing<a>_ready`` are both 1 at the
+pins. The router must not assert valid while ready is 0. ``ing<a>_data``, ``ing<a>_slot`` and
+``ing<a>_symbol`` are sampled with the transfer. The router sends every carrier's samples in order and marks the
+first sample of each symbol with ``ing<a>_symbol`` = 1.
+
+Ready and data each pass three registers between the pins and the chain FIFOs. Inside the partition, ready is 0
+whenever a running chain's FIFO has fewer than 7 free entries of its 16, during reset, and in the cycle after
+reset. Because six accepted samples can be on their way when ready falls, the six samples that arrive after
+the pin's ready has fallen are still stored. A router that keeps to the lead below never sees ready at 0 outside
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Pin-level relation
+     - Cycles
+   * - ingress pin to the chain FIFO
+     - 3 registers
+   * - FIFO free count to ``ing<a>_ready`` at the pin
+     - 3 registers
+   * - accepted samples of one tag not yet counted when ready falls
+     - at most 6
+
+Router lead
+-----------
+
+For a chain started at map period A with ratio r (2, 4 or 8), input sample i of its stream:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Limit
+     - Period
+   * - earliest start of the transfer
+     - max(A, A + 4 + r (i - 9)) + 1
+   * - latest arrival at the pins
+     - 2 periods before A + 4 + r i, when the chain consumes it
+
+The lead is thus 9 samples per slot. A new chain's first samples can be sent from the period after its map period
+A. In a handover the scheduler starts the new chain C_t periods before the boundary (67, 113 or 205 periods for
+types 0, 1 and 2), and the router sends 16 warm-up samples, then symbol S of that carrier from input index 16 on.
+
+Samples that are not used
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - tag mapped to no running chain
+     - dropped and counted in PART_STATUS.drop_count (saturating at 255)
+   * - FIFO empty when the chain consumes input i (underrun)
+     - the chain uses 0 for that input, sets PART_STATUS.underrun[c] and discards the next arriving sample of its
+       tag, once for each missed sample, so the stream keeps its sample count
+   * - symbol flag at another position than the sample count predicts
+     - the sample is used, and the scheduler's symbol check flags the antenna (SCHED_STATUS.symbol_error)
+   * - samples left in the FIFO at ``seq_stop``
+     - flushed, and pending discards are cleared
+   * - valid while ready is 0 at the pins
+     - not allowed. The sample is not accepted.
+
+
+Egress
+======
+
+``egr<a>_valid`` pulses once per period, every 9 cycles, and ``egr<a>_data`` carries that period's composite
+sample while valid is 1. After the core reset ends, the first egress valid at the pins carries period 0's sample.
+With no chain running the samples are zeros. There is no back-pressure on egress.
+
+
+Register ring
+=============
+
+The ring carries 16-bit words with a valid bit on ``ring_clk``. The node forwards every word from ``ring_in`` to
+``ring_out`` with a latency of exactly 4 ``ring_clk`` cycles, and changes only packets addressed to it.
+
+Packet format
+-------------
+
+A packet is three words in consecutive valid cycles. Packets can follow each other back to back. If valid drops
+in the middle of a packet, the packet is aborted: it is forwarded unchanged and not executed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Word
+     - Bits
+     - Meaning
+   * - H
+     - [15:12]
+     - node id. This block is 4'h1.
+   * -
+     - [11:10]
+     - op: 01 write, 10 read. Other values are passed unchanged and not executed.
+   * -
+     - [9:2]
+     - free, passed unchanged
+   * -
+     - [1]
+     - done. The host sends 0, and the node sets it for an executed request.
+   * -
+     - [0]
+     - error. The host sends 0, and the node sets it for a refused request.
+   * - A
+     - [15:0]
+     - register address
+   * - D
+     - [15:0]
+     - write data, or for a read the read value that the node puts in (0 on error)
+
+In every packet addressed to this node with op 01 or 10, the node sets exactly one of done and error.
+
+Ordering rules
+--------------
+
+* The node executes packets in the order they arrive.
+* A write to a read-write register updates the ring-domain image when the node executes it. A read in the next
+  packet returns the new value, even before the core has taken the write.
+* Writes to core registers reach the core through the write FIFO in the order the node executed them, and the
+  core applies them in that order. A write is posted: done means that the node accepted it, not that the core has
+  applied it.
+* Status that the core changes itself (SCHED_STATUS, SYMBOL_NOW, CHAIN_RUN and each PART_STATUS) reaches the
+  image by a snapshot handshake that repeats continuously. A read returns the latest snapshot.
+* A w1c write to SCHED_STATUS is applied in the core. A read shows the cleared bits once a snapshot taken after
+  the core applied the clear has arrived.
+
+Maximum write rate
+------------------
+
+The ring's own rate is one packet per 3 ``ring_clk`` cycles (60 ns). Every register takes writes at that rate,
+except the partition coefficients (COEF), which take at most one write per 120 ns sustained (every second packet
+slot) and bursts of 4 back to back. A coefficient write that finds a partition's 4-entry buffer full is dropped
+in that partition and sets its PART_STATUS[5]. A table entry takes two packets (low half, then high half), so a
+full 256-entry table load takes 512 packets, 30.7 us at the full ring rate.
+
+Error marking
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Case
+     - Mark
+     - D on a read
+     - Sticky bit
+   * - write executed
+     - done
+     -
+     -
+   * - read executed
+     - done
+     - register value
+     -
+   * - unmapped address, or a read of a write-only table or coefficient address
+     - error
+     - 0
+     -
+   * - core register, while the core is in reset or before the first snapshot after either reset
+     - error
+     - 0
+     - RING_STATUS[0]
+   * - write while the write FIFO is full
+     - error
+     -
+     - RING_STATUS[1]
+   * - op other than 01 and 10, or another node id
+     - unchanged
+     - unchanged
+     -
+   * - aborted packet
+     - unchanged
+     - unchanged
+     -
+
+
+Top registers
+=============
+
+Addresses are 16 bits. Core registers live in ``core_clk`` and are written through the write FIFO. Ring
+registers live in ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 8 12 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x0000 + 2c
+     - FREQ_LO[c]
+     - rw
+     - 0
+     - low half of chain c's frequency word, held until FREQ_HI[c] is written
+   * - 0x0001 + 2c
+     - FREQ_HI[c]
+     - rw
+     - 0
+     - high half. The write commits both halves to the phase accumulator's increment.
+   * - 0x0008 + c
+     - GAIN[c]
+     - rw
+     - 0x8000
+     - chain gain, 16-bit unsigned, 0x8000 = 1.0
+   * - 0x0010
+     - SYM_LEN
+     - rw
+     - 1096
+     - short symbol length in periods, at least 300
+   * - 0x0011
+     - SYM_LONG_LEN
+     - rw
+     - 1104
+     - long symbol length in periods
+   * - 0x0012
+     - SYM_LONG_EVERY
+     - rw
+     - 7
+     - symbol S is long when S mod SYM_LONG_EVERY = 0
+   * - 0x0014
+     - HO_CHAINS
+     - rw
+     - 0
+     - [7] new_valid, [5:4] new chain, [3] old_valid, [1:0] old chain
+   * - 0x0015
+     - HO_SYMBOL
+     - rw
+     - 0
+     - symbol S at which the new chain takes over
+   * - 0x0016
+     - HO_CTRL
+     - w
+     -
+     - [0] arm, [1] cancel. Commands, read as 0.
+   * - 0x0017
+     - SCHED_STATUS
+     - r, w1c
+     - 0
+     - [0] armed, [1] in progress, [2] refused (sticky), [3] cancel_late (sticky), [4] done (sticky),
+       [11:8] symbol_error per antenna (sticky). Write 1 clears a sticky bit.
+   * - 0x0018
+     - SYMBOL_NOW
+     - r
+     - 0
+     - symbol counter
+   * - 0x0019
+     - CHAIN_RUN
+     - r
+     - 0
+     - [3:0] running chains
+   * - 0x0200 + 2i
+     - TABLE_LO[i]
+     - w
+     -
+     - low half of table entry i, to the holding register
+   * - 0x0201 + 2i
+     - TABLE_HI[i]
+     - w
+     -
+     - high half. The write posts the 32-bit entry, which is written in slot 8 of the next period.
+   * - 0x0F00
+     - RING_STATUS
+     - r, w1c
+     - 0
+     - ring domain. [0] refused (sticky), [1] write FIFO overflow (sticky), [2] snapshot valid (read only).
+   * - 0x0F01
+     - NODE_ID
+     - r
+     - 0x4443
+     - constant
+   * - 0x1000 + cfg
+     - partition configuration
+     - w
+     -
+     - written to all four partitions at partition address cfg (10 bits)
+   * - 0x1000 + a << 10 + cfg
+     - partition readback
+     - r
+     -
+     - CHAIN_CFG (image of the broadcast writes) or PART_STATUS of antenna a (snapshot). Other partition
+       addresses give an error.
+
+FREQ_LO and TABLE_LO are held apart, so a low half that is never followed by its high half changes nothing. The
+frequency word applies to the phase accumulator from the period after the core applies the FREQ_HI write. A write
+to a symbol register while the time base runs takes effect at the next symbol boundary.
+
+Table writes
+------------
+
+The table should be loaded before any chain runs. A table write while chains run is allowed and changes their
+output. The entry is written in slot 8 of the period after the core receives the high half, after the eight
+lookups of that period, so all eight values of one period come from the same table, and lookups from the next
+period on use the new entry.
+
+Handover commands
+-----------------
+
+Write HO_CHAINS and HO_SYMBOL first, then HO_CTRL.arm. The scheduler samples commands once per period, and a
+command written in a period is acted on in the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command and state
+     - Outcome
+   * - arm, nothing armed or in progress, new chain not running, old chain running
+     - armed. The new chain starts in period B(S) - C_t, the ramp runs from B(S) to B(S) + 63, the old chain
+       is released in B(S) + 64, and done is set.
+   * - arm while a handover is armed or in progress
+     - refused, SCHED_STATUS.refused set. The first handover goes on.
+   * - arm with a new chain that is already running, or an old chain that is not running
+     - refused, SCHED_STATUS.refused set
+   * - cancel before the new chain has started
+     - the armed handover is removed, armed clears, and no chain starts
+   * - cancel after the new chain has started
+     - ignored, SCHED_STATUS.cancel_late set. The handover runs to its end.
+   * - add (new_valid = 1, old_valid = 0)
+     - the new chain starts as above with its phase at 0 at B(S)
+   * - remove (new_valid = 0, old_valid = 1)
+     - the old chain ramps down from B(S) and is released at B(S) + 64
+
+Symbol check
+------------
+
+``stat_symbol[c]`` of each partition pulses in the period in which chain c's mixed output is the first sample of
+a symbol. The scheduler compares every antenna with its own time base. A flag in a period that is not a boundary
+B(S), or a running chain past its first boundary without a flag at a boundary, sets SCHED_STATUS.symbol_error[a]
+for that antenna.
+
+
+Partition ports
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     - clock, and the active-low reset from the top's synchronizer (already synchronized)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - scan chains
+   * - ``ing_data``, ``ing_valid``, ``ing_slot``, ``ing_symbol``
+     - in
+     - 32, 1, 3, 1
+     - one transfer per cycle in which ``ing_valid`` is 1
+   * - ``ing_ready``
+     - out
+     - 1
+     - FIFO space, by the ready rule of the section Ingress
+   * - ``egr_data``, ``egr_valid``
+     - out
+     - 32, 1
+     - one sample per period
+   * - ``osc_value``
+     - in
+     - 18
+     - oscillator value, signed
+   * - ``osc_chain``, ``osc_sin``, ``osc_valid``
+     - in
+     - 2, 1, 1
+     - which value. During period n - 1 the 8 values for period n arrive.
+   * - ``seq_period``
+     - in
+     - 1
+     - pulse in the first cycle of every period
+   * - ``seq_start``, ``seq_stop``
+     - in
+     - 4, 4
+     - per chain, pulses together with ``seq_period``: start (map) and release
+   * - ``cfg_write``, ``cfg_read``
+     - in
+     - 1, 1
+     - one-cycle strobes. Writes are broadcast, a read goes to one partition.
+   * - ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 10, 16
+     - configuration address and write data
+   * - ``cfg_rdata``, ``cfg_rvalid``
+     - out
+     - 16, 1
+     - read data, a fixed number of cycles after ``cfg_read``
+   * - ``stat_symbol``
+     - out
+     - 4
+     - per chain, pulse: its mixed output of this period starts a symbol
+   * - ``stat_underrun``, ``stat_saturate``
+     - out
+     - 1, 1
+     - pulses: an underrun or a saturation happened
+
+Every partition input is registered at the boundary and every output comes from a flop. The top registers both
+sides as well, and aligns ``seq_period``, the oscillator values and ``seq_start`` so that they arrive as
+described at the partition's pins. The ingress pipeline between the top's pins and the FIFO is the top's pin
+flop, the top's pipeline stage and the partition's input register.
+
+Partition registers
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 10 56
+
+   * - cfg_addr
+     - Name
+     - Access
+     - Function
+   * - 0x000 + c
+     - CHAIN_CFG[c]
+     - rw
+     - [8] bank, [5:4] type, [2:0] tag, other bits 0. Reset 0. A write while chain c runs takes effect at its
+       next start.
+   * - 0x010
+     - PART_STATUS
+     - r, w
+     - [3:0] underrun per chain (sticky), [4] saturate (sticky), [5] coefficient write buffer overflow (sticky),
+       [15:8] drop count (saturating at 255). A write clears the sticky bits whose data bits are 1 and always
+       clears the count.
+   * - 0x200 + bank << 8 + chain << 6 + stage << 3 + index
+     - COEF
+     - w
+     - coefficient c_index of that stage. Stage 0 (K = 6) has index 0 to 5, stages 1 and 2 (K = 2) index 0 and
+       1. Reads return 0.
+
+A chain uses the coefficients of its bank and its own chain index. Coefficient writes pass a 4-entry buffer that
+drains into free coefficient RAM cycles. The buffer absorbs one write every 16 core cycles sustained and a burst
+of 4 back to back. A write that finds it full is dropped and sets PART_STATUS[5].
+
+
+Resets
+======
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is synchronized in its own domain (two
+flops, asserted at once) and into the other domain. The partitions get the synchronized core reset. Each reset
+can be asserted alone, and both can be asserted together in any order.
+
+The minimum length of each reset, alone or together with the other, is 16 ``ring_clk`` cycles (320 ns). Both
+clocks must run during the reset. The design specification derives this length.
+
+Core reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port or crossing
+     - Behaviour
+   * - ``ing<a>_ready``
+     - 0 during the reset and in the cycle after it. It rises within 8 cycles after the release.
+   * - ``ing<a>_*`` inputs
+     - ignored. No transfer is accepted while ready is 0.
+   * - ``egr<a>_valid``, ``egr<a>_data``
+     - valid 0 during the reset. The first valid after the release carries period 0's sample.
+   * - core registers and partitions
+     - return to their reset values. Chains stop, FIFOs empty, the time base restarts at period 0 after the
+       release, and an armed handover is removed.
+   * - SRAM contents (coefficients and oscillator table)
+     - not cleared. The host reloads them if they may have changed.
+   * - ``ring_in_*``, ``ring_out_*``
+     - forwarding goes on. Packets to ring registers are executed. Core reads and writes are refused with
+       error and RING_STATUS[0] set, from the ring domain's sight of the reset until the first snapshot after
+       the release.
+   * - write FIFO
+     - the core end is cleared. The ring end is blocked by the synchronized core reset and then cleared, so a
+       write posted before the reset is either applied before it or never, and is never applied twice.
+   * - snapshot handshake
+     - both ends cleared. The first snapshot after the release carries every readable register.
+   * - ring-domain registers and image
+     - keep their values, and the image of core registers is reloaded by the first snapshot
+
+Ring reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port or crossing
+     - Behaviour
+   * - ``ring_out_valid``
+     - 0 during the reset. Input words are lost. Words are forwarded again from the 3rd ``ring_clk`` cycle after
+       ``ring_rst_n`` rises.
+   * - ring node, image and ring registers
+     - reset. RING_STATUS clears.
+   * - write FIFO
+     - the ring end is cleared. The core end is blocked by the synchronized ring reset before it is cleared, so
+       no stale or half-written entry is executed.
+   * - snapshot handshake
+     - both ends cleared
+   * - core, partitions, ingress and egress
+     - unaffected. Chains keep transmitting and core registers keep their values.
+   * - register access after the release
+     - until the first snapshot after the release, reads of core registers return error and writes to them are
+       refused, with RING_STATUS[0] set. Ring registers answer at once.
+
+Both resets
+-----------
+
+Both levels return to their reset values. After both releases the ring node refuses core accesses until the
+first snapshot, as for a core reset alone.
+
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests on one register or resource
+     - Outcome
+   * - w1c clear and a hardware set of the same status bit in one cycle (SCHED_STATUS, RING_STATUS, PART_STATUS)
+     - the set wins and the bit stays 1
+   * - ring write of HO_CTRL and the scheduler's own update of the handover state
+     - the scheduler samples commands once per period, and a command written in a period is acted on in the next
+   * - second arm while a handover is armed or in progress
+     - refused, SCHED_STATUS.refused set, the first handover goes on
+   * - cancel after the new chain has started
+     - ignored, SCHED_STATUS.cancel_late set
+   * - table write while chains run
+     - allowed. It is written in slot 8, and lookups from the next period on use it.
+   * - coefficient write to a bank that a running chain uses
+     - the host must not do this. The chain's outputs change from an unspecified sample on.
+   * - CHAIN_CFG write while the chain runs
+     - takes effect at the chain's next start
+   * - symbol register write while the time base runs
+     - takes effect at the next symbol boundary
+   * - write then read of one read-write register in back-to-back packets
+     - the read returns the new value from the image
+   * - coefficient writes faster than the buffer drains
+     - the write that finds the buffer full is dropped and PART_STATUS[5] is set
+   * - ``seq_stop`` in period R and a new start of the same chain
+     - allowed from period R + 1
