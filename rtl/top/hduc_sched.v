@@ -1,0 +1,393 @@
+// Handover scheduler and time base
+
+module hduc_sched #(
+    parameter STATUS_LAG = 2
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire [15:0] sym_len,
+    input  wire [15:0] sym_long_len,
+    input  wire [15:0] sym_long_every,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [7:0]  ho_chains,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [15:0] ho_symbol,
+    input  wire [7:0]  chain_type,
+    input  wire        cmd_arm,
+    input  wire        cmd_cancel,
+    input  wire        status_clear,
+    input  wire [11:0] status_mask,
+    input  wire [15:0] stat_symbol,
+
+    output wire [3:0]  cycle,
+    output wire [67:0] fade,
+    output wire        copy_now,
+    output wire        copy_zero,
+    output wire [1:0]  copy_new,
+    output wire [1:0]  copy_old,
+
+    output wire        seq_period,
+    output wire [3:0]  seq_start,
+    output wire [3:0]  seq_stop,
+
+    output wire [15:0] sched_status,
+    output wire [15:0] symbol_now,
+    output wire [3:0]  chain_run
+);
+
+    localparam [1:0] IDLE    = 2'd0;
+    localparam [1:0] ARMED   = 2'd1;
+    localparam [1:0] STARTED = 2'd2;
+    localparam [1:0] RAMP    = 2'd3;
+
+    localparam [16:0] FULL_SCALE = 17'd32768;
+
+    // Stat_symbol of period p reaches this unit STATUS_LAG + 18 cycles after
+    // the start of round p. Flags are gathered in a window of one period
+    // around that cycle and checked at its last cycle.
+    localparam STATUS_EXPECT = STATUS_LAG + 18;
+    /* verilator lint_off WIDTHTRUNC */
+    localparam [3:0] CHECK_CYCLE = (STATUS_EXPECT + 4) % 9;
+    /* verilator lint_on WIDTHTRUNC */
+    localparam CHECK_TAP     = (STATUS_EXPECT + 4) / 9;
+
+    integer chain;
+    integer lane;
+    integer antenna;
+
+    // period counter
+    reg  [3:0]  cycle_count;
+    reg         first_tick;
+    wire        tick = cycle_count == 4'd8;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cycle_count <= 4'd0;
+            first_tick  <= 1'b0;
+        end else begin
+            cycle_count <= tick ? 4'd0 : cycle_count + 4'd1;
+            if (tick) begin
+                first_tick <= 1'b1;
+            end
+        end
+    end
+
+    // symbol counter
+    reg  [15:0] symbol;
+    reg  [15:0] position;
+    reg  [15:0] active_len;
+    reg  [15:0] active_long_len;
+    reg         long_symbol;
+    wire [15:0] length     = long_symbol ? active_long_len : active_len;
+    wire        symbol_end = position == length - 16'd1;
+
+    // long-symbol test, (symbol mod SYM_LONG_EVERY) == 0, one bit a cycle
+    reg         divide_busy;
+    reg  [4:0]  divide_count;
+    reg  [15:0] remainder;
+    reg  [15:0] dividend;
+    reg  [15:0] divisor;
+    wire [16:0] remainder_shift = {remainder[15:0], dividend[15]};
+    wire        remainder_fits  = remainder_shift >= {1'b0, divisor};
+    wire [16:0] remainder_next  = remainder_fits ? remainder_shift - {1'b0, divisor} : remainder_shift;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            symbol          <= 16'd0;
+            position        <= 16'd0;
+            active_len      <= 16'd1096;
+            active_long_len <= 16'd1104;
+            long_symbol     <= 1'b1;
+            divide_busy     <= 1'b0;
+            divide_count    <= 5'd0;
+            remainder       <= 16'd0;
+            dividend        <= 16'd0;
+            divisor         <= 16'd0;
+        end else if (tick && symbol_end) begin
+            symbol          <= symbol + 16'd1;
+            position        <= 16'd0;
+            active_len      <= sym_len;
+            active_long_len <= sym_long_len;
+            divide_busy     <= 1'b1;
+            divide_count    <= 5'd0;
+            remainder       <= 16'd0;
+            dividend        <= symbol + 16'd1;
+            divisor         <= sym_long_every;
+        end else begin
+            if (tick) begin
+                position <= position + 16'd1;
+            end
+            if (divide_busy) begin
+                remainder    <= remainder_next[15:0];
+                dividend     <= {dividend[14:0], 1'b0};
+                divide_count <= divide_count + 5'd1;
+                if (divide_count == 5'd15) begin
+                    divide_busy <= 1'b0;
+                    long_symbol <= remainder_next == 17'd0;
+                end
+            end
+        end
+    end
+
+    // handover state
+    reg  [1:0]  state;
+    reg         new_valid;
+    reg  [1:0]  new_chain;
+    reg         old_valid;
+    reg  [1:0]  old_chain;
+    reg  [15:0] target_symbol;
+    reg  [5:0]  ramp;
+    reg  [3:0]  running;
+    reg  [3:0]  checked;
+    reg         pend_arm;
+    reg         pend_cancel;
+    reg         pend_refuse;
+    reg         refused;
+    reg         cancel_late;
+    reg         done;
+    reg  [3:0]  symbol_error;
+
+    // start-ahead C_t of the new chain's type
+    wire [1:0]  new_type = chain_type[2 * new_chain +: 2];
+    reg  [15:0] start_ahead;
+    always @(*) begin
+        case (new_type)
+            2'd1:    start_ahead = 16'd113;
+            2'd2:    start_ahead = 16'd205;
+            default: start_ahead = 16'd67;
+        endcase
+    end
+
+    // events at the end of this period
+    wire [15:0] start_position = length - start_ahead;
+    wire        trigger     = state == ARMED && new_valid && !symbol_end
+                           && symbol == target_symbol - 16'd1 && position + 16'd1 == start_position;
+    wire        boundary    = symbol_end && symbol + 16'd1 == target_symbol;
+    wire        enter_ramp  = boundary && (state == STARTED || (state == ARMED && !new_valid));
+    wire        finish      = state == RAMP && ramp == 6'd63;
+
+    // commands of this period
+    wire        arm_request    = pend_arm || cmd_arm;
+    wire        cancel_request = pend_cancel || cmd_cancel;
+    wire        refuse_request = pend_refuse || (pend_arm && cmd_arm);
+    wire        cancel_ok      = cancel_request && state == ARMED;
+    wire        cancel_after   = cancel_request && (state == STARTED || state == RAMP);
+    wire        idle_after     = state == IDLE || cancel_ok;
+    wire        arm_new_valid  = ho_chains[7];
+    wire [1:0]  arm_new_chain  = ho_chains[5:4];
+    wire        arm_old_valid  = ho_chains[3];
+    wire [1:0]  arm_old_chain  = ho_chains[1:0];
+    wire        arm_bad        = (!arm_new_valid && !arm_old_valid)
+                              || (arm_new_valid && running[arm_new_chain])
+                              || (arm_old_valid && !running[arm_old_chain])
+                              || (arm_new_valid && arm_old_valid && arm_new_chain == arm_old_chain);
+    wire        arm_accept     = arm_request && !refuse_request && idle_after && !arm_bad;
+    wire        arm_refuse     = (arm_request && !arm_accept) || refuse_request;
+
+    // next state
+    reg  [1:0]  state_next;
+    reg  [5:0]  ramp_next;
+    always @(*) begin
+        state_next = state;
+        ramp_next  = ramp;
+        if (cancel_ok) begin
+            state_next = IDLE;
+        end else if (trigger) begin
+            state_next = STARTED;
+        end else if (enter_ramp) begin
+            state_next = RAMP;
+            ramp_next  = 6'd0;
+        end else if (finish) begin
+            state_next = IDLE;
+        end else if (state == RAMP) begin
+            ramp_next = ramp + 6'd1;
+        end
+        if (arm_accept) begin
+            state_next = ARMED;
+        end
+    end
+
+    wire [3:0] start_mask = (trigger && !cancel_ok) ? (4'b0001 << new_chain) : 4'b0000;
+    wire [3:0] stop_mask  = (finish && old_valid) ? (4'b0001 << old_chain) : 4'b0000;
+    wire [3:0] new_mask   = new_valid ? (4'b0001 << new_chain) : 4'b0000;
+    wire [3:0] running_next = (running | start_mask) & ~stop_mask;
+    wire [3:0] checked_next = (checked | (enter_ramp ? new_mask : 4'b0000)) & ~stop_mask;
+
+    // fade of every chain for the next period
+    wire [15:0] ramp_value;
+    reg  [16:0] fade_next [0:3];
+    reg  [16:0] fade_q    [0:3];
+
+    hduc_fade_table u_fade_table (
+        .index (ramp_next),
+        .value (ramp_value)
+    );
+
+    always @(*) begin
+        for (chain = 0; chain < 4; chain = chain + 1) begin
+            if (state_next == RAMP && new_valid && new_chain == chain[1:0]) begin
+                fade_next[chain] = {1'b0, ramp_value};
+            end else if (state_next == RAMP && old_valid && old_chain == chain[1:0]) begin
+                fade_next[chain] = FULL_SCALE - {1'b0, ramp_value};
+            end else if (state_next == STARTED && new_chain == chain[1:0]) begin
+                fade_next[chain] = 17'd0;
+            end else begin
+                fade_next[chain] = running_next[chain] ? FULL_SCALE : 17'd0;
+            end
+        end
+    end
+
+    // period update
+    reg [3:0] seq_start_pend;
+    reg [3:0] seq_stop_pend;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state          <= IDLE;
+            new_valid      <= 1'b0;
+            new_chain      <= 2'd0;
+            old_valid      <= 1'b0;
+            old_chain      <= 2'd0;
+            target_symbol  <= 16'd0;
+            ramp           <= 6'd0;
+            running        <= 4'd0;
+            checked        <= 4'd0;
+            pend_arm       <= 1'b0;
+            pend_cancel    <= 1'b0;
+            pend_refuse    <= 1'b0;
+            seq_start_pend <= 4'd0;
+            seq_stop_pend  <= 4'd0;
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                fade_q[lane] <= 17'd0;
+            end
+        end else if (tick) begin
+            state          <= state_next;
+            ramp           <= ramp_next;
+            running        <= running_next;
+            checked        <= checked_next;
+            pend_arm       <= 1'b0;
+            pend_cancel    <= 1'b0;
+            pend_refuse    <= 1'b0;
+            seq_start_pend <= start_mask;
+            seq_stop_pend  <= stop_mask;
+            if (arm_accept) begin
+                new_valid     <= arm_new_valid;
+                new_chain     <= arm_new_chain;
+                old_valid     <= arm_old_valid;
+                old_chain     <= arm_old_chain;
+                target_symbol <= ho_symbol;
+            end
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                fade_q[lane] <= fade_next[lane];
+            end
+        end else begin
+            pend_arm    <= arm_request;
+            pend_cancel <= cancel_request;
+            pend_refuse <= refuse_request;
+        end
+    end
+
+    // partition sequencing, pin period p starts in cycle 8 of round p + 1
+    reg       seq_period_q;
+    reg [3:0] seq_start_hold;
+    reg [3:0] seq_stop_hold;
+    reg [3:0] seq_start_q;
+    reg [3:0] seq_stop_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seq_start_hold <= 4'd0;
+            seq_stop_hold  <= 4'd0;
+            seq_period_q   <= 1'b0;
+            seq_start_q    <= 4'd0;
+            seq_stop_q     <= 4'd0;
+        end else if (cycle_count == 4'd7) begin
+            seq_start_hold <= seq_start_pend;
+            seq_stop_hold  <= seq_stop_pend;
+            seq_period_q   <= first_tick;
+            seq_start_q    <= seq_start_hold;
+            seq_stop_q     <= seq_stop_hold;
+        end else begin
+            seq_period_q <= 1'b0;
+            seq_start_q  <= 4'd0;
+            seq_stop_q   <= 4'd0;
+        end
+    end
+
+    // symbol flag check
+    reg  [4:0]  history [1:3];
+    wire [4:0]  history_now = {position == 16'd0, checked};
+    reg  [4:0]  expected;
+    reg  [15:0] flags;
+    wire [15:0] flags_now = flags | stat_symbol;
+    reg  [3:0]  flag_error;
+
+    always @(*) begin
+        expected = history_now;
+        if (CHECK_TAP == 1) begin
+            expected = history[1];
+        end else if (CHECK_TAP == 2) begin
+            expected = history[2];
+        end else if (CHECK_TAP >= 3) begin
+            expected = history[3];
+        end
+        for (antenna = 0; antenna < 4; antenna = antenna + 1) begin
+            flag_error[antenna] = (expected[4] ? 1'b0 : |flags_now[4 * antenna +: 4])
+                               || (expected[4] && |(expected[3:0] & ~flags_now[4 * antenna +: 4]));
+        end
+    end
+
+    wire check = cycle_count == CHECK_CYCLE;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            history[1] <= 5'd0;
+            history[2] <= 5'd0;
+            history[3] <= 5'd0;
+            flags      <= 16'd0;
+        end else begin
+            if (tick) begin
+                history[1] <= history_now;
+                history[2] <= history[1];
+                history[3] <= history[2];
+            end
+            flags <= check ? 16'd0 : flags_now;
+        end
+    end
+
+    // status, a hardware set wins over a clear
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [11:0] clear_bits = status_clear ? status_mask : 12'h000;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        check_live = check && first_tick && CHECK_TAP <= 3;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            refused      <= 1'b0;
+            cancel_late  <= 1'b0;
+            done         <= 1'b0;
+            symbol_error <= 4'd0;
+        end else begin
+            refused      <= (refused && !clear_bits[2]) || (tick && arm_refuse);
+            cancel_late  <= (cancel_late && !clear_bits[3]) || (tick && cancel_after);
+            done         <= (done && !clear_bits[4]) || (tick && finish);
+            symbol_error <= (symbol_error & ~clear_bits[11:8]) | (check_live ? flag_error : 4'd0);
+        end
+    end
+
+    // outputs
+    assign cycle        = cycle_count;
+    assign fade         = {fade_q[3], fade_q[2], fade_q[1], fade_q[0]};
+    assign copy_now     = enter_ramp && new_valid;
+    assign copy_zero    = !old_valid;
+    assign copy_new     = new_chain;
+    assign copy_old     = old_chain;
+    assign seq_period   = seq_period_q;
+    assign seq_start    = seq_start_q;
+    assign seq_stop     = seq_stop_q;
+    assign sched_status = {4'h0, symbol_error, 3'b000, done, cancel_late, refused, state == STARTED || state == RAMP, state == ARMED};
+    assign symbol_now   = symbol;
+    assign chain_run    = running;
+
+endmodule
