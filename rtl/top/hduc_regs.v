@@ -169,10 +169,11 @@ module hduc_regs (
         end
     end
 
-    // configuration registers
+    // Keep the gate open in reset, so that a reset already asserted when
+    // simulation starts still loads the reset values.
     hduc_clock_gate u_config_gate (
         .clk       (clk),
-        .enable    (config_write),
+        .enable    (config_write || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (config_clk)
     );

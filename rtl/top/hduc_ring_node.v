@@ -374,9 +374,10 @@ module hduc_ring_node (
         end
     end
 
+    // open in reset, as for the core registers
     hduc_clock_gate u_image_gate (
         .clk       (clk),
-        .enable    (store || clear_sched || clear_part),
+        .enable    (store || clear_sched || clear_part || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (image_clk)
     );
