@@ -1,5 +1,7 @@
 // Horsetail-DUC reference model
 
+`timescale 1ns/1ps
+
 package hduc_model_pkg;
 
   localparam int CHAINS = 4;
