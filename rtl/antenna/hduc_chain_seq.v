@@ -74,7 +74,7 @@ module hduc_chain_seq (
         for (g = 0; g < 4; g = g + 1) begin : g_flags
             assign table_active[g] = running[g] && age[5*g +: 5] >= 5'd4;
             assign mix_active[g] = running[g] && age[5*g +: 5] >= 5'd24;
-            assign age_odd[g] = age[5*g];
+            assign age_odd[g] = phase[4*g];
         end
     endgenerate
 
