@@ -1,0 +1,112 @@
+# Horsetail-DUC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+include tools/tools.mk
+
+BUILD := build
+PART := hduc_antenna
+TOP := hduc_top
+BLOCK_DIR := $(abspath $(BUILD)/$(PART)/abstract)
+
+RTL_$(PART) := $(sort $(wildcard rtl/common/*.v) $(wildcard rtl/antenna/*.v))
+RTL_$(TOP) := $(sort $(wildcard rtl/common/*.v) $(wildcard rtl/top/*.v))
+MACROS_$(PART) := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+MACROS_$(TOP) := RM_IHPSG13_1P_256x32_c2_bm_bist
+CLOCKS_$(PART) := core_clk
+CLOCKS_$(TOP) := core_clk ring_clk
+ABSTRACT := $(BUILD)/$(PART)/abstract/$(PART).lef \
+    $(foreach corner,slow typ fast,$(BUILD)/$(PART)/abstract/$(PART)_$(corner).lib)
+STAGES := 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swap \
+    5_grid:grid 6_place_global:place_global 7_place_detail:place_detail
+FLOW_COMMON := flow/common.tcl
+
+.PHONY: all place ci equivalence partition top check-floorplan check-floorplan-fails early pictures clean FORCE
+
+all: place check-floorplan pictures
+
+place: $(BUILD)/$(TOP)/7_place_detail.odb
+partition: $(BUILD)/$(PART)/7_place_detail.odb $(ABSTRACT)
+top: $(BUILD)/$(TOP)/7_place_detail.odb
+
+# Write a stamp of its inputs' contents, and touch it only when they change
+# A stage then reruns only when the content of something it reads has changed.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# Synthesis of a level
+$(BUILD)/$(PART)/synth.stamp: $(RTL_$(PART)) tools/synth.tcl tools/tools.mk flow/$(PART).tcl constraints/$(PART).sdc FORCE
+	$(stamp)
+$(BUILD)/$(TOP)/synth.stamp: $(RTL_$(TOP)) tools/synth.tcl tools/tools.mk flow/$(TOP).tcl constraints/$(TOP).sdc \
+    $(BUILD)/$(PART)/abstract/$(PART).lef $(BUILD)/$(PART)/abstract/$(PART)_slow.lib FORCE
+	$(stamp)
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	rm -rf $(@D)/stages
+	$(call SYNTHESIZE,$*,$(@D),$(RTL_$*)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
+	cp $(@D)/synth_cells.txt runs/$*.synth_cells.txt
+
+# Layout stages of a level, each reading the database of the one before
+define layout_stage
+$(BUILD)/%/$(1).stamp: $(2) flow/$(3).tcl $(FLOW_COMMON) flow/%.tcl constraints/%.sdc tools/tools.mk $(4) FORCE
+	$$(stamp)
+$(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).stamp
+	rm -f $$(@D)/$(1).figures
+	$$(call LAYOUT,$$*,$$(@D),flow/$(3).tcl) > $$(@D)/$(1).log 2>&1 || { tail -30 $$(@D)/$(1).log; exit 1; }
+	grep "^FIGURE" $$(@D)/$(1).log || true
+endef
+$(eval $(call layout_stage,1_floorplan,$(BUILD)/%/synth.v,floorplan,))
+$(eval $(call layout_stage,2_macros,$(BUILD)/%/1_floorplan.odb,macros,))
+$(eval $(call layout_stage,3_pins,$(BUILD)/%/2_macros.odb,pins,flow/$(TOP).north_pins))
+$(eval $(call layout_stage,4_scan_swap,$(BUILD)/%/3_pins.odb,scan_swap,))
+$(eval $(call layout_stage,5_grid,$(BUILD)/%/4_scan_swap.odb,grid,))
+$(eval $(call layout_stage,6_place_global,$(BUILD)/%/5_grid.odb,place_global,flow/scan_stitch.tcl flow/checks.tcl))
+$(eval $(call layout_stage,7_place_detail,$(BUILD)/%/6_place_global.odb,place_detail,flow/checks.tcl))
+
+# Partition abstract, each corner's timing view in a session of its own
+$(BUILD)/$(PART)/abstract/$(PART)_%.lib: $(BUILD)/$(PART)/7_place_detail.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(call LAYOUT,$(PART),$(BUILD)/$(PART),flow/abstract.tcl,$*) > $(BUILD)/$(PART)/abstract_$*.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(PART)/abstract_$*.log; exit 1; }
+$(BUILD)/$(PART)/abstract/$(PART).lef: $(BUILD)/$(PART)/abstract/$(PART)_slow.lib
+	test -s $@
+
+# Equivalence of the partition's placed netlist with its RTL
+equivalence: $(BUILD)/$(PART)/6_place_global.odb
+	$(call EQUIVALENCE,$(PART),$(BUILD)/$(PART)/6_place_global.v,$(RTL_$(PART)),$(BUILD)/$(PART)/stages)
+
+# Flow of the partition through global placement, then the proof, for every landing
+ci: $(BUILD)/$(PART)/6_place_global.odb equivalence
+
+# Checks of the placed designs against the floorplan and scan targets
+check-floorplan: $(BUILD)/$(PART)/7_place_detail.odb $(BUILD)/$(TOP)/7_place_detail.odb
+	$(call CHECK_FLOORPLAN,$(PART),$(BUILD)/$(PART))
+	$(call CHECK_FLOORPLAN,$(TOP),$(BUILD)/$(TOP))
+
+# Show that the checker fails on a rotated RAM
+check-floorplan-fails:
+	@mkdir -p $(BUILD)
+	@if $(call CHECK_FLOORPLAN,$(PART),tests/cases/floorplan_rotated_ram) > $(BUILD)/check_floorplan_fails.log 2>&1; then \
+	    echo "check-floorplan-fails: the checker passed a rotated RAM"; exit 1; fi
+	@grep "^FAIL" $(BUILD)/check_floorplan_fails.log
+	@grep -q "rotated by 90 degrees" $(BUILD)/check_floorplan_fails.log
+	@echo "check-floorplan-fails: the checker failed on the bad layout, as it must"
+
+# Pictures of the placed levels
+pictures: runs/$(PART).png runs/$(TOP).png
+runs/%.png: $(BUILD)/%/7_place_detail.odb flow/picture.tcl
+	$(call PICTURE,$*,$(BUILD)/$*,$@) > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
+
+# Early sign-off of the constraints on the placed DEF of each level
+early: $(BUILD)/$(PART)/7_place_detail.odb $(BUILD)/$(TOP)/7_place_detail.odb
+	signoff run signoff/$(PART).toml --early $(BUILD)/$(PART)/7_place_detail.def
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/7_place_detail.def
+
+clean:
+	rm -rf $(BUILD)/$(PART) $(BUILD)/$(TOP)

@@ -1,0 +1,92 @@
+# Stage set-up
+
+proc flow_setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "flow: $name is not set"
+    }
+    return $::env($name)
+}
+
+set level [flow_setting FLOW_LEVEL]
+set build [flow_setting FLOW_BUILD]
+set kit_dir [flow_setting KIT_DIR]
+set sram_dir [flow_setting SRAM_DIR]
+set platform_dir [flow_setting PLATFORM_DIR]
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/$level.tcl
+
+# Keep the thread count fixed, so that runs repeat
+set_thread_count [flow_setting THREADS]
+
+# Liberty names of each corner
+set stdcell_corner [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
+set sram_corner [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
+
+proc read_views {} {
+    global kit_dir sram_dir corner stdcell_corner sram_corner macros blocks
+    read_liberty $kit_dir/lib/sg13g2_stdcell_[dict get $stdcell_corner $corner].lib
+    foreach macro $macros {
+        read_liberty $sram_dir/lib/${macro}_[dict get $sram_corner $corner].lib
+    }
+    foreach block $blocks {
+        read_liberty [flow_setting BLOCK_DIR]/${block}_$corner.lib
+    }
+}
+
+proc read_layers {} {
+    global kit_dir sram_dir macros blocks
+    read_lef $kit_dir/lef/sg13g2_tech.lef
+    read_lef $kit_dir/lef/sg13g2_stdcell.lef
+    foreach macro $macros {
+        read_lef $sram_dir/lef/$macro.lef
+    }
+    foreach block $blocks {
+        read_lef [flow_setting BLOCK_DIR]/$block.lef
+    }
+}
+
+# Stop at a query of the constraints that matches nothing
+proc strict_queries {} {
+    foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        if {[info commands ::loose_$query] ne ""} continue
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::loose_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+}
+
+proc read_constraints {} {
+    global level mode
+    strict_queries
+    set ::env(HDUC_MODE) $mode
+    read_sdc $::flow_dir/../constraints/$level.sdc
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::dont_use
+}
+
+# Open the previous stage's database with its views and constraints
+proc open_stage {name} {
+    read_views
+    read_db $::build/$name.odb
+    read_constraints
+    set_routing_layers -signal $::signal_layers
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}
+
+# Record a figure of the stage, a line each
+proc record {stage key value} {
+    set file [open $::build/$stage.figures a]
+    puts $file "$key $value"
+    close $file
+    puts "FIGURE $stage $key $value"
+}

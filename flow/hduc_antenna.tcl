@@ -1,0 +1,56 @@
+# Antenna partition settings
+
+# Views and cells
+set macros {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set blocks {}
+set dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+    sg13g2_nor3_1 sg13g2_nor4_1 sg13g2_mux4_1
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set mode func
+
+# Synthesis
+# Scan flops come from the flop swap after the floorplan, not from synthesis.
+set synthesis_dont_use {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
+set resets {core_rst_n}
+
+# Floorplan
+set utilization 54.0
+set least_core_width 950.0
+set core_margin 4.8
+set core_margin_y 7.56
+set channel 20.0
+set site CoreSite
+
+# Macros
+set coefficient_ram RM_IHPSG13_1P_256x32_c2_bm_bist
+set state_ram RM_IHPSG13_1P_64x64_c2_bm_bist
+set state_new_pattern *new*
+set state_old_pattern *old*
+set macro_halo {10.0 20.0}
+set interface_depth 120.0
+set state_new_height 0.55
+set least_state_gap 100.0
+
+# Pins
+set pin_layer Metal4
+set pin_side top
+
+# Power grid
+set rail_width 0.44
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 8.0
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+
+# Scan
+set scan_groups {core_clk {0 1 2 3}}
+set synchronizer_pattern {}
+
+# Placement
+set place_density 0.68
+
+# Routing
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5

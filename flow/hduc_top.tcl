@@ -1,0 +1,54 @@
+# Top-level settings
+
+# Views and cells
+set macros {RM_IHPSG13_1P_256x32_c2_bm_bist}
+set blocks {hduc_antenna}
+set dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+    sg13g2_nor3_1 sg13g2_nor4_1 sg13g2_mux4_1
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set mode func
+
+# Synthesis
+# Scan flops come from the flop swap after the floorplan, not from synthesis.
+set synthesis_dont_use {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
+set resets {core_rst_n ring_rst_n}
+
+# Floorplan
+set aspect_ratio 2.5
+set core_margin 10.08
+set core_margin_y 11.34
+set channel 20.0
+set site CoreSite
+
+# Macros
+set partition_pattern u_ant*
+set table_ram RM_IHPSG13_1P_256x32_c2_bm_bist
+set partition_halo {10.0 10.0 10.0 5.0}
+set macro_halo {10.0 20.0}
+set table_depth 60.0
+
+# Pins
+set pin_layer Metal4
+set side_pin_layer Metal3
+set north_order [file join [file dirname [info script]] hduc_top.north_pins]
+set west_ports {ring_clk ring_rst_n ring_in_data[*] ring_in_valid test_mode scan_en scan_in[*]}
+set east_ports {ring_out_data[*] ring_out_valid scan_out[*]}
+
+# Power grid
+set rail_width 0.44
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 8.0
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+
+# Scan
+set scan_groups {core_clk {16 17 18} ring_clk {19}}
+set synchronizer_pattern {*first*}
+
+# Placement
+set place_density 0.45
+
+# Routing
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5

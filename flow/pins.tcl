@@ -1,0 +1,57 @@
+# Pin placement
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 2_macros
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+proc port_names {patterns} {
+    lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }]
+}
+
+if {$level eq "hduc_antenna"} {
+    # Put every signal port on the north edge, under the top strip
+    set signals [lmap bterm [$block getBTerms] {
+        expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
+    }]
+    set_io_pin_constraint -pin_names $signals -region $pin_side:*
+    place_pins -hor_layers Metal3 -ver_layers $pin_layer -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+} else {
+    # Read the sample router's order of the north edge
+    set file [open $north_order]
+    set north {}
+    foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend north $line
+    }
+    close $file
+    if {[llength [lsort -unique $north]] != [llength $north]} {
+        error "pins: the north order names a port twice"
+    }
+
+    # Space the north pins evenly on the cells' track grid, west to east
+    set left [expr {[$die xMin] / double($dbu) + 40.0}]
+    set right [expr {[$die xMax] / double($dbu) - 40.0}]
+    set pitch [expr {floor(($right - $left) / ([llength $north] - 1) / 0.48) * 0.48}]
+    set top [expr {[$die yMax] / double($dbu)}]
+    set x [expr {$left + (($right - $left) - $pitch * ([llength $north] - 1)) / 2}]
+    set x [expr {round($x / 0.48) * 0.48 + 0.24}]
+    foreach name $north {
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "pins: $name of the north order is no port"
+        }
+        place_pin -pin_name $name -layer $pin_layer -location [list $x $top] -force_to_die_boundary
+        set x [expr {$x + $pitch}]
+    }
+    record pins north_pitch_um [format %.2f $pitch]
+
+    # Put the ring input, clock, reset and test inputs on the west edge, ring and scan outputs on the east edge
+    set_io_pin_constraint -pin_names [port_names $west_ports] -region left:*
+    set_io_pin_constraint -pin_names [port_names $east_ports] -region right:*
+    place_pins -hor_layers $side_pin_layer -ver_layers $pin_layer -corner_avoidance 20 -min_distance 4 -min_distance_in_tracks
+}
+
+save_stage 3_pins
