@@ -1,0 +1,79 @@
+{
+  "top": "hduc_top",
+  "files": [
+    "rtl/common/*.v",
+    "rtl/antenna/*.v",
+    "rtl/top/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.233,
+      "target_ns": 7.233
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hduc_tb",
+    "files": [
+      "tb/hduc_model.sv",
+      "tb/hduc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": {
+      "workload": "+test=workload",
+      "handover": "+test=handover",
+      "chains": "+test=chains",
+      "ingress": "+test=ingress",
+      "regs": "+test=regs",
+      "errors": "+test=errors",
+      "reset_core": "+test=reset_core",
+      "reset_ring": "+test=reset_ring",
+      "reset_sweep": "+test=reset_sweep",
+      "timebase": "+test=timebase",
+      "coef": "+test=coef"
+    }
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/hduc_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hduc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_egress_cycles_per_sample",
+    "claimed": 9.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
