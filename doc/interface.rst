@@ -4,12 +4,39 @@ Horsetail-DUC interface
 
 Horsetail-DUC has two levels that you can verify at their ports. The top level ``hduc_top`` connects to the
 sample router on its north edge, to the register ring on its west and east edges and to the clock, reset and test
-pins. Each antenna partition ``hduc_antenna`` connects only to the top. This document gives every port and
-register of both levels, the handshakes, the packet format, the behaviour under each reset, and the outcome
-wherever two requests meet on one register or resource. The arithmetic and the time base that the ports carry are
-given in the design specification.
+pins. Each antenna partition ``hduc_antenna`` connects only to the top. The arithmetic and the time base that
+the ports carry are given in the design specification.
 
 All cycle counts are in ``core_clk`` cycles unless a ``ring_clk`` cycle is named. A period is 9 core cycles.
+
+
+Core time base at the pins
+==========================
+
+Pin-level cycles are counted as rising edges of ``core_clk`` after ``core_rst_n`` rises at the pin. Edge 1 is the
+first rising edge after the rise, and the cycle that ends with edge e is called cycle e. The reset synchronizer
+releases the core after edge 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Cycle
+   * - period p at the partition's pins (``seq_period`` = 1 in its first cycle)
+     - cycles 20 + 9p to 28 + 9p
+   * - period p at the top's ingress pins
+     - cycles 18 + 9p to 26 + 9p
+   * - oscillator value of slot s (s = 0 to 7) for period p at the partition's pins
+     - cycle 11 + 9p + s
+   * - ``seq_start`` and ``seq_stop`` for period p at the partition's pins
+     - with ``seq_period`` of period p
+
+The top's ingress period runs two cycles ahead of the partition's, because a sample at the pins in cycle e is in
+the partition's input register after edge e + 2. A sample that crosses the ingress pins in period p therefore
+reaches the partition in period p. The rules of the section Ingress count periods at the ingress pins. Slot s of
+the oscillator carries the cosine (s even) or the sine (s odd) of chain s/2, and the ninth cycle of every period
+has ``osc_valid`` = 0.
 
 
 Top-level ports
@@ -231,8 +258,14 @@ The ring carries 16-bit words with a valid bit on ``ring_clk``. The node forward
 Packet format
 -------------
 
-A packet is three words in consecutive valid cycles. Packets can follow each other back to back. If valid drops
-in the middle of a packet, the packet is aborted: it is forwarded unchanged and not executed.
+A packet is three words in consecutive valid cycles. A packet starts with the first valid word after an invalid
+cycle or after a complete packet, so packets can follow each other back to back. If valid drops in the middle of
+a packet, the packet is aborted. It is forwarded unchanged and not executed.
+
+The node decides on a packet when its header word leaves for the output flop, so the header already carries done
+or error. A write is executed in that cycle. A read takes the register value in that cycle, and the value
+replaces the D word as it passes two cycles later. The first word that arrives after a ring reset starts a
+packet, so a packet that was cut by the end of a ring reset is misframed. Keep the ring idle across a ring reset.
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +308,48 @@ Ordering rules
   core applies them in that order. A write is posted: done means that the node accepted it, not that the core has
   applied it.
 * Status that the core changes itself (SCHED_STATUS, SYMBOL_NOW, CHAIN_RUN and each PART_STATUS) reaches the
-  image by a snapshot handshake that repeats continuously. A read returns the latest snapshot.
-* A w1c write to SCHED_STATUS is applied in the core. A read shows the cleared bits once a snapshot taken after
-  the core applied the clear has arrived.
+  image by a snapshot handshake that repeats continuously. A read returns the latest snapshot, which is at most
+  about 1 us old. After an event, wait 2 us before you read the status that it changes.
+* A w1c write to SCHED_STATUS or PART_STATUS clears the bits in the image at once and in the core when the core
+  executes it. Snapshot words taken before the core executed the clear are ignored for that register, so a read
+  never shows a cleared bit again unless the core has set it since.
+
+Status snapshot
+---------------
+
+The core sends one register word per request and acknowledge handshake, about one word every 100 to 120 ns. The
+first pass after either reset carries every readable register, and its last word marks the snapshot valid
+(RING_STATUS[2]). A full pass takes about 3 us, and core accesses are refused until it ends. Later passes carry
+only the status that the core changes itself and take about 0.8 us each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Index
+     - Register
+     - Pass
+   * - 0 to 7
+     - FREQ_LO[0], FREQ_HI[0] to FREQ_LO[3], FREQ_HI[3]
+     - first only
+   * - 8 to 11
+     - GAIN[0] to GAIN[3]
+     - first only
+   * - 12 to 16
+     - SYM_LEN, SYM_LONG_LEN, SYM_LONG_EVERY, HO_CHAINS, HO_SYMBOL
+     - first only
+   * - 17 to 19
+     - SCHED_STATUS, SYMBOL_NOW, CHAIN_RUN
+     - every pass
+   * - 20 to 23
+     - CHAIN_CFG[0] to CHAIN_CFG[3]
+     - first only
+   * - 24 to 27
+     - PART_STATUS of antennas 0 to 3
+     - every pass
+
+The core reads each partition's PART_STATUS on the configuration bus in the cycles that carry no broadcast write,
+one partition after another.
 
 Maximum write rate
 ------------------
@@ -310,6 +382,11 @@ Error marking
    * - unmapped address, or a read of a write-only table or coefficient address
      - error
      - 0
+     -
+   * - write to a read-only register (SYMBOL_NOW, CHAIN_RUN, NODE_ID), to 0x1400 to 0x1FFF, or to a partition
+       address other than CHAIN_CFG, PART_STATUS and COEF
+     - error
+     -
      -
    * - core register, while the core is in reset or before the first snapshot after either reset
      - error
@@ -439,7 +516,8 @@ registers live in ``ring_clk``.
 
 FREQ_LO and TABLE_LO are held apart, so a low half that is never followed by its high half changes nothing. The
 frequency word applies to the phase accumulator from the period after the core applies the FREQ_HI write. A write
-to a symbol register while the time base runs takes effect at the next symbol boundary.
+to a symbol register while the time base runs takes effect at the next symbol boundary, where the scheduler
+latches all three. SYM_LONG_EVERY = 1 makes every symbol long, and SYM_LONG_EVERY = 0 makes only symbol 0 long.
 
 Table writes
 ------------
@@ -452,8 +530,11 @@ period on use the new entry.
 Handover commands
 -----------------
 
-Write HO_CHAINS and HO_SYMBOL first, then HO_CTRL.arm. The scheduler samples commands once per period, and a
-command written in a period is acted on in the next.
+Write CHAIN_CFG of the new chain, HO_CHAINS and HO_SYMBOL first, then HO_CTRL.arm. The scheduler collects
+commands during a period and acts on them at its end, so a command written in period n acts on period n + 1. It
+starts the new chain when the time base is in symbol S-1 at position L(S-1) - C_t, with C_t taken from the new
+chain's type in CHAIN_CFG at that moment. An arm that arrives after that position waits until the symbol counter
+comes round to S-1 again, 65,536 symbols later, so arm at least one period before it.
 
 .. list-table::
    :header-rows: 1
@@ -462,20 +543,24 @@ command written in a period is acted on in the next.
    * - Command and state
      - Outcome
    * - arm, nothing armed or in progress, new chain not running, old chain running
-     - armed. The new chain starts in period B(S) - C_t, the ramp runs from B(S) to B(S) + 63, the old chain
-       is released in B(S) + 64, and done is set.
-   * - arm while a handover is armed or in progress
+     - armed (SCHED_STATUS[0]) until the start. The new chain starts in period B(S) - C_t, and in progress
+       (SCHED_STATUS[1]) holds from then to the end of the ramp. The ramp runs from B(S) to B(S) + 63, the old
+       chain is released in B(S) + 64, and done (SCHED_STATUS[4]) is set in that period.
+   * - arm while a handover is armed or in progress, or a second arm in the same period
      - refused, SCHED_STATUS.refused set. The first handover goes on.
-   * - arm with a new chain that is already running, or an old chain that is not running
+   * - arm with neither chain valid, with new and old the same chain, with a new chain that is already running,
+       or with an old chain that is not running
      - refused, SCHED_STATUS.refused set
    * - cancel before the new chain has started
      - the armed handover is removed, armed clears, and no chain starts
+   * - arm and cancel in one write
+     - the cancel is applied first, so the write replaces an armed handover with the new one
    * - cancel after the new chain has started
      - ignored, SCHED_STATUS.cancel_late set. The handover runs to its end.
    * - add (new_valid = 1, old_valid = 0)
      - the new chain starts as above with its phase at 0 at B(S)
    * - remove (new_valid = 0, old_valid = 1)
-     - the old chain ramps down from B(S) and is released at B(S) + 64
+     - the old chain ramps down from B(S) and is released at B(S) + 64. In progress holds from B(S).
 
 Symbol check
 ------------
@@ -606,6 +691,9 @@ can be asserted alone, and both can be asserted together in any order.
 The minimum length of each reset, alone or together with the other, is 16 ``ring_clk`` cycles (320 ns). Both
 clocks must run during the reset. The design specification derives this length.
 
+Every write whose packet came back with done is either executed exactly once or reported in RING_STATUS[0],
+whichever reset comes and in whatever cycle.
+
 Core reset alone
 ----------------
 
@@ -631,12 +719,14 @@ Core reset alone
        error and RING_STATUS[0] set, from the ring domain's sight of the reset until the first snapshot after
        the release.
    * - write FIFO
-     - the core end is cleared. The ring end is blocked by the synchronized core reset and then cleared, so a
-       write posted before the reset is either applied before it or never, and is never applied twice.
+     - the core end is cleared at once. Two to three ``ring_clk`` cycles later the ring end sees the
+       synchronized core reset, blocks, and is cleared one cycle after that. Writes still in the FIFO are lost,
+       and RING_STATUS[0] is set for them.
    * - snapshot handshake
-     - both ends cleared. The first snapshot after the release carries every readable register.
+     - both ends cleared. After the release the core starts within 2 cycles and sends a full pass.
    * - ring-domain registers and image
-     - keep their values, and the image of core registers is reloaded by the first snapshot
+     - RING_STATUS and NODE_ID keep working. Snapshot valid (RING_STATUS[2]) clears, and the image of core
+       registers is reloaded by the first pass.
 
 Ring reset alone
 ----------------
@@ -653,15 +743,18 @@ Ring reset alone
    * - ring node, image and ring registers
      - reset. RING_STATUS clears.
    * - write FIFO
-     - the ring end is cleared. The core end is blocked by the synchronized ring reset before it is cleared, so
-       no stale or half-written entry is executed.
+     - the ring end is cleared at once. Two to three cycles later the core end sees the synchronized ring reset
+       and stops taking entries, and from the next cycle its pointers are cleared for as long as the reset is
+       seen. No stale or half-written entry is executed. Writes still in the FIFO are lost, and the first pass
+       after the release sets RING_STATUS[0] for them.
    * - snapshot handshake
-     - both ends cleared
+     - both ends cleared. The core sends a full pass once it sees the ring side out of reset.
    * - core, partitions, ingress and egress
      - unaffected. Chains keep transmitting and core registers keep their values.
    * - register access after the release
-     - until the first snapshot after the release, reads of core registers return error and writes to them are
-       refused, with RING_STATUS[0] set. Ring registers answer at once.
+     - until the last word of the first pass (about 3 us), reads of core registers return error and writes to
+       them are refused, with RING_STATUS[0] set. RING_STATUS and NODE_ID answer from the 3rd ``ring_clk``
+       cycle.
 
 Both resets
 -----------

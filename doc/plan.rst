@@ -13,8 +13,8 @@ The block is built on IHP SG13G2 with a 138.24 MHz core clock (7.233 ns). It has
 13 SRAM macros in two levels: four copies of one hardened antenna partition, and a top level that holds the
 oscillators, the handover scheduler, the register ring node and the port registers.
 
-The port and register behaviour that you verify against is in the interface specification. This document gives
-the function, the arithmetic and the sizes and margins behind the implementation.
+You verify the ports and registers against the interface specification. The arithmetic below is the one that
+both the RTL and the testbench's reference model compute.
 
 
 Function
@@ -509,41 +509,66 @@ Oscillator pipeline
 ===================
 
 The value for period n is delivered to the partitions during period n - 1. One table access serves one value
-(the cosine or the sine of one chain), and the pipeline takes a new address in every cycle. From the table
-address register to the partition's input register the value passes these stages:
+(the cosine or the sine of one chain), and the pipeline takes a new address in every cycle. Slot s of a period
+(s = 0 to 7) serves chain s/2, the cosine in even slots and the sine in odd ones. From the table address register
+to the partition's input register the value of slot s passes these stages, each loaded at the end of the cycle
+given:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 50
+   :widths: 10 14 40 36
 
-   * - Cycle
-     - Stage
-     - Note
-   * - 0
-     - table address register
-     - phase plus 2^30 for the cosine, quarter folding
+   * - Stage
+     - Cycle
+     - Register
+     - Contents
    * - 1
-     - SRAM read
-     - 5.2 ns of the period at the slow corner
+     - s
+     - table address register
+     - index from the folded phase (plus 2^30 for the cosine), or the address of the slot 8 write
    * - 2
+     - s + 1
+     - SRAM input latch
+     - table access, data out in the next cycle
+   * - 3
+     - s + 2
      - capture flop beside the macro
-     - no logic before it
-   * - 3, 4
-     - interpolation
-     - slope times fraction, add, sign
-   * - 5, 6
-     - gain multiply
-     - GAIN times FADE, then times the lookup, rounding and saturation
-   * - 7, 8
-     - broadcast register at the source, and one more stage where the wire needs it
-     - up to 1.9 mm to the farthest partition
-   * - 9 or 10
+     - sine and slope entry, no logic before it
+   * - 4
+     - s + 3
+     - slope product
+     - d x frac (16 x 10 bits)
+   * - 5
+     - s + 4
+     - interpolated value and envelope
+     - s + ((d x frac + 512) >>> 10), negated in the lower half wave, and e of the chain
+   * - 6
+     - s + 5
+     - envelope product
+     - value x e (18 x 17 bits)
+   * - 7
+     - s + 6
+     - rounded value
+     - rounded and saturated to 18 bits
+   * - 8
+     - s + 7
+     - broadcast register
+     - source of the die-wide nets to the four partitions
+   * - 9
+     - s + 8
      - partition input register
      - end of the path
 
-The path is 9 or 10 cycles long, which meets the specification's limit of 10 cycles from the table address. The
-register at the source drives the four partitions' nets and nothing else, because these are the die-wide nets that
-the kit update's capacitance increase hits hardest.
+The path from the address register to the partition's input register is 8 cycles, against the specification's
+limit of 10. The two spare cycles can take a repeater register on the broadcast if the wire to the farthest
+partition (up to 1.9 mm) does not fit one period after the kit update. The broadcast register drives the four
+partitions' nets and nothing else, because these die-wide nets take the capacitance increase hardest.
+
+The envelope e_c = (GAIN_c x FADE_c(n)) >> 15 is computed once per period for each chain, in cycle c, by one
+16 x 17 multiplier, and held in a register per chain. The phases advance at the end of cycle 8. Slot 8 writes the
+posted table entry, and the SRAM takes it at the end of cycle 0 of the next period, before that period's first
+lookup. A handover copies phase_old + FREQ_old (or 0 for an add) into the new chain at the end of period
+B(S) - 1, so that phase_new(B(S)) = phase_old(B(S)).
 
 
 Clocks, resets and crossings
@@ -588,34 +613,38 @@ In the surviving domain the synchronized reset of the other domain first blocks 
 writes (ring side) and snapshot captures, and only then clears that end. The incoming Gray pointer is delayed by
 two flops more than the block, so a half-changed pointer never makes a stale entry look valid.
 
-The minimum length of each reset is 16 ``ring_clk`` cycles (320 ns). The parts it has to cover, at the slower
-clock of each step:
+The minimum length of each reset is 16 ``ring_clk`` cycles (320 ns). It has to cover the other domain seeing the
+reset, blocking and clearing its end, and a snapshot handshake in flight settling:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 24 24
 
    * - Step
-     - Cycles
-     - ns
-   * - other domain's synchronizer sees the assertion (ring side, worst case)
-     - 3 ``ring_clk``
-     - 60
+     - Core reset alone
+     - Ring reset alone
+   * - other domain's synchronizer sees the assertion
+     - 2 to 3 ``ring_clk``
+     - 2 to 3 ``core_clk``
    * - block, then clear of that end of the FIFO and the handshake
-     - 2 ``ring_clk``
-     - 40
-   * - one snapshot handshake round trip in flight (request and acknowledge, each through two flops and a
-       register)
-     - 3 ``ring_clk`` + 3 ``core_clk``
-     - 82
-   * - sum
-     -
-     - 182
+     - 1 ``ring_clk``
+     - 1 ``core_clk``
+   * - subtotal
+     - 4 ``ring_clk``, 80 ns
+     - 4 ``core_clk``, 29 ns
+   * - one snapshot word in flight (request through 4 ring flops, acknowledge through 2 core flops)
+     - 120 ns
+     - 120 ns
+   * - total
+     - 200 ns
+     - 149 ns
    * - minimum reset length
-     - 16 ``ring_clk``
-     - 320
+     - 320 ns
+     - 320 ns
 
-The remaining 138 ns are margin. The interface specification gives what each reset does at every port.
+The core reset is the longer case, and 320 ns leaves 120 ns of margin over it. The partitions' pipelines are
+cleared at once by the asynchronous reset and need no clock during it. The interface specification gives what
+each reset does at every port.
 
 
 Test
