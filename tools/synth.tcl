@@ -11,8 +11,8 @@ proc setting {name} {
 set top [setting SYNTH_TOP]
 set out [setting SYNTH_OUT]
 set kit [setting KIT_DIR]
-set sram [setting SRAM_DIR]
 source flow/$top.tcl
+source flow/views.tcl
 file mkdir $out
 
 # Keep the thread count fixed, so that runs repeat
@@ -21,7 +21,7 @@ set_thread_count [setting THREADS]
 # Read the slow corner, standard cells first for the units
 read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
-    read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty [macro_file lib ${macro}_slow_1p08V_125C.lib]
 }
 foreach block $blocks {
     read_liberty [setting BLOCK_DIR]/${block}_slow.lib
@@ -31,7 +31,7 @@ foreach block $blocks {
 read_lef $kit/lef/sg13g2_tech.lef
 read_lef $kit/lef/sg13g2_stdcell.lef
 foreach macro $macros {
-    read_lef $sram/lef/$macro.lef
+    read_lef [macro_file lef $macro.lef]
 }
 foreach block $blocks {
     read_lef [setting BLOCK_DIR]/$block.lef

@@ -5,9 +5,10 @@ THREADS := 6
 export THREADS
 
 # Kit and platform folders, read only
-export KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
-export SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# The cells' views are the platform's, which sign-off reads; SRAMs that it lacks come from the kit.
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export KIT_DIR := $(PLATFORM_DIR)
+export SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # Versions, written into tools/README.rst by hand when they change
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; openroad -version
@@ -32,7 +33,8 @@ CHECK_FLOORPLAN = CHECK_LEVEL=$(1) CHECK_DIR=$(2) BLOCK_DIR=$(BLOCK_DIR) $(OPENR
 # and without the scan outputs, which the RTL ties low and the flow stitches.
 # $(1) level, $(2) netlist, $(3) RTL files, $(4) stages folder of synthesis
 EQ_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(foreach macro,$(MACROS_$(1)),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+    $(foreach macro,$(MACROS_$(1)),$(firstword $(wildcard $(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+        $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib))
 define EQUIVALENCE
 	rm -rf $(realpath $(dir $(2)))/eqcheck
 	mkdir -p $(realpath $(dir $(2)))/eqcheck/inputs
