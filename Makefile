@@ -22,7 +22,7 @@ ABSTRACT := $(BUILD)/$(PART)/abstract/$(PART).lef \
     $(foreach corner,slow typ fast,$(BUILD)/$(PART)/abstract/$(PART)_$(corner).lib)
 STAGES := 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swap \
     5_grid:grid 6_place_global:place_global 7_place_detail:place_detail
-FLOW_COMMON := flow/common.tcl
+FLOW_COMMON := flow/common.tcl flow/views.tcl
 
 .PHONY: all place ci equivalence partition top check-floorplan check-floorplan-fails early pictures clean FORCE
 
@@ -50,7 +50,6 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	rm -rf $(@D)/stages
 	$(call SYNTHESIZE,$*,$(@D),$(RTL_$*)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
-	cp $(@D)/synth_cells.txt runs/$*.synth_cells.txt
 
 # Layout stages of a level, each reading the database of the one before
 define layout_stage

@@ -10,11 +10,11 @@ proc flow_setting {name} {
 set level [flow_setting FLOW_LEVEL]
 set build [flow_setting FLOW_BUILD]
 set kit_dir [flow_setting KIT_DIR]
-set sram_dir [flow_setting SRAM_DIR]
 set platform_dir [flow_setting PLATFORM_DIR]
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/$level.tcl
+source $flow_dir/views.tcl
 
 # Keep the thread count fixed, so that runs repeat
 set_thread_count [flow_setting THREADS]
@@ -24,25 +24,13 @@ set stdcell_corner [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast
 set sram_corner [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 
 proc read_views {} {
-    global kit_dir sram_dir corner stdcell_corner sram_corner macros blocks
+    global kit_dir corner stdcell_corner sram_corner macros blocks
     read_liberty $kit_dir/lib/sg13g2_stdcell_[dict get $stdcell_corner $corner].lib
     foreach macro $macros {
-        read_liberty $sram_dir/lib/${macro}_[dict get $sram_corner $corner].lib
+        read_liberty [macro_file lib ${macro}_[dict get $sram_corner $corner].lib]
     }
     foreach block $blocks {
         read_liberty [flow_setting BLOCK_DIR]/${block}_$corner.lib
-    }
-}
-
-proc read_layers {} {
-    global kit_dir sram_dir macros blocks
-    read_lef $kit_dir/lef/sg13g2_tech.lef
-    read_lef $kit_dir/lef/sg13g2_stdcell.lef
-    foreach macro $macros {
-        read_lef $sram_dir/lef/$macro.lef
-    }
-    foreach block $blocks {
-        read_lef [flow_setting BLOCK_DIR]/$block.lef
     }
 }
 

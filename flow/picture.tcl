@@ -2,16 +2,11 @@
 
 set level $::env(FLOW_LEVEL)
 set build $::env(FLOW_BUILD)
-source [file join [file dirname [file normalize [info script]]] $level.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/$level.tcl
+source $flow_dir/views.tcl
 
-read_lef $::env(KIT_DIR)/lef/sg13g2_tech.lef
-read_lef $::env(KIT_DIR)/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-    read_lef $::env(SRAM_DIR)/lef/$macro.lef
-}
-foreach block $blocks {
-    read_lef $::env(BLOCK_DIR)/$block.lef
-}
+read_layers
 read_def $build/7_place_detail.def
 
 # Show cells, macros, pins and the supply straps, without the rails

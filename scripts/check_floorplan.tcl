@@ -5,6 +5,7 @@ set level $::env(CHECK_LEVEL)
 set folder $::env(CHECK_DIR)
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/$level.tcl
+source $flow_dir/views.tcl
 set faults 0
 
 proc fault {text} {
@@ -17,14 +18,7 @@ proc pass {text} {
 }
 
 # Read the layers, cells and macros, then the placed design
-read_lef $::env(KIT_DIR)/lef/sg13g2_tech.lef
-read_lef $::env(KIT_DIR)/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-    read_lef $::env(SRAM_DIR)/lef/$macro.lef
-}
-foreach block $blocks {
-    read_lef $::env(BLOCK_DIR)/$block.lef
-}
+read_layers
 foreach stage {1_floorplan 7_place_detail} {
     if {![file exists $folder/$stage.def]} {
         fault "$folder/$stage.def is missing"
