@@ -81,7 +81,10 @@ equivalence: $(BUILD)/$(PART)/6_place_global.odb
 	$(call EQUIVALENCE,$(PART),$(BUILD)/$(PART)/6_place_global.v,$(RTL_$(PART)),$(BUILD)/$(PART)/stages)
 
 # Flow of the partition through global placement, then the proof, for every landing
-ci: $(BUILD)/$(PART)/6_place_global.odb equivalence
+# The partition is then legalized, so that the checker holds it to the floorplan and scan targets.
+ci: $(BUILD)/$(PART)/6_place_global.odb equivalence check-floorplan-fails
+	$(MAKE) $(BUILD)/$(PART)/7_place_detail.odb
+	$(call CHECK_FLOORPLAN,$(PART),$(BUILD)/$(PART))
 
 # Checks of the placed designs against the floorplan and scan targets
 check-floorplan: $(BUILD)/$(PART)/7_place_detail.odb $(BUILD)/$(TOP)/7_place_detail.odb

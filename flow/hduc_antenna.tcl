@@ -46,6 +46,7 @@ set top_strap_offset 13.6
 
 # Scan
 set scan_groups {core_clk {0 1 2 3}}
+set scan_flow north
 set synchronizer_pattern {}
 
 # Placement

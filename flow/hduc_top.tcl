@@ -44,6 +44,7 @@ set top_strap_pitch 75.6
 
 # Scan
 set scan_groups {core_clk {16 17 18} ring_clk {19}}
+set scan_flow east
 set synchronizer_pattern {*first*}
 
 # Placement

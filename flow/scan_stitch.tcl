@@ -66,7 +66,40 @@ proc sweep {net} {
     }
 }
 
-# Sort the flops of each clock into rows of strips, west to east and back
+# Order flops in strips 20 um wide, each strip run the other way from the one before
+# The chain runs along the given axis: strips across it follow each other, and flops within a strip alternate in direction.
+proc serpentine {insts along reverse} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [center $inst] x y
+        if {$along eq "y"} {
+            lassign [list $y $x] major minor
+        } else {
+            lassign [list $x $y] major minor
+        }
+        set strip [expr {int($major / 20.0)}]
+        lappend keyed [list $strip [expr {$strip % 2 ? -$minor : $minor}] $inst]
+    }
+    set order [expr {$reverse ? "-decreasing" : "-increasing"}]
+    lmap entry [lsort -integer $order -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# Cut a list into parts of nearly equal length
+proc cut {items count} {
+    set parts {}
+    set total [llength $items]
+    for {set part 0} {$part < $count} {incr part} {
+        lappend parts [lrange $items [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+    }
+    return $parts
+}
+
+proc by_axis {insts axis} {
+    set keyed [lmap inst $insts { list [lindex [center $inst] [expr {$axis eq "x" ? 0 : 1}]] $inst }]
+    lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }
+}
+
+# Collect the flops of each clock
 set flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_cells} continue
@@ -74,20 +107,32 @@ foreach inst [$block getInsts] {
     if {![dict exists $scan_groups $port]} {
         error "scan_stitch: [$inst getName] is clocked from '$port', which has no chains"
     }
-    lassign [center $inst] x y
-    set strip [expr {int($y / 20.0)}]
-    set key [expr {$strip % 2 ? -$x : $x}]
-    dict lappend flops $port [list $strip $key $inst]
+    dict lappend flops $port $inst
 }
 
-dict for {port entries} $flops {
-    set ordered [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $entries]] { lindex $entry 2 }]
+dict for {port insts} $flops {
+    set indexes [dict get $scan_groups $port]
+    set count [llength $indexes]
+
+    # Lay out the chains so that each starts and ends at the edge of its ports
+    # With the ports on the north edge each chain is a column that runs down its west half and up its east half.
+    # With inputs west and outputs east each chain is a band that runs west to east.
+    set chains {}
+    if {$scan_flow eq "north"} {
+        foreach column [cut [by_axis $insts x] $count] {
+            lassign [cut $column 2] west east
+            lappend chains [concat [serpentine $west y 1] [serpentine $east y 0]]
+        }
+    } else {
+        foreach band [cut [by_axis $insts y] $count] {
+            lappend chains [serpentine $band x 0]
+        }
+    }
 
     # Keep each synchronizer's second stage right behind its first, so that no chain ends on a first stage
+    set paired {}
     if {$synchronizer_pattern ne ""} {
-        set paired {}
-        set seconds {}
-        foreach inst $ordered {
+        foreach inst $insts {
             if {![string match $synchronizer_pattern [$inst getName]]} continue
             set net [[$inst findITerm Q] getNet]
             if {$net eq "NULL" || [$net getITermCount] != 2} continue
@@ -95,33 +140,26 @@ dict for {port entries} $flops {
                 if {[$iterm getInst] ne $inst && [[$iterm getMTerm] getName] eq "D"
                         && [[[$iterm getInst] getMaster] getName] in $scan_cells} {
                     dict set paired $inst [$iterm getInst]
-                    lappend seconds [$iterm getInst]
                 }
             }
         }
-        set chained {}
-        foreach inst $ordered {
-            if {$inst in $seconds} continue
-            lappend chained $inst
-            if {[dict exists $paired $inst]} {
-                lappend chained [dict get $paired $inst]
+        set seconds [dict values $paired]
+        set chains [lmap chain $chains {
+            set kept {}
+            foreach inst $chain {
+                if {$inst in $seconds} continue
+                lappend kept $inst
+                if {[dict exists $paired $inst]} {
+                    lappend kept [dict get $paired $inst]
+                }
             }
-        }
-        set ordered $chained
+            set kept
+        }]
         record scan_stitch synchronizers_$port [dict size $paired]
     }
 
-    # Cut the order into chains of nearly equal length and join each to its ports
-    set indexes [dict get $scan_groups $port]
-    set count [llength $indexes]
-    set total [llength $ordered]
-    set start 0
-    for {set chain 0} {$chain < $count} {incr chain} {
-        set index [lindex $indexes $chain]
-        set stop [expr {($chain + 1) * $total / $count}]
-        set members [lrange $ordered $start [expr {$stop - 1}]]
-        set start $stop
-
+    # Join each chain to its ports
+    foreach index $indexes members $chains {
         set scan_in [$block findBTerm "scan_in\[$index\]"]
         set net [$scan_in getNet]
         if {$net eq "NULL"} {
