@@ -1,8 +1,6 @@
 // Handover scheduler and time base
 
-module hduc_sched #(
-    parameter STATUS_LAG = 2
-) (
+module hduc_sched (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -19,6 +17,7 @@ module hduc_sched #(
     input  wire        status_clear,
     input  wire [11:0] status_mask,
     input  wire [15:0] stat_symbol,
+    input  wire [3:0]  egress_valid,
 
     output wire [3:0]  cycle,
     output wire [67:0] fade,
@@ -43,18 +42,10 @@ module hduc_sched #(
 
     localparam [16:0] FULL_SCALE = 17'd32768;
 
-    // Stat_symbol of period p reaches this unit STATUS_LAG + 18 cycles after
-    // the start of round p. Flags are gathered in a window of one period
-    // around that cycle and checked at its last cycle.
-    localparam STATUS_EXPECT = STATUS_LAG + 18;
-    /* verilator lint_off WIDTHTRUNC */
-    localparam [3:0] CHECK_CYCLE = (STATUS_EXPECT + 4) % 9;
-    /* verilator lint_on WIDTHTRUNC */
-    localparam CHECK_TAP     = (STATUS_EXPECT + 4) / 9;
-
     integer chain;
     integer lane;
     integer antenna;
+    integer step;
 
     // period counter
     reg  [3:0]  cycle_count;
@@ -315,44 +306,52 @@ module hduc_sched #(
         end
     end
 
-    // symbol flag check
-    reg  [4:0]  history [1:3];
+    // Symbol flag check. Stat_symbol leaves a partition with its egress
+    // sample, and the first sample after reset is period 0's, so the number
+    // of periods between a period and its sample is taken from that first
+    // sample of antenna 0.
+    reg  [4:0]  history [1:7];
     wire [4:0]  history_now = {position == 16'd0, checked};
+    reg  [3:0]  period_count;
+    reg  [2:0]  sample_lag;
+    reg         lag_known;
     reg  [4:0]  expected;
-    reg  [15:0] flags;
-    wire [15:0] flags_now = flags | stat_symbol;
     reg  [3:0]  flag_error;
 
     always @(*) begin
         expected = history_now;
-        if (CHECK_TAP == 1) begin
-            expected = history[1];
-        end else if (CHECK_TAP == 2) begin
-            expected = history[2];
-        end else if (CHECK_TAP >= 3) begin
-            expected = history[3];
+        if (sample_lag != 3'd0) begin
+            expected = history[sample_lag];
         end
         for (antenna = 0; antenna < 4; antenna = antenna + 1) begin
-            flag_error[antenna] = (expected[4] ? 1'b0 : |flags_now[4 * antenna +: 4])
-                               || (expected[4] && |(expected[3:0] & ~flags_now[4 * antenna +: 4]));
+            flag_error[antenna] = lag_known && egress_valid[antenna]
+                               && ((expected[4] ? 1'b0 : |stat_symbol[4 * antenna +: 4])
+                                || (expected[4] && |(expected[3:0] & ~stat_symbol[4 * antenna +: 4])));
         end
     end
 
-    wire check = cycle_count == CHECK_CYCLE;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            history[1] <= 5'd0;
-            history[2] <= 5'd0;
-            history[3] <= 5'd0;
-            flags      <= 16'd0;
+            for (step = 1; step < 8; step = step + 1) begin
+                history[step] <= 5'd0;
+            end
+            period_count <= 4'd0;
+            sample_lag   <= 3'd0;
+            lag_known    <= 1'b0;
         end else begin
             if (tick) begin
                 history[1] <= history_now;
-                history[2] <= history[1];
-                history[3] <= history[2];
+                for (step = 2; step < 8; step = step + 1) begin
+                    history[step] <= history[step - 1];
+                end
+                if (period_count != 4'd8) begin
+                    period_count <= period_count + 4'd1;
+                end
             end
-            flags <= check ? 16'd0 : flags_now;
+            if (egress_valid[0] && !lag_known && period_count != 4'd8) begin
+                sample_lag <= period_count[2:0];
+                lag_known  <= 1'b1;
+            end
         end
     end
 
@@ -360,7 +359,6 @@ module hduc_sched #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire [11:0] clear_bits = status_clear ? status_mask : 12'h000;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire        check_live = check && first_tick && CHECK_TAP <= 3;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -372,7 +370,7 @@ module hduc_sched #(
             refused      <= (refused && !clear_bits[2]) || (tick && arm_refuse);
             cancel_late  <= (cancel_late && !clear_bits[3]) || (tick && cancel_after);
             done         <= (done && !clear_bits[4]) || (tick && finish);
-            symbol_error <= (symbol_error & ~clear_bits[11:8]) | (check_live ? flag_error : 4'd0);
+            symbol_error <= (symbol_error & ~clear_bits[11:8]) | flag_error;
         end
     end
 

@@ -161,6 +161,7 @@ module hduc_top (
     reg  [63:0]  cfg_rdata_q;
     reg  [3:0]   cfg_rvalid_q;
     reg  [15:0]  stat_symbol_q;
+    reg  [3:0]   egress_valid_q;
 
     hduc_regs u_regs (
         .clk            (core_clk),
@@ -226,6 +227,7 @@ module hduc_top (
         .status_clear   (status_clear),
         .status_mask    (status_mask),
         .stat_symbol    (stat_symbol_q),
+        .egress_valid   (egress_valid_q),
         .cycle          (cycle),
         .fade           (fade),
         .copy_now       (copy_now),
@@ -280,6 +282,15 @@ module hduc_top (
     assign {egr3_data, egr2_data, egr1_data, egr0_data}     = pin_egr_data;
     assign {egr3_valid, egr2_valid, egr1_valid, egr0_valid} = pin_egr_valid;
 
+    // partition side of the port registers
+    wire [127:0] part_ing_data;
+    wire [3:0]   part_ing_valid;
+    wire [11:0]  part_ing_slot;
+    wire [3:0]   part_ing_symbol;
+    wire [3:0]   part_ing_ready;
+    wire [127:0] part_egr_data;
+    wire [3:0]   part_egr_valid;
+
     // partition returns
     wire [63:0] cfg_rdata;
     wire [3:0]  cfg_rvalid;
@@ -291,22 +302,16 @@ module hduc_top (
 
     always @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
-            cfg_rvalid_q  <= 4'd0;
-            stat_symbol_q <= 16'd0;
+            cfg_rvalid_q   <= 4'd0;
+            stat_symbol_q  <= 16'd0;
+            egress_valid_q <= 4'd0;
         end else begin
-            cfg_rvalid_q  <= cfg_rvalid;
-            stat_symbol_q <= stat_symbol;
+            cfg_rvalid_q   <= cfg_rvalid;
+            stat_symbol_q  <= stat_symbol;
+            egress_valid_q <= part_egr_valid;
         end
     end
 
-    // partition side of the port registers
-    wire [127:0] part_ing_data;
-    wire [3:0]   part_ing_valid;
-    wire [11:0]  part_ing_slot;
-    wire [3:0]   part_ing_symbol;
-    wire [3:0]   part_ing_ready;
-    wire [127:0] part_egr_data;
-    wire [3:0]   part_egr_valid;
 
     hduc_port_regs u_port0 (
         .clk             (core_clk),
