@@ -334,108 +334,272 @@ cycle long and never waits for another chain.
 Memory scheme
 -------------
 
-Both state RAMs receive every input sample of every stage. The new RAM is read for the newer half of a delay line
-(x[n] to x[n-K+1]) and the old RAM for the older half (x[n-K] to x[n-2K+1]), so one turn reads one sample of each
-pair from each RAM. A word holds two complex samples. New samples wait in a two-sample staging register and are
-written as one word, with the bit masks writing half words where needed. The staging register also feeds the
-pre-adder, which covers every read of a sample that is not yet written.
+The two state RAMs are mirrors. Every state write goes to both at the same address, and a turn reads one word
+from each, called N and O, so that any two words of a delay line can be read in one turn. A word holds two
+complex samples of one stage's input sequence, x[2w+1] in [63:32] and x[2w] in [31:0], with I in the upper 16
+bits of each half. Note that this differs from the plan, which kept the newer half of each delay line in one RAM
+and the older half in the other. With mirrored RAMs each chain needs one region, and any word can be read as N
+or as O.
 
-The odd output y[2n+1] is the centre-tap sample. It is taken from the staging register or from the word that
-the innermost pair's turn reads, and it costs no turn.
+A turn pre-adds in one of three ways:
 
-Word alignment changes with every input. For an input that completes a word (aligned), the pairs fall into K/2
-turns of two pairs each. For the other parity (misaligned), the outermost pair needs the staging register and the
-innermost pair lies inside one word, where the pre-adder adds the two halves of that word. The coefficient RAM
-holds every stage in both pairings, (c0,c1), (c2,c3), ... and c0, (c1,c2), (c3,c4), ..., so a turn always reads
-exactly the two coefficients it multiplies. A misaligned input costs K/2 + 1 turns.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Mode
+     - Pre-add
+     - Use
+   * - CROSS
+     - N.hi + O.lo and N.lo + O.hi, two pairs
+     - two pairs whose samples lie in two words
+   * - SINGLE
+     - N.lo + O.hi, one pair
+     - the outermost pair of an even input
+   * - HALVES
+     - N.hi + N.lo, one pair
+     - the innermost pair of an even input, whose two samples share one word
+
+An odd input of a 23-tap stage is aligned with the words and takes 3 CROSS turns with the coefficient words
+(c0,c1), (c2,c3) and (c4,c5). An even input takes 4 turns: SINGLE with c0, CROSS with (c1,c2) and (c3,c4), and
+HALVES with c5. A 7-tap stage takes one CROSS turn for an odd input and two (SINGLE with c0, HALVES with c1) for
+an even one. The centre tap y[2n+1] is N.lo of the last aligned turn or N.hi of the HALVES turn, and it bypasses
+the multipliers, so it costs no turn.
+
+An intermediate stage's output pair {centre tap, filtered output} is exactly the next stage's input pair, so every
+stage input word takes one write turn. A result waits for its write turn in one pending register per chain.
 
 Turn budget
 -----------
 
-The frame is 72 cycles, eight output periods. Chain c owns cycles c, c + 4, ..., c + 68 of the frame, which are
-18 turns. In one frame a chain emits 8 output samples, and stage s of a chain of ratio r takes 8 x 2^s / r input
-samples. Half of these are aligned and half misaligned, except that stage 0 of type 2 takes one input per frame,
-which is aligned in every second frame. One write turn stores two input samples of one stage. The count below
-takes the worse parity in every frame:
+The frame is 72 cycles, eight output periods. Chain c owns every fourth cycle, 18 turns a frame. Because 9 is
+one more than 8, a chain's first turn moves by one cycle from period to period. In every period the chain uses
+its first two turns (slots o and o + 4, with o from 0 to 3), and the third turn, which falls in slot 8 in one
+period of four, is left idle. Each chain type runs a fixed program of two turns a period, indexed by the chain's
+phase (period - A - 4) mod 16, so that pops, writes and multiply turns sit at fixed periods from the start.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 22 16 10 10 10
+   :widths: 10 14 18 14 14 14 16
 
    * - Type
-     - Inputs per frame, by stage
-     - Read turns, by stage
+     - Program
+     - Multiply turns
      - Write turns
+     - Idle turns
      - Used
-     - Spare
-     - Of
+     - Pops
    * - 0
-     - 4
-     - 3 + 4 + 3 + 4 = 14
+     - 4 periods
+     - 14
      - 2
-     - 16
      - 2
-     - 18
+     - 16 of 18
+     - periods 0, 2
    * - 1
-     - 2, 4
-     - 7, 6
-     - 1 + 2 = 3
-     - 16
+     - 8 periods
+     - 13
+     - 3
      - 2
-     - 18
+     - 16 of 18
+     - periods 0, 4
    * - 2
-     - 1, 2, 4
-     - 4, 3, 6
-     - 1 + 1 + 2 = 4
-     - 17
-     - 1
-     - 18
+     - 16 periods
+     - 13, then 12
+     - 3, then 4
+     - 2
+     - 16 of 18
+     - periods 0, 8
 
-Every configuration fits, and because each chain owns its own cycles, every mix of four chains fits as well. The
-worst mix is four type 2 chains, which uses 68 of the 72 cycles of the state RAMs and leaves the 16 write turns
-and 4 spare turns of the coefficient RAM for shadow writes.
+The counts are per 72-cycle frame. Type 2 runs two different frames in its 16-period program and uses 16 turns in
+each. The plan's count gave type 2 17 turns, because it took the worse parity for stage 0 in every frame. The
+program schedules the aligned and the misaligned input of stage 0 in different frames, so 16 turns suffice.
 
-The coefficient RAM is read only in read turns. A logical coefficient write changes one half word in each of the
-two pairings, so it takes two coefficient RAM writes. The interface allows one logical write every 16 core cycles
-sustained, which is 4.5 logical writes or 9 RAM writes per frame. The worst mix leaves 20 free coefficient RAM
-cycles per frame, so the 4-entry write buffer drains faster than it fills.
+Every configuration fits, and because each chain uses only its own turns, every mix of four chains fits as well.
+The programs, by period of the chain's phase (pops come in turn 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Period
+     - Turn 0
+     - Turn 1
+   * - **Type 0**
+     -
+     -
+   * - 0
+     - write stage 0, pop
+     - stage 0 even, SINGLE c0
+   * - 1
+     - stage 0 even, CROSS (c1,c2)
+     - stage 0 even, CROSS (c3,c4)
+   * - 2
+     - stage 0 even, HALVES c5, pop
+     - stage 0 odd, CROSS (c0,c1)
+   * - 3
+     - stage 0 odd, CROSS (c2,c3)
+     - stage 0 odd, CROSS (c4,c5)
+   * - **Type 1**
+     -
+     -
+   * - 0
+     - stage 1 odd, CROSS (c0,c1), pop
+     - stage 0 odd, CROSS (c0,c1)
+   * - 1
+     - stage 0 odd, CROSS (c2,c3)
+     - stage 0 odd, CROSS (c4,c5)
+   * - 2
+     - stage 1 even, SINGLE c0
+     - stage 1 even, HALVES c1
+   * - 3
+     - write stage 1
+     - stage 1 odd, CROSS (c0,c1)
+   * - 4
+     - stage 0 even, SINGLE c0, pop
+     - stage 0 even, CROSS (c1,c2)
+   * - 5
+     - stage 0 even, CROSS (c3,c4)
+     - stage 0 even, HALVES c5
+   * - 6
+     - stage 1 even, SINGLE c0
+     - stage 1 even, HALVES c1
+   * - 7
+     - write stage 1
+     - write stage 0
+   * - **Type 2**
+     -
+     -
+   * - 0
+     - stage 2 odd, CROSS (c0,c1), pop
+     - stage 0 odd, CROSS (c0,c1)
+   * - 1
+     - stage 0 odd, CROSS (c2,c3)
+     - stage 0 odd, CROSS (c4,c5)
+   * - 2
+     - stage 2 even, SINGLE c0
+     - stage 2 even, HALVES c1
+   * - 3
+     - write stage 1
+     - stage 1 odd, CROSS (c0,c1)
+   * - 4
+     - stage 2 odd, CROSS (c0,c1)
+     - write stage 2
+   * - 5
+     - stage 1 even, SINGLE c0
+     - stage 1 even, HALVES c1
+   * - 6
+     - stage 2 even, SINGLE c0
+     - stage 2 even, HALVES c1
+   * - 7
+     - write stage 2
+     - stage 1 odd, CROSS (c0,c1)
+   * - 8
+     - stage 2 odd, CROSS (c0,c1), pop
+     - write stage 0
+   * - 9
+     - stage 2 even, SINGLE c0
+     - stage 2 even, HALVES c1
+   * - 10
+     - stage 0 even, SINGLE c0
+     - write stage 2
+   * - 11
+     - stage 0 even, CROSS (c1,c2)
+     - stage 0 even, CROSS (c3,c4)
+   * - 12
+     - stage 0 even, HALVES c5
+     - stage 2 odd, CROSS (c0,c1)
+   * - 13
+     - write stage 1
+     - stage 1 even, SINGLE c0
+   * - 14
+     - stage 1 even, HALVES c1
+     - stage 2 even, SINGLE c0
+   * - 15
+     - stage 2 even, HALVES c1
+     - write stage 2
+
+The schedule table in the RTL is generated from these programs by the engine schedule script, which also
+simulates the table bit-exact against a reference stage and checks the distances below.
 
 Pipeline and read-after-write
 -----------------------------
 
-A chain's consecutive turns are 4 cycles apart. A word that a write turn stores is read back no earlier than the
-same chain's next turn, so a write is always visible to the next read. A sample that is not yet in a RAM word is
-still in the staging register, which the pre-adder reads instead. A stage output y[2n] is ready only after the
-read, pre-add, multiply and accumulate pipeline of the turn that completes it. The next stage must not read that
-sample before it is in its staging register, and the spare turns of a frame give the schedule the room to keep
-that distance.
-
-The per-turn schedule of every configuration, the read-after-write distance of every stage boundary and the
-latency of each configuration are given in the table of the section Engine schedule below.
-
-Engine schedule
----------------
+A result is visible 8 cycles after its last turn is decoded: decode, RAM read, capture, pre-add, multiply, pair
+sum, accumulate and round. A RAM write completes at the edge that ends its issue cycle, so a read in any later
+turn of the same chain sees it. Every read names a word written in an earlier turn of the same chain. The
+distances in the schedule, taken over the four possible cycle offsets of a chain:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 16 42 42
 
-   * - Item
-     - Value
-   * - turn order per configuration over the 72-cycle frame
-     - given by the engine's schedule table in the RTL
-   * - read-after-write distance between stages
-     - given by the engine's schedule table in the RTL
-   * - latency from consumption of input i to the mix of z[r i]
-     - 20 periods by the chain timing rules, for every type
+   * - Type
+     - Last multiply turn of a result to its write turn (at least 8)
+     - Write of a word to its first read (at least 1 cycle)
+   * - 0
+     - no intermediate stage
+     - 112 cycles
+   * - 1
+     - 12 cycles
+     - stage 0: 40, stage 1: 24 cycles
+   * - 2
+     - 8 cycles
+     - stage 0: 12, stage 1: 4, stage 2: 12 cycles
+
+The pending register holds one result per chain, so each intermediate result's write turn must also come before
+the next intermediate result is complete. The schedule script checks both bounds for every phase offset.
+
+Latency
+-------
+
+Each stage starts at a fixed compute index relative to the pops, chosen by the schedule script: the least lag
+that the writes allow for an intermediate stage, and the most lag that still meets every mix deadline for the
+final stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Type
+     - First compute index per stage
+     - Outputs dropped before z[0]
+     - Worst slack to the mixer's read
+   * - 0
+     - -8
+     - 8 pairs
+     - 12 cycles
+   * - 1
+     - -3, -9
+     - 9 pairs
+     - 8 cycles
+   * - 2
+     - -1, -3, -9
+     - 9 pairs
+     - 3 cycles
+
+Each chain has a 2-pair output FIFO, and the mixer reads z[j] in period A + 24 + j (the low half for even j), in
+internal slot 5 + c for chain c. Consumption of input i in period A + 4 + r i and the mix of z[j] in period
+A + 24 + j are thus exact for every type. Symbol flags travel in a 16-bit shift register per chain at the input
+rate. The flag of input i is seen at the pop of input i + q (q = 15, 11 and 9 for r = 2, 4 and 8) and leaves one
+period later. That is period A + 24 + r i + gd, because r q + 1 = 20 + gd for every type.
+
+Coefficient writes
+------------------
+
+The coefficient RAM is free in write turns and idle turns. A logical write of c1 to c4 of a 23-tap stage changes
+one half word in each pairing and takes two masked RAM writes. Every other logical write takes one. The worst
+mix for the coefficient RAM is four type 0 chains, which leave 16 free cycles a frame. The interface allows a
+burst of 4 logical writes and then one every 16 cycles, which is at most 9 RAM writes a frame. The schedule script
+drove that pattern through the 4-entry buffer over 3,000 random mixes and phases, with a peak of 4 entries and
+no overflow. The margin is thin, because the fifth write of such a burst finds one entry free.
 
 
 Memories
 ========
 
-Every partition has three SRAMs and the top one. All are single-port macros with a one-cycle read. The read
-data is valid in the cycle after the read and is captured in a flop beside the macro's pins with no logic in
-between.
+Every partition has three SRAMs and the top one. All are single-port macros with a one-cycle read. The read data
+is valid in the cycle after the read and is captured in a flop beside the macro's pins with no logic in between.
 
 .. list-table::
    :header-rows: 1
@@ -445,18 +609,18 @@ between.
      - Macro
      - Level
      - Contents
-   * - state RAM new
+   * - state RAM N
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - partition
-     - newer half of every delay line, two complex samples a word
-   * - state RAM old
+     - delay lines of all chains, two complex samples a word
+   * - state RAM O
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - partition
-     - older half of every delay line, same packing
+     - mirror of state RAM N
    * - coefficient RAM
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - partition
-     - active and shadow banks, two 16-bit coefficients a word, both pairings of every stage
+     - two banks of coefficients, two 16-bit coefficients a word
    * - oscillator table
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - top
@@ -465,18 +629,62 @@ between.
 Use of the state RAMs
 ---------------------
 
-A stage of K pairs keeps a circular buffer of K + 1 words in each state RAM. The buffer holds the 2K samples of
-the delay line and the word being assembled in the staging register. A 23-tap stage takes 7 words and a 7-tap
-stage 3 words, so a chain of type 0 needs 7, type 1 needs 10 and type 2 needs 13 words. Four type 2 chains take
-52 of the 64 words.
+Chain c owns words 16c to 16c + 15 (address {chain, local[3:0]}). Each stage has a ring of a power-of-two number
+of words:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 20 16
+
+   * - Type
+     - Stage 0 ring
+     - Stage 1 ring
+     - Stage 2 ring
+     - Longest read back
+     - Words used
+   * - 0
+     - 16 words at 0
+     -
+     -
+     - 10
+     - 16 of 16
+   * - 1
+     - 8 words at 0
+     - 4 at 8
+     -
+     - 7, 3
+     - 12 of 16
+   * - 2
+     - 8 words at 0
+     - 4 at 8
+     - 4 at 12
+     - 7, 3, 3
+     - 16 of 16
+
+Each stage keeps a write pointer and a saturating write count per chain, and a read names its word by its
+distance back from the write pointer. A word whose distance exceeds the write count is read as zero. This is how
+a delay line starts at zero when a chain starts, without clearing the RAM.
 
 Use of the coefficient RAM
 --------------------------
 
-The host writes coefficients through the logical address of the interface (bank, chain, stage, index), and the
-partition stores them in both pairings. A 23-tap stage needs at most 7 words (3 for the aligned pairing and 4 for
-the misaligned one) and a 7-tap stage at most 3. A type 2 chain therefore needs at most 13 words a bank, and four
-chains in two banks at most 104 of the 256 words.
+The address is {bank, chain[1:0], stage[1:0], word[2:0]} and the data {first coefficient [31:16], second
+[15:0]}:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Stage
+     - Words
+   * - 23-tap (stage 0)
+     - 0 (c0,c1), 1 (c2,c3), 2 (c4,c5), 3 (c1,c2), 4 (c3,c4)
+   * - 7-tap (stages 1 and 2)
+     - 0 (c0,c1)
+
+SINGLE turns use the first half of a word and HALVES turns the second, so c0 and c5 need no words of their own.
+Two banks of four chains use 56 of the 256 words. The host writes coefficients through the logical address of
+the interface (bank, chain, stage, index), and the partition places them.
 
 Use of the oscillator table
 ---------------------------
