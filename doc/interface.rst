@@ -239,14 +239,19 @@ Samples that are not used
      - flushed, and pending discards are cleared
    * - valid while ready is 0 at the pins
      - not allowed. The sample is not accepted.
+   * - a pop and an arriving sample of the same tag in one cycle, while a discard is pending
+     - the arriving sample is the one discarded
+   * - two running chains with the same tag
+     - the chain with the lower index takes every sample of that tag
 
 
 Egress
 ======
 
 ``egr<a>_valid`` pulses once per period, every 9 cycles, and ``egr<a>_data`` carries that period's composite
-sample while valid is 1. After the core reset ends, the first egress valid at the pins carries period 0's sample.
-With no chain running the samples are zeros. There is no back-pressure on egress.
+sample while valid is 1. The sample of period n is at the pins in cycle 37 + 9n, so the first egress valid after
+the core reset ends is in cycle 37 and carries period 0's sample. With no chain running the samples are zeros.
+There is no back-pressure on egress.
 
 
 Register ring
@@ -641,12 +646,42 @@ Partition ports
    * - ``stat_underrun``, ``stat_saturate``
      - out
      - 1, 1
-     - pulses: an underrun or a saturation happened
+     - pulses: an underrun or a saturation happened. The top does not use them, because PART_STATUS carries the
+       same events.
 
 Every partition input is registered at the boundary and every output comes from a flop. The top registers both
 sides as well, and aligns ``seq_period``, the oscillator values and ``seq_start`` so that they arrive as
 described at the partition's pins. The ingress pipeline between the top's pins and the FIFO is the top's pin
 flop, the top's pipeline stage and the partition's input register.
+
+Partition timing
+----------------
+
+Cycle C is the cycle in which ``seq_period`` of period n is 1 at the partition's pins. Inside the partition the
+period starts at C + 1, and its slot 0 is cycle C + 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Pin cycle
+   * - tag of a chain started in period A mapped
+     - C + 2 of period A
+   * - input i of that chain popped from its FIFO
+     - C + 2 to C + 5 of period A + 4 + r i
+   * - oscillator values used for period n
+     - those that arrive in cycles C to C + 8 of period n - 1
+   * - ``egr_valid`` of period n, with ``stat_symbol`` and ``stat_saturate`` of that period
+     - C + 15 of period n, which is cycle 6 of period n + 1
+   * - ``stat_underrun``
+     - 2 cycles after the pop that found the FIFO empty
+   * - ``cfg_rvalid`` and ``cfg_rdata``
+     - 2 cycles after ``cfg_read``
+   * - a sample at ``ing_data`` written into its FIFO
+     - end of the cycle after the input register takes it
+   * - ``ing_ready`` after the reset ends
+     - 0 in the first two cycles, then by the ready rule
 
 Partition registers
 -------------------
@@ -674,7 +709,7 @@ Partition registers
      - COEF
      - w
      - coefficient c_index of that stage. Stage 0 (K = 6) has index 0 to 5, stages 1 and 2 (K = 2) index 0 and
-       1. Reads return 0.
+       1. A write to another stage or index is dropped without a status bit. Reads return 0.
 
 A chain uses the coefficients of its bank and its own chain index. Coefficient writes pass a 4-entry buffer that
 drains into free coefficient RAM cycles. The buffer absorbs one write every 16 core cycles sustained and a burst
