@@ -538,8 +538,10 @@ Handover commands
 Write CHAIN_CFG of the new chain, HO_CHAINS and HO_SYMBOL first, then HO_CTRL.arm. The scheduler collects
 commands during a period and acts on them at its end, so a command written in period n acts on period n + 1. It
 starts the new chain when the time base is in symbol S-1 at position L(S-1) - C_t, with C_t taken from the new
-chain's type in CHAIN_CFG at that moment. An arm that arrives after that position waits until the symbol counter
-comes round to S-1 again, 65,536 symbols later, so arm at least one period before it.
+chain's type in CHAIN_CFG at that moment. The arm must reach the scheduler by the end of period A - 2, 27 cycles
+before period A = B(S) - C_t starts at the partition's pins. With the ring and the write FIFO in between, the
+HO_CTRL packet must enter ``ring_in`` at least 300 ns (5 periods) before period A. An arm that arrives later waits
+until the symbol counter comes round to S-1 again, 65,536 symbols later.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +575,8 @@ Symbol check
 ``stat_symbol[c]`` of each partition pulses in the period in which chain c's mixed output is the first sample of
 a symbol. The scheduler compares every antenna with its own time base. A flag in a period that is not a boundary
 B(S), or a running chain past its first boundary without a flag at a boundary, sets SCHED_STATUS.symbol_error[a]
-for that antenna.
+for that antenna. A flag on a warm-up sample also sets it, so the router must not flag the warm-up samples of a
+new chain.
 
 
 Partition ports
