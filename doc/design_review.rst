@@ -31,8 +31,8 @@ First review
      - Each reset is synchronized into the other domain and clears both ends of the write FIFO and of the
        snapshot handshake. The ring node refuses core writes while the core is in reset and until the first
        snapshot, and marks the packet and RING_STATUS[0].
-     - run ``resets``: each reset alone in a burst of ring writes at every pointer value the burst reaches, an
-       access in the first cycle after each reset, both resets from a random start state
+     - runs ``reset_sweep``, ``reset_core`` and ``reset_ring``: each reset alone and both together at the
+       minimum length, at offsets across a burst of ring writes, an access in the first cycle after each reset
    * - DR2
      - high
      - With 8-entry FIFOs and six samples in flight, ready had to fall when any FIFO held 2 samples. A 1.4 MHz
@@ -41,8 +41,8 @@ First review
      - FIFOs of 16 entries, ready low under 7 free entries in any FIFO, and the router's lead of 9 samples per
        slot stated in the interface. FIFOs are flushed at release, and samples of an unmapped tag are dropped
        and counted.
-     - run ``ingress``: one slot at the full lead with the others on time, a new chain at the stated lead, an
-       unmapped tag, a release with samples left
+     - run ``ingress``: one slot at the full lead with the others on time, a new chain at the full lead from its
+       start, unmapped tags, a release with samples left in the FIFOs
    * - DR3
      - high
      - A sample 10 cycles late on antenna 2's 1.4 MHz carrier was replaced by zero, and the late sample was then
@@ -51,21 +51,24 @@ First review
        0 stopped every handover.
      - After a zero fill the next arriving sample of that tag is discarded, so the stream keeps its count. The
        scheduler keeps its own time base and checks every antenna's symbol flags against it.
-     - run ``underrun``: a late sample on one antenna, compared sample-exact afterwards, a handover with
-       antenna 0 idle, a misplaced symbol flag
+     - run ``ingress``: a late sample on antenna 2, compared sample-exact afterwards, antenna 0 idle on one
+       chain, a misplaced symbol flag on antenna 3
    * - DR4
      - high
      - The engine budget counted word alignment one way for 23-tap stages and another for 7-tap stages. Counted
        the stricter way, the 3 MHz chain needed 19 turns and the 1.4 MHz chain 20, of 18.
      - The centre tap bypasses the multipliers, the pre-adder can add both halves of one word, and the budget is
-       recounted by input parity to 16, 16 and 17 turns of 18. The design specification gives the count over
-       the 72-cycle frame.
-     - run ``chains``: every chain type and the worst mix of four chains at full rate against the model
+       recounted by input parity. The programs as built use 16 of 18 turns for every type, and the design
+       specification lists them over the 72-cycle frame.
+     - runs ``chains`` and ``workload``: every chain type and a mix of four chains at full rate against the
+       model. The engine schedule script simulates every program bit-exact.
    * - DR5
      - medium
      - With coefficients stored only as (c0,c1), (c2,c3), (c4,c5), a misaligned turn needed (c1,c2) or (c3,c4),
        which no word held, so every second output of every stage was wrong.
      - The coefficient RAM holds each stage in both pairings, and a misaligned input takes one turn more.
+       The built layout needs 5 words for a 23-tap stage and one for a 7-tap stage, because single-coefficient
+       turns use one half of a pair word.
      - run ``chains``: bit-exact comparison over both input parities of every stage
    * - DR6
      - medium
@@ -75,22 +78,23 @@ First review
      - The ramp comes from its own constant table, so slot 8 always takes a table write. Table entries are
        assembled to 32 bits in a holding register, partitions buffer 4 coefficient writes, a full FIFO sets a
        sticky overflow bit, and the interface states the maximum write rate.
-     - run ``ring``: a full table and coefficient load at the maximum ring rate during a handover with no loss,
-       and a burst above the rate that sets the overflow bit
+     - run ``coef``: a table and coefficient load at the maximum ring rate during an armed handover with no
+       loss, and a burst above the rate that sets the overflow bit
    * - DR7
      - medium
      - A write to a gain register followed by a read in the next packet returned the old value, because the
        image waited for a snapshot through two crossings (120 to 250 ns).
      - The image takes a write when the node executes it. The snapshot carries only status that the core
        changes itself, and the ordering rule is in the interface.
-     - run ``ring``: write then read of the same register in back-to-back packets for every writable group
+     - run ``regs``: write then read of the same register in back-to-back packets for every writable group
    * - DR8
      - medium
      - At ``ENGINE_MULTS`` = 3 a turn still forms four products for three multipliers, and three chains leave
        room for only two carriers.
      - Only M = 4 is built, and elaboration stops for any other value. The design specification gives the
        reasons for 3, 5 and 6.
-     - an elaboration with M = 3 that must stop with its message, and the size of the first synthesis
+     - an elaboration with M = 3, which stops on the missing module ``hduc_engine_mults_must_be_4``. It was
+       run during the partition's lint and has no make target yet.
    * - DR9
      - medium
      - The SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner. Buffer-only repair needs about six
@@ -98,7 +102,8 @@ First review
      - The RAM clock pins get an early, shorter clock branch, which helps both that hold and the read path, and
        the remaining hold is repaired with buffers.
      - the partition's clock tree run: hold slack at every SRAM input at both corners, SRAM clock arrival
-       against the flops, and the hold buffer count, in its run record
+       against the flops, and the hold buffer count, in its run record. The flow does not reach the clock tree
+       yet, so this is not run.
 
 The same review recomputed the other budgets and found them consistent: macro and partition areas within 5% of
 the plan, the north edge and partition pin counts against their edges, the top strip's tracks against the
@@ -124,14 +129,15 @@ Second review
        ran, so there was no count, and an add could never be scheduled.
      - The scheduler keeps the time base from the end of the core reset, whether or not a chain runs, and the
        router aligns to it.
-     - run ``handover``: an add on an idle antenna at a programmed symbol
+     - runs ``timebase`` (the time base with no chain, and symbol registers changed at a boundary) and
+       ``handover`` (adds at a programmed symbol)
    * - R2.2
      - high
      - Symbols are 1096 or 1104 periods long. A start point taken from one fixed length put a handover after a
        long symbol 8 periods off, so the two chains were crossfaded 8 samples apart.
      - The scheduler starts the new chain at position L(S-1) - C_t of symbol S-1, with L(S-1) taken from the
        length of that symbol.
-     - run ``handover``: handovers at both ends of a long symbol
+     - run ``handover``: a retune at the start and a resize at the end of a long symbol
    * - R2.3
      - high
      - A ring reset alone while writes were queued reset the write pointer, and the core side saw the pointer
@@ -139,11 +145,13 @@ Second review
      - In the surviving domain the synchronized reset of the other side first blocks FIFO reads or writes and
        snapshot captures and then clears that end. The incoming Gray pointer is delayed by two flops more than
        the block.
-     - run ``resets``: a ring reset alone while the core runs, with the core registers checked unchanged
+     - run ``reset_ring``: ring resets at offsets across a write burst while the core runs, with the core
+       registers and the traffic checked unchanged
    * - R2.4
      - medium
      - After a reset of one side, the image held reset values (ring reset) or old values (core reset), and reads
        returned them as valid.
      - The first snapshot after either reset carries every readable register. Until it arrives, core reads
        return error and core writes are refused, with RING_STATUS[0] set.
-     - run ``resets``: reads after a reset of either side, invalid until the first snapshot and correct after it
+     - runs ``errors``, ``reset_core`` and ``reset_ring``: accesses during a core reset and before the first
+       snapshot, refused, and correct values after it
