@@ -315,6 +315,10 @@ package hduc_model_pkg;
 
     // results of the last period
     int egress[ANTENNAS];
+    int last_z_i[ANTENNAS][CHAINS];
+    int last_z_q[ANTENNAS][CHAINS];
+    int last_osc_cos[CHAINS];
+    int last_osc_sin[CHAINS];
     int mixed_periods;
 
     function new();
@@ -706,6 +710,8 @@ package hduc_model_pkg;
         wave_cos = lookup_value(cos_phase, table_entry[lookup_index(cos_phase)]);
         osc_sin[c] = oscillator_value(wave_sin, gain[c], fade[c]);
         osc_cos[c] = oscillator_value(wave_cos, gain[c], fade[c]);
+        last_osc_sin[c] = osc_sin[c];
+        last_osc_cos[c] = osc_cos[c];
         phase[c] = phase[c] + freq[c];
       end
 
@@ -748,9 +754,15 @@ package hduc_model_pkg;
           if (period >= start_period[c] + 24) begin
             z_i = out_i[a][c].pop_front();
             z_q = out_q[a][c].pop_front();
+            last_z_i[a][c] = z_i;
+            last_z_q[a][c] = z_q;
             flag = flag_for_output(a, c, period - start_period[c] - 24);
-            if (flag && !is_boundary(period)) symbol_error[a] = 1;
+            if (flag && !is_boundary(period)) begin
+              if (!symbol_error[a]) $display("model: antenna %0d chain %0d flag in period %0d off a boundary", a, c, period);
+              symbol_error[a] = 1;
+            end
             if (!flag && is_boundary(period) && first_boundary[c] >= 0 && period >= first_boundary[c]) begin
+              if (!symbol_error[a]) $display("model: antenna %0d chain %0d no flag at boundary %0d", a, c, period);
               symbol_error[a] = 1;
             end
             sum_i[a] += longint'(z_i) * longint'(osc_cos[c]) - longint'(z_q) * longint'(osc_sin[c]);

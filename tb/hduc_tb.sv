@@ -6,10 +6,13 @@ module hduc_tb;
   import hduc_model_pkg::*;
 
   // Pin-level constants of the design
-  // Core cycles from the first core_clk edge with core_rst_n high to the first egr valid.
-  localparam int FIRST_EGRESS_CYCLES = 0;
-  // Core cycles from the start of period n at the ingress pins to period n's egress valid.
-  localparam int EGRESS_LAG = 18;
+  // Edges count from 1, the first core_clk rising edge after core_rst_n rises. The egress pin flop takes
+  // period 0's sample at edge 36, measured here and checked on every release.
+  localparam int FIRST_EGRESS_EDGE = 36;
+  // Period p reaches the partitions at edge 20 + 9p, and an ingress sample taken by the pin flop at edge e is in
+  // the partition's input register after edge e + 2, so period p starts at the ingress pins at edge 18 + 9p.
+  localparam int PERIOD_START_EDGE = 18;
+  localparam int EGRESS_LAG = FIRST_EGRESS_EDGE - PERIOD_START_EDGE;
   localparam int READY_RISE_CYCLES = 8;
   localparam int RING_LATENCY = 4;
   // First ring_clk edge after the ring_rst_n release whose input word is forwarded.
@@ -271,9 +274,16 @@ module hduc_tb;
 
   // Model step at the start of each period at the ingress pins
 
+  int trace_from = -1;
+
   function automatic void model_step();
     model.step();
     for (int a = 0; a < 4; a++) expected_egress[a].push_back(model.egress[a]);
+    if (trace_from >= 0 && model.period - 1 >= trace_from && model.period - 1 < trace_from + 200) begin
+      $display("TRACE %0d z %0d %0d osc %0d %0d phase %0d fade %0d egress %0d %0d", model.period - 1,
+               model.last_z_i[0][0], model.last_z_q[0][0], model.last_osc_cos[0], model.last_osc_sin[0],
+               model.phase[0] - model.freq[0], model.fade[0], upper16(model.egress[0]), lower16(model.egress[0]));
+    end
     for (int c = 0; c < 4; c++) begin
       if (model.stopped_now[c]) close_streams(c);
       if (model.started_now[c]) open_streams(c);
@@ -313,6 +323,7 @@ module hduc_tb;
         earliest = stream_start[a][c] + 4 + stream_ratio[a][c] * (index - stream_lead[a][c]);
         if (earliest < stream_start[a][c]) earliest = stream_start[a][c];
         earliest = earliest + 1;
+        if (earliest > deadline) earliest = deadline;
       end
       if (period > deadline && !stream_missed[a][c]) begin
         stream_missed[a][c] = 1;
@@ -337,8 +348,8 @@ module hduc_tb;
       data = stream_sample(a, best, index);
       when = stream_start[a][best] + 24 + stream_ratio[a][best] * index + stream_delay[a][best];
       flag = model.is_boundary(when);
-      if (index == stream_misflag[a][best]) flag = 0;
-      if (index == stream_misflag[a][best] + 1) flag = 1;
+      if (stream_misflag[a][best] >= 0 && index == stream_misflag[a][best]) flag = 0;
+      if (stream_misflag[a][best] >= 0 && index == stream_misflag[a][best] + 1) flag = 1;
       if (index == stream_late[a][best]) late_sent[a]++;
       ing_valid[a] = 1;
       ing_data[32 * a +: 32] = data;
@@ -386,10 +397,10 @@ module hduc_tb;
             inject_first_ready[a] = 0;
           end
         end
-        first_ready_cycle = core_cycle - core_release_cycle;
+        first_ready_cycle = core_cycle - core_release_cycle + 1;
         if (ing_ready != 4'hF) fail($sformatf("ing_ready rises unevenly: %b", ing_ready));
-        if (first_ready_cycle < 1 || first_ready_cycle > READY_RISE_CYCLES) begin
-          fail($sformatf("ing_ready rose %0d cycles after the core reset release", first_ready_cycle));
+        if (first_ready_cycle < 2 || first_ready_cycle > READY_RISE_CYCLES + 1) begin
+          fail($sformatf("ing_ready rose at edge %0d after the core reset release", first_ready_cycle));
         end
       end else if (core_cycle - core_release_cycle > READY_RISE_CYCLES + 2) begin
         fail("ing_ready did not rise after the core reset release");
@@ -402,11 +413,11 @@ module hduc_tb;
       if (egr_valid != 4'hF) fail($sformatf("first egress valid only on antennas %b", egr_valid));
       timeline_known = 1;
       first_egress = core_cycle;
-      period_base = core_cycle - EGRESS_LAG;
-      note($sformatf("first egress valid %0d cycles after the core reset release", core_cycle - core_release_cycle));
-      if (FIRST_EGRESS_CYCLES != 0 && core_cycle - core_release_cycle != FIRST_EGRESS_CYCLES) begin
-        fail($sformatf("first egress valid after %0d cycles, documented %0d", core_cycle - core_release_cycle,
-                       FIRST_EGRESS_CYCLES));
+      period_base = core_cycle - EGRESS_LAG - 1;
+      note($sformatf("first egress valid at edge %0d after the core reset release", core_cycle - core_release_cycle + 1));
+      if (core_cycle - core_release_cycle + 1 != FIRST_EGRESS_EDGE) begin
+        fail($sformatf("first egress valid at edge %0d, expected at edge %0d", core_cycle - core_release_cycle + 1,
+                       FIRST_EGRESS_EDGE));
       end
     end
 
@@ -435,6 +446,9 @@ module hduc_tb;
       end
       want = expected_egress[a].pop_front();
       got = int'(egr_data[32 * a +: 32]);
+      if (a == 0 && trace_from >= 0 && egress_count[a] >= trace_from && egress_count[a] < trace_from + 200) begin
+        $display("GOT %0d %0d %0d", egress_count[a], upper16(got), lower16(got));
+      end
       checked_samples++;
       if (got != want) begin
         mismatches++;
@@ -472,9 +486,10 @@ module hduc_tb;
   endtask
 
   task automatic release_core_reset();
+    // the first rising edge after the release is edge 1
     core_rst_n = 1;
+    core_release_cycle = core_cycle + 1;
     @(posedge core_clk);
-    core_release_cycle = core_cycle;
     core_held = 0;
   endtask
 
@@ -737,8 +752,8 @@ module hduc_tb;
 
   task automatic release_ring_reset();
     ring_rst_n = 1;
+    ring_release_cycle = ring_cycle + 1;
     @(posedge ring_clk);
-    ring_release_cycle = ring_cycle;
     ring_held = 0;
   endtask
 
@@ -928,6 +943,7 @@ module hduc_tb;
     for (int a = 0; a < 4; a++) begin
       read_reg(ADDR_PART + (a << 10) + CFG_PART_STATUS, value);
       want = model.part_status(a);
+      if (want != 0) note($sformatf("%s: PART_STATUS of antenna %0d is 0x%04h", when, a, value));
       if ((value & 16'hFF1F) != want) begin
         fail($sformatf("%s: PART_STATUS of antenna %0d is 0x%04h, expected 0x%04h (bit 5 not compared)", when, a,
                        value, want));
@@ -941,6 +957,7 @@ module hduc_tb;
     settle_snapshot();
     read_reg(ADDR_SCHED_STATUS, value);
     want = model.sched_status();
+    note($sformatf("%s: SCHED_STATUS 0x%04h", when, value));
     if ((value & 16'h0F1F) != want) begin
       fail($sformatf("%s: SCHED_STATUS is 0x%04h, expected 0x%04h", when, value, want));
     end
@@ -1048,7 +1065,7 @@ module hduc_tb;
     configure_chain(1, 2, 2, 0, frequency_word(1.5e6), 16'h5000);
     configure_chain(2, 3, 1, 0, frequency_word(4.0e6), 16'h5000);
     standard_chain_plan(0, 41, 9, 9000);
-    standard_chain_plan(1, 42, 0, 9000);
+    standard_chain_plan(1, 42, 1, 9000);
     standard_chain_plan(2, 43, 9, 9000);
 
     // 5 MHz at the full lead, with a misplaced flag on antenna 3
@@ -1287,11 +1304,16 @@ module hduc_tb;
   endtask
 
   // after a ring reset the executed writes of a burst must be a prefix of it
-  task automatic check_prefix(int values[6], int old_values[6], int new_values[6], string when);
+  task automatic check_prefix(int values[6], int old_values[6], int new_values[6], int first_packet, string when);
     bit gap;
     int executed;
+    int acknowledged;
+    bit done;
+    int status;
     gap = 0;
     executed = 0;
+    acknowledged = 0;
+    for (int k = 0; k < 6; k++) acknowledged += packets[first_packet + k].done;
     for (int k = 0; k < 6; k++) begin
       if (values[k] == new_values[k] && old_values[k] != new_values[k]) begin
         executed++;
@@ -1303,28 +1325,42 @@ module hduc_tb;
                        values[k], old_values[k], new_values[k]));
       end
     end
-    note($sformatf("%s: %0d of 6 burst writes applied", when, executed));
+    if (executed > acknowledged + 1) fail($sformatf("%s: %0d writes applied, %0d acknowledged", when, executed,
+                                                   acknowledged));
+
+    // an acknowledged write that was not applied must be reported
+    ring_loose = 1;
+    ring_read(ADDR_RING_STATUS, done, status);
+    ring_loose = 0;
+    if (executed < acknowledged && !status[0]) begin
+      fail($sformatf("%s: %0d acknowledged writes lost without RING_STATUS[0]", when, acknowledged - executed));
+    end
+    if (status[0]) write_reg(ADDR_RING_STATUS, 1);
+    ring.refused_sticky = 0;
+    note($sformatf("%s: %0d of 6 burst writes applied, %0d acknowledged, RING_STATUS 0x%04h", when, executed,
+                   acknowledged, status));
   endtask
 
-  task automatic queue_spare_burst(int round, output int last);
+  task automatic queue_spare_burst(int round, output int first, output int last);
     for (int k = 0; k < 6; k++) last = queue_packet(NODE, OP_WRITE, spare_address[k], spare_value(k, round), 0);
+    first = last - 5;
   endtask
 
   // core reset alone in mid-traffic
   task automatic test_reset_core();
     int value;
     bit done;
+    int first;
     int last;
-    int reset_values[6];
     bringup_with_one_chain();
     configure_chain(1, 2, 2, 0, frequency_word(-4.0e6), 16'h5000);
     load_coefficients(0, 1, 0);
     standard_chain_plan(1, 52, 6, 12000);
-    add_carrier(1, 2);
+    add_carrier(1, 3);
     wait_symbol_position(100, 120);
 
     // reset in the middle of traffic and of a write burst
-    queue_spare_burst(1, last);
+    queue_spare_burst(1, first, last);
     wait_ns(real'(random_range(0, 300)));
     note("core reset asserted in mid-traffic");
     ring_loose = 1;
@@ -1372,6 +1408,7 @@ module hduc_tb;
   task automatic test_reset_ring();
     int value;
     bit done;
+    int first;
     int last;
     int old_values[6];
     int values[6];
@@ -1387,7 +1424,7 @@ module hduc_tb;
       wait_ns(1000.0);
       read_spares(old_values);
       for (int k = 0; k < 6; k++) new_values[k] = spare_value(k, 2 * round + 1);
-      queue_spare_burst(2 * round + 1, last);
+      queue_spare_burst(2 * round + 1, first, last);
       wait_ns(real'(20 * round) + 3.0);
       assert_ring_reset();
       wait_ns(RESET_MIN_NS);
@@ -1400,7 +1437,7 @@ module hduc_tb;
       end
       wait_snapshot();
       read_spares(values);
-      check_prefix(values, old_values, new_values, $sformatf("ring reset %0d ns into the burst", 20 * round));
+      check_prefix(values, old_values, new_values, first, $sformatf("ring reset %0d ns into the burst", 20 * round));
     end
 
     // core registers and traffic untouched
@@ -1413,6 +1450,7 @@ module hduc_tb;
 
   // resets at their minimum length, alone and together, in each cycle of a crossing
   task automatic test_reset_sweep();
+    int first;
     int last;
     int old_values[6];
     int values[6];
@@ -1427,7 +1465,7 @@ module hduc_tb;
       wait_ns(1000.0);
       read_spares(old_values);
       for (int k = 0; k < 6; k++) new_values[k] = spare_value(k, 2 * round + 1);
-      queue_spare_burst(2 * round + 1, last);
+      queue_spare_burst(2 * round + 1, first, last);
       wait_ns(offset);
       ring_loose = 1;
       if (kind != 1) assert_core_reset();
@@ -1442,7 +1480,7 @@ module hduc_tb;
       wait_snapshot();
       read_spares(values);
       if (kind == 1) begin
-        check_prefix(values, old_values, new_values, $sformatf("ring reset %0.1f ns into the burst", offset));
+        check_prefix(values, old_values, new_values, first, $sformatf("ring reset %0.1f ns into the burst", offset));
       end else begin
         for (int k = 0; k < 6; k++) begin
           if (values[k] != spare_reset[k]) begin
@@ -1575,6 +1613,7 @@ module hduc_tb;
     ring = new();
     if ($value$plusargs("seed=%d", seed)) random_state = mix32(seed) | 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("trace=%d", trace_from));
     limit_us = 1500.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     for (int a = 0; a < 4; a++) begin
