@@ -9,8 +9,8 @@ in the band and sums the carriers into one composite sample stream. A carrier ca
 removed while the others keep transmitting. Its slot then runs the old and the new filter chain side by side and
 crossfades them with a raised-cosine ramp that ends inside one cyclic prefix.
 
-The block is built on IHP SG13G2 with a 138.24 MHz core clock (7.233 ns). It has about 81,000 placed cells and
-13 SRAM macros in two levels: four copies of one hardened antenna partition, and a top level that holds the
+The block is built on IHP SG13G2 with a 138.24 MHz core clock (7.233 ns). The specification planned about 81,000
+placed cells, and the first synthesis gives about 140,000. The block has 13 SRAM macros in two levels: four copies of one hardened antenna partition, and a top level that holds the
 oscillators, the handover scheduler, the register ring node and the port registers.
 
 You verify the ports and registers against the interface specification. The arithmetic below is the one that
@@ -46,17 +46,17 @@ Levels and units
    * - Level
      - Module
      - Instances
-     - Planned size
+     - Cells (planned, first synthesis)
      - Macros
    * - Antenna partition (hardened)
      - ``hduc_antenna``
      - ``u_ant0`` to ``u_ant3``
-     - 17,000 cells
+     - 17,000, 31,512
      - two ``RM_IHPSG13_1P_64x64_c2_bm_bist``, one ``RM_IHPSG13_1P_256x32_c2_bm_bist``
    * - Top
      - ``hduc_top``
      - one
-     - 13,000 own cells
+     - 13,000, 14,187 own cells
      - one ``RM_IHPSG13_1P_256x32_c2_bm_bist``
 
 The partition's units, in data-flow order:
@@ -609,14 +609,14 @@ is valid in the cycle after the read and is captured in a flop beside the macro'
      - Macro
      - Level
      - Contents
-   * - state RAM N
+   * - state RAM new (``u_state_new``)
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - partition
-     - delay lines of all chains, two complex samples a word
-   * - state RAM O
+     - delay lines of all chains, two complex samples a word, read as word N
+   * - state RAM old (``u_state_old``)
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - partition
-     - mirror of state RAM N
+     - mirror of state RAM new, read as word O
    * - coefficient RAM
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - partition
@@ -949,41 +949,49 @@ written once, as data, and the pin placement script reads it.
 Partition size
 --------------
 
-The partition's core is sized at 54% starting utilization, counting cells and macros over the core area as the
-placer does. Before the first synthesis the estimate is:
+The partition's core is sized at 54% starting utilization, counting the synthesized cells and the macros over the
+core area as the placer does. The plan's estimate and the first synthesis of the flow:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 24 24
 
    * - Item
      - Planned
-     - Measured
-   * - scan flops, about 4,700 at 63.5 um2 (``sg13g2_sdfrbpq_1``)
-     - 298,000 um2
-     - to be measured
-   * - other cells, about 13,000
-     - 152,000 um2
-     - to be measured
+     - First synthesis
+   * - cells
+     - 17,000
+     - 31,512
+   * - registers
+     - 4,700
+     - 5,530
+   * - cell area
+     - 450,000 um2
+     - 520,290 um2
    * - two 64 x 64 macros (784.48 x 64.36 um each)
      - 100,978 um2
      - 100,978 um2
    * - one 256 x 32 macro (416.64 x 118.78 um)
      - 49,489 um2
      - 49,489 um2
-   * - total
-     - 600,500 um2
-     - to be measured
-   * - core at 54%
+   * - core area at 54%
      - 1.11 mm2
-     - to be measured
+     - 1.243 mm2
+   * - partition outline
+     - 950 x 1,170 um
+     - 962.80 x 1,319.22 um
+
+The first synthesis has nearly twice the planned cells, and this document takes its figures. The largest items
+are the ingress FIFOs (4 x 16 entries of 33 bits and their read multiplexers), eight multipliers (four 17 x 16 in
+the engine and four 16 x 18 in the mixer), the per-chain accumulators, pending, centre and input registers, and
+the double set of oscillator registers. No reduction has been tried. The design keeps the size that its function
+needs, and 31,512 cells stay under the limit of 34,000 in the partition's sign-off limits. The flow synthesizes
+without scan flops and swaps them in after the floorplan, so the placed cell area is larger (622,956 um2 after
+detailed placement).
 
 The state RAMs are 784 um wide, and the traffic between the interface band and the engine band passes beside
-state RAM new in a gap of at least 100 um. With halos this sets the partition width at about 950 um, and the core
-is then about 950 x 1,170 um. The outline is set from the area of the first synthesis and the figures above are
-replaced by it.
-
-The partition has 165 pins, all on its north edge, which gives an average pitch of about 5.8 um on 950 um.
+state RAM new in a gap of at least 100 um. The flow keeps the core at least 950 um wide for this, and the placed
+gap is 168 um. The partition has 165 pins, all on its north edge, which gives an average pitch of about 5.8 um.
 
 Partition floorplan, from north to south:
 
@@ -1015,28 +1023,32 @@ Die size
 
    * - Item
      - Planned
-     - Measured
-   * - row of partitions, 4 x 950 um + 3 channels of 30 um
-     - 3,890 um
-     - to be measured
-   * - die width with 15 um edges
+     - First floorplan
+   * - die width
      - 3,920 um
-     - to be measured
-   * - partition core height
-     - 1,170 um
-     - to be measured
-   * - top strip height
-     - 340 um
-     - to be measured
-   * - die height (partitions, strip, one 30 um channel, edges)
+     - 3,931.68 um
+   * - die height
      - 1,570 um
-     - to be measured
+     - 1,572.48 um
    * - aspect ratio
      - 2.50
-     - to be measured
+     - 2.50
+   * - channel between partitions and below the strip
+     - at most 30 um
+     - 20 um
+   * - top strip height
+     - 340 um
+     - 225.58 um
+   * - top's own cells after synthesis
+     - 13,000
+     - 14,187
+   * - top's own cell area after synthesis
+     -
+     - 240,722 um2
 
-Because the die keeps 2.5:1, a wider partition gives a taller top strip. The partition width is chosen so that the
-strip has the height that its logic and the interleaved buses need.
+The die width is four partitions, three channels and the edges. Because the die keeps 2.5:1, the height follows
+from the width, and the top strip gets what the partitions leave. The taller partition of the first synthesis
+took 114 um of the planned strip.
 
 Top strip
 ---------
@@ -1047,12 +1059,12 @@ most 1.9 mm. The port flops are along the north edge under their pins, and each 
 stage is above its own partition.
 
 The north edge carries 286 pins: 152 ingress pins (4 x 38), 132 egress pins (4 x 33), ``core_clk`` and
-``core_rst_n`` at the middle. Over the 3,920 um edge the mean pitch is about 13.7 um. Because of the interleaving,
-every antenna's bus spreads over half the die width and is gathered horizontally to its own partition. The
-widest vertical cut, at the middle of the die, is crossed by the ingress of antennas 2 and 3 (76 wires), the
-egress of antennas 0 and 1 (66 wires) and the broadcast and configuration buses, about 310 wires in all.
-Metal3 alone has about 800 horizontal tracks across a 340 um strip, so the strip keeps a low density and has
-room for the buses.
+``core_rst_n`` at the middle, at a pitch of 13.44 um. Because of the interleaving, every antenna's bus spreads
+over half the die width and is gathered horizontally to its own partition. The widest vertical cut, at the middle
+of the die, is crossed by the ingress of antennas 2 and 3 (76 wires), the egress of antennas 0 and 1 (66 wires)
+and the broadcast and configuration buses, about 310 wires in all. Metal3 and Metal5 have about 1,000 horizontal
+tracks across the 226 um strip, less the Metal5 straps. The strip's cells and the table macro fill about a third
+of its area, so its density stays low.
 
 
 Power grid
@@ -1149,36 +1161,27 @@ reasons:
   products. The extra multipliers would have nothing to multiply, and the extra chains would need more RAM
   bandwidth than the two macros give.
 
-If the first synthesis at M = 4 is far from 17,000 cells, the planned size in this document is corrected. The
-design is neither padded nor cut.
+The first synthesis at M = 4 gave 31,512 cells against the planned 17,000, so this document carries the
+synthesized size (see the section Partition size). The design is neither padded nor cut.
 
 
 Figures to be measured
 ======================
 
-The figures below rest on synthesis or layout. They are filled in from the runs record when the runs have
-happened.
+The figures below rest on layout stages that have not run yet. They are filled in from the runs record when the
+runs have happened.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
    * - Figure
-     - Planned
+     - Target
      - Measured
-   * - partition cells after synthesis
-     - 17,000
+   * - worst setup slack after routing, partition and top, slow corner, both modes
+     - 0 or more
      - to be measured
-   * - top own cells after synthesis
-     - 13,000
-     - to be measured
-   * - partition outline
-     - 950 x 1,170 um
-     - to be measured
-   * - die outline
-     - 3,920 x 1,570 um
-     - to be measured
-   * - worst setup slack, partition and top, slow corner
+   * - worst hold slack after routing, slow and fast corners
      - 0 or more
      - to be measured
    * - hold slack at the SRAM inputs, slow and fast corners
@@ -1187,6 +1190,15 @@ happened.
    * - hold buffers in a partition
      - well under 1,200
      - to be measured
+   * - SRAM clock arrival against the capture flops' clock
+     - earlier
+     - to be measured
+   * - oscillator broadcast, broadcast register to partition input register, after the kit update
+     - one period
+     - to be measured
    * - static IR drop, partition and top
      - 1.1% and 0.8%
+     - to be measured
+   * - routed cells, whole block
+     -
      - to be measured
