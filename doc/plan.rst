@@ -913,8 +913,18 @@ Port budgets
 The top's port budgets are the specification's: 3.3 ns of input delay on ingress, 3.6 ns of output delay on
 egress (``ing<a>_ready`` included) and 8 ns each way on the ring, all in ``func`` mode, and 10 ns on every port
 in ``shift`` mode. Ports are driven by ``sg13g2_buf_4`` and loaded with 15 fF. Because every top port has a flop
-at the pin, each budget is one register to pin path. The partition's ports are registered on both sides, so the
-partition budgets come from the top's own register to register paths across the boundary.
+at the pin, each budget is one register to pin path. The partition's ports are registered on both sides, so every
+boundary path is one period from a flop on one side to a flop on the other, and the budgets split that period:
+
+.. code-block:: text
+
+   inside the partition = 7.233 - 4.5 - 0.22 = 2.51 ns
+
+The 2.51 ns inside cover a flop and the short wire between it and the north pins, where the input and output
+registers are placed. The 4.5 ns outside go to the top, which has the longer wires: the oscillator broadcast runs
+up to 1.9 mm from the middle of the strip. The reset from the top's synchronizer spreads to every register of the
+partition, so it keeps 3.5 ns inside and gets 3.5 ns outside. Budgets are measured from the mean clock arrival
+at the port registers.
 
 .. list-table::
    :header-rows: 1
@@ -932,9 +942,15 @@ partition budgets come from the top's own register to register paths across the 
    * - ring input and output delay
      - 8.0 ns
      - specification
-   * - partition input and output delays
-     - to be measured
-     - derived by the flow from the top's boundary paths
+   * - partition inputs and outputs, ``func``
+     - 4.5 ns
+     - derived below
+   * - partition ``core_rst_n``, ``func``
+     - 3.5 ns
+     - derived below
+   * - every partition port, ``shift``
+     - 10 ns
+     - the top's ``shift`` budget
 
 
 Floorplan
