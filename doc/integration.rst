@@ -12,53 +12,59 @@ interface specification.
 Views
 =====
 
-The Makefile builds every view from a clean checkout with the installed tools. Nothing below is committed to
-the repository, because the views are build outputs.
+The Makefile builds the views from a clean checkout with the installed tools, and none of them is committed. The
+flow now reaches detailed placement at both levels, and the hand-off target and the ECO are not written yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 20 20
+   :widths: 18 34 24 24
 
    * - View
      - Contents
      - Partition
      - Top
    * - GDS
-     - full layout, the partition merged into the top
+     - full layout, with the partition's GDS placed four times in the top
      - not built yet
      - not built yet
    * - LEF
      - abstract with pins, obstructions and TopMetal1 supply straps
-     - not built yet
+     - built from the placed database, for the top's placement
      - not built yet
    * - Liberty
-     - timing model per corner (slow 1.08 V 125 C, fast), one session per corner
-     - not built yet
+     - timing model per corner (slow 1.08 V 125 C, typical, fast), each corner in a session of its own
+     - built from the placed database, for the top's placement
      - not built yet
    * - netlist
      - routed Verilog netlist, with and without physical cells
-     - not built yet
-     - not built yet
+     - placed netlist only
+     - placed netlist only
    * - SPEF
      - extracted parasitics per corner
      - not built yet
      - not built yet
    * - SDC
-     - constraints per mode (``func``, ``shift``)
+     - constraints per mode (``func``, ``shift``), ``constraints/hduc_antenna.sdc`` and
+       ``constraints/hduc_top.sdc``
      - written
      - written
 
-Each view exists twice: from the first sign-off database, and after the kit-update ECO. The ECO set is built
-from the signed-off databases with the outline, pins, macros and grid held, so the LEF of both sets is the same
-apart from the kit's layer data. Until the design has signed off, the views come from the best routed database,
-and the README says that the block is not signed off.
+Each view will exist twice, from the first sign-off database and after the kit-update ECO. The ECO set is built
+from the signed-off databases with the outline, pins, macros and grid held, so the two LEF views differ only in
+the kit's layer data. Until the design has signed off, the views come from the best routed database, and the
+README says that the block is not signed off.
+
+The flow reads the cells' LEF and Liberty, and the 64 x 64 SRAM's, from the IHP platform of the open flow,
+because sign-off reads those. The 256 x 32 SRAM's views come from the PDK, because the platform has none. The
+platform's technology LEF names the Metal5 to TopMetal1 via rule ``viagen56``. Use the same technology LEF in the
+chip, or the block's power vias name a rule that the chip's technology lacks.
 
 
 Outline and pins
 ================
 
-The outline is about 3,920 x 1,570 um (2.5:1). The exact size comes from the first synthesis, and the
-design specification derives it.
+The outline of the first floorplan is 3,931.68 x 1,572.48 um (2.5:1). It follows the synthesized area and can
+still change while the partition's size changes. The design specification derives it.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +89,9 @@ design specification derives it.
      - none
      -
 
-North pins are on Metal4 and side pins on Metal3. Signals inside the block route on Metal1 to Metal5, so the
-chip may route over the block on TopMetal2 only.
+North pins are on Metal4 and side pins on Metal3, and the mean pitch on the north edge is 13.44 um. Signals
+inside the block route on Metal1 to Metal5, and TopMetal1 carries the block's straps, so the chip may route over
+the block on TopMetal2 only.
 
 Every port has a flop at the pin, so the chip-level timing of each port is one flop to pin path. The budgets the
 block was closed to are 3.3 ns of input delay on ingress, 3.6 ns of output delay on egress and ``ing<a>_ready``,
@@ -97,8 +104,8 @@ Power
 =====
 
 The block's grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps. Its supply pins are
-the TopMetal1 straps of ``VDD`` and ``VSS``, which run over the whole outline and over the partitions at the same
-pitch and offset as the partitions' own straps. TopMetal2 belongs to the chip. Run your TopMetal2 straps
+the TopMetal1 straps of ``VDD`` and ``VSS`` (2.2 um wide at a pitch of 75.6 um), which run over the whole outline
+and over the partitions at the same pitch and offset as the partitions' own straps. TopMetal2 belongs to the chip. Run your TopMetal2 straps
 horizontally across the block, and drop TopVia2 at every crossing with the block's TopMetal1 straps of the same
 net. Those crossings are the block's power sources, and the block's IR-drop analysis assumes them.
 
@@ -158,8 +165,9 @@ The block has 20 scan chains. Set ``test_mode`` = 1 and ``scan_en`` = 1 to shift
      - the top's ring chain
 
 No chain mixes clock domains or ends on the first stage of a synchronizer. Clock gates are forced open by
-``scan_en``. The chain lengths come from the stitching after the first global placement and are given in the run
-record of that run.
+``scan_en``. The chains are stitched by location after the first global placement. In the first placement each
+partition chain holds 1,382 or 1,383 flops (5,530 in a partition), and the top's four chains hold its 2,779 own
+flops.
 
 
 Kit update
@@ -167,13 +175,14 @@ Kit update
 
 The foundry update bans ``sg13g2_nor3_1``, ``sg13g2_nor4_1``, ``sg13g2_mux4_1`` and the delay gates
 ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd3_1``, and raises wire capacitance by
-10% on Metal1 to Metal5 and by 5% on TopMetal1. Scripts of the flow derive both changes from the installed kit
-into copies outside the repository: the cell list of the banned cells, and the changed parasitic data for the
-extraction. The synthesis and the placement keep the banned cells out from the start, so the first sign-off
-already has none, and the ECO mainly repairs the timing that the extra capacitance costs.
+10% on Metal1 to Metal5 and by 5% on TopMetal1. The kit update scripts are not written yet. They are to derive
+both changes from the installed kit into copies outside the repository: the list of banned cells, and the
+changed parasitic data for extraction and timing. The synthesis and the placement already keep the banned cells
+out (they are on the flow's list of cells not to use), so the first sign-off will have none, and the ECO mainly
+repairs the timing that the extra capacitance costs.
 
-The ECO starts from the signed-off databases, closes the partition once for all four placements and then the
-top, and records every instance that it changed. Its views replace the first set in the hand-off.
+The ECO is to start from the signed-off databases, close the partition once for all four placements and then the
+top, and record every instance that it changes. Its views then replace the first set in the hand-off.
 
 
 Status
@@ -185,15 +194,17 @@ Status
 
    * - Item
      - State
-   * - RTL of both levels
-     - in progress
+   * - RTL of both levels and the testbench
+     - written, under test
    * - constraints per mode
      - written
-   * - synthesis, floorplan and global placement
-     - in progress
+   * - synthesis, floorplan, scan swap and stitching, power grid, placement
+     - built at both levels, placed timing with ideal clocks in the runs record
+   * - partition abstract (LEF, Liberty per corner)
+     - built from the placed database
    * - clock tree, routing, finishing, hand-off views
      - not built yet
    * - kit update scripts and ECO
      - not built yet
    * - sign-off
-     - not run
+     - early checks only
