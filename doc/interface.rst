@@ -10,35 +10,6 @@ the ports carry are given in the design specification.
 All cycle counts are in ``core_clk`` cycles unless a ``ring_clk`` cycle is named. A period is 9 core cycles.
 
 
-Core time base at the pins
-==========================
-
-Pin-level cycles are counted as rising edges of ``core_clk`` after ``core_rst_n`` rises at the pin. Edge 1 is the
-first rising edge after the rise, and the cycle that ends with edge e is called cycle e. The reset synchronizer
-releases the core after edge 2.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Event
-     - Cycle
-   * - period p at the partition's pins (``seq_period`` = 1 in its first cycle)
-     - cycles 20 + 9p to 28 + 9p
-   * - period p at the top's ingress pins
-     - cycles 18 + 9p to 26 + 9p
-   * - oscillator value of slot s (s = 0 to 7) for period p at the partition's pins
-     - cycle 11 + 9p + s
-   * - ``seq_start`` and ``seq_stop`` for period p at the partition's pins
-     - with ``seq_period`` of period p
-
-The top's ingress period runs two cycles ahead of the partition's, because a sample at the pins in cycle e is in
-the partition's input register after edge e + 2. A sample that crosses the ingress pins in period p therefore
-reaches the partition in period p. The rules of the section Ingress count periods at the ingress pins. Slot s of
-the oscillator carries the cosine (s even) or the sine (s odd) of chain s/2, and the ninth cycle of every period
-has ``osc_valid`` = 0.
-
-
 Top-level ports
 ===============
 
@@ -137,7 +108,7 @@ Top-level ports
      - east
      - scan chain outputs, same assignment
 
-Every input and output of the top has a flop at the pin. The ingress pins sit in the west half of the north edge
+Every ingress, egress and ring port has a flop at the pin. The ingress pins sit in the west half of the north edge
 and the egress pins in the east half, interleaved by antenna bit by bit (``ing0_data[0]``, ``ing1_data[0]``,
 ``ing2_data[0]``, ``ing3_data[0]``, ``ing0_data[1]``, ...).
 
@@ -172,6 +143,35 @@ Port timing
 Inputs are driven by ``sg13g2_buf_4`` and outputs loaded with 15 fF.
 
 
+Core time base at the pins
+==========================
+
+Pin-level cycles are counted as rising edges of ``core_clk`` after ``core_rst_n`` rises at the pin. Edge 1 is the
+first rising edge after the rise, and the cycle that ends with edge e is called cycle e. The reset synchronizer
+releases the core after edge 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Cycle
+   * - period p at the partition's pins (``seq_period`` = 1 in its first cycle)
+     - cycles 20 + 9p to 28 + 9p
+   * - period p at the top's ingress pins
+     - cycles 18 + 9p to 26 + 9p
+   * - oscillator value of slot s (s = 0 to 7) for period p at the partition's pins
+     - cycle 11 + 9p + s
+   * - ``seq_start`` and ``seq_stop`` for period p at the partition's pins
+     - with ``seq_period`` of period p
+
+The top's ingress period runs two cycles ahead of the partition's, because a sample at the pins in cycle e is in
+the partition's input register after edge e + 2. A sample that crosses the ingress pins in period p therefore
+reaches the partition in period p. The rules of the section Ingress count periods at the ingress pins. Slot s of
+the oscillator carries the cosine (s even) or the sine (s odd) of chain s/2, and the ninth cycle of every period
+has ``osc_valid`` = 0.
+
+
 Ingress
 =======
 
@@ -181,10 +181,9 @@ pins. The router must not assert valid while ready is 0. ``ing<a>_data``, ``ing<
 first sample of each symbol with ``ing<a>_symbol`` = 1.
 
 Ready and data each pass three registers between the pins and the chain FIFOs. Inside the partition, ready is 0
-whenever a running chain's FIFO has fewer than 7 free entries of its 16, during reset, and in the cycle after
-reset. Because six accepted samples can be on their way when ready falls, the six samples that arrive after
-the pin's ready has fallen are still stored. A router that keeps to the lead below never sees ready at 0 outside
-reset.
+whenever a running chain's FIFO has fewer than 7 free entries of its 16, during reset, and in the first two
+cycles after reset. Up to six accepted samples can still be on their way when ready falls inside the partition,
+and the 7 free entries take them. A router that keeps to the lead below never sees ready at 0 outside reset.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +212,7 @@ For a chain started at map period A with ratio r (2, 4 or 8), input sample i of 
    * - earliest start of the transfer
      - max(A, A + 4 + r (i - 9)) + 1
    * - latest arrival at the pins
-     - 2 periods before A + 4 + r i, when the chain consumes it
+     - by the start of period A + 2 + r i, two periods before the chain consumes it in period A + 4 + r i
 
 The lead is thus 9 samples per slot. A new chain's first samples can be sent from the period after its map period
 A. In a handover the scheduler starts the new chain C_t periods before the boundary (67, 113 or 205 periods for
@@ -816,6 +815,10 @@ Requests that meet
      - the scheduler samples commands once per period, and a command written in a period is acted on in the next
    * - second arm while a handover is armed or in progress
      - refused, SCHED_STATUS.refused set, the first handover goes on
+   * - write of HO_CHAINS or HO_SYMBOL while a handover is armed or in progress
+     - the scheduler latched both at the arm, so the write counts only for the next arm
+   * - two writes to one register in back-to-back packets
+     - the core applies them in packet order, and the later value stays
    * - cancel after the new chain has started
      - ignored, SCHED_STATUS.cancel_late set
    * - table write while chains run
