@@ -56,7 +56,6 @@ define layout_stage
 $(BUILD)/%/$(1).stamp: $(2) flow/$(3).tcl $(FLOW_COMMON) flow/%.tcl constraints/%.sdc tools/tools.mk $(4) FORCE
 	$$(stamp)
 $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).stamp
-	rm -f $$(@D)/$(1).figures
 	$$(call LAYOUT,$$*,$$(@D),flow/$(3).tcl) > $$(@D)/$(1).log 2>&1 || { tail -30 $$(@D)/$(1).log; exit 1; }
 	grep "^FIGURE" $$(@D)/$(1).log || true
 endef

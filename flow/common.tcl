@@ -71,10 +71,24 @@ proc save_stage {name} {
     write_def $::build/$name.def
 }
 
-# Record a figure of the stage, a line each
+# Record a figure of the stage in the level's table, in place of the one from an earlier run
 proc record {stage key value} {
-    set file [open $::build/$stage.figures a]
-    puts $file "$key $value"
+    set path $::build/figures.txt
+    set figures {}
+    if {[file exists $path]} {
+        set file [open $path]
+        foreach line [split [read $file] \n] {
+            if {[llength $line] == 3} {
+                dict set figures "[lindex $line 0] [lindex $line 1]" [lindex $line 2]
+            }
+        }
+        close $file
+    }
+    dict set figures "$stage $key" $value
+    set file [open $path w]
+    dict for {name figure} $figures {
+        puts $file "$name $figure"
+    }
     close $file
     puts "FIGURE $stage $key $value"
 }

@@ -16,6 +16,22 @@ if {$level eq "hduc_antenna"} {
     set signals [lmap bterm [$block getBTerms] {
         expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
     }]
+    # Put each scan chain's ports above its column, the input over the west half and the output over the east half
+    # The chains are stitched later as columns of equal flop count that start and end under these pins.
+    set core [$block getCoreArea]
+    set left [expr {[$core xMin] / double($dbu)}]
+    set width [expr {[$core dx] / double($dbu)}]
+    set top [expr {[$die yMax] / double($dbu)}]
+    set indexes [dict get $scan_groups core_clk]
+    set column [expr {$width / [llength $indexes]}]
+    foreach index $indexes {
+        set start [expr {$left + [lsearch $indexes $index] * $column}]
+        foreach {port share} [list scan_in 0.25 scan_out 0.75] {
+            set x [expr {round(($start + $share * $column) / 0.48) * 0.48 + 0.24}]
+            place_pin -pin_name "$port\[$index\]" -layer $pin_layer -location [list $x $top] -force_to_die_boundary
+        }
+    }
+    set signals [lmap name $signals { expr {[string match scan_in* $name] || [string match scan_out* $name] ? [continue] : $name} }]
     set_io_pin_constraint -pin_names $signals -region $pin_side:*
     place_pins -hor_layers Metal3 -ver_layers $pin_layer -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 } else {

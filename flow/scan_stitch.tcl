@@ -158,6 +158,13 @@ dict for {port insts} $flops {
         record scan_stitch synchronizers_$port [dict size $paired]
     }
 
+    # Give each chain the output port nearest its end: columns go to ports by x, bands by y
+    set axis [expr {$scan_flow eq "north" ? 0 : 1}]
+    set placed_ports [lsort -real -index 1 [lmap index $indexes {
+        list $index [lindex [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] end-[expr {1 - $axis}]]
+    }]]
+    set indexes [lmap entry $placed_ports { lindex $entry 0 }]
+
     # Join each chain to its ports
     foreach index $indexes members $chains {
         set scan_in [$block findBTerm "scan_in\[$index\]"]
