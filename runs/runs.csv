@@ -1,0 +1,7 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+first_placement,hduc_antenna,7_place_detail,0.645,0.000,-0.559,not recorded,not routed,not recorded
+first_placement,hduc_top,7_place_detail,0.006,0.000,-0.417,not recorded,not routed,not recorded
+platform_views,hduc_antenna,7_place_detail,0.780,0.000,-0.570,not recorded,not routed,621769.5
+platform_views,hduc_top,7_place_detail,0.227,0.000,-0.424,not recorded,not routed,306838.6
+scan_order,hduc_antenna,7_place_detail,0.645,0.000,-0.565,0.0985,not routed,622956.1
+scan_order,hduc_top,7_place_detail,0.535,0.000,-0.382,0.0993,not routed,305630.2
