@@ -811,6 +811,8 @@ Requests that meet
      - Outcome
    * - w1c clear and a hardware set of the same status bit in one cycle (SCHED_STATUS, RING_STATUS, PART_STATUS)
      - the set wins and the bit stays 1
+   * - PART_STATUS write and a dropped sample in the same cycle
+     - the drop count restarts at 1
    * - ring write of HO_CTRL and the scheduler's own update of the handover state
      - the scheduler samples commands once per period, and a command written in a period is acted on in the next
    * - second arm while a handover is armed or in progress

@@ -9,9 +9,10 @@ in the band and sums the carriers into one composite sample stream. A carrier ca
 removed while the others keep transmitting. Its slot then runs the old and the new filter chain side by side and
 crossfades them with a raised-cosine ramp that ends inside one cyclic prefix.
 
-The block is built on IHP SG13G2 with a 138.24 MHz core clock (7.233 ns). The specification planned about 81,000
-placed cells, and the first synthesis gives about 140,000. The block has 13 SRAM macros in two levels: four copies of one hardened antenna partition, and a top level that holds the
-oscillators, the handover scheduler, the register ring node and the port registers.
+The block is built on IHP SG13G2 with a 138.24 MHz core clock (7.233 ns). It has 13 SRAM macros in two levels,
+four copies of one hardened antenna partition and a top level that holds the oscillators, the handover
+scheduler, the register ring node and the port registers. The block implementation specification planned about
+81,000 placed cells, and the first synthesis gives about 140,000.
 
 You verify the ports and registers against the interface specification. The arithmetic below is the one that
 both the RTL and the testbench's reference model compute.
@@ -235,7 +236,7 @@ The reset values are SYM_LEN = 1096, SYM_LONG_LEN = 1104 and SYM_LONG_EVERY = 7,
 (0.5 ms) slot of one long and six short symbols. Symbol 0 starts in period 0, and B(S) is the first period of
 symbol S. A write to a symbol register while the time base runs takes effect at the next symbol boundary. The
 shortest legal SYM_LEN is 300 periods, which keeps the longest start-ahead (205 periods) inside one symbol. The
-router aligns every carrier's stream to this time base: the first input sample of symbol S carries
+router aligns every carrier's stream to this time base, so the first input sample of symbol S carries
 ``ing_symbol`` = 1.
 
 Chain timing
@@ -698,8 +699,9 @@ packets, two per entry.
 Ingress FIFO and the router's lead
 ==================================
 
-Ready and data each pass three registers between the pins and the FIFO: the top's pin flop, the top's pipeline
-stage and the partition's input register. When ready falls inside the partition, the router sees it three cycles
+Ready and data each pass three registers between the pins and the FIFO. Data passes the top's pin flop, the
+top's pipeline stage and the partition's input register, and ready passes the partition's output flop, the top's
+pipeline stage and the top's pin flop. When ready falls inside the partition, the router sees it three cycles
 later, and a sample that the router sent in that cycle reaches the FIFO three cycles after that. Up to six
 accepted samples of any tag can therefore be on their way when ready falls. Ready is low whenever any running
 chain's FIFO has fewer than 7 free entries, so six samples in flight always fit, with one entry to spare.
