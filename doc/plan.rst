@@ -904,6 +904,10 @@ capture flop far from the pins, or any gate before it, would eat the margin. The
 shorter branch of the clock tree, so they are clocked earlier than the capture flops and the skew adds to this
 margin. The derate on the two uncommon clock branches takes 5% of their length back.
 
+After detailed placement with ideal clocks, the read of state RAM old takes 5.42 ns with the derate and its path
+to the capture flops has 0.91 ns of slack, through one repair buffer. The early clock branch comes with the clock
+tree, which is not built yet.
+
 The same early clock helps the hold of the RAM inputs. At the slow corner the macros need 0.85 ns of hold on
 ``A_ADDR`` and 1.05 ns on ``A_DIN`` and ``A_BM``, against about 0.3 ns of clock to output of a flop. Without the
 early clock each input net would need about six hold buffers, about 1,200 cells per partition. The hold that
@@ -927,6 +931,11 @@ registers are placed. The 4.5 ns outside go to the top, which has the longer wir
 up to 1.9 mm from the middle of the strip. The reset from the top's synchronizer spreads to every register of the
 partition, so it keeps 3.5 ns inside and gets 3.5 ns outside. Budgets are measured from the mean clock arrival
 at the port registers.
+
+After placement with ideal clocks the split holds on both sides. In the top the latest arrival at a partition
+input is 3.38 ns (``u_ant3/ing_data[2]``) and 3.24 ns for the oscillator broadcast (``u_ant0/osc_value[17]``),
+both inside 4.5 ns. Inside the partition every input register has at least 2.02 ns of slack from its pin, every
+output at least 1.35 ns, and the reset 0.99 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1008,8 +1017,17 @@ without scan flops and swaps them in after the floorplan, so the placed cell are
 detailed placement).
 
 The state RAMs are 784 um wide, and the traffic between the interface band and the engine band passes beside
-state RAM new in a gap of at least 100 um. The flow keeps the core at least 950 um wide for this, and the placed
-gap is 168 um. The partition has 165 pins, all on its north edge, which gives an average pitch of about 5.8 um.
+state RAM new in a gap of at least 100 um, so the core is at least 950 um wide. The partition's width plus one
+channel is also a whole number of TopMetal1 strap pitches, so that the top's straps land on the partition's:
+
+.. code-block:: text
+
+   die width  = 13 x 75.6 - 20 = 962.8 um      (core 952.8 um, margins 4.8 um)
+   core area  = (520,290 + 150,467) / 0.54 = 1,242,546 um2
+   rows       = round(1,242,546 / 952.8 / 3.78) = 327, die height 1,319.22 um
+
+The starting utilization is 53.98%, and the gap beside state RAM new is 168 um. The partition has 165 pins, all
+on its north edge, which gives an average pitch of about 5.8 um.
 
 Partition floorplan, from north to south:
 
@@ -1029,8 +1047,11 @@ Partition floorplan, from north to south:
    * - state RAM old
      - on the south core edge, mirrored (MX) so that its pins face north, towards the engine
 
-IHP SRAMs are never rotated by 90 degrees, because their Metal2 signal pins and Metal4 supply pins need their
-own orientation. Each macro has a halo, and its capture flops sit beside its pins.
+State RAM old sits at the west end of the south edge, mirrored (MX). State RAM new sits at the west edge at 55%
+of the core height (R0), and the coefficient RAM at the east edge with its top 120 um below the core's top (R0),
+which leaves the interface band under the pins. IHP SRAMs are never rotated by 90 degrees, because their Metal2
+signal pins and Metal4 supply pins need their own orientation. Each macro has a placement keep-out of 10 um, and
+20 um on its pin side, and its capture flops sit beside its pins.
 
 Die size
 --------
@@ -1064,9 +1085,11 @@ Die size
      -
      - 240,722 um2
 
-The die width is four partitions, three channels and the edges. Because the die keeps 2.5:1, the height follows
-from the width, and the top strip gets what the partitions leave. The taller partition of the first synthesis
-took 114 um of the planned strip.
+The die width is four partitions, three channels of 20 um and two edges of 10.08 um. Because the die keeps 2.5:1,
+the height follows from the width, and the top strip gets what the partitions leave. The taller partition of the
+first synthesis took 114 um of the planned strip. The next strap-aligned partition width (14 pitches, 1,038.4 um)
+would give a strip of about 480 um. The top's placed timing met with the 226 um strip, so the narrower width is
+kept. Routing congestion of the interleaved buses in the strip is not checked yet.
 
 Top strip
 ---------
@@ -1081,18 +1104,44 @@ The north edge carries 286 pins: 152 ingress pins (4 x 38), 132 egress pins (4 x
 over half the die width and is gathered horizontally to its own partition. The widest vertical cut, at the middle
 of the die, is crossed by the ingress of antennas 2 and 3 (76 wires), the egress of antennas 0 and 1 (66 wires)
 and the broadcast and configuration buses, about 310 wires in all. Metal3 and Metal5 have about 1,000 horizontal
-tracks across the 226 um strip, less the Metal5 straps. The strip's cells and the table macro fill about a third
-of its area, so its density stays low.
+tracks across the 226 um strip. The top's cells fill about 28% of the strip, so its density stays low. The table
+RAM is centred, with its top 60 um below the core's top.
 
 
 Power grid
 ==========
 
-The grid uses Metal1 rails, Metal5 horizontal straps, which also cross the SRAMs' Metal4 supply pins, and
-TopMetal1 vertical straps. Signals route on Metal1 to Metal5. A partition's supply pins are its TopMetal1 straps.
-The top's TopMetal1 straps use the same pitch and offset and run over the partitions, so the two levels join by
-overlap. TopMetal2 belongs to the chip, which feeds the top's TopMetal1 straps at their crossings with its
-TopMetal2 straps. Those crossings are the top's power sources.
+Signals route on Metal2 to Metal5, within the specification's Metal1 to Metal5, and Metal1 carries the cells'
+rails. The grid has three layers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Layer
+     - Size
+     - Use
+   * - Metal1
+     - 0.44 um rails
+     - along the rows, joined to TopMetal1 by via stacks
+   * - Metal5
+     - 2.0 um, 20 um pitch, 8 um offset
+     - horizontal straps over each SRAM only, joined to the SRAM's Metal4 supply pins and to TopMetal1
+   * - TopMetal1
+     - 2.2 um, 75.6 um pitch
+     - vertical straps to the die edge, VDD and VSS 37.8 um apart. They are the supply pins of each level.
+
+The Metal5 offset matters. A 64 x 64 RAM's array supply pins (``VDDARRAY``) cover only the part of the RAM away
+from its signal pins, about the upper 19 um in R0, and a 30 um pitch with a 7.5 um offset left them without a VDD
+strap. Note that this grid differs from the plan, which had Metal5 straps over the whole core. Away from the
+SRAMs the rails join TopMetal1 directly.
+
+The partition's straps start 13.6 um from its core edge. The top computes its own offset (18.4 um) from the
+partitions' pin positions, so that its straps lie exactly on the partitions' straps with the same pitch, and the
+two levels join by overlap. The top's grid generator stops its straps about 3 um short of each partition, so the
+top adds a short TopMetal1 piece from each partition strap to the strap above it. TopMetal2 belongs to the chip,
+which feeds the top's TopMetal1 straps at their crossings with its TopMetal2 straps. Those crossings are the top's
+power sources. The block itself uses no TopMetal2 and has no rings.
 
 The drop inside a partition adds to the drop in the top grid that feeds it, so the specification's 2% static
 IR-drop limit per rail is shared out between the levels:
@@ -1115,7 +1164,8 @@ IR-drop limit per rail is shared out between the levels:
      - to be measured
 
 The 0.1% left over covers the difference between the partition's own analysis, which takes its straps as ideal
-sources, and the real strap voltage that the top delivers.
+sources, and the real strap voltage that the top delivers. The IR drop has not been analysed yet, and the strap
+widths and pitch are the platform's defaults until it has.
 
 
 Flow
@@ -1152,7 +1202,15 @@ its own, driven by make:
      - the kit update, on the signed-off databases
 
 The partition is hardened first, and the top reads its LEF and per-corner Liberty views. All four partitions are
-the same GDS. The tools that run each stage are listed in the tools README.
+the same GDS. The tools that run each stage are listed in the tools README. The flow reaches detailed placement
+at both levels so far. The clock tree, routing, finishing, the hand-off views and the ECO are not built yet.
+
+Each stage reruns only when the content of one of its inputs changes, and every tool runs with the same thread
+count, so a rerun gives the same database. The make targets ``partition``, ``top`` and ``all`` build the levels,
+and ``ci`` runs the partition through global placement with its checks and the equivalence proof of that
+netlist. The crossings between the two clocks are bounded by a maximum delay of 7.0 ns, one core period less
+margin, so that no bit of a Gray pointer or of the handshake skews past a sampling edge of the faster clock, and
+their hold checks are off.
 
 Kit update ECO
 --------------
