@@ -29,7 +29,7 @@ flow now reaches detailed placement at both levels, and the hand-off target and 
      - not built yet
    * - LEF
      - abstract with pins, obstructions and TopMetal1 supply straps
-     - built from the placed database, for the top's placement
+     - built from the placed database by ``make partition``, for the top's placement
      - not built yet
    * - Liberty
      - timing model per corner (slow 1.08 V 125 C, typical, fast), each corner in a session of its own
@@ -58,6 +58,10 @@ The flow reads the cells' LEF and Liberty, and the 64 x 64 SRAM's, from the IHP 
 because sign-off reads those. The 256 x 32 SRAM's views come from the PDK, because the platform has none. The
 platform's technology LEF names the Metal5 to TopMetal1 via rule ``viagen56``. Use the same technology LEF in the
 chip, or the block's power vias name a rule that the chip's technology lacks.
+
+The partition's abstract LEF has its TopMetal1 obstruction taken out by the flow, because that layer holds only
+the supply straps, which are pins. The top's LEF, when it is built, needs the same, so that your TopVia2 can land
+on its straps.
 
 
 Outline and pins
@@ -103,7 +107,8 @@ pin reacts only after three registers.
 Power
 =====
 
-The block's grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps. Its supply pins are
+The block's grid has Metal1 rails, Metal5 horizontal straps over the SRAMs and TopMetal1 vertical straps, and no
+rings. Its supply pins are
 the TopMetal1 straps of ``VDD`` and ``VSS`` (2.2 um wide at a pitch of 75.6 um), which run over the whole outline
 and over the partitions at the same pitch and offset as the partitions' own straps. TopMetal2 belongs to the chip. Run your TopMetal2 straps
 horizontally across the block, and drop TopVia2 at every crossing with the block's TopMetal1 straps of the same
@@ -165,9 +170,24 @@ The block has 20 scan chains. Set ``test_mode`` = 1 and ``scan_en`` = 1 to shift
      - the top's ring chain
 
 No chain mixes clock domains or ends on the first stage of a synchronizer. Clock gates are forced open by
-``scan_en``. The chains are stitched by location after the first global placement. In the first placement each
-partition chain holds 1,382 or 1,383 flops (5,530 in a partition), and the top's four chains hold its 2,779 own
-flops.
+``scan_en``. The chains are stitched by location after the first global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Chains
+     - Flops in the first placement
+   * - each partition, bits 4a to 4a + 3
+     - 1,382 or 1,383 each, 5,530 in a partition
+   * - top core chains, bits 16 to 18
+     - 668, 668 and 670
+   * - top ring chain, bit 19
+     - 773
+
+In ``func`` mode the scan ports keep the ingress and egress budgets. The chains of partitions 0 to 2 end on the
+east edge and the chains of partition 3 start on the west edge, so these paths cross up to 3.9 mm of die. They
+meet their budgets after placement, but they may need retiming flops near the edges after routing.
 
 
 Kit update

@@ -814,6 +814,10 @@ both synchronized), the two reset synchronizers, and each domain's reset synchro
 partitions have one clock and no crossing. Their ``core_rst_n`` comes from the top's synchronizer and is timed
 as a synchronous signal (recovery and removal).
 
+The crossing paths are bounded by a maximum delay of 7.0 ns, one core period less margin, so that no bit of a
+Gray pointer or of the handshake skews past a sampling edge of the faster clock. Their hold checks are off,
+because the two clocks have no phase relation.
+
 Reset lengths
 -------------
 
@@ -1208,9 +1212,7 @@ at both levels so far. The clock tree, routing, finishing, the hand-off views an
 Each stage reruns only when the content of one of its inputs changes, and every tool runs with the same thread
 count, so a rerun gives the same database. The make targets ``partition``, ``top`` and ``all`` build the levels,
 and ``ci`` runs the partition through global placement with its checks and the equivalence proof of that
-netlist. The crossings between the two clocks are bounded by a maximum delay of 7.0 ns, one core period less
-margin, so that no bit of a Gray pointer or of the handshake skews past a sampling edge of the faster clock, and
-their hold checks are off.
+netlist.
 
 Kit update ECO
 --------------
