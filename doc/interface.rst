@@ -511,7 +511,7 @@ registers live in ``ring_clk``.
      - w
      -
      - written to all four partitions at partition address cfg (10 bits)
-   * - 0x1000 + a << 10 + cfg
+   * - 0x1000 + 0x400 a + cfg
      - partition readback
      - r
      -
@@ -707,7 +707,7 @@ Partition registers
      - [3:0] underrun per chain (sticky), [4] saturate (sticky), [5] coefficient write buffer overflow (sticky),
        [15:8] drop count (saturating at 255). A write clears the sticky bits whose data bits are 1 and always
        clears the count.
-   * - 0x200 + bank << 8 + chain << 6 + stage << 3 + index
+   * - 0x200 + 0x100 bank + 0x40 chain + 0x8 stage + index
      - COEF
      - w
      - coefficient c_index of that stage. Stage 0 (K = 6) has index 0 to 5, stages 1 and 2 (K = 2) index 0 and
