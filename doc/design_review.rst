@@ -2,13 +2,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the block implementation specification and
-the plan, and whose task was to break it with worked cases. Each fault below was shown with a failing case, and
-the fix is now part of the design specification and the interface specification. A later change of the
-architecture got the same review, and its four cases are in the second table.
+Before design work the plan went through a review that worked concrete cases through it, from the block
+implementation specification and the plan alone, to break it. Each fault below comes with the case that shows
+it, and its fix is now part of the design specification and the interface specification. A later change of the
+architecture went through the same review, and its four cases are in the second table.
 
-The testbench is ``tb/hduc_tb.sv``. Its runs are selected by plusargs, and the README lists them with what each
-covers. The run names below are the bench's.
+The testbench is ``tb/hduc_tb.sv``. You select its runs with ``+test=NAME``, and the README lists them with what
+each covers. The run names below are the bench's own.
 
 
 First review
