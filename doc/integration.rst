@@ -94,11 +94,11 @@ still change while the partition's size changes. The design specification derive
      -
 
 North pins are on Metal4 and side pins on Metal3, and the mean pitch on the north edge is 13.44 um. Signals
-inside the block route on Metal1 to Metal5, and TopMetal1 carries the block's straps, so the chip may route over
+inside the block route on Metal2 to Metal5, and TopMetal1 carries the block's straps, so the chip may route over
 the block on TopMetal2 only.
 
-Every port has a flop at the pin, so the chip-level timing of each port is one flop to pin path. The budgets the
-block was closed to are 3.3 ns of input delay on ingress, 3.6 ns of output delay on egress and ``ing<a>_ready``,
+Every ingress, egress and ring port has a flop at the pin, so the chip-level timing of each of these ports is one
+flop to pin path. The block's port budgets are 3.3 ns of input delay on ingress, 3.6 ns of output delay on egress and ``ing<a>_ready``,
 8 ns each way on the ring, and 10 ns on every port in ``shift`` mode, with ``sg13g2_buf_4`` drivers and 15 fF
 loads. The sample router must keep within the lead that the interface specification states, because the ready
 pin reacts only after three registers.
@@ -108,11 +108,11 @@ Power
 =====
 
 The block's grid has Metal1 rails, Metal5 horizontal straps over the SRAMs and TopMetal1 vertical straps, and no
-rings. Its supply pins are
-the TopMetal1 straps of ``VDD`` and ``VSS`` (2.2 um wide at a pitch of 75.6 um), which run over the whole outline
-and over the partitions at the same pitch and offset as the partitions' own straps. TopMetal2 belongs to the chip. Run your TopMetal2 straps
-horizontally across the block, and drop TopVia2 at every crossing with the block's TopMetal1 straps of the same
-net. Those crossings are the block's power sources, and the block's IR-drop analysis assumes them.
+rings. Its supply pins are the TopMetal1 straps of ``VDD`` and ``VSS`` (2.2 um wide at a pitch of 75.6 um), which
+run over the whole outline and over the partitions at the same pitch and offset as the partitions' own straps.
+TopMetal2 belongs to the chip. Run your TopMetal2 straps horizontally across the block, and drop TopVia2 at every
+crossing with the block's TopMetal1 straps of the same net. Those crossings are the block's power sources, and
+the block's IR-drop analysis is to take them as such. That analysis has not run yet.
 
 The static IR drop limit of 2% per rail is split into 1.1% inside a partition and 0.8% in the top grid, with the
 drop from the TopMetal2 crossings onwards counted against the block. The chip's own TopMetal2 drop comes on top
