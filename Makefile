@@ -28,9 +28,9 @@ FLOW_COMMON := flow/common.tcl flow/views.tcl
 
 all: place check-floorplan pictures
 
-place: $(BUILD)/$(TOP)/7_place_detail.odb
-partition: $(BUILD)/$(PART)/7_place_detail.odb $(ABSTRACT)
-top: $(BUILD)/$(TOP)/7_place_detail.odb
+place: partition top
+partition: $(BUILD)/$(PART)/7_place_detail.odb $(BUILD)/$(PART)/7_place_detail.shift $(ABSTRACT)
+top: $(BUILD)/$(TOP)/7_place_detail.odb $(BUILD)/$(TOP)/7_place_detail.shift
 
 # Write a stamp of its inputs' contents, and touch it only when they change
 # A stage then reruns only when the content of something it reads has changed.
@@ -66,6 +66,11 @@ $(eval $(call layout_stage,4_scan_swap,$(BUILD)/%/3_pins.odb,scan_swap,))
 $(eval $(call layout_stage,5_grid,$(BUILD)/%/4_scan_swap.odb,grid,))
 $(eval $(call layout_stage,6_place_global,$(BUILD)/%/5_grid.odb,place_global,flow/scan_stitch.tcl flow/checks.tcl))
 $(eval $(call layout_stage,7_place_detail,$(BUILD)/%/6_place_global.odb,place_detail,flow/checks.tcl))
+
+# Shift-mode timing of a placed level
+$(BUILD)/%/7_place_detail.shift: $(BUILD)/%/7_place_detail.odb flow/report_shift.tcl constraints/%.sdc
+	$(call LAYOUT,$*,$(@D),flow/report_shift.tcl) > $(@D)/report_shift.log 2>&1 || { tail -20 $(@D)/report_shift.log; exit 1; }
+	grep "^FIGURE" $(@D)/report_shift.log
 
 # Partition abstract, each corner's timing view in a session of its own
 $(BUILD)/$(PART)/abstract/$(PART)_%.lib: $(BUILD)/$(PART)/7_place_detail.odb flow/abstract.tcl
