@@ -55,15 +55,23 @@ module hduc_engine #(
 
     wire [1:0] current_turn = turn_index[2*decode_chain +: 2];
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            turn_index <= 8'd0;
-        end else if (period_edge) begin
-            turn_index <= 8'd0;
-        end else if (current_turn != 2'd3) begin
-            turn_index[2*decode_chain +: 2] <= current_turn + 2'd1;
+    // Count turns with a fixed select per chain. A write through a variable
+    // part-select becomes a shift by a negative amount in the netlist, which
+    // simulators evaluate differently.
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_turns
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    turn_index[2*g +: 2] <= 2'd0;
+                end else if (period_edge) begin
+                    turn_index[2*g +: 2] <= 2'd0;
+                end else if (decode_chain == g && turn_index[2*g +: 2] != 2'd3) begin
+                    turn_index[2*g +: 2] <= turn_index[2*g +: 2] + 2'd1;
+                end
+            end
         end
-    end
+    endgenerate
 
     // schedule lookup
     wire [1:0] decode_type = chain_type[2*decode_chain +: 2];
@@ -144,7 +152,6 @@ module hduc_engine #(
 
     wire [3:0] count_next = (stage_count == 4'd15) ? stage_count : stage_count + 4'd1;
 
-    genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_pointers
             always @(posedge clk or negedge rst_n) begin
