@@ -22,7 +22,7 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
-# Hold the test controls for the mode
+# Set the test controls
 if {$mode eq "func"} {
     # Functional mode holds test_mode low.
     set_case_analysis 0 [get_ports test_mode]

@@ -32,7 +32,7 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 
-# Hold the test controls for the mode
+# Set the test controls
 if {$mode eq "func"} {
     # Functional mode holds test_mode low, so the reset synchronizers drive the resets.
     set_case_analysis 0 [get_ports test_mode]

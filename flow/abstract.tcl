@@ -7,11 +7,11 @@ set ::env(HDUC_ABSTRACT_VIEW) 1
 open_stage 7_place_detail
 estimate_parasitics -placement
 
-# Write this corner's timing view, one corner a session
+# Write this corner's timing view
 file mkdir $build/abstract
 write_timing_model -library_name ${level}_$corner $build/abstract/${level}_$corner.lib
 
-# Write the outline, pins and obstructions once, with the slow corner
+# Write the LEF once
 # The TopMetal1 obstruction is taken out, because that layer holds only the supply straps, which are pins and which the top's straps overlap.
 if {$corner eq "slow"} {
     write_abstract_lef $build/abstract/$level.lef

@@ -9,7 +9,7 @@ proc fault {text} {
     incr ::faults
 }
 
-# Check that every endpoint is timed
+# Check the constraints
 puts "checking constraints"
 if {![check_setup -unconstrained_endpoints]} {
     fault "unconstrained endpoints"
@@ -18,7 +18,7 @@ if {![check_setup -no_input_delay -no_output_delay -no_clock]} {
     fault "ports or registers without constraints"
 }
 
-# Check every macro's place and orientation
+# Check the macros
 # IHP SRAMs are never turned by 90 degrees, as their pins and supply straps need their own orientation.
 puts "checking macros"
 set core [$block getCoreArea]
@@ -53,7 +53,7 @@ if {![llength $macros]} {
     fault "no macro found"
 }
 
-# Check that every supply pin is on its net and that the grid joins every shape
+# Check the supplies
 puts "checking supplies"
 set open 0
 foreach inst [$block getInsts] {

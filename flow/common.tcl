@@ -16,10 +16,10 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/$level.tcl
 source $flow_dir/views.tcl
 
-# Keep the thread count fixed, so that runs repeat
+# Fix the thread count
 set_thread_count [flow_setting THREADS]
 
-# Liberty names of each corner
+# Name each corner's Liberty
 set stdcell_corner [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 set sram_corner [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 
@@ -34,7 +34,7 @@ proc read_views {} {
     }
 }
 
-# Stop at a query of the constraints that matches nothing
+# Fail on empty queries
 proc strict_queries {} {
     foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         if {[info commands ::loose_$query] ne ""} continue
@@ -58,7 +58,7 @@ proc read_constraints {} {
     set_dont_use $::dont_use
 }
 
-# Open the previous stage's database with its views and constraints
+# Open a stage's database
 proc open_stage {name} {
     read_views
     read_db $::build/$name.odb
@@ -71,7 +71,7 @@ proc save_stage {name} {
     write_def $::build/$name.def
 }
 
-# Record a figure of the stage in the level's table, in place of the one from an earlier run
+# Record a stage figure
 proc record {stage key value} {
     set path $::build/figures.txt
     set figures {}

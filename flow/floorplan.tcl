@@ -14,7 +14,7 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width 0.48
 set row_height 3.78
 
-# Add up the cell and macro areas of the netlist
+# Add up cell and macro areas
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -41,7 +41,7 @@ if {$level eq "hduc_antenna"} {
     set die_height [expr {$core_height + 2 * $core_margin_y}]
     set core_box [list $core_margin $core_margin_y [expr {$core_margin + $core_width}] [expr {$core_margin_y + $core_height}]]
 } else {
-    # Size the top from a row of four partitions and the die's aspect ratio
+    # Size the top from its partitions
     foreach inst [$block getInsts] {
         if {[string match $partition_pattern [$inst getName]]} {
             set partition [$inst getMaster]

@@ -6,7 +6,7 @@ open_stage 4_scan_swap
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Join the supply pins of cells, SRAMs and partitions
+# Connect supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^VDD!$}
@@ -49,13 +49,13 @@ if {$level eq "hduc_antenna"} {
 }
 record grid top_strap_offset_um [format %.3f $strap_offset]
 
-# Rails on Metal1 and vertical straps on TopMetal1, which are also the supply pins
+# Build rails and TopMetal1 straps
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset $strap_offset -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# Horizontal Metal5 straps across the SRAMs' Metal4 supply pins
+# Cross the SRAM pins on Metal5
 # The SRAMs' array supply pins cover only the part away from the signal pins, so the offset puts a power strap over both parts in either orientation.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -starts_with POWER -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch -offset $macro_strap_offset -starts_with POWER
@@ -64,7 +64,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Bridge the gap that the grid leaves between each partition's supply pins and the top's straps above them
+# Bridge partition pins to straps
 # The grid stops the top's straps short of a block, so a short TopMetal1 piece on each pin joins the two.
 if {$level eq "hduc_top"} {
     set layer [[$block getTech] findLayer TopMetal1]
@@ -103,7 +103,7 @@ if {$level eq "hduc_top"} {
     record grid partition_bridges $bridges
 }
 
-# Stop on any supply shape or pin that the grid does not reach
+# Check the grid
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }

@@ -11,7 +11,7 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
-# Round a position down to the site and row grid of the core
+# Snap to the core's grid
 proc snap {value origin step} {
     expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
@@ -21,7 +21,7 @@ proc size_of {inst} {
     list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
 }
 
-# Find the macros by their cells and names
+# Find the macros
 set found {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -38,7 +38,7 @@ proc pick {cell pattern} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $chosen]
 }
 
-# Place one macro and keep cells off its halo
+# Place a macro with its keep-out
 # The halo is wider on the side of the macro's pins, which face the logic it serves.
 proc put {inst x y orientation halo} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -64,11 +64,11 @@ if {$level eq "hduc_antenna"} {
     }
     lassign $macro_halo side pin_side
 
-    # Put state RAM old on the south edge, mirrored so that its pins face north to the engine
+    # Place state RAM old, pins north
     lassign [size_of $state_old] width height
     put $state_old $core_left $core_bottom MX [list $side $side $side $pin_side]
 
-    # Put state RAM new above the engine band at the west edge, pins facing south
+    # Place state RAM new, pins south
     # The gap to its east carries the traffic between the interface band and the engine.
     lassign [size_of $state_new] width height
     set y [snap [expr {$core_bottom + $state_new_height * ($core_top - $core_bottom)}] $core_bottom 3.78]
@@ -79,7 +79,7 @@ if {$level eq "hduc_antenna"} {
         error "macros: the gap beside state RAM new is $gap um, under $least_state_gap"
     }
 
-    # Put the coefficient RAM in the interface band at the east edge, pins facing south
+    # Place the coefficient RAM, pins south
     lassign [size_of $coefficient] width height
     set x [snap [expr {$core_right - $width}] $core_left 0.48]
     set y [snap [expr {$core_top - $interface_depth - $height}] $core_bottom 3.78]
@@ -92,7 +92,7 @@ if {$level eq "hduc_antenna"} {
         error "macros: expected four partitions, found [llength $partitions]"
     }
 
-    # Put the four partitions in a row on the south edge, pins facing the top strip
+    # Place the partitions in a row
     lassign [size_of [lindex $partitions 0]] width height
     set x $core_left
     foreach inst $partitions {
@@ -101,7 +101,7 @@ if {$level eq "hduc_antenna"} {
     }
     record macros channel_um $channel
 
-    # Put the table RAM at the middle of the strip, under the clock pins, pins facing south
+    # Place the table RAM, pins south
     set table [pick $table_ram *]
     if {[llength $table] != 1} {
         error "macros: expected one table RAM"
@@ -113,7 +113,7 @@ if {$level eq "hduc_antenna"} {
     put $table $x $y R0 [list $side $pin_side $side $side]
 }
 
-# Cut the rows under the macros, so that rails and cells stay off them
+# Cut rows under the macros
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 
 save_stage 2_macros

@@ -12,11 +12,11 @@ proc port_names {patterns} {
 }
 
 if {$level eq "hduc_antenna"} {
-    # Put every signal port on the north edge, under the top strip
+    # Put signal ports north
     set signals [lmap bterm [$block getBTerms] {
         expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
     }]
-    # Put each scan chain's ports above its column, the input over the west half and the output over the east half
+    # Place scan ports over their columns
     # The chains are stitched later as columns of equal flop count that start and end under these pins.
     set core [$block getCoreArea]
     set left [expr {[$core xMin] / double($dbu)}]
@@ -35,7 +35,7 @@ if {$level eq "hduc_antenna"} {
     set_io_pin_constraint -pin_names $signals -region $pin_side:*
     place_pins -hor_layers Metal3 -ver_layers $pin_layer -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 } else {
-    # Read the sample router's order of the north edge
+    # Read the north pin order
     set file [open $north_order]
     set north {}
     foreach line [split [read $file] \n] {
@@ -48,7 +48,7 @@ if {$level eq "hduc_antenna"} {
         error "pins: the north order names a port twice"
     }
 
-    # Space the north pins evenly on the cells' track grid, west to east
+    # Space the north pins evenly
     set left [expr {[$die xMin] / double($dbu) + 40.0}]
     set right [expr {[$die xMax] / double($dbu) - 40.0}]
     set pitch [expr {floor(($right - $left) / ([llength $north] - 1) / 0.48) * 0.48}]
@@ -64,7 +64,7 @@ if {$level eq "hduc_antenna"} {
     }
     record pins north_pitch_um [format %.2f $pitch]
 
-    # Put the ring input, clock, reset and test inputs on the west edge, ring and scan outputs on the east edge
+    # Place the west and east pins
     set_io_pin_constraint -pin_names [port_names $west_ports] -region left:*
     set_io_pin_constraint -pin_names [port_names $east_ports] -region right:*
     place_pins -hor_layers $side_pin_layer -ver_layers $pin_layer -corner_avoidance 20 -min_distance 4 -min_distance_in_tracks

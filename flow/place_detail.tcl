@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 6_place_global
 
-# Buffer long and heavy nets, the scan enable among them, then repair setup on placed wires
+# Repair design and setup
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.0
@@ -16,7 +16,7 @@ set legalized 1
 source [file join $flow_dir checks.tcl]
 estimate_parasitics -placement
 
-# Report slow-corner timing of the placed design with ideal clocks
+# Report placed timing
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end > $build/7_place_detail.ends
 report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {capacitance slew fanout} > $build/7_place_detail.paths
 report_checks -path_delay min -sort_by_slack -group_path_count 5 > $build/7_place_detail.hold

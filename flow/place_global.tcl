@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 5_grid
 
-# Place once, then join the scan chains by where their flops landed
+# Place, stitch, place again
 global_placement -timing_driven -density $place_density
 source [file join $flow_dir scan_stitch.tcl]
 global_placement -incremental -timing_driven -density $place_density

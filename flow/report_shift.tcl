@@ -5,7 +5,7 @@ set mode shift
 open_stage 7_place_detail
 estimate_parasitics -placement
 
-# Report the slow corner in shift mode, ideal clocks
+# Report shift timing
 report_checks -path_delay max -sort_by_slack -group_path_count 10 -format end > $build/7_place_detail.shift
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -format end >> $build/7_place_detail.shift
 record shift setup_wns_ns [format %.3f [worst_slack -max]]

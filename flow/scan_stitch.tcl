@@ -5,7 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 set scan_cells {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
 set clock_cells {sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# Follow a clock pin back through buffers and clock gates to its port
+# Trace a clock pin to its port
 proc clock_port {iterm} {
     for {set depth 0} {$depth < 16} {incr depth} {
         set net [$iterm getNet]
@@ -45,7 +45,7 @@ proc net_of {iterm name} {
     return $net
 }
 
-# Remove a net that nothing reads, with the cells that only drove it
+# Remove a dead net and its drivers
 proc sweep {net} {
     if {$net eq "NULL" || [$net getBTermCount] > 0} return
     set readers [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
@@ -66,7 +66,7 @@ proc sweep {net} {
     }
 }
 
-# Order flops in strips 20 um wide, each strip run the other way from the one before
+# Order flops in serpentine strips
 # The chain runs along the given axis: strips across it follow each other, and flops within a strip alternate in direction.
 proc serpentine {insts along reverse} {
     set keyed {}
@@ -84,7 +84,7 @@ proc serpentine {insts along reverse} {
     lmap entry [lsort -integer $order -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
 }
 
-# Cut a list into parts of nearly equal length
+# Split a list evenly
 proc cut {items count} {
     set parts {}
     set total [llength $items]
@@ -114,7 +114,7 @@ dict for {port insts} $flops {
     set indexes [dict get $scan_groups $port]
     set count [llength $indexes]
 
-    # Lay out the chains so that each starts and ends at the edge of its ports
+    # Lay out the chains
     # With the ports on the north edge each chain is a column that runs down its west half and up its east half.
     # With inputs west and outputs east each chain is a band that runs west to east.
     set chains {}
@@ -158,14 +158,14 @@ dict for {port insts} $flops {
         record scan_stitch synchronizers_$port [dict size $paired]
     }
 
-    # Give each chain the output port nearest its end: columns go to ports by x, bands by y
+    # Match chains to ports by position
     set axis [expr {$scan_flow eq "north" ? 0 : 1}]
     set placed_ports [lsort -real -index 1 [lmap index $indexes {
         list $index [lindex [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] end-[expr {1 - $axis}]]
     }]]
     set indexes [lmap entry $placed_ports { lindex $entry 0 }]
 
-    # Join each chain to its ports
+    # Connect the chains
     foreach index $indexes members $chains {
         set scan_in [$block findBTerm "scan_in\[$index\]"]
         set net [$scan_in getNet]
@@ -178,7 +178,7 @@ dict for {port insts} $flops {
             set net [net_of [$inst findITerm Q] "[$inst getName]_scan_q"]
         }
 
-        # Move the scan output from its constant to the last flop, and take out what drove the constant
+        # Move scan outputs to chain ends
         set scan_out [$block findBTerm "scan_out\[$index\]"]
         set old [$scan_out getNet]
         $scan_out disconnect

@@ -6,7 +6,7 @@ open_stage 3_pins
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Scan twin of each flop, with the same pins plus SCD and SCE
+# Map flops to scan twins
 set twins {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -21,7 +21,7 @@ if {$enable eq "NULL"} {
     [$block findBTerm scan_en] connect $enable
 }
 
-# Swap every plain flop for its scan twin and give it the scan enable
+# Swap flops for scan flops
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
 record scan_swap swapped_flops $swapped
 record scan_swap scan_flops_from_synthesis $kept
 
-# Take out tie cells that drive nothing now
+# Remove unused tie cells
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
         set net [[$inst getFirstOutput] getNet]

@@ -1,6 +1,6 @@
 # Kit views
 
-# Take a macro's view from the platform where it has one, else from the kit
+# Find a macro's view
 # Sign-off reads the platform's copy first, so the layout is made with the same one.
 proc macro_file {kind name} {
     set platform $::env(PLATFORM_DIR)/$kind/$name

@@ -1,5 +1,4 @@
-# Floorplan and scan targets of a placed level
-# Run in OpenROAD with CHECK_LEVEL, CHECK_DIR (the stage outputs) and the kit folders in the environment.
+# Floorplan and scan targets
 
 set level $::env(CHECK_LEVEL)
 set folder $::env(CHECK_DIR)
@@ -17,7 +16,7 @@ proc pass {text} {
     puts "pass: $text"
 }
 
-# Read the layers, cells and macros, then the placed design
+# Read the placed design
 read_layers
 foreach stage {1_floorplan 7_place_detail} {
     if {![file exists $folder/$stage.def]} {
@@ -35,7 +34,7 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Measure the starting utilization on the floorplan's components
+# Measure starting utilization
 # The partition starts at 54% of cells and macros over the core, as the placer counts it.
 puts "checking utilization"
 set file [open $folder/1_floorplan.def]
@@ -69,7 +68,7 @@ proc um {value} {
     expr {$value / $::dbu}
 }
 
-# Check the routing layers of the settings and of every pin
+# Check routing layers
 puts "checking routing layers"
 set layers [split $signal_layers -]
 if {$top_signal_layer ne "Metal5" || [lindex $layers end] ne "Metal5" || [lindex $layers 0] ne "Metal2"} {
@@ -95,7 +94,7 @@ if {$high} {
     pass "signal pins on Metal1 to Metal5"
 }
 
-# Check the macros' orientation and places
+# Check the macros
 puts "checking macros"
 set found {}
 foreach inst [$block getInsts] {
@@ -179,7 +178,7 @@ if {$level eq "hduc_antenna"} {
     }
 }
 
-# Check that no cell stands in a macro's keep-out
+# Check the keep-outs
 # The keep-out is the side halo all round, and the wider pin halo on the side of the pins.
 puts "checking keep-outs"
 lassign $macro_halo side pin_side
@@ -260,7 +259,7 @@ if {$level eq "hduc_antenna"} {
     pass "ring, test and scan pins checked on the west and east edges"
 }
 
-# Trace every scan chain from its input port to its output port
+# Trace the scan chains
 puts "checking scan chains"
 set scan_cells {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
 set flops 0
@@ -276,7 +275,7 @@ foreach inst [$block getInsts] {
 if {$plain} {
     fault "$plain flops without scan"
 }
-# Loads of a net, looked for through the buffers and inverter pairs that repair put on it
+# Find loads through repair buffers
 proc reach_nets {net} {
     set nets [list $net 0]
     set seen [list $net]
