@@ -1,13 +1,12 @@
-# Netlist copy for the equivalence proof
-# Usage: tclsh tools/eq_netlist.tcl IN.v OUT.v PORT
-# The scan chain outputs are no function of the RTL, so the copy drops them: the port
-# leaves the header and declarations, its assigns go, and cell pins on it get a wire of their own.
+# Netlist copy without a port
 
+# Read the netlist
 lassign $argv source target port
 set file [open $source]
 set text [read $file]
 close $file
 
+# Drop the port's declaration and assigns, and give cell pins on it a wire of their own
 set out {}
 set wires {}
 set spare 0

@@ -1,5 +1,4 @@
 # Synthesis with gatesyn
-# The level's settings come from flow/LEVEL.tcl, the paths from tools/tools.mk.
 
 proc setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -15,10 +14,10 @@ source flow/$top.tcl
 source flow/views.tcl
 file mkdir $out
 
-# Keep the thread count fixed, so that runs repeat
+# Fix the thread count
 set_thread_count [setting THREADS]
 
-# Read the slow corner, standard cells first for the units
+# Read the slow corner, cells first
 read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_liberty [macro_file lib ${macro}_slow_1p08V_125C.lib]
@@ -27,7 +26,7 @@ foreach block $blocks {
     read_liberty [setting BLOCK_DIR]/${block}_slow.lib
 }
 
-# Read the layers and cell outlines
+# Read the LEF views
 read_lef $kit/lef/sg13g2_tech.lef
 read_lef $kit/lef/sg13g2_stdcell.lef
 foreach macro $macros {
@@ -37,7 +36,7 @@ foreach block $blocks {
     read_lef [setting BLOCK_DIR]/$block.lef
 }
 
-# Bar the cells of the level's settings and the scan flops
+# Bar cells
 set_dont_use [concat $dont_use $synthesis_dont_use]
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
@@ -47,17 +46,17 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs $resets
 
-# Read the RTL; a hardened block is an instance of its abstract
+# Read the RTL
 read_rtl -top $top {*}[setting SYNTH_RTL]
 
-# Read the constraints of the functional mode
+# Read func constraints
 set ::env(HDUC_MODE) func
 read_sdc -read_dir /opt/signoff constraints/$top.sdc
 
-# Build, keeping the inner stages for the equivalence proof
+# Synthesize with proof stages
 synthesize -stages $out/stages
 
-# Write the netlist and the reports
+# Write netlist and reports
 write_netlist $out/synth.v
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
