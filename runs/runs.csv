@@ -5,3 +5,5 @@ platform_views,hduc_antenna,7_place_detail,0.780,0.000,-0.570,not recorded,not r
 platform_views,hduc_top,7_place_detail,0.227,0.000,-0.424,not recorded,not routed,306838.6
 scan_order,hduc_antenna,7_place_detail,0.645,0.000,-0.565,0.0985,not routed,622956.1
 scan_order,hduc_top,7_place_detail,0.535,0.000,-0.382,0.0993,not routed,305630.2
+rtl_288ee03,hduc_antenna,7_place_detail,0.828,0.000,-0.566,0.0988,not routed,621187.1
+rtl_288ee03,hduc_top,7_place_detail,0.387,0.000,-0.407,0.0995,not routed,306758.8
