@@ -57,6 +57,8 @@ module hduc_regs (
     reg  [15:0] exec_addr;
     reg  [15:0] exec_data;
     reg  [4:0]  exec_count;
+    reg  [4:0]  exec_count_seen;
+    reg  [4:0]  exec_count_late;
     reg         lost;
 
     // configuration
@@ -144,9 +146,11 @@ module hduc_regs (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            exec_valid <= 1'b0;
-            exec_count <= 5'd0;
-            lost       <= 1'b0;
+            exec_valid      <= 1'b0;
+            exec_count      <= 5'd0;
+            exec_count_seen <= 5'd0;
+            exec_count_late <= 5'd0;
+            lost            <= 1'b0;
         end else begin
             if (fifo_pop) begin
                 exec_valid <= 1'b1;
@@ -154,10 +158,18 @@ module hduc_regs (
                 exec_valid <= 1'b0;
             end
 
+            // The snapshot tag trails the count by two cycles, the time a
+            // status clear takes to reach the scheduler's register.
             if (clear) begin
-                exec_count <= 5'd0;
-            end else if (exec_now) begin
-                exec_count <= exec_count + 5'd1;
+                exec_count      <= 5'd0;
+                exec_count_seen <= 5'd0;
+                exec_count_late <= 5'd0;
+            end else begin
+                if (exec_now) begin
+                    exec_count <= exec_count + 5'd1;
+                end
+                exec_count_seen <= exec_count;
+                exec_count_late <= exec_count_seen;
             end
 
             // Writes left in the FIFO at a ring reset are lost and reported.
@@ -391,7 +403,7 @@ module hduc_regs (
             full_pass  <= 1'b1;
             snap_index <= 5'd0;
         end else if (snap_send) begin
-            snap_hold <= {exec_count, lost, full_pass && snap_index == 5'd27, snap_index, snap_value};
+            snap_hold <= {exec_count_late, lost, full_pass && snap_index == 5'd27, snap_index, snap_value};
             req       <= !req;
             if (snap_index == 5'd27) begin
                 full_pass  <= 1'b0;
