@@ -9,7 +9,7 @@ module hduc_chain_state (
     input  wire [31:0]        pop_sample,
     input  wire               pop_flag,
     output reg  [63:0]        input_pair,
-    output reg  [15:0]        symbol_history,
+    output reg  [14:0]        symbol_history,
     input  wire               centre_load,
     input  wire [31:0]        centre_sample,
     output reg  [31:0]        centre,
@@ -27,17 +27,17 @@ module hduc_chain_state (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             input_pair <= 64'd0;
-            symbol_history <= 16'd0;
+            symbol_history <= 15'd0;
         end else if (clear) begin
             input_pair <= 64'd0;
-            symbol_history <= 16'd0;
+            symbol_history <= 15'd0;
         end else if (pop) begin
             if (pop_high) begin
                 input_pair[63:32] <= pop_sample;
             end else begin
                 input_pair[31:0] <= pop_sample;
             end
-            symbol_history <= {symbol_history[14:0], pop_flag};
+            symbol_history <= {symbol_history[13:0], pop_flag};
         end
     end
 

@@ -197,7 +197,7 @@ module hduc_engine #(
 
     // input pairs and pops
     wire [63:0] input_pair [0:3];
-    wire [15:0] symbol_history [0:3];
+    wire [14:0] symbol_history [0:3];
     wire [31:0] centre [0:3];
     wire signed [35:0] acc_i [0:3];
     wire signed [35:0] acc_q [0:3];
@@ -220,7 +220,7 @@ module hduc_engine #(
         endcase
     end
 
-    wire [15:0] decode_history = symbol_history[decode_chain];
+    wire [14:0] decode_history = symbol_history[decode_chain];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -244,8 +244,8 @@ module hduc_engine #(
     reg         coef_enable;
     reg         coef_write;
     reg  [7:0]  coef_addr;
-    reg  [31:0] coef_wdata;
-    reg  [31:0] coef_wmask;
+    reg  [15:0] coef_wdata;
+    reg         coef_whigh;
 
     wire [63:0] write_source = (entry_stage == 2'd0) ? input_pair[decode_chain] : pending[decode_chain];
     wire        coef_free = !do_mac;
@@ -288,8 +288,8 @@ module hduc_engine #(
     // write data needs no reset
     always @(posedge clk) begin
         state_wdata <= write_source;
-        coef_wdata <= {coef_write_data, coef_write_data};
-        coef_wmask <= coef_write_high ? 32'hffff0000 : 32'h0000ffff;
+        coef_wdata <= coef_write_data;
+        coef_whigh <= coef_write_high;
     end
 
     wire [63:0] state_new_rdata;
@@ -324,8 +324,8 @@ module hduc_engine #(
         .write  (coef_write),
         .read   (!coef_write),
         .addr   (coef_addr),
-        .wdata  (coef_wdata),
-        .wmask  (coef_wmask),
+        .wdata  ({coef_wdata, coef_wdata}),
+        .wmask  (coef_whigh ? 32'hffff0000 : 32'h0000ffff),
         .rdata  (coef_rdata)
     );
 
