@@ -121,7 +121,9 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
 set_input_delay {*}$ring_outside -max $ingress_budget [get_ports ring_rst_n]
 set_input_delay {*}$ring_outside -min 0.0 [get_ports ring_rst_n]
 # Both resets are asynchronous at the pins and enter two-flop synchronizers, so their paths get the pin budget and one core period inside.
-set_max_delay [expr {$ingress_budget + 7.0}] -ignore_clock_latency -from $resets
+# In shift mode the test bypass takes them to every register, so they get 20 ns of the shift period inside.
+set reset_inside [expr {$mode eq "func" ? 7.0 : 20.0}]
+set_max_delay [expr {$ingress_budget + $reset_inside}] -ignore_clock_latency -from $resets
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from $resets
 

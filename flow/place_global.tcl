@@ -6,6 +6,9 @@ open_stage 5_grid
 # Place, stitch, place again
 global_placement -timing_driven -density $place_density
 source [file join $flow_dir scan_stitch.tcl]
+
+# Buffer every switching port, the stitched scan outputs among them
+buffer_ports
 global_placement -incremental -timing_driven -density $place_density
 
 global_connect

@@ -7,3 +7,5 @@ scan_order,hduc_antenna,7_place_detail,0.645,0.000,-0.565,0.0985,not routed,6229
 scan_order,hduc_top,7_place_detail,0.535,0.000,-0.382,0.0993,not routed,305630.2
 rtl_288ee03,hduc_antenna,7_place_detail,0.828,0.000,-0.566,0.0988,not routed,621187.1
 rtl_288ee03,hduc_top,7_place_detail,0.387,0.000,-0.407,0.0995,not routed,306758.8
+port_buffers,hduc_antenna,7_place_detail,1.000,0.000,-0.562,not recorded,not routed,623193.8
+port_buffers,hduc_top,7_place_detail,0.723,0.000,-0.474,not recorded,not routed,311162.3
