@@ -58,6 +58,7 @@
   "spec": "doc/plan.rst",
   "model": "tb/hduc_model.sv",
   "macros": [
+    "hduc_antenna",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],

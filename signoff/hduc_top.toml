@@ -20,6 +20,11 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+[[macro]]
+name = "hduc_antenna"
+lef = "build/hduc_antenna/abstract/hduc_antenna.lef"
+lib = { slow = "build/hduc_antenna/abstract/hduc_antenna_slow.lib", typical = "build/hduc_antenna/abstract/hduc_antenna_typ.lib", fast = "build/hduc_antenna/abstract/hduc_antenna_fast.lib" }
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
