@@ -10,8 +10,8 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 export KIT_DIR := $(PLATFORM_DIR)
 export SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# Versions, written into tools/README.rst by hand when they change
-TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; openroad -version
+# Versions for tools/README.rst
+TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version; openroad -version
 
 # Synthesis: $(1) level, $(2) output folder, $(3) RTL files
 SYNTHESIZE = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" BLOCK_DIR=$(BLOCK_DIR) \
