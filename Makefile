@@ -24,7 +24,7 @@ STAGES := 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swa
     5_grid:grid 6_place_global:place_global 7_place_detail:place_detail
 FLOW_COMMON := flow/common.tcl flow/views.tcl
 
-.PHONY: all place ci equivalence partition top check-floorplan check-floorplan-fails early pictures clean FORCE
+.PHONY: all place ci equivalence partition top check-floorplan check-floorplan-fails early pictures versions clean FORCE
 
 all: place check-floorplan pictures
 
@@ -113,6 +113,10 @@ runs/%.png: $(BUILD)/%/7_place_detail.odb flow/picture.tcl
 early: $(BUILD)/$(PART)/7_place_detail.odb $(BUILD)/$(TOP)/7_place_detail.odb
 	signoff run signoff/$(PART).toml --early $(BUILD)/$(PART)/7_place_detail.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/7_place_detail.def
+
+# Tool versions, for the table in tools/README.rst
+versions:
+	$(TOOL_VERSIONS)
 
 clean:
 	rm -rf $(BUILD)/$(PART) $(BUILD)/$(TOP)
