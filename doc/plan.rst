@@ -12,7 +12,7 @@ crossfades them with a raised-cosine ramp that ends inside one cyclic prefix.
 The block is built on IHP SG13G2 with a 138.24 MHz core clock (7.233 ns). It has 13 SRAM macros in two levels,
 four copies of one hardened antenna partition and a top level that holds the oscillators, the handover
 scheduler, the register ring node and the port registers. The block implementation specification planned about
-81,000 placed cells, and the first synthesis gives about 140,000.
+81,000 placed cells, and synthesis gives about 140,000.
 
 You verify the ports and registers against the interface specification. The arithmetic below is the one that
 both the RTL and the testbench's reference model compute.
@@ -47,17 +47,17 @@ Levels and units
    * - Level
      - Module
      - Instances
-     - Cells (planned, first synthesis)
+     - Cells (planned, synthesized)
      - Macros
    * - Antenna partition (hardened)
      - ``hduc_antenna``
      - ``u_ant0`` to ``u_ant3``
-     - 17,000, 31,512
+     - 17,000, 31,579
      - two ``RM_IHPSG13_1P_64x64_c2_bm_bist``, one ``RM_IHPSG13_1P_256x32_c2_bm_bist``
    * - Top
      - ``hduc_top``
      - one
-     - 13,000, 14,187 own cells
+     - 13,000, 14,344 own cells
      - one ``RM_IHPSG13_1P_256x32_c2_bm_bist``
 
 The partition's units, in data-flow order:
@@ -581,8 +581,8 @@ final stage.
 
 Each chain has a 2-pair output FIFO, and the mixer reads z[j] in period A + 24 + j (the low half for even j), in
 internal slot 5 + c for chain c. Consumption of input i in period A + 4 + r i and the mix of z[j] in period
-A + 24 + j are thus exact for every type. Symbol flags travel in a 16-bit shift register per chain at the input
-rate. The flag of input i is seen at the pop of input i + q (q = 15, 11 and 9 for r = 2, 4 and 8) and leaves one
+A + 24 + j are thus exact for every type. Symbol flags travel in a 15-bit shift register per chain at the input
+rate, tapped at bits 14, 10 and 8. The flag of input i is seen at the pop of input i + q (q = 15, 11 and 9 for r = 2, 4 and 8) and leaves one
 period later. That is period A + 24 + r i + gd, because r q + 1 = 20 + gd for every type.
 
 Coefficient writes
@@ -908,8 +908,8 @@ capture flop far from the pins, or any gate before it, would eat the margin. The
 shorter branch of the clock tree, so they are clocked earlier than the capture flops and the skew adds to this
 margin. The derate on the two uncommon clock branches takes 5% of their length back.
 
-After detailed placement with ideal clocks, the read of state RAM old takes 5.42 ns with the derate and its path
-to the capture flops has 0.91 ns of slack, through one repair buffer. The early clock branch comes with the clock
+After detailed placement with ideal clocks, the read of state RAM old takes 5.42 ns with the derate, and its path
+to the capture flops has had 0.78 ns of slack or more in every placement so far, through one repair buffer. The early clock branch comes with the clock
 tree, which is not built yet.
 
 The same early clock helps the hold of the RAM inputs. At the slow corner the macros need 0.85 ns of hold on
@@ -981,7 +981,8 @@ Partition size
 --------------
 
 The partition's core is sized at 54% starting utilization, counting the synthesized cells and the macros over the
-core area as the placer does. The plan's estimate and the first synthesis of the flow:
+core area as the placer does. The plan's estimate and the synthesis recorded in the runs record (its counts move by
+a few hundred cells with each RTL change):
 
 .. list-table::
    :header-rows: 1
@@ -989,16 +990,16 @@ core area as the placer does. The plan's estimate and the first synthesis of the
 
    * - Item
      - Planned
-     - First synthesis
+     - Synthesized
    * - cells
      - 17,000
-     - 31,512
+     - 31,579
    * - registers
      - 4,700
      - 5,530
    * - cell area
      - 450,000 um2
-     - 520,290 um2
+     - 518,824 um2
    * - two 64 x 64 macros (784.48 x 64.36 um each)
      - 100,978 um2
      - 100,978 um2
@@ -1007,18 +1008,18 @@ core area as the placer does. The plan's estimate and the first synthesis of the
      - 49,489 um2
    * - core area at 54%
      - 1.11 mm2
-     - 1.243 mm2
+     - 1.239 mm2
    * - partition outline
      - 950 x 1,170 um
-     - 962.80 x 1,319.22 um
+     - 962.80 x 1,315.44 um
 
-The first synthesis has nearly twice the planned cells, and this document takes its figures. The largest items
+Synthesis gives nearly twice the planned cells, and this document takes its figures. The largest items
 are the ingress FIFOs (4 x 16 entries of 33 bits and their read multiplexers), eight multipliers (four 17 x 16 in
 the engine and four 16 x 18 in the mixer), the per-chain accumulators, pending, centre and input registers, and
-the double set of oscillator registers. No reduction has been tried. The design keeps the size that its function
-needs, and 31,512 cells stay under the limit of 34,000 in the partition's sign-off limits. The flow synthesizes
-without scan flops and swaps them in after the floorplan, so the placed cell area is larger (622,956 um2 after
-detailed placement).
+the double set of oscillator registers. Only 3 flop bits were found unread, so no dead logic accounts for the
+gap. The design keeps the size that its function needs, and its cells stay under the limit of 34,000 in the
+partition's sign-off limits. The flow synthesizes without scan flops and swaps them in after the floorplan, so the
+placed cell area is larger (621,187 um2 after detailed placement, 62% utilization).
 
 The state RAMs are 784 um wide, and the traffic between the interface band and the engine band passes beside
 state RAM new in a gap of at least 100 um, so the core is at least 950 um wide. The partition's width plus one
@@ -1027,10 +1028,12 @@ channel is also a whole number of TopMetal1 strap pitches, so that the top's str
 .. code-block:: text
 
    die width  = 13 x 75.6 - 20 = 962.8 um      (core 952.8 um, margins 4.8 um)
-   core area  = (520,290 + 150,467) / 0.54 = 1,242,546 um2
-   rows       = round(1,242,546 / 952.8 / 3.78) = 327, die height 1,319.22 um
+   core area  = (518,824 + 150,467) / 0.54 = 1,239,428 um2
+   rows       = round(1,239,428 / 952.8 / 3.78) = 344, die height 344 x 3.78 + 2 x 7.56 = 1,315.44 um
 
-The starting utilization is 53.98%, and the gap beside state RAM new is 168 um. The partition has 165 pins, all
+The gap beside state RAM new is 168 um. A trial global route of the partition found two endpoints at -0.75 ns,
+from the ingress read pointer to the engine's state input, whose wires go round state RAM new. They are to be
+repaired after global routing. The partition has 165 pins, all
 on its north edge, which gives an average pitch of about 5.8 um.
 
 Partition floorplan, from north to south:
@@ -1081,19 +1084,20 @@ Die size
      - 20 um
    * - top strip height
      - 340 um
-     - 225.58 um
+     - 229.36 um
    * - top's own cells after synthesis
      - 13,000
-     - 14,187
+     - 14,344
    * - top's own cell area after synthesis
      -
-     - 240,722 um2
+     - 241,950 um2
 
 The die width is four partitions, three channels of 20 um and two edges of 10.08 um. Because the die keeps 2.5:1,
 the height follows from the width, and the top strip gets what the partitions leave. The taller partition of the
-first synthesis took 114 um of the planned strip. The next strap-aligned partition width (14 pitches, 1,038.4 um)
-would give a strip of about 480 um. The top's placed timing met with the 226 um strip, so the narrower width is
-kept. Routing congestion of the interleaved buses in the strip is not checked yet.
+synthesis took 111 um of the planned strip. The next strap-aligned partition width (14 pitches, 1,038.4 um) would
+give a strip of about 480 um. The top's placed timing met with the 229 um strip, and a trial global route found
+27 gcell edges over their adjusted capacity, all with free tracks, with the top's slack unchanged. The narrower
+width is therefore kept.
 
 Top strip
 ---------
@@ -1108,7 +1112,7 @@ The north edge carries 286 pins: 152 ingress pins (4 x 38), 132 egress pins (4 x
 over half the die width and is gathered horizontally to its own partition. The widest vertical cut, at the middle
 of the die, is crossed by the ingress of antennas 2 and 3 (76 wires), the egress of antennas 0 and 1 (66 wires)
 and the broadcast and configuration buses, about 310 wires in all. Metal3 and Metal5 have about 1,000 horizontal
-tracks across the 226 um strip. The top's cells fill about 28% of the strip, so its density stays low. The table
+tracks across the 229 um strip. The top's cells fill about 28% of the strip, so its density stays low. The table
 RAM is centred, with its top 60 um below the core's top.
 
 
@@ -1239,7 +1243,7 @@ reasons:
   products. The extra multipliers would have nothing to multiply, and the extra chains would need more RAM
   bandwidth than the two macros give.
 
-The first synthesis at M = 4 gave 31,512 cells against the planned 17,000, so this document carries the
+Synthesis at M = 4 gives about 31,500 cells against the planned 17,000, so this document carries the
 synthesized size (see the section Partition size). The design is neither padded nor cut.
 
 
