@@ -775,23 +775,26 @@ Ring reset alone
    * - Port or crossing
      - Behaviour
    * - ``ring_out_valid``
-     - 0 during the reset. Input words are lost. Words are forwarded again from the 3rd ``ring_clk`` cycle after
-       ``ring_rst_n`` rises.
+     - 0 during the reset. Input words are lost. Counting the ``ring_clk`` cycle in which ``ring_rst_n`` rises
+       as the first, the first word forwarded is the one at ``ring_in`` in the third cycle. Release
+       ``ring_rst_n`` away from a rising edge of ``ring_clk``, because a release on the edge may or may not count
+       that edge.
    * - ring node, image and ring registers
      - reset. RING_STATUS clears.
    * - write FIFO
      - the ring end is cleared at once. Two to three cycles later the core end sees the synchronized ring reset
        and stops taking entries, and from the next cycle its pointers are cleared for as long as the reset is
        seen. No stale or half-written entry is executed. Writes still in the FIFO are lost, and the first pass
-       after the release sets RING_STATUS[0] for them.
+       after the release sets RING_STATUS[0] for them. An acknowledged write is lost this way only when the FIFO
+       is backed up behind a table write that waits for slot 8.
    * - snapshot handshake
      - both ends cleared. The core sends a full pass once it sees the ring side out of reset.
    * - core, partitions, ingress and egress
      - unaffected. Chains keep transmitting and core registers keep their values.
    * - register access after the release
      - until the last word of the first pass (about 3 us), reads of core registers return error and writes to
-       them are refused, with RING_STATUS[0] set. RING_STATUS and NODE_ID answer from the 3rd ``ring_clk``
-       cycle.
+       them are refused, with RING_STATUS[0] set. RING_STATUS and NODE_ID answer from the first forwarded
+       word on.
 
 Both resets
 -----------
