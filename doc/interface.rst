@@ -713,7 +713,9 @@ Partition registers
      - coefficient c_index of that stage. Stage 0 (K = 6) has index 0 to 5, stages 1 and 2 (K = 2) index 0 and
        1. A write to another stage or index is dropped without a status bit. Reads return 0.
 
-A chain uses the coefficients of its bank and its own chain index. Coefficient writes pass a 4-entry buffer that
+A chain uses the coefficients of its bank and its own chain index. Load them before you start the chain,
+because neither reset clears the coefficient RAM, and a chain started without them follows the RAM's power-up
+contents. Coefficient writes pass a 4-entry buffer that
 drains into free coefficient RAM cycles. The buffer absorbs one write every 16 core cycles sustained and a burst
 of 4 back to back. A write that finds it full is dropped and sets PART_STATUS[5].
 
