@@ -580,8 +580,9 @@ package hduc_model_pkg;
           int target;
           fifo_entry_t item;
           entry = arrivals[a].pop_front();
+          // the lowest running chain with the tag takes the sample
           target = -1;
-          for (int c = 0; c < CHAINS; c++) begin
+          for (int c = CHAINS - 1; c >= 0; c--) begin
             if (running[c] && run_tag[c] == entry.tag) target = c;
           end
           if (target < 0) begin

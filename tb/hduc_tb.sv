@@ -6,13 +6,14 @@ module hduc_tb;
   import hduc_model_pkg::*;
 
   // Pin-level constants of the design
-  // Edges count from 1, the first core_clk rising edge after core_rst_n rises. The egress pin flop takes
-  // period 0's sample at edge 36, measured here and checked on every release.
-  localparam int FIRST_EGRESS_EDGE = 36;
-  // Period p reaches the partitions at edge 20 + 9p, and an ingress sample taken by the pin flop at edge e is in
-  // the partition's input register after edge e + 2, so period p starts at the ingress pins at edge 18 + 9p.
-  localparam int PERIOD_START_EDGE = 18;
-  localparam int EGRESS_LAG = FIRST_EGRESS_EDGE - PERIOD_START_EDGE;
+  // Cycle k ends with rising edge k, and edge 1 is the first core_clk rising edge after core_rst_n rises.
+  // Period n's egress sample is at the pins in cycle 37 + 9n. The bench measures the first one on every
+  // release and checks it against this value.
+  localparam int FIRST_EGRESS_CYCLE = 37;
+  // Period p reaches the partitions in cycle 21 + 9p, and an ingress sample at the pins in cycle k is in the
+  // partition's input register in cycle k + 3, so period p starts at the ingress pins in cycle 18 + 9p.
+  localparam int PERIOD_START_CYCLE = 18;
+  localparam int EGRESS_LAG = FIRST_EGRESS_CYCLE - PERIOD_START_CYCLE;
   localparam int READY_RISE_CYCLES = 8;
   localparam int RING_LATENCY = 4;
   // First ring_clk edge after the ring_rst_n release whose input word is forwarded.
@@ -21,6 +22,7 @@ module hduc_tb;
   localparam int NODE = 1;
   localparam int OP_WRITE = 1;
   localparam int OP_READ = 2;
+  localparam int EXTRA_LEAD_SAMPLES = 40;
 
   // Register addresses
   localparam int ADDR_GAIN = 16'h0008;
@@ -181,6 +183,8 @@ module hduc_tb;
   int last_valid_cycle[4];
   int valid_total[4];
   int first_ready_cycle = -1;
+  int ready_low_cycles[4] = '{0, 0, 0, 0};
+  bit ready_may_fall[4] = '{0, 0, 0, 0};
 
   always @(posedge core_clk) core_cycle++;
   always @(posedge ring_clk) ring_cycle++;
@@ -194,6 +198,7 @@ module hduc_tb;
   int stream_tag[4][4];
   int stream_next[4][4];
   int stream_lead[4][4];
+  int stream_extra[4][4];
   int stream_key[4][4];
   int stream_amplitude[4][4];
   int stream_late[4][4];
@@ -207,6 +212,7 @@ module hduc_tb;
   int plan_lead[4];
   int plan_amplitude[4];
   int plan_late[4][4];
+  int plan_extra_lead[4][4];
   int plan_misflag[4][4];
   bit plan_idle[4][4];
   int inject_count[4];
@@ -235,6 +241,7 @@ module hduc_tb;
       stream_tag[a][c] = model.run_tag[c];
       stream_next[a][c] = 0;
       stream_lead[a][c] = plan_lead[c];
+      stream_extra[a][c] = plan_extra_lead[a][c];
       stream_key[a][c] = plan_key[c];
       stream_amplitude[a][c] = plan_amplitude[c];
       stream_late[a][c] = plan_late[a][c];
@@ -245,6 +252,7 @@ module hduc_tb;
       plan_late[a][c] = -1;
       plan_misflag[a][c] = -1;
       plan_idle[a][c] = 0;
+      plan_extra_lead[a][c] = 0;
     end
   endfunction
 
@@ -261,6 +269,7 @@ module hduc_tb;
         plan_late[a][c] = -1;
         plan_misflag[a][c] = -1;
         plan_idle[a][c] = 0;
+        plan_extra_lead[a][c] = 0;
         stream_open[a][c] = 0;
       end
     end
@@ -320,7 +329,8 @@ module hduc_tb;
         earliest = consume + 2;
         deadline = earliest + 4;
       end else begin
-        earliest = stream_start[a][c] + 4 + stream_ratio[a][c] * (index - stream_lead[a][c]);
+        earliest = stream_start[a][c] + 4 + stream_ratio[a][c] * (index - stream_lead[a][c]
+                   - ((index < EXTRA_LEAD_SAMPLES) ? stream_extra[a][c] : 0));
         if (earliest < stream_start[a][c]) earliest = stream_start[a][c];
         earliest = earliest + 1;
         if (earliest > deadline) earliest = deadline;
@@ -397,14 +407,23 @@ module hduc_tb;
             inject_first_ready[a] = 0;
           end
         end
-        first_ready_cycle = core_cycle - core_release_cycle + 1;
+        first_ready_cycle = core_cycle - core_release_cycle + 2;
+        note($sformatf("ing_ready high from cycle %0d after the core reset release", first_ready_cycle));
         if (ing_ready != 4'hF) fail($sformatf("ing_ready rises unevenly: %b", ing_ready));
-        if (first_ready_cycle < 2 || first_ready_cycle > READY_RISE_CYCLES + 1) begin
-          fail($sformatf("ing_ready rose at edge %0d after the core reset release", first_ready_cycle));
+        if (first_ready_cycle < 2 || first_ready_cycle > READY_RISE_CYCLES) begin
+          fail($sformatf("ing_ready rose in cycle %0d after the core reset release", first_ready_cycle));
         end
       end else if (core_cycle - core_release_cycle > READY_RISE_CYCLES + 2) begin
         fail("ing_ready did not rise after the core reset release");
         ready_seen = 1;
+      end
+    end
+
+    // a router within the lead never sees ready low
+    for (int a = 0; a < 4; a++) begin
+      if (ready_seen && !ing_ready[a]) begin
+        ready_low_cycles[a]++;
+        if (!ready_may_fall[a] && ready_low_cycles[a] == 1) fail($sformatf("ing%0d_ready low outside reset", a));
       end
     end
 
@@ -414,10 +433,10 @@ module hduc_tb;
       timeline_known = 1;
       first_egress = core_cycle;
       period_base = core_cycle - EGRESS_LAG - 1;
-      note($sformatf("first egress valid at edge %0d after the core reset release", core_cycle - core_release_cycle + 1));
-      if (core_cycle - core_release_cycle + 1 != FIRST_EGRESS_EDGE) begin
-        fail($sformatf("first egress valid at edge %0d, expected at edge %0d", core_cycle - core_release_cycle + 1,
-                       FIRST_EGRESS_EDGE));
+      note($sformatf("first egress valid in cycle %0d after the core reset release", core_cycle - core_release_cycle + 2));
+      if (core_cycle - core_release_cycle + 2 != FIRST_EGRESS_CYCLE) begin
+        fail($sformatf("first egress valid in cycle %0d, expected in cycle %0d", core_cycle - core_release_cycle + 2,
+                       FIRST_EGRESS_CYCLE));
       end
     end
 
@@ -1021,7 +1040,8 @@ module hduc_tb;
     arm_handover(0, 0, 1, 2, 6);
     wait_handover_idle();
     note("remove done");
-    configure_chain(0, 5, 1, 0, frequency_word(1.0e6), 16'h4000);
+    // the reserved type runs as type 0
+    configure_chain(0, 5, 3, 0, frequency_word(1.0e6), 16'h4000);
     standard_chain_plan(0, 25, 6, 11000);
     add_carrier(0, 8);
     wait_periods(40);
@@ -1068,8 +1088,11 @@ module hduc_tb;
     standard_chain_plan(1, 42, 1, 9000);
     standard_chain_plan(2, 43, 9, 9000);
 
-    // 5 MHz at the full lead, with a misplaced flag on antenna 3
+    // 5 MHz at the full lead, with a misplaced flag on antenna 3, and on antenna 1 a start past the lead that
+    // ready must hold back
     plan_misflag[3][0] = 16 + 304 / 2;
+    plan_extra_lead[1][0] = 6;
+    ready_may_fall[1] = 1;
     add_carrier(0, 1);
     inject_tag[1] = 7;
     inject_count[1] = 5;
@@ -1078,6 +1101,9 @@ module hduc_tb;
 
     // 1.4 MHz on time, with one late sample on antenna 2
     plan_late[2][1] = 40;
+    note($sformatf("ing1_ready low for %0d cycles with the router past its lead", ready_low_cycles[1]));
+    if (ready_low_cycles[1] == 0) fail("ing1_ready never fell with a FIFO past 9 entries");
+    ready_may_fall[1] = 0;
     add_carrier(1, 2);
 
     // 3 MHz at the full lead from its start, antenna 0 idle
@@ -1509,6 +1535,7 @@ module hduc_tb;
       note($sformatf("symbol %0d of %0d periods at period %0d", model.symbol, model.sym_length, model.sym_start));
       wait_periods(model.sym_length - 100);
     end
+
     check_sched_status("time base");
   endtask
 
@@ -1516,8 +1543,22 @@ module hduc_tb;
   task automatic test_coef();
     int id;
     int value;
+    int last;
+    int refused;
     bit overflow;
-    bring_up(304, 312, 3, 1);
+    bring_up(304, 312, 3, 0);
+
+    // table high halves alone at the ring's own rate, before any chain runs
+    for (int k = 0; k < 300; k++) last = queue_packet(NODE, OP_WRITE, ADDR_TABLE + 1 + 2 * (k % 256), k, 0);
+    wait_packet(last);
+    refused = 0;
+    for (int id = last - 299; id <= last; id++) refused += packets[id].error;
+    read_reg(ADDR_RING_STATUS, value);
+    note($sformatf("300 table high halves back to back: %0d refused, RING_STATUS 0x%04h", refused, value));
+    if (refused != 0 || value != 16'h0004) fail("table writes at the ring's own rate were refused");
+    write_reg(ADDR_RING_STATUS, 16'h0003);
+    load_table(0);
+
     load_coefficients(0, 0, 0);
     configure_chain(0, 1, 0, 0, 0, 16'h6000);
     standard_chain_plan(0, 71, 3, 12000);
