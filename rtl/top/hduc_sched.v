@@ -139,25 +139,6 @@ module hduc_sched (
     reg         done;
     reg  [3:0]  symbol_error;
 
-    // start-ahead C_t of the new chain's type
-    wire [1:0]  new_type = chain_type[2 * new_chain +: 2];
-    reg  [15:0] start_ahead;
-    always @(*) begin
-        case (new_type)
-            2'd1:    start_ahead = 16'd113;
-            2'd2:    start_ahead = 16'd205;
-            default: start_ahead = 16'd67;
-        endcase
-    end
-
-    // events at the end of this period
-    wire [15:0] start_position = length - start_ahead;
-    wire        trigger     = state == ARMED && new_valid && !symbol_end
-                           && symbol == target_symbol - 16'd1 && position + 16'd1 == start_position;
-    wire        boundary    = symbol_end && symbol + 16'd1 == target_symbol;
-    wire        enter_ramp  = boundary && (state == STARTED || (state == ARMED && !new_valid));
-    wire        finish      = state == RAMP && ramp == 6'd63;
-
     // commands of this period
     wire        arm_request    = pend_arm || cmd_arm;
     wire        cancel_request = pend_cancel || cmd_cancel;
@@ -176,32 +157,56 @@ module hduc_sched (
     wire        arm_accept     = arm_request && !refuse_request && idle_after && !arm_bad;
     wire        arm_refuse     = (arm_request && !arm_accept) || refuse_request;
 
+    // An arm accepted now already takes part in this period's events.
+    wire        waiting      = (state == ARMED && !cancel_ok) || arm_accept;
+    wire        use_new      = arm_accept ? arm_new_valid : new_valid;
+    wire [1:0]  use_chain    = arm_accept ? arm_new_chain : new_chain;
+    wire        use_old      = arm_accept ? arm_old_valid : old_valid;
+    wire [1:0]  use_old_chain = arm_accept ? arm_old_chain : old_chain;
+    wire [15:0] use_symbol   = arm_accept ? ho_symbol : target_symbol;
+
+    // start-ahead C_t of the new chain's type
+    wire [1:0]  new_type = chain_type[2 * use_chain +: 2];
+    reg  [15:0] start_ahead;
+    always @(*) begin
+        case (new_type)
+            2'd1:    start_ahead = 16'd113;
+            2'd2:    start_ahead = 16'd205;
+            default: start_ahead = 16'd67;
+        endcase
+    end
+
+    // events at the end of this period
+    wire [15:0] start_position = length - start_ahead;
+    wire        trigger     = waiting && use_new && !symbol_end
+                           && symbol == use_symbol - 16'd1 && position + 16'd1 == start_position;
+    wire        boundary    = symbol_end && symbol + 16'd1 == use_symbol;
+    wire        enter_ramp  = boundary && (state == STARTED || (waiting && !use_new));
+    wire        finish      = state == RAMP && ramp == 6'd63;
+
     // next state
     reg  [1:0]  state_next;
     reg  [5:0]  ramp_next;
     always @(*) begin
         state_next = state;
         ramp_next  = ramp;
-        if (cancel_ok) begin
-            state_next = IDLE;
-        end else if (trigger) begin
+        if (trigger) begin
             state_next = STARTED;
         end else if (enter_ramp) begin
             state_next = RAMP;
             ramp_next  = 6'd0;
-        end else if (finish) begin
+        end else if (arm_accept) begin
+            state_next = ARMED;
+        end else if (cancel_ok || finish) begin
             state_next = IDLE;
         end else if (state == RAMP) begin
             ramp_next = ramp + 6'd1;
         end
-        if (arm_accept) begin
-            state_next = ARMED;
-        end
     end
 
-    wire [3:0] start_mask = (trigger && !cancel_ok) ? (4'b0001 << new_chain) : 4'b0000;
+    wire [3:0] start_mask = trigger ? (4'b0001 << use_chain) : 4'b0000;
     wire [3:0] stop_mask  = (finish && old_valid) ? (4'b0001 << old_chain) : 4'b0000;
-    wire [3:0] new_mask   = new_valid ? (4'b0001 << new_chain) : 4'b0000;
+    wire [3:0] new_mask   = use_new ? (4'b0001 << use_chain) : 4'b0000;
     wire [3:0] running_next = (running | start_mask) & ~stop_mask;
     wire [3:0] checked_next = (checked | (enter_ramp ? new_mask : 4'b0000)) & ~stop_mask;
 
@@ -217,11 +222,11 @@ module hduc_sched (
 
     always @(*) begin
         for (chain = 0; chain < 4; chain = chain + 1) begin
-            if (state_next == RAMP && new_valid && new_chain == chain[1:0]) begin
+            if (state_next == RAMP && use_new && use_chain == chain[1:0]) begin
                 fade_next[chain] = {1'b0, ramp_value};
-            end else if (state_next == RAMP && old_valid && old_chain == chain[1:0]) begin
+            end else if (state_next == RAMP && use_old && use_old_chain == chain[1:0]) begin
                 fade_next[chain] = FULL_SCALE - {1'b0, ramp_value};
-            end else if (state_next == STARTED && new_chain == chain[1:0]) begin
+            end else if (state_next == STARTED && use_chain == chain[1:0]) begin
                 fade_next[chain] = 17'd0;
             end else begin
                 fade_next[chain] = running_next[chain] ? FULL_SCALE : 17'd0;
@@ -377,10 +382,10 @@ module hduc_sched (
     // outputs
     assign cycle        = cycle_count;
     assign fade         = {fade_q[3], fade_q[2], fade_q[1], fade_q[0]};
-    assign copy_now     = enter_ramp && new_valid;
-    assign copy_zero    = !old_valid;
-    assign copy_new     = new_chain;
-    assign copy_old     = old_chain;
+    assign copy_now     = enter_ramp && use_new;
+    assign copy_zero    = !use_old;
+    assign copy_new     = use_chain;
+    assign copy_old     = use_old_chain;
     assign seq_period   = seq_period_q;
     assign seq_start    = seq_start_q;
     assign seq_stop     = seq_stop_q;
