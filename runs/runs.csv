@@ -9,3 +9,5 @@ rtl_288ee03,hduc_antenna,7_place_detail,0.828,0.000,-0.566,0.0988,not routed,621
 rtl_288ee03,hduc_top,7_place_detail,0.387,0.000,-0.407,0.0995,not routed,306758.8
 port_buffers,hduc_antenna,7_place_detail,1.000,0.000,-0.562,not recorded,not routed,623193.8
 port_buffers,hduc_top,7_place_detail,0.723,0.000,-0.474,not recorded,not routed,311162.3
+clean_checkout_64106ae,hduc_antenna,7_place_detail,0.700,0.000,-0.418,0.0984,not routed,619594.0
+clean_checkout_64106ae,hduc_top,7_place_detail,0.599,0.000,-0.529,0.0997,not routed,314455.5
