@@ -49,7 +49,7 @@ $(BUILD)/$(TOP)/synth.stamp: $(RTL_$(TOP)) tools/synth.tcl tools/tools.mk flow/$
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	rm -rf $(@D)/stages
 	$(call SYNTHESIZE,$*,$(@D),$(RTL_$*)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
+	$(call SYNTHESIS_SUMMARY,$(@D)/synth.log)
 
 # Layout stages of a level, each reading the database of the one before
 define layout_stage

@@ -19,12 +19,12 @@ Open supply              VDD of three cells disconnected             ``CHECK FAI
 =======================  ==========================================  ====================================================
 
 The supply check also runs ``check_power_grid`` on both nets. Before legalization
-the cells stand off the rails, and the full check then failed on every cell
-(``PSM-0069``), so global placement checks the grid alone
-(``-floorplanning``) and detailed placement checks it with the cells. A grid
-whose Metal5 straps missed the SRAMs' array supply pins failed the check after
-``pdngen`` in the same way (``Cut off from the main part of net VDD``), which set
-the strap offset of 8 um on a pitch of 20 um.
+the cells stand off the rails, and the full check then failed on every cell, so
+global placement checks the grid alone (``-floorplanning``) and detailed
+placement checks it with the cells. A grid whose Metal5 straps missed the SRAMs'
+array supply pins failed the check after ``pdngen`` in the same way, with the
+array pins of state RAM new cut off from VDD, which set the strap offset of 8 um
+on a pitch of 20 um.
 
 The floorplan checker (``scripts/check_floorplan.tcl``) fails on the committed
 case ``tests/cases/floorplan_rotated_ram`` with nine faults, among them

@@ -37,10 +37,10 @@ hduc_top setup WNS (shift)      1.569 ns      -0.106 ns     2.979 ns
 
 The functional slack rose at both levels, as the port buffers decouple the pin
 loads from the port flops and the placer saw new nets; that gain was not
-examined further. The eqcheck proof of the partition stayed EQUIVALENT.
+examined further. The equivalence proof of the partition still passed.
 
-One eqcheck run in between ended INCONCLUSIVE (exit 2, "the designs differ from
-some power-up"): the RTL in the work tree had changed between the stamp check
-and the proof, so the reference and the netlist came from different RTL. The
-next run, on one RTL, was EQUIVALENT. CI builds from a fresh checkout and cannot
+One proof in between ended without an answer, finding the two designs apart
+only from some power-up state: the RTL in the work tree had changed between the
+stamp check and the proof, so the reference and the netlist came from different
+RTL. The next run, on one RTL, passed. CI builds from a fresh checkout and cannot
 meet this.

@@ -49,8 +49,8 @@ output of partition 2 at the east edge (``scan_out[8]``, 0.48 ns). No worst path
 points at a fault of the RTL. The hold misses are the SRAMs' data and mask
 inputs, which are repaired after the clock tree.
 
-The eqcheck proof of the partition's global placement netlist against its RTL
-ended EQUIVALENT, and the floorplan checker passed on both levels.
+The equivalence proof of the partition's global placement netlist against its
+RTL passed, and the floorplan checker passed on both levels.
 
 Not run: clock tree, routing, any corner other than slow, and sign-off timing.
 The top reads the partition through its abstract from placement, so the top's

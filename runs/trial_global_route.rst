@@ -9,17 +9,14 @@ capacity reductions of 0.5 on Metal2 and 0.3 above), and timed on the global
 routes at the slow corner with ideal clocks. The flow itself has no routing
 stage yet.
 
-.. code-block:: text
+==============  =========================  ================  ======================
+Level           Gcell edges over capacity  Setup WNS placed  Setup WNS global route
+==============  =========================  ================  ======================
+hduc_antenna    286 (by 385 tracks)        0.645 ns          -0.751 ns
+hduc_top        27 (by 28 tracks)          0.535 ns          0.551 ns
+==============  =========================  ================  ======================
 
-   hduc_antenna: [INFO GRT-9010] 286 gcell edges exceed the adjusted capacity by 385 tracks; all have free tracks.
-   hduc_top:     [INFO GRT-9010] 27 gcell edges exceed the adjusted capacity by 28 tracks; all have free tracks.
-
-==============  ================  ======================
-Level           Setup WNS placed  Setup WNS global route
-==============  ================  ======================
-hduc_antenna    0.645 ns          -0.751 ns
-hduc_top        0.535 ns          0.551 ns
-==============  ================  ======================
+Every edge over the adjusted capacity still had free tracks at both levels.
 
 The top, with its interleaved buses across the strip, routes with little
 overflow and keeps its slack, so the partition width stays as it is.
