@@ -17,6 +17,9 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --v
 SYNTHESIZE = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" BLOCK_DIR=$(BLOCK_DIR) \
     gatesyn tools/synth.tcl
 
+# The notes of a synthesis log that give its size, slack and self-check
+SYNTHESIS_SUMMARY = grep -E "FLOW-040|PROOF-001" $(1)
+
 # Layout stage: $(1) level, $(2) output folder, $(3) flow script, $(4) corner
 LAYOUT = FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_CORNER=$(or $(4),slow) BLOCK_DIR=$(BLOCK_DIR) \
     laypnr -exit $(3)
