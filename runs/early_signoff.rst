@@ -70,5 +70,9 @@ hduc_antenna       FAIL (sdc)               PARTIAL, 4 passed
 hduc_top           FAIL (layout unread)     PARTIAL, 4 passed
 =================  =======================  =======================
 
+The configurations have since taken these entries, and ``make early`` on the
+placed DEFs gives ``SIGNOFF PARTIAL`` at both levels, with lock, sdc,
+constrained and exceptions passing.
+
 Not run: any check beyond the early ones. The partition's abstract carries
 no GDS yet, so a whole run of the top cannot start.
