@@ -24,7 +24,7 @@ STAGES := 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swa
     5_grid:grid 6_place_global:place_global 7_place_detail:place_detail
 FLOW_COMMON := flow/common.tcl flow/views.tcl
 
-.PHONY: all place ci equivalence partition top check-floorplan check-floorplan-fails early pictures versions clean FORCE
+.PHONY: all place ci flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early pictures versions clean FORCE
 
 all: place check-floorplan pictures
 
@@ -84,10 +84,15 @@ $(BUILD)/$(PART)/abstract/$(PART).lef: $(BUILD)/$(PART)/abstract/$(PART)_slow.li
 equivalence: $(BUILD)/$(PART)/6_place_global.odb
 	$(call EQUIVALENCE,$(PART),$(BUILD)/$(PART)/6_place_global.v,$(RTL_$(PART)),$(BUILD)/$(PART)/stages)
 
-# Flow of the partition through global placement, then the proof, for every landing
-# The partition is then legalized, so that the checker holds it to the floorplan and scan targets.
-ci: $(BUILD)/$(PART)/6_place_global.odb equivalence check-floorplan-fails
-	$(MAKE) $(BUILD)/$(PART)/7_place_detail.odb
+# Every landing check, with a count of passed and failed steps
+ci:
+	bash scripts/ci.sh
+
+# Flow of the partition through global placement, for every landing
+flow-ci: $(BUILD)/$(PART)/6_place_global.odb
+
+# The partition legalized and held to the floorplan and scan targets
+check-floorplan-ci: $(BUILD)/$(PART)/7_place_detail.odb
 	$(call CHECK_FLOORPLAN,$(PART),$(BUILD)/$(PART))
 
 # Checks of the placed designs against the floorplan and scan targets

@@ -57,7 +57,7 @@ step equivalence make equivalence
 step floorplan_partition make check-floorplan-ci
 step floorplan_checker_fails make check-floorplan-fails
 step early_hduc_antenna signoff_early hduc_antenna build/hduc_antenna/6_place_global.def
-step top_synthesis make build/hduc_top/synth.v
+step top_synthesis make partition build/hduc_top/synth.v
 step early_hduc_top signoff_early hduc_top build/hduc_top/synth.v
 
 echo "ci: failed steps: ${failures[*]:-none}"
