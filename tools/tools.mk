@@ -1,7 +1,7 @@
 # Tool command lines
 
 # Threads, fixed so that every run repeats exactly
-THREADS := 6
+THREADS := 8
 export THREADS
 
 # Kit and platform folders, read only
