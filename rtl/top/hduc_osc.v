@@ -82,7 +82,11 @@ module hduc_osc (
     /* verilator lint_off UNUSEDSIGNAL */
     wire [29:0] offset      = quadrant[0] ? ~slot_phase[29:0] : slot_phase[29:0];
     /* verilator lint_on UNUSEDSIGNAL */
-    wire        slot_write  = cycle == 4'd8 && table_valid;
+
+    // Slot 8 takes a posted table write. In a round where every fade is 0 no
+    // lookup can be seen, so any slot takes one, which speeds up the load.
+    wire        quiet       = fade == 68'd0;
+    wire        slot_write  = table_valid && (cycle == 4'd8 || quiet);
 
     // stage 1, address register
     reg  [7:0]  ram_addr;
@@ -102,7 +106,7 @@ module hduc_osc (
             s1_valid  <= 1'b0;
         end else begin
             ram_addr  <= slot_write ? table_addr : offset[29:22];
-            ram_read  <= slot_lookup;
+            ram_read  <= slot_lookup && !slot_write;
             ram_write <= slot_write;
             s1_valid  <= slot_lookup;
         end
