@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .SECONDARY:
 
 include tools/tools.mk
+include tools/checks.mk
 
 BUILD := build
 PART := hduc_antenna
@@ -66,6 +67,10 @@ $(eval $(call layout_stage,4_scan_swap,$(BUILD)/%/3_pins.odb,scan_swap,))
 $(eval $(call layout_stage,5_grid,$(BUILD)/%/4_scan_swap.odb,grid,))
 $(eval $(call layout_stage,6_place_global,$(BUILD)/%/5_grid.odb,place_global,flow/scan_stitch.tcl flow/checks.tcl))
 $(eval $(call layout_stage,7_place_detail,$(BUILD)/%/6_place_global.odb,place_detail,flow/checks.tcl))
+$(eval $(call layout_stage,8_cts,$(BUILD)/%/7_place_detail.odb,cts,))
+$(eval $(call layout_stage,9_route_global,$(BUILD)/%/8_cts.odb,route_global,))
+$(eval $(call layout_stage,10_route_detail,$(BUILD)/%/9_route_global.odb,route_detail,))
+$(eval $(call layout_stage,11_finish,$(BUILD)/%/10_route_detail.odb,finish,))
 
 # Shift-mode timing of a placed level
 $(BUILD)/%/7_place_detail.shift: $(BUILD)/%/7_place_detail.odb flow/report_shift.tcl constraints/%.sdc

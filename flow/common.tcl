@@ -23,14 +23,28 @@ set_thread_count [flow_setting THREADS]
 set stdcell_corner [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 set sram_corner [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 
-proc read_views {} {
-    global kit_dir corner stdcell_corner sram_corner macros blocks
-    read_liberty $kit_dir/lib/sg13g2_stdcell_[dict get $stdcell_corner $corner].lib
-    foreach macro $macros {
-        read_liberty [macro_file lib ${macro}_[dict get $sram_corner $corner].lib]
+# Read the Liberty of one corner, or of several
+# Stages from the clock tree on repair hold at the fast corner as well as setup at the slow one.
+proc read_views {{corners {}}} {
+    global kit_dir stdcell_corner sram_corner macros blocks
+    if {![llength $corners]} {
+        set corners [list $::corner]
     }
-    foreach block $blocks {
-        read_liberty [flow_setting BLOCK_DIR]/${block}_$corner.lib
+    set scene {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set scene [list -corner $corner]
+        }
+        read_liberty {*}$scene $kit_dir/lib/sg13g2_stdcell_[dict get $stdcell_corner $corner].lib
+        foreach macro $macros {
+            read_liberty {*}$scene [macro_file lib ${macro}_[dict get $sram_corner $corner].lib]
+        }
+        foreach block $blocks {
+            read_liberty {*}$scene [flow_setting BLOCK_DIR]/${block}_$corner.lib
+        }
     }
 }
 
@@ -59,8 +73,8 @@ proc read_constraints {} {
 }
 
 # Open a stage's database
-proc open_stage {name} {
-    read_views
+proc open_stage {name {corners {}}} {
+    read_views $corners
     read_db $::build/$name.odb
     read_constraints
     set_routing_layers -signal $::signal_layers

@@ -55,3 +55,20 @@ set place_density 0.68
 # Routing
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
+
+# Clock tree
+# The SRAM branch leads the registers' mean arrival by at least this much at the slow corner.
+set cts_cluster_size 8
+set sram_clock_pin A_CLK
+set sram_clock_lead 0.8
+set sram_branch_buffer sg13g2_buf_4
+set setup_margin 0.05
+set hold_margin 0.08
+
+# Routing and finishing
+# Global routing keeps part of each layer's capacity free for the detailed router, most on the crowded lower layers.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set fill_cells_pattern sg13g2_fill_*

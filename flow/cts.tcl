@@ -1,0 +1,142 @@
+# Clock tree
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 7_place_detail {slow fast}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells_before [llength [$block getInsts]]
+
+# Late arrival of a clock edge at a pin, at one corner
+proc clock_arrival {pin corner clock} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "cts: no arrival of $clock at $pin"
+    }
+    return $late
+}
+
+proc pin_center {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $x $y
+}
+
+# Take the SRAM clock pins off the register tree
+# DR9: the SRAMs hang on an early branch after the tree is built, which covers most of their input hold and lends the read path the same time.
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm $sram_clock_pin]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    lappend srams [list $inst [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
+}
+record cts srams [llength $srams]
+
+# Build the register tree
+# The kit's fanout limit of 8 binds clock nets too, so clusters hold 8 sinks at most.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Measure the registers' mean clock arrival
+set ::clock_tree_built 1
+set register_arrival [mean_clock_arrival core_clk slow]
+record cts register_arrival_slow_ns [format %.3f $register_arrival]
+
+# Hang each SRAM on an early branch
+# The branch starts at the tree buffer nearest the SRAM whose output leads the registers by the set lead, and one buffer beside the pin drives the clock pin alone.
+set tree_drivers {}
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $cell] && ![string match sg13g2_inv_* $cell]} continue
+    set output [$inst findITerm [expr {[string match *inv* $cell] ? "Y" : "X"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {[$net getITermCount] >= $cts_cluster_size + 1} continue
+    lappend tree_drivers $output
+}
+set branch_master [[ord::get_db] findMaster $sram_branch_buffer]
+foreach entry $srams {
+    lassign $entry inst clock_net
+    set clock_pin [$inst findITerm $sram_clock_pin]
+    lassign [pin_center $clock_pin] pin_x pin_y
+    set best {}
+    set best_distance 1e30
+    foreach output $tree_drivers {
+        set driver [$output getInst]
+        set name [$driver getName]/[[$output getMTerm] getName]
+        set arrival [clock_arrival [get_pins $name] slow core_clk]
+        if {$arrival > $register_arrival - $sram_clock_lead} continue
+        lassign [pin_center $output] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $output
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no tree net leads the registers by $sram_clock_lead ns for [$inst getName]"
+    }
+    set branch_net [odb::dbNet_create $block [$inst getName]_clock]
+    $branch_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $branch_master [$inst getName]_clock_buffer]
+    [$buffer findITerm A] connect [$best getNet]
+    [$buffer findITerm X] connect $branch_net
+    $clock_pin connect $branch_net
+    $buffer setLocation [expr {$pin_x - [$branch_master getWidth] / 2}] [expr {$pin_y - [$branch_master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    puts "[$inst getName]: branch from [[$best getInst] getName], [format %.0f [expr {$best_distance / $dbu}]] um away"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Follow the tree with the port budgets
+read_constraints
+
+# Repair setup and hold
+# Hold is repaired with buffers alone, since the kit update bans the delay gates.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+record cts hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Report the tree and the SRAM clocks
+foreach entry $srams {
+    set inst [lindex $entry 0]
+    foreach corner {slow fast} {
+        set arrival [clock_arrival [get_pins [$inst getName]/$sram_clock_pin] $corner core_clk]
+        record cts sram_clock_[string map {. _} [$inst getName]]_$corner [format %.3f $arrival]
+    }
+}
+report_clock_skew > $build/8_cts.skew
+set sram_inputs {}
+foreach entry $srams {
+    set sram_inputs [concat $sram_inputs [get_pins -of_objects [get_cells [[lindex $entry 0] getName]] -filter "direction == input"]]
+}
+foreach corner {slow fast} {
+    report_checks -path_delay min -scene $corner -to $sram_inputs -group_path_count 1000 -format end > $build/8_cts.sram_hold_$corner
+}
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end > $build/8_cts.ends
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {capacitance slew fanout} > $build/8_cts.paths
+report_checks -path_delay min -sort_by_slack -group_path_count 5 > $build/8_cts.hold
+record cts setup_wns_ns [format %.3f [worst_slack -max]]
+record cts setup_tns_ns [format %.3f [total_negative_slack -max]]
+record cts hold_wns_ns [format %.3f [worst_slack -min]]
+record cts added_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
+save_stage 8_cts
