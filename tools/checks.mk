@@ -1,0 +1,58 @@
+# Project checks beside sign-off
+
+CHECKS_BUILD := build/checks
+CHECK_THREADS := 3
+
+# Newest netlist of a level
+# Sign-off's export of the routed layout comes first, then the flow's final netlist, then the placed one.
+newest_netlist = $(firstword $(wildcard build/signoff/$(1)/layout/final.v build/$(1)/final.v) build/$(1)/7_place_detail.v)
+
+# Netlist simulation with the kit's cell models and no timing
+# @TOP@ and @FILES@ are filled in by the script; the time-out is a failure.
+SIMULATE_NETLIST = timeout 1800 poppy sim -nospecify --threads $(CHECK_THREADS) --top @TOP@ -f @FILES@
+
+# Scan shift: $(1) level, $(2) netlists, $(3) flow figures, $(4) work folder
+SCAN_SHIFT = SCAN_LEVEL=$(1) SCAN_NETLISTS="$(2)" SCAN_FIGURES="$(3)" SCAN_WORK=$(4) \
+    SCAN_SIMULATE="$(SIMULATE_NETLIST)" $(OPENROAD) scripts/scan_shift.tcl
+
+# RTL simulation in four states
+SIMULATE_RTL = timeout 1800 poppy sim --threads $(CHECK_THREADS) --top @TOP@ -f @FILES@
+
+# Known control outputs after reset: $(1) level, $(2) sources, $(3) work folder
+RESET_KNOWN = RESET_LEVEL=$(1) RESET_SOURCES="$(2)" RESET_WORK=$(3) RESET_SIMULATE="$(SIMULATE_RTL)" tclsh scripts/reset_known.tcl
+
+.PHONY: own-checks scan-shift scan-shift-fails reset-known reset-known-fails
+
+own-checks: scan-shift reset-known
+
+scan-shift:
+	$(call SCAN_SHIFT,hduc_antenna,$(call newest_netlist,hduc_antenna),build/hduc_antenna/figures.txt,$(CHECKS_BUILD)/scan_hduc_antenna)
+	$(call SCAN_SHIFT,hduc_top,$(call newest_netlist,hduc_top) $(call newest_netlist,hduc_antenna),build/hduc_antenna/figures.txt build/hduc_top/figures.txt,$(CHECKS_BUILD)/scan_hduc_top)
+
+# Show that the scan shift fails on a chain with a stuck enable
+scan-shift-fails:
+	@mkdir -p $(CHECKS_BUILD)
+	@if $(call SCAN_SHIFT,hduc_antenna,tests/cases/scan_stuck_enable/hduc_antenna.v,,$(CHECKS_BUILD)/scan_stuck_enable) \
+	    > $(CHECKS_BUILD)/scan_shift_fails.log 2>&1; then \
+	    echo "scan-shift-fails: the scan shift passed a stuck enable"; exit 1; fi
+	@grep -E "^FAIL|^    chain" $(CHECKS_BUILD)/scan_shift_fails.log
+	@grep -Eq "^    chain 2: .*, [1-9][0-9]* wrong" $(CHECKS_BUILD)/scan_shift_fails.log
+	@echo "scan-shift-fails: the scan shift failed on the stuck enable, as it must"
+
+reset-known:
+	$(call RESET_KNOWN,hduc_antenna,$(sort $(wildcard rtl/common/*.v) $(wildcard rtl/antenna/*.v)),$(CHECKS_BUILD)/reset_hduc_antenna)
+	$(call RESET_KNOWN,hduc_top,$(sort $(wildcard rtl/common/*.v) $(wildcard rtl/antenna/*.v) $(wildcard rtl/top/*.v)),$(CHECKS_BUILD)/reset_hduc_top)
+
+# Show that the reset simulation fails on an unreset valid
+reset-known-fails:
+	@mkdir -p $(CHECKS_BUILD)
+	@if $(call RESET_KNOWN,hduc_antenna,tests/cases/reset_unknown_valid/hduc_antenna.v,$(CHECKS_BUILD)/reset_unknown_valid) \
+	    > $(CHECKS_BUILD)/reset_known_fails.log 2>&1; then \
+	    echo "reset-known-fails: the reset simulation passed an unreset valid"; exit 1; fi
+	@grep -E "^FAIL|UNKNOWN" $(CHECKS_BUILD)/reset_known_fails.log
+	@grep -q "UNKNOWN egr_valid" $(CHECKS_BUILD)/reset_known_fails.log
+	@! grep -q "UNKNOWN ing_ready" $(CHECKS_BUILD)/reset_known_fails.log
+	@echo "reset-known-fails: the reset simulation failed on the unreset valid, as it must"
+
+# Keep the Makefile's first target as the default goal
+.DEFAULT_GOAL :=
