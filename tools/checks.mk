@@ -21,9 +21,24 @@ SIMULATE_RTL = timeout 1800 poppy sim --threads $(CHECK_THREADS) --top @TOP@ -f 
 # Known control outputs after reset: $(1) level, $(2) sources, $(3) work folder
 RESET_KNOWN = RESET_LEVEL=$(1) RESET_SOURCES="$(2)" RESET_WORK=$(3) RESET_SIMULATE="$(SIMULATE_RTL)" tclsh scripts/reset_known.tcl
 
-.PHONY: own-checks scan-shift scan-shift-fails reset-known reset-known-fails
+# Parasitics estimated from a placed level: $(1) level, $(2) SPEF
+ESTIMATE_PARASITICS = ESTIMATE_SPEF=$(2) THREADS=$(CHECK_THREADS) $(call LAYOUT,$(1),build/$(1),scripts/estimate_parasitics.tcl)
 
-own-checks: scan-shift reset-known
+# Flat timing: $(1) SDC, $(2) report, with the inputs chosen below
+FLAT_TIMING = FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+    FLAT_PARTITION_SPEF="$(FLAT_PARTITION_SPEF)" FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_PARASITICS="$(FLAT_PARASITICS)" \
+    FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC=$(1) FLAT_REPORT=$(2) FLAT_THREADS=$(CHECK_THREADS) \
+    laypnr -exit scripts/flat_timing.tcl
+
+# Sign-off's routed netlists and extracted parasitics, once both levels have them
+SIGNED_NETLISTS = $(wildcard build/signoff/hduc_antenna/layout/final.v build/signoff/hduc_top/layout/final.v)
+SIGNED_SPEF_hduc_antenna = $(wildcard build/signoff/hduc_antenna/parasitics/*.spef)
+SIGNED_SPEF_hduc_top = $(wildcard build/signoff/hduc_top/parasitics/*.spef)
+FLAT_ROUTED = $(and $(word 2,$(SIGNED_NETLISTS)),$(SIGNED_SPEF_hduc_antenna),$(SIGNED_SPEF_hduc_top))
+
+.PHONY: own-checks scan-shift scan-shift-fails reset-known reset-known-fails flat-timing flat-timing-fails flat-timing-parasitics
+
+own-checks: scan-shift reset-known flat-timing
 
 scan-shift:
 	$(call SCAN_SHIFT,hduc_antenna,$(call newest_netlist,hduc_antenna),build/hduc_antenna/figures.txt,$(CHECKS_BUILD)/scan_hduc_antenna)
@@ -53,6 +68,44 @@ reset-known-fails:
 	@grep -q "UNKNOWN egr_valid" $(CHECKS_BUILD)/reset_known_fails.log
 	@! grep -q "UNKNOWN ing_ready" $(CHECKS_BUILD)/reset_known_fails.log
 	@echo "reset-known-fails: the reset simulation failed on the unreset valid, as it must"
+
+# Flat timing on sign-off's routed layouts, or else on the placed ones with estimated parasitics
+FLAT_DIR := $(CHECKS_BUILD)/flat_timing
+ifneq ($(FLAT_ROUTED),)
+FLAT_PARTITION_NETLIST = build/signoff/hduc_antenna/layout/final.v
+FLAT_TOP_NETLIST = build/signoff/hduc_top/layout/final.v
+FLAT_PARTITION_SPEF = $(SIGNED_SPEF_hduc_antenna)
+FLAT_TOP_SPEF = $(SIGNED_SPEF_hduc_top)
+FLAT_PARASITICS = extracted from the routed layouts
+FLAT_CLOCKS = propagated
+flat-timing-parasitics:
+	@mkdir -p $(FLAT_DIR)
+else
+FLAT_PARTITION_NETLIST = build/hduc_antenna/7_place_detail.v
+FLAT_TOP_NETLIST = build/hduc_top/7_place_detail.v
+FLAT_PARTITION_SPEF = $(FLAT_DIR)/hduc_antenna_estimated.spef
+FLAT_TOP_SPEF = $(FLAT_DIR)/hduc_top_estimated.spef
+FLAT_PARASITICS = estimated from the placed layouts, as no routed layout has been signed off
+FLAT_CLOCKS = ideal
+flat-timing-parasitics:
+	@mkdir -p $(FLAT_DIR)
+	$(call ESTIMATE_PARASITICS,hduc_antenna,$(FLAT_DIR)/hduc_antenna_estimated.spef) > $(FLAT_DIR)/estimate_hduc_antenna.log 2>&1 \
+	    || { tail -20 $(FLAT_DIR)/estimate_hduc_antenna.log; exit 1; }
+	$(call ESTIMATE_PARASITICS,hduc_top,$(FLAT_DIR)/hduc_top_estimated.spef) > $(FLAT_DIR)/estimate_hduc_top.log 2>&1 \
+	    || { tail -20 $(FLAT_DIR)/estimate_hduc_top.log; exit 1; }
+endif
+
+flat-timing: flat-timing-parasitics
+	$(call FLAT_TIMING,constraints/hduc_top.sdc,$(FLAT_DIR)/paths.txt)
+
+# Show that flat timing fails on 3 ns more setup uncertainty
+flat-timing-fails: flat-timing-parasitics
+	@if $(call FLAT_TIMING,tests/cases/flat_timing_uncertainty/hduc_top.sdc,$(FLAT_DIR)/paths_uncertainty.txt) \
+	    > $(FLAT_DIR)/flat_timing_fails.log 2>&1; then \
+	    echo "flat-timing-fails: flat timing passed 3 ns of extra setup uncertainty"; exit 1; fi
+	@grep -E "^flat_timing: (func|shift)|^FAIL" $(FLAT_DIR)/flat_timing_fails.log
+	@grep -q "^FAIL: func slow setup slack -" $(FLAT_DIR)/flat_timing_fails.log
+	@echo "flat-timing-fails: flat timing failed on the setup slack, as it must"
 
 # Keep the Makefile's first target as the default goal
 .DEFAULT_GOAL :=
