@@ -102,8 +102,8 @@ First review
      - The RAM clock pins get an early, shorter clock branch, which helps both that hold and the read path, and
        the remaining hold is repaired with buffers.
      - the partition's clock tree run: hold slack at every SRAM input at both corners, SRAM clock arrival
-       against the flops, and the hold buffer count, in its run record. The flow does not reach the clock tree
-       yet, so this is not run.
+       against the flops, and the hold buffer count, in its run record. The clock tree stage with the early
+       branch is written, and its run record is still to come.
 
 The same review recomputed the other budgets and found them consistent: macro and partition areas within 5% of
 the plan, the north edge and partition pin counts against their edges, the top strip's tracks against the

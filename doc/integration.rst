@@ -13,7 +13,8 @@ Views
 =====
 
 The Makefile builds the views from a clean checkout with the installed tools, and none of them is committed. The
-flow now reaches detailed placement at both levels, and the hand-off target and the ECO are not written yet.
+flow reaches detailed placement at both levels and has a clock tree stage. The hand-off target and the ECO are
+not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -98,10 +99,10 @@ inside the block route on Metal2 to Metal5, and TopMetal1 carries the block's st
 the block on TopMetal2 only.
 
 Every ingress, egress and ring port has a flop at the pin, so the chip-level timing of each of these ports is one
-flop to pin path. The block's port budgets are 3.3 ns of input delay on ingress, 3.6 ns of output delay on egress and ``ing<a>_ready``,
-8 ns each way on the ring, and 10 ns on every port in ``shift`` mode, with ``sg13g2_buf_4`` drivers and 15 fF
-loads. The sample router must keep within the lead that the interface specification states, because the ready
-pin reacts only after three registers.
+flop to pin path. The block's port budgets are 3.3 ns of input delay on ingress, 3.6 ns of output delay on egress
+and ``ing<a>_ready``, 8 ns each way on the ring, and 10 ns on every port in ``shift`` mode, with ``sg13g2_buf_4``
+drivers and 15 fF loads. The sample router must keep within the lead that the interface specification states,
+because the ready pin reacts only after three registers.
 
 
 Power
@@ -222,7 +223,9 @@ Status
      - built at both levels, placed timing with ideal clocks in the runs record
    * - partition abstract (LEF, Liberty per corner)
      - built from the placed database
-   * - clock tree, routing, finishing, hand-off views
+   * - clock tree
+     - stage written, no run record yet
+   * - routing, finishing, hand-off views
      - not built yet
    * - kit update scripts and ECO
      - not built yet

@@ -358,11 +358,14 @@ one partition after another.
 Maximum write rate
 ------------------
 
-The ring's own rate is one packet per 3 ``ring_clk`` cycles (60 ns). Every register takes writes at that rate,
-except the partition coefficients (COEF), which take at most one write per 120 ns sustained (every second packet
-slot) and bursts of 4 back to back. A coefficient write that finds a partition's 4-entry buffer full is dropped
-in that partition and sets its PART_STATUS[5]. A table entry takes two packets (low half, then high half), so a
-full 256-entry table load takes 512 packets, 30.7 us at the full ring rate.
+The ring's own rate is one packet per 3 ``ring_clk`` cycles (60 ns). Every register takes writes at that rate, with
+two exceptions. The partition coefficients (COEF) take at most one write per 120 ns sustained (every second packet
+slot) and bursts of 4 back to back. The table takes one entry per period (65.1 ns) while any chain's fade is not 0.
+Entries written as low and high halves in turn (120 ns an entry) never back up, but high halves alone back to back
+every 60 ns back up by one entry every 13 writes, and the write FIFO overflows after about 120 of them. While every
+fade is 0 the table takes entries at the ring's rate. A coefficient write that finds a partition's 4-entry buffer
+full is dropped in that partition and sets its PART_STATUS[5]. A table entry takes two packets (low half, then high
+half), so a full 256-entry table load takes 512 packets, 30.7 us at the full ring rate.
 
 Error marking
 -------------
@@ -529,7 +532,8 @@ Table writes
 The table should be loaded before any chain runs. A table write while chains run is allowed and changes their
 output. The entry is written in slot 8 of the period after the core receives the high half, after the eight
 lookups of that period, so all eight values of one period come from the same table, and lookups from the next
-period on use the new entry.
+period on use the new entry. In a period in which every fade is 0, any slot can take the entry, because every
+value of that period is 0.
 
 Handover commands
 -----------------
@@ -537,10 +541,13 @@ Handover commands
 Write CHAIN_CFG of the new chain, HO_CHAINS and HO_SYMBOL first, then HO_CTRL.arm. The scheduler collects
 commands during a period and acts on them at its end, so a command written in period n acts on period n + 1. It
 starts the new chain when the time base is in symbol S-1 at position L(S-1) - C_t, with C_t taken from the new
-chain's type in CHAIN_CFG at that moment. The arm must reach the scheduler by the end of period A - 2, 27 cycles
-before period A = B(S) - C_t starts at the partition's pins. With the ring and the write FIFO in between, the
-HO_CTRL packet must enter ``ring_in`` at least 300 ns (5 periods) before period A. An arm that arrives later waits
-until the symbol counter comes round to S-1 again, 65,536 symbols later.
+chain's type in CHAIN_CFG at that moment. An arm accepted at the end of a period takes part in that period's
+decisions, so an arm accepted at the end of period A - 1 still starts the new chain in period A = B(S) - C_t (and
+a remove still enters its ramp at B(S)). The arm reaches the scheduler 3 ``ring_clk`` cycles and about 6 core
+cycles (about 110 ns) after the ``ring_clk`` edge that samples the HO_CTRL header at ``ring_in``, and period A - 1
+ends 18 cycles before period A starts at the partition's pins. The HO_CTRL header must therefore be sampled at
+``ring_in`` at least 240 ns before period A starts at the partition's pins. An arm that is later waits until the
+symbol counter comes round to S-1 again, 65,536 symbols later, and refuses every other arm until you cancel it.
 
 .. list-table::
    :header-rows: 1

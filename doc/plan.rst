@@ -580,10 +580,10 @@ final stage.
      - 3 cycles
 
 Each chain has a 2-pair output FIFO, and the mixer reads z[j] in period A + 24 + j (the low half for even j), in
-internal slot 5 + c for chain c. Consumption of input i in period A + 4 + r i and the mix of z[j] in period
-A + 24 + j are thus exact for every type. Symbol flags travel in a 15-bit shift register per chain at the input
-rate, tapped at bits 14, 10 and 8. The flag of input i is seen at the pop of input i + q (q = 15, 11 and 9 for r = 2, 4 and 8) and leaves one
-period later. That is period A + 24 + r i + gd, because r q + 1 = 20 + gd for every type.
+internal slot 5 + c for chain c. Consumption of input i in period A + 4 + r i and the mix of z[j] in period A + 24
++ j are thus exact for every type. Symbol flags travel in a 15-bit shift register per chain at the input rate,
+tapped at bits 14, 10 and 8. The flag of input i is seen at the pop of input i + q (q = 15, 11 and 9 for r = 2, 4
+and 8) and leaves one period later. That is period A + 24 + r i + gd, because r q + 1 = 20 + gd for every type.
 
 Coefficient writes
 ------------------
@@ -692,8 +692,9 @@ Use of the oscillator table
 
 The table pipeline has 9 slots per output period. Slots 0 to 7 look up the cosine and the sine of chains 0 to 3,
 and slot 8 takes one posted 32-bit table write from the holding register. A table write therefore waits at most
-one output period (65.1 ns), and lookups use it from the next period on. A 256-entry table needs 512 ring
-packets, two per entry.
+one output period (65.1 ns), and lookups use it from the next period on. In a period in which every chain's fade
+is 0, any slot takes a posted word in place of its lookup, whose value would be 0 anyway. A table load before the
+chains start therefore runs at the ring's rate. A 256-entry table needs 512 ring packets, two per entry.
 
 
 Ingress FIFO and the router's lead
@@ -904,16 +905,24 @@ budget from the RAM clock pin to the capture flop at the slow corner:
      - 1.213
 
 The macro's output slows by about 2.2 ps per fF of load, so 1.2 ns is ample for a short net and nothing else. A
-capture flop far from the pins, or any gate before it, would eat the margin. The RAM clock pins are fed by a
-shorter branch of the clock tree, so they are clocked earlier than the capture flops and the skew adds to this
-margin. The derate on the two uncommon clock branches takes 5% of their length back.
+capture flop far from the pins, or any gate before it, would eat the margin.
 
 After detailed placement with ideal clocks, the read of state RAM old takes 5.42 ns with the derate, and its path
-to the capture flops has had 0.78 ns of slack or more in every placement so far, through one repair buffer. The early clock branch comes with the clock
-tree, which is not built yet.
+to the capture flops has had 0.78 ns of slack or more in every placement so far, through one repair buffer.
 
-The same early clock helps the hold of the RAM inputs. At the slow corner the macros need 0.85 ns of hold on
-``A_ADDR`` and 1.05 ns on ``A_DIN`` and ``A_BM``, against about 0.3 ns of clock to output of a flop. Without the
+The clock tree stage hangs each SRAM's clock pin on its own early branch, which starts at the tree buffer that
+leads the registers' mean clock arrival by at least 0.8 ns at the slow corner, and ends in one ``sg13g2_buf_4``
+beside the pin. The read path gains that lead, less the 5% derate on the two uncommon branches. The paths into
+the SRAMs lose it, and they can afford it:
+
+.. code-block:: text
+
+   read path       1.213 + 0.8 = about 2.0 ns for the output net and the branch derate
+   write path      7.233 - 0.22 - 0.8 - 0.5 (A_WEN, A_MEN setup) = about 5.7 ns from flop to RAM pin
+   input hold      1.05 - 0.8 = 0.25 ns on A_DIN and A_BM, 0.05 ns on A_ADDR, before the flop's clock to output
+
+The early clock is what makes the hold of the RAM inputs cheap. At the slow corner the macros need 0.85 ns of hold
+on ``A_ADDR`` and 1.05 ns on ``A_DIN`` and ``A_BM``, against about 0.3 ns of clock to output of a flop. Without the
 early clock each input net would need about six hold buffers, about 1,200 cells per partition. The hold that
 remains is repaired with buffers, never with delay gates, because the kit update bans them.
 
@@ -1211,7 +1220,8 @@ its own, driven by make:
 
 The partition is hardened first, and the top reads its LEF and per-corner Liberty views. All four partitions are
 the same GDS. The tools that run each stage are listed in the tools README. The flow reaches detailed placement
-at both levels so far. The clock tree, routing, finishing, the hand-off views and the ECO are not built yet.
+at both levels, and the clock tree stage is written but has no run record yet. Routing, finishing, the hand-off
+views and the ECO are not built yet.
 
 Each stage reruns only when the content of one of its inputs changes, and every tool runs with the same thread
 count, so a rerun gives the same database. The make targets ``partition``, ``top`` and ``all`` build the levels,
