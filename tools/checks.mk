@@ -36,9 +36,21 @@ SIGNED_SPEF_hduc_antenna = $(wildcard build/signoff/hduc_antenna/parasitics/*.sp
 SIGNED_SPEF_hduc_top = $(wildcard build/signoff/hduc_top/parasitics/*.spef)
 FLAT_ROUTED = $(and $(word 2,$(SIGNED_NETLISTS)),$(SIGNED_SPEF_hduc_antenna),$(SIGNED_SPEF_hduc_top))
 
-.PHONY: own-checks scan-shift scan-shift-fails reset-known reset-known-fails flat-timing flat-timing-fails flat-timing-parasitics
+# Targets beside sign-off: $(1) level=report pairs, $(2) netlists, $(3) level=folder pairs for the floorplan checker
+CHECK_TARGETS = TARGETS_REPORTS="$(1)" TARGETS_NETLISTS="$(2)" TARGETS_FLOORPLANS="$(3)" \
+    TARGETS_FLOORPLAN_CHECK='$(call CHECK_FLOORPLAN,@LEVEL@,@DIR@)' tclsh scripts/check_targets.tcl
 
-own-checks: scan-shift reset-known flat-timing
+.PHONY: own-checks scan-shift scan-shift-fails reset-known reset-known-fails flat-timing flat-timing-fails flat-timing-parasitics \
+    targets targets-fails
+
+# Every check of the project's own, each run even when one before it fails
+own-checks:
+	@failed=""; \
+	for check in scan-shift reset-known flat-timing targets; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
 
 scan-shift:
 	$(call SCAN_SHIFT,hduc_antenna,$(call newest_netlist,hduc_antenna),build/hduc_antenna/figures.txt,$(CHECKS_BUILD)/scan_hduc_antenna)
@@ -106,6 +118,33 @@ flat-timing-fails: flat-timing-parasitics
 	@grep -E "^flat_timing: (func|shift)|^FAIL" $(FLAT_DIR)/flat_timing_fails.log
 	@grep -q "^FAIL: func slow setup slack -" $(FLAT_DIR)/flat_timing_fails.log
 	@echo "flat-timing-fails: flat timing failed on the setup slack, as it must"
+
+# Floorplan checker folder of a level
+# Once the final layout exists, it stands in a folder of its own under the placed layout's name.
+floorplan_dir = $(if $(wildcard build/$(1)/final.def),$(CHECKS_BUILD)/floorplan_$(1),build/$(1))
+
+targets:
+	@for level in hduc_antenna hduc_top; do \
+	    if [ -f build/$$level/final.def ]; then \
+	        mkdir -p $(CHECKS_BUILD)/floorplan_$$level; \
+	        ln -sfn $(abspath build)/$$level/1_floorplan.def $(CHECKS_BUILD)/floorplan_$$level/1_floorplan.def; \
+	        ln -sfn $(abspath build)/$$level/final.def $(CHECKS_BUILD)/floorplan_$$level/7_place_detail.def; \
+	    fi; \
+	done
+	$(call CHECK_TARGETS,hduc_antenna=build/signoff/hduc_antenna/report.json hduc_top=build/signoff/hduc_top/report.json,$(call newest_netlist,hduc_antenna) $(call newest_netlist,hduc_top),hduc_antenna=$(call floorplan_dir,hduc_antenna) hduc_top=$(call floorplan_dir,hduc_top))
+
+# Show that the targets fail on banned cells, too much IR drop and a rotated RAM
+targets-fails:
+	@mkdir -p $(CHECKS_BUILD)
+	@if $(call CHECK_TARGETS,hduc_antenna=tests/cases/targets_over_limit/hduc_antenna.json hduc_top=tests/cases/targets_over_limit/hduc_top.json,tests/cases/targets_over_limit/hduc_antenna.v,hduc_antenna=tests/cases/floorplan_rotated_ram) \
+	    > $(CHECKS_BUILD)/targets_fails.log 2>&1; then \
+	    echo "targets-fails: the targets passed the bad case"; exit 1; fi
+	@grep "^FAIL" $(CHECKS_BUILD)/targets_fails.log
+	@grep -q "^FAIL: IR drop of the levels adds up to 2.050%" $(CHECKS_BUILD)/targets_fails.log
+	@grep -q "holds 1 sg13g2_mux4_1" $(CHECKS_BUILD)/targets_fails.log
+	@grep -q "holds 2 sg13g2_dlygate4sd3_1" $(CHECKS_BUILD)/targets_fails.log
+	@grep -q "^FAIL: the floorplan checker fails on hduc_antenna" $(CHECKS_BUILD)/targets_fails.log
+	@echo "targets-fails: the targets failed on each fault of the bad case, as they must"
 
 # Keep the Makefile's first target as the default goal
 .DEFAULT_GOAL :=
