@@ -1,0 +1,70 @@
+Own checks on the placed levels
+===============================
+
+``make own-checks`` runs the four checks that sign-off does not make: the scan
+shift simulation, the four-state reset simulation of the RTL, flat timing of the
+top with its four partitions, and the targets beside sign-off. Each ends with a
+PASS or FAIL line and fails when its inputs are missing. The run below is on the
+RTL and flow of commit c3a4637, with the placed netlists
+``build/hduc_antenna/7_place_detail.v`` and ``build/hduc_top/7_place_detail.v``,
+because neither level was routed yet. It took 30 s on 3 threads.
+
+=====================  ======================================================  ======  =====================================================
+Check                  Inputs                                                  Result  Figures
+=====================  ======================================================  ======  =====================================================
+``scan-shift``         placed netlists, the top's with the partition's         PASS    20 top chains (1,370 or 1,371 flops through each
+                       netlist linked under ``u_ant0`` to ``u_ant3``                   partition, 674, 672, 670 and 773 in the top) and 4
+                                                                                       partition chains; 200 bits each, none wrong
+``reset-known``        RTL of both levels                                      PASS    no unknown control output after all resets, after
+                                                                                       ``core_rst_n`` alone or after ``ring_rst_n`` alone
+``flat-timing``        placed netlists, parasitics estimated from placement,   FAIL    setup +0.639 ns func slow, +2.995 ns shift slow;
+                       ideal clocks                                                    hold -0.464 ns slow and -0.198 ns fast, both modes
+``targets``            placed netlists and DEFs, sign-off reports              FAIL    no banned cell, floorplan checker passes on both
+                                                                                       levels, no IR figure in either report
+=====================  ======================================================  ======  =====================================================
+
+The scan chain lengths are traced in the netlist from each ``scan_in`` bit
+through buffers and inverter pairs to its ``scan_out`` bit, and they equal the
+flow's recorded figures. The simulation starts every flop unknown, shifts a
+random pattern at 20 MHz with ``test_mode`` and ``scan_en`` high, and requires
+each output to stay unknown for exactly the chain's length and then to repeat the
+input of that many cycles before.
+
+Flat timing fails on hold only, as expected before the clock tree and hold
+repair. The worst hold paths are the writes into the table RAM, for example::
+
+    Startpoint: u_regs.table_word_hold[12]$_DFFE_PP_
+    Endpoint: u_osc.u_table.u_macro
+               -0.464   slack (VIOLATED)
+
+The setup paths also show what the levels' own reports cannot: the worst
+asynchronous path runs from the top's reset synchronizer
+(``u_core_reset.second``) to ``u_ant0/u_ingress.read_ptr[11]`` with +0.699 ns.
+About 9,600 drivers carry no parasitics in these runs, all of them clock nets
+(ideal), tie cells, and the ``scan_en`` and ``test_mode`` trees, which are held
+constant by case analysis.
+
+The target check fails because no full sign-off run has written
+``ir_drop_pct`` yet (the top's report is from a bench run, and the partition has
+none). The IR drop of the two levels must add up to under 2%.
+
+Each check was seen to fail on its committed bad case:
+
+=========================  =======================================  ===========================================================
+Target                     Case                                     Result
+=========================  =======================================  ===========================================================
+``scan-shift-fails``       ``tests/cases/scan_stuck_enable``        chain 2: 103 of 200 bits wrong, 1 output known early; the
+                                                                    other chains pass
+``reset-known-fails``      ``tests/cases/reset_unknown_valid``      ``UNKNOWN egr_valid = x at 325.5 ns``, 299 samples; ready
+                                                                    stays known
+``flat-timing-fails``      ``tests/cases/flat_timing_uncertainty``  ``FAIL: func slow setup slack -2.361 ns``
+``targets-fails``          ``tests/cases/targets_over_limit``       IR sum 2.050%, one ``sg13g2_mux4_1``, two
+                                                                    ``sg13g2_dlygate4sd3_1``, floorplan checker fails
+=========================  =======================================  ===========================================================
+
+Not checked yet: the routed netlists and extracted parasitics, which the checks
+take from ``build/signoff/<level>/`` once both levels have them (flat timing then
+propagates the clocks); scan shift behind a built clock tree, where the
+simulation has no delays; capture cycles of scan; and the reset check with
+traffic, since it drives every control input idle and only the data inputs with
+random values.
