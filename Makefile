@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
+.SECONDEXPANSION:
 
 include tools/tools.mk
 include tools/checks.mk
@@ -30,8 +31,8 @@ FLOW_COMMON := flow/common.tcl flow/views.tcl
 all: place check-floorplan pictures
 
 place: partition top
-partition: $(BUILD)/$(PART)/7_place_detail.odb $(BUILD)/$(PART)/7_place_detail.shift $(ABSTRACT)
-top: $(BUILD)/$(TOP)/7_place_detail.odb $(BUILD)/$(TOP)/7_place_detail.shift
+partition: $(BUILD)/$(PART)/7_place_detail.shift $(BUILD)/$(PART)/final.gds $(ABSTRACT)
+top: $(BUILD)/$(TOP)/7_place_detail.shift $(BUILD)/$(TOP)/final.gds
 
 # Write a stamp of its inputs' contents, and touch it only when they change
 # A stage then reruns only when the content of something it reads has changed.
@@ -72,13 +73,28 @@ $(eval $(call layout_stage,9_route_global,$(BUILD)/%/8_cts.odb,route_global,))
 $(eval $(call layout_stage,10_route_detail,$(BUILD)/%/9_route_global.odb,route_detail,))
 $(eval $(call layout_stage,11_finish,$(BUILD)/%/10_route_detail.odb,finish,))
 
+# GDS of a level: the routed layout with the drawn cells, SRAMs and blocks merged in
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2).$(1)) $(SRAM_DIR)/$(1)/$(2).$(1))
+LEFS_$(PART) := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(MACROS_$(PART)),$(call macro_view,lef,$(macro)))
+LEFS_$(TOP) := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(MACROS_$(TOP)),$(call macro_view,lef,$(macro))) $(BUILD)/$(PART)/abstract/$(PART).lef
+BLOCK_GDS_$(TOP) := $(BUILD)/$(PART)/final.gds
+$(BUILD)/%/final.gds: $(BUILD)/%/11_finish.odb flow/gds.py $$(BLOCK_GDS_$$*)
+	klayout -zz -r flow/gds.py -rd top=$* -rd layout_def=$(BUILD)/$*/final.def -rd lefs="$(LEFS_$*)" \
+	    -rd libraries="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS_$*),$(call macro_view,gds,$(macro)))" \
+	    -rd blocks="$(BLOCK_GDS_$*)" -rd layer_map=$(LAYER_MAP) -rd out=$@ > $(BUILD)/$*/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
+	tail -1 $(BUILD)/$*/gds.log
+
 # Shift-mode timing of a placed level
 $(BUILD)/%/7_place_detail.shift: $(BUILD)/%/7_place_detail.odb flow/report_shift.tcl constraints/%.sdc
 	$(call LAYOUT,$*,$(@D),flow/report_shift.tcl) > $(@D)/report_shift.log 2>&1 || { tail -20 $(@D)/report_shift.log; exit 1; }
 	grep "^FIGURE" $(@D)/report_shift.log
 
 # Partition abstract, each corner's timing view in a session of its own
-$(BUILD)/$(PART)/abstract/$(PART)_%.lib: $(BUILD)/$(PART)/7_place_detail.odb flow/abstract.tcl
+$(BUILD)/$(PART)/abstract/$(PART)_%.lib: $(BUILD)/$(PART)/11_finish.odb flow/abstract.tcl
 	@mkdir -p $(@D)
 	$(call LAYOUT,$(PART),$(BUILD)/$(PART),flow/abstract.tcl,$*) > $(BUILD)/$(PART)/abstract_$*.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(PART)/abstract_$*.log; exit 1; }
@@ -116,7 +132,7 @@ check-floorplan-fails:
 
 # Pictures of the placed levels
 pictures: runs/$(PART).png runs/$(TOP).png
-runs/%.png: $(BUILD)/%/7_place_detail.odb flow/picture.tcl
+runs/%.png: $(BUILD)/%/11_finish.odb flow/picture.tcl
 	$(call PICTURE,$*,$(BUILD)/$*,$@) > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
 
 # Early sign-off of the constraints on the placed DEF of each level

@@ -4,8 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Time the views without the drivers and loads of the partition's own constraints
 set ::env(HDUC_ABSTRACT_VIEW) 1
-open_stage 7_place_detail
-estimate_parasitics -placement
+set ::clock_tree_built 1
+open_stage 11_finish
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
 # Write this corner's timing view
 file mkdir $build/abstract

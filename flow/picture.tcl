@@ -7,6 +7,6 @@ source $flow_dir/$level.tcl
 source $flow_dir/views.tcl
 
 read_layers
-read_def $build/7_place_detail.def
+read_def $build/final.def
 
 save_image -width 600 $::env(PICTURE)
