@@ -108,7 +108,7 @@ foreach mode $modes {
     }
     with_output_to_variable annotation { report_parasitic_annotation }
     if {[regexp {(\d+) unannotated} $annotation -> unannotated]} {
-        puts "flat_timing: $unannotated drivers without parasitics (ideal clocks, constants and zero-length wires)"
+        puts "flat_timing: $unannotated drivers without parasitics"
     }
     foreach corner $corners {
         foreach {side check} {max setup min hold} {
