@@ -30,6 +30,11 @@ random pattern at 20 MHz with ``test_mode`` and ``scan_en`` high, and requires
 each output to stay unknown for exactly the chain's length and then to repeat the
 input of that many cycles before.
 
+The partition's scan shift also passed on a netlist written from its clock tree
+database (``8_cts``), outside the project, with the same chain lengths, so the
+simulation without delays still shifts exactly one flop a cycle behind a clock
+tree.
+
 Flat timing fails on hold only, as expected before the clock tree and hold
 repair. The worst hold paths are the writes into the table RAM, for example::
 
@@ -64,7 +69,7 @@ Target                     Case                                     Result
 
 Not checked yet: the routed netlists and extracted parasitics, which the checks
 take from ``build/signoff/<level>/`` once both levels have them (flat timing then
-propagates the clocks); scan shift behind a built clock tree, where the
-simulation has no delays; capture cycles of scan; and the reset check with
+propagates the clocks, and that path of the script has only run on the placed
+netlists, where the untreed clocks give meaningless slacks); capture cycles of scan; and the reset check with
 traffic, since it drives every control input idle and only the data inputs with
 random values.
