@@ -257,12 +257,24 @@ module hduc_ring_node (
         end
     end
 
+    // Take the word into this domain first, enabled by the synchronized
+    // request alone, and use it from the next cycle on.
+    reg  [27:0] word_held;
+    reg         word_pending;
+    wire        snap_new = req_seen != ack && !block && !clear;
+
+    always @(posedge clk) begin
+        if (snap_new) begin
+            word_held <= snap_word;
+        end
+    end
+
     // snapshot word fields
-    wire [15:0] snap_data  = snap_word[15:0];
-    wire [4:0]  snap_index = snap_word[20:16];
-    wire        snap_last  = snap_word[21];
-    wire        snap_lost  = snap_word[22];
-    wire [4:0]  snap_tag   = snap_word[27:23];
+    wire [15:0] snap_data  = word_held[15:0];
+    wire [4:0]  snap_index = word_held[20:16];
+    wire        snap_last  = word_held[21];
+    wire        snap_lost  = word_held[22];
+    wire [4:0]  snap_tag   = word_held[27:23];
     // The sign of the age tells whether the core had executed the marked write.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [4:0]  sched_age  = snap_tag - sched_mark;
@@ -270,8 +282,7 @@ module hduc_ring_node (
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Hold off a capture in a cycle that writes the image.
-    wire snap_new     = req_seen != ack && !block && !clear;
-    wire capture      = snap_new && !write_packet;
+    wire capture      = word_pending && !block && !clear && !write_packet;
     wire sched_stale  = sched_pending && sched_age[4];
     wire part_stale   = part_pending && part_age[4];
     wire index_sched  = snap_index == 5'd17;
@@ -283,8 +294,20 @@ module hduc_ring_node (
             ack <= 1'b0;
         end else if (clear) begin
             ack <= 1'b0;
-        end else if (capture) begin
+        end else if (snap_new) begin
             ack <= !ack;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_pending <= 1'b0;
+        end else if (clear) begin
+            word_pending <= 1'b0;
+        end else if (snap_new) begin
+            word_pending <= 1'b1;
+        end else if (capture) begin
+            word_pending <= 1'b0;
         end
     end
 
