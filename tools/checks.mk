@@ -22,7 +22,8 @@ SIMULATE_RTL = timeout 1800 poppy sim --threads $(CHECK_THREADS) --top @TOP@ -f 
 RESET_KNOWN = RESET_LEVEL=$(1) RESET_SOURCES="$(2)" RESET_WORK=$(3) RESET_SIMULATE="$(SIMULATE_RTL)" tclsh scripts/reset_known.tcl
 
 # Parasitics estimated from a placed level: $(1) level, $(2) SPEF
-ESTIMATE_PARASITICS = ESTIMATE_SPEF=$(2) THREADS=$(CHECK_THREADS) $(call LAYOUT,$(1),build/$(1),scripts/estimate_parasitics.tcl)
+ESTIMATE_PARASITICS = ESTIMATE_LEVEL=$(1) ESTIMATE_DEF=build/$(1)/7_place_detail.def ESTIMATE_SPEF=$(2) BLOCK_DIR=$(BLOCK_DIR) \
+    $(OPENROAD) scripts/estimate_parasitics.tcl
 
 # Flat timing: $(1) SDC, $(2) report, with the inputs chosen below
 FLAT_TIMING = FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
