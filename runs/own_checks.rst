@@ -17,7 +17,7 @@ Check                  Inputs                                                  R
                                                                                        partition chains; 200 bits each, none wrong
 ``reset-known``        RTL of both levels                                      PASS    no unknown control output after all resets, after
                                                                                        ``core_rst_n`` alone or after ``ring_rst_n`` alone
-``flat-timing``        placed netlists, parasitics estimated from placement,   FAIL    setup +0.639 ns func slow, +2.995 ns shift slow;
+``flat-timing``        placed netlists, parasitics estimated from placement,   FAIL    setup +0.648 ns func slow, +2.995 ns shift slow;
                        ideal clocks                                                    hold -0.464 ns slow and -0.198 ns fast, both modes
 ``targets``            placed netlists and DEFs, sign-off reports              FAIL    no banned cell, floorplan checker passes on both
                                                                                        levels, no IR figure in either report
@@ -45,9 +45,14 @@ repair. The worst hold paths are the writes into the table RAM, for example::
 The setup paths also show what the levels' own reports cannot: the worst
 asynchronous path runs from the top's reset synchronizer
 (``u_core_reset.second``) to ``u_ant0/u_ingress.read_ptr[11]`` with +0.699 ns.
-About 9,600 drivers carry no parasitics in these runs, all of them clock nets
-(ideal), tie cells, and the ``scan_en`` and ``test_mode`` trees, which are held
-constant by case analysis.
+The parasitics are estimated from each level's placed DEF in OpenROAD. The
+first run took them from the router's own estimate, which left 2,204 drivers of
+the partition and 9,614 of the flat design without wires, among them the reset
+and scan enable buffer trees, so reset recovery was timed without wire load. With
+OpenROAD's estimate every driver is annotated, and the worst func slow setup slack
+moved from +0.639 ns to +0.648 ns (the partition had also been rebuilt in between).
+The levels' own placed figures still come from the router's estimate, so their
+reset paths are optimistic.
 
 The target check fails because no full sign-off run has written
 ``ir_drop_pct`` yet (the top's report is from a bench run, and the partition has
