@@ -37,7 +37,7 @@ module hduc_async_fifo (
     wire [3:0]  write_binary_next = write_binary + 4'd1;
     wire [3:0]  read_binary_next  = read_binary + 4'd1;
 
-    // storage, clocked only on a push
+    // store an entry on a push
     hduc_clock_gate u_entry_gate (
         .clk       (wr_clk),
         .enable    (push),
@@ -49,7 +49,7 @@ module hduc_async_fifo (
         entry[write_binary[2:0]] <= push_data;
     end
 
-    // write pointer
+    // advance the write pointer
     always @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
             write_binary <= 4'd0;
@@ -63,7 +63,7 @@ module hduc_async_fifo (
         end
     end
 
-    // read pointer into the ring clock
+    // synchronize the read pointer
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_read_sync
@@ -94,7 +94,7 @@ module hduc_async_fifo (
     assign full       = write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]};
     assign wr_pending = write_gray != read_gray_seen;
 
-    // read pointer
+    // advance the read pointer
     always @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
             read_binary <= 4'd0;
@@ -108,7 +108,7 @@ module hduc_async_fifo (
         end
     end
 
-    // write pointer into the core clock
+    // synchronize the write pointer
     generate
         for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_write_sync
             hduc_sync_bit u_sync (
@@ -120,7 +120,7 @@ module hduc_async_fifo (
         end
     endgenerate
 
-    // same two-cycle hold as on the write side
+    // delay it by two more cycles
     always @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
             write_gray_delay <= 4'd0;

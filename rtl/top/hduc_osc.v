@@ -28,7 +28,7 @@ module hduc_osc (
     integer lane;
     integer slot;
 
-    // phase accumulators, advanced at the end of every round
+    // advance the phases each round
     reg  [31:0] phase      [0:3];
     reg  [31:0] phase_next [0:3];
 
@@ -55,7 +55,7 @@ module hduc_osc (
         end
     end
 
-    // gain times fade for chain c in cycle c
+    // scale gain by fade, chain c in cycle c
     reg  [16:0] envelope [0:3];
     wire [1:0]  envelope_chain = cycle[1:0];
     // Only bits 31 to 15 of the product are kept, the rest are below the shift or always zero.
@@ -73,7 +73,7 @@ module hduc_osc (
         end
     end
 
-    // slot address, cosine in even slots and sine in odd ones
+    // fold the phase, cosine in even slots
     wire        slot_lookup = cycle < 4'd8;
     wire        slot_sin    = cycle[0];
     wire [1:0]  slot_chain  = cycle[2:1];
@@ -88,38 +88,38 @@ module hduc_osc (
     wire        quiet       = fade == 68'd0;
     wire        slot_write  = table_valid && (cycle == 4'd8 || quiet);
 
-    // stage 1, address register
+    // register the table address
     reg  [7:0]  ram_addr;
     reg         ram_read;
     reg         ram_write;
-    reg         s1_valid;
-    reg  [1:0]  s1_chain;
-    reg         s1_sin;
-    reg         s1_negate;
-    reg  [9:0]  s1_fraction;
+    reg         stage1_valid;
+    reg  [1:0]  stage1_chain;
+    reg         stage1_sin;
+    reg         stage1_negate;
+    reg  [9:0]  stage1_fraction;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ram_addr  <= 8'd0;
             ram_read  <= 1'b0;
             ram_write <= 1'b0;
-            s1_valid  <= 1'b0;
+            stage1_valid  <= 1'b0;
         end else begin
             ram_addr  <= slot_write ? table_addr : offset[29:22];
             ram_read  <= slot_lookup && !slot_write;
             ram_write <= slot_write;
-            s1_valid  <= slot_lookup;
+            stage1_valid  <= slot_lookup;
         end
     end
 
     always @(posedge clk) begin
-        s1_chain    <= slot_chain;
-        s1_sin      <= slot_sin;
-        s1_negate   <= quadrant[1];
-        s1_fraction <= offset[21:12];
+        stage1_chain    <= slot_chain;
+        stage1_sin      <= slot_sin;
+        stage1_negate   <= quadrant[1];
+        stage1_fraction <= offset[21:12];
     end
 
-    // table
+    // read the table
     wire [31:0] ram_data;
 
     hduc_ram_256x32 u_table (
@@ -136,46 +136,46 @@ module hduc_osc (
     assign table_taken = slot_write;
 
     // stage 2, table access
-    reg         s2_valid;
-    reg  [1:0]  s2_chain;
-    reg         s2_sin;
-    reg         s2_negate;
-    reg  [9:0]  s2_fraction;
+    reg         stage2_valid;
+    reg  [1:0]  stage2_chain;
+    reg         stage2_sin;
+    reg         stage2_negate;
+    reg  [9:0]  stage2_fraction;
 
     // stage 3, table output captured with no logic in front
-    reg  [31:0] s3_entry;
-    reg         s3_valid;
-    reg  [1:0]  s3_chain;
-    reg         s3_sin;
-    reg         s3_negate;
-    reg  [9:0]  s3_fraction;
+    reg  [31:0] stage3_entry;
+    reg         stage3_valid;
+    reg  [1:0]  stage3_chain;
+    reg         stage3_sin;
+    reg         stage3_negate;
+    reg  [9:0]  stage3_fraction;
 
     // stage 4, slope times fraction
-    reg  signed [26:0] s4_slope;
-    reg  signed [15:0] s4_sample;
-    reg         s4_valid;
-    reg  [1:0]  s4_chain;
-    reg         s4_sin;
-    reg         s4_negate;
+    reg  signed [26:0] stage4_slope;
+    reg  signed [15:0] stage4_sample;
+    reg         stage4_valid;
+    reg  [1:0]  stage4_chain;
+    reg         stage4_sin;
+    reg         stage4_negate;
 
     // stage 5, interpolated and signed value
-    reg  signed [17:0] s5_value;
-    reg  [16:0] s5_envelope;
-    reg         s5_valid;
-    reg  [1:0]  s5_chain;
-    reg         s5_sin;
+    reg  signed [17:0] stage5_value;
+    reg  [16:0] stage5_envelope;
+    reg         stage5_valid;
+    reg  [1:0]  stage5_chain;
+    reg         stage5_sin;
 
     // stage 6, value times envelope
-    reg  signed [35:0] s6_product;
-    reg         s6_valid;
-    reg  [1:0]  s6_chain;
-    reg         s6_sin;
+    reg  signed [35:0] stage6_product;
+    reg         stage6_valid;
+    reg  [1:0]  stage6_chain;
+    reg         stage6_sin;
 
     // stage 7, rounded and saturated
-    reg  signed [17:0] s7_value;
-    reg         s7_valid;
-    reg  [1:0]  s7_chain;
-    reg         s7_sin;
+    reg  signed [17:0] stage7_value;
+    reg         stage7_valid;
+    reg  [1:0]  stage7_chain;
+    reg         stage7_sin;
 
     // broadcast register
     reg  [17:0] out_value;
@@ -183,16 +183,16 @@ module hduc_osc (
     reg  [1:0]  out_chain;
     reg         out_sin;
 
-    wire signed [15:0] entry_slope  = s3_entry[15:0];
-    wire signed [26:0] slope_scaled = entry_slope * $signed({1'b0, s3_fraction});
+    wire signed [15:0] entry_slope  = stage3_entry[15:0];
+    wire signed [26:0] slope_scaled = entry_slope * $signed({1'b0, stage3_fraction});
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [26:0] slope_round  = s4_slope + 27'sd512;
+    wire signed [26:0] slope_round  = stage4_slope + 27'sd512;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [16:0] interpolated = {s4_sample[15], s4_sample} + slope_round[26:10];
-    wire signed [17:0] signed_value = s4_negate ? -{interpolated[16], interpolated} : {interpolated[16], interpolated};
-    wire signed [35:0] scaled       = s5_value * $signed({1'b0, s5_envelope});
+    wire signed [16:0] interpolated = {stage4_sample[15], stage4_sample} + slope_round[26:10];
+    wire signed [17:0] signed_value = stage4_negate ? -{interpolated[16], interpolated} : {interpolated[16], interpolated};
+    wire signed [35:0] scaled       = stage5_value * $signed({1'b0, stage5_envelope});
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [35:0] scaled_round = s6_product + 36'sd16384;
+    wire signed [35:0] scaled_round = stage6_product + 36'sd16384;
     /* verilator lint_on UNUSEDSIGNAL */
     wire signed [20:0] shifted      = scaled_round[35:15];
     wire        too_high = !shifted[20] && shifted[19:17] != 3'b000;
@@ -200,55 +200,55 @@ module hduc_osc (
     wire signed [17:0] saturated = too_high ? 18'sh1FFFF : (too_low ? 18'sh20000 : shifted[17:0]);
 
     always @(posedge clk) begin
-        s2_chain    <= s1_chain;
-        s2_sin      <= s1_sin;
-        s2_negate   <= s1_negate;
-        s2_fraction <= s1_fraction;
-        s3_entry    <= ram_data;
-        s3_chain    <= s2_chain;
-        s3_sin      <= s2_sin;
-        s3_negate   <= s2_negate;
-        s3_fraction <= s2_fraction;
-        s4_slope    <= slope_scaled;
-        s4_sample   <= s3_entry[31:16];
-        s4_chain    <= s3_chain;
-        s4_sin      <= s3_sin;
-        s4_negate   <= s3_negate;
-        s5_value    <= signed_value;
-        s5_envelope <= envelope[s4_chain];
-        s5_chain    <= s4_chain;
-        s5_sin      <= s4_sin;
-        s6_product  <= scaled;
-        s6_chain    <= s5_chain;
-        s6_sin      <= s5_sin;
-        s7_value    <= saturated;
-        s7_chain    <= s6_chain;
-        s7_sin      <= s6_sin;
+        stage2_chain    <= stage1_chain;
+        stage2_sin      <= stage1_sin;
+        stage2_negate   <= stage1_negate;
+        stage2_fraction <= stage1_fraction;
+        stage3_entry    <= ram_data;
+        stage3_chain    <= stage2_chain;
+        stage3_sin      <= stage2_sin;
+        stage3_negate   <= stage2_negate;
+        stage3_fraction <= stage2_fraction;
+        stage4_slope    <= slope_scaled;
+        stage4_sample   <= stage3_entry[31:16];
+        stage4_chain    <= stage3_chain;
+        stage4_sin      <= stage3_sin;
+        stage4_negate   <= stage3_negate;
+        stage5_value    <= signed_value;
+        stage5_envelope <= envelope[stage4_chain];
+        stage5_chain    <= stage4_chain;
+        stage5_sin      <= stage4_sin;
+        stage6_product  <= scaled;
+        stage6_chain    <= stage5_chain;
+        stage6_sin      <= stage5_sin;
+        stage7_value    <= saturated;
+        stage7_chain    <= stage6_chain;
+        stage7_sin      <= stage6_sin;
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s2_valid  <= 1'b0;
-            s3_valid  <= 1'b0;
-            s4_valid  <= 1'b0;
-            s5_valid  <= 1'b0;
-            s6_valid  <= 1'b0;
-            s7_valid  <= 1'b0;
+            stage2_valid  <= 1'b0;
+            stage3_valid  <= 1'b0;
+            stage4_valid  <= 1'b0;
+            stage5_valid  <= 1'b0;
+            stage6_valid  <= 1'b0;
+            stage7_valid  <= 1'b0;
             out_valid <= 1'b0;
             out_value <= 18'd0;
             out_chain <= 2'd0;
             out_sin   <= 1'b0;
         end else begin
-            s2_valid  <= s1_valid;
-            s3_valid  <= s2_valid;
-            s4_valid  <= s3_valid;
-            s5_valid  <= s4_valid;
-            s6_valid  <= s5_valid;
-            s7_valid  <= s6_valid;
-            out_valid <= s7_valid;
-            out_value <= s7_value;
-            out_chain <= s7_chain;
-            out_sin   <= s7_sin;
+            stage2_valid  <= stage1_valid;
+            stage3_valid  <= stage2_valid;
+            stage4_valid  <= stage3_valid;
+            stage5_valid  <= stage4_valid;
+            stage6_valid  <= stage5_valid;
+            stage7_valid  <= stage6_valid;
+            out_valid <= stage7_valid;
+            out_value <= stage7_value;
+            out_chain <= stage7_chain;
+            out_sin   <= stage7_sin;
         end
     end
 

@@ -36,7 +36,7 @@ module hduc_port_regs (
     reg [31:0] egr_data_pin;
     reg        egr_valid_pin;
 
-    // ingress payload
+    // register the ingress payload
     always @(posedge clk) begin
         ing_data_pin     <= pin_ing_data;
         ing_slot_pin     <= pin_ing_slot;
@@ -46,7 +46,7 @@ module hduc_port_regs (
         ing_symbol_stage <= ing_symbol_pin;
     end
 
-    // ingress handshake
+    // register valid and ready
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ing_valid_pin   <= 1'b0;
@@ -61,13 +61,13 @@ module hduc_port_regs (
         end
     end
 
-    // egress payload
+    // register the egress payload
     always @(posedge clk) begin
         egr_data_stage <= part_egr_data;
         egr_data_pin   <= egr_data_stage;
     end
 
-    // egress valid
+    // register egress valid
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             egr_valid_stage <= 1'b0;

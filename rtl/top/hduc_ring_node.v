@@ -17,9 +17,9 @@ module hduc_ring_node (
     input  wire        fifo_pending,
     output wire        fifo_clear,
 
-    input  wire [27:0] snap_word,
-    input  wire        snap_req,
-    output wire        snap_ack
+    input  wire [27:0] snapshot_word,
+    input  wire        snapshot_req,
+    output wire        snapshot_ack
 );
 
     localparam [3:0]  NODE_ADDRESS = 4'h1;
@@ -28,13 +28,13 @@ module hduc_ring_node (
     // forwarding pipeline
     reg [15:0] in_data;
     reg        in_valid;
-    reg [1:0]  in_pos;
+    reg [1:0]  in_position;
     reg [15:0] a_data;
     reg        a_valid;
-    reg [1:0]  a_pos;
+    reg [1:0]  a_position;
     reg [15:0] b_data;
     reg        b_valid;
-    reg [1:0]  b_pos;
+    reg [1:0]  b_position;
     reg [15:0] out_data;
     reg        out_valid;
     reg        read_pending;
@@ -57,19 +57,19 @@ module hduc_ring_node (
     reg [4:0]  part_mark;
 
     // image of the core registers
-    reg [15:0] img_freq [0:7];
-    reg [15:0] img_gain [0:3];
-    reg [15:0] img_sym_len;
-    reg [15:0] img_sym_long_len;
-    reg [15:0] img_sym_long_every;
-    reg [5:0]  img_ho_chains;
-    reg [15:0] img_ho_symbol;
-    reg [8:0]  img_sched_status;
-    reg [15:0] img_symbol_now;
-    reg [3:0]  img_chain_run;
-    reg [5:0]  img_chain_cfg [0:3];
-    reg [5:0]  img_part_flags [0:3];
-    reg [7:0]  img_part_count [0:3];
+    reg [15:0] image_freq [0:7];
+    reg [15:0] image_gain [0:3];
+    reg [15:0] image_sym_len;
+    reg [15:0] image_sym_long_len;
+    reg [15:0] image_sym_long_every;
+    reg [5:0]  image_ho_chains;
+    reg [15:0] image_ho_symbol;
+    reg [8:0]  image_sched_status;
+    reg [15:0] image_symbol_now;
+    reg [3:0]  image_chain_run;
+    reg [5:0]  image_chain_cfg [0:3];
+    reg [5:0]  image_part_flags [0:3];
+    reg [7:0]  image_part_count [0:3];
     wire       image_clk;
 
     // snapshot receive
@@ -90,32 +90,32 @@ module hduc_ring_node (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_valid <= 1'b0;
-            in_pos   <= 2'd0;
+            in_position   <= 2'd0;
             a_valid  <= 1'b0;
-            a_pos    <= 2'd0;
+            a_position    <= 2'd0;
             b_valid  <= 1'b0;
-            b_pos    <= 2'd0;
+            b_position    <= 2'd0;
         end else begin
             in_valid <= ring_in_valid;
-            in_pos   <= (in_valid && in_pos != 2'd2) ? in_pos + 2'd1 : 2'd0;
+            in_position   <= (in_valid && in_position != 2'd2) ? in_position + 2'd1 : 2'd0;
             a_valid  <= in_valid;
-            a_pos    <= in_pos;
+            a_position    <= in_position;
             b_valid  <= a_valid;
-            b_pos    <= a_pos;
+            b_position    <= a_position;
         end
     end
 
-    // packet in the last three stages
+    // find a packet in the last stages
     /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0] head    = b_data;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [15:0] address = a_data;
     wire [15:0] wdata   = in_data;
-    wire        packet  = b_valid && b_pos == 2'd0 && a_valid && a_pos == 2'd1 && in_valid;
+    wire        packet  = b_valid && b_position == 2'd0 && a_valid && a_position == 2'd1 && in_valid;
     wire        ours    = packet && head[15:12] == NODE_ADDRESS && (head[11:10] == 2'b01 || head[11:10] == 2'b10);
     wire        is_write = head[11:10] == 2'b01;
 
-    // address decode
+    // decode the address
     wire [9:0] cfg_address = address[9:0];
     wire [1:0] antenna     = address[11:10];
     wire addr_freq         = address[15:3] == 13'h0000;
@@ -145,7 +145,7 @@ module hduc_ring_node (
     wire local_read = addr_ring_status || addr_node_id;
     wire core_open  = snapshot_valid && !block;
 
-    // outcome of the packet
+    // decide the outcome
     wire write_packet = ours && is_write;
     wire read_packet  = ours && !is_write;
     wire write_posted = write_packet && core_write && core_open && !fifo_full;
@@ -157,34 +157,34 @@ module hduc_ring_node (
     wire read_local   = read_packet && local_read;
     wire executed     = write_posted || write_local || read_core || read_local;
 
-    // register values as read
+    // select the read value
     reg  [15:0] read_value;
     always @(*) begin
         read_value = 16'h0000;
         if (addr_freq) begin
-            read_value = img_freq[address[2:0]];
+            read_value = image_freq[address[2:0]];
         end else if (addr_gain) begin
-            read_value = img_gain[address[1:0]];
+            read_value = image_gain[address[1:0]];
         end else if (address == 16'h0010) begin
-            read_value = img_sym_len;
+            read_value = image_sym_len;
         end else if (address == 16'h0011) begin
-            read_value = img_sym_long_len;
+            read_value = image_sym_long_len;
         end else if (address == 16'h0012) begin
-            read_value = img_sym_long_every;
+            read_value = image_sym_long_every;
         end else if (addr_ho_chains) begin
-            read_value = {8'h00, img_ho_chains[5], 1'b0, img_ho_chains[4:3], img_ho_chains[2], 1'b0, img_ho_chains[1:0]};
+            read_value = {8'h00, image_ho_chains[5], 1'b0, image_ho_chains[4:3], image_ho_chains[2], 1'b0, image_ho_chains[1:0]};
         end else if (addr_ho_symbol) begin
-            read_value = img_ho_symbol;
+            read_value = image_ho_symbol;
         end else if (addr_sched_status) begin
-            read_value = {4'h0, img_sched_status[8:5], 3'b000, img_sched_status[4:0]};
+            read_value = {4'h0, image_sched_status[8:5], 3'b000, image_sched_status[4:0]};
         end else if (addr_symbol_now) begin
-            read_value = img_symbol_now;
+            read_value = image_symbol_now;
         end else if (addr_chain_run) begin
-            read_value = {12'h000, img_chain_run};
+            read_value = {12'h000, image_chain_run};
         end else if (addr_part && cfg_chain) begin
-            read_value = {7'h00, img_chain_cfg[cfg_address[1:0]][5], 2'b00, img_chain_cfg[cfg_address[1:0]][4:3], 1'b0, img_chain_cfg[cfg_address[1:0]][2:0]};
+            read_value = {7'h00, image_chain_cfg[cfg_address[1:0]][5], 2'b00, image_chain_cfg[cfg_address[1:0]][4:3], 1'b0, image_chain_cfg[cfg_address[1:0]][2:0]};
         end else if (addr_part && cfg_status) begin
-            read_value = {img_part_count[antenna], 2'b00, img_part_flags[antenna]};
+            read_value = {image_part_count[antenna], 2'b00, image_part_flags[antenna]};
         end else if (addr_ring_status) begin
             read_value = {13'h0000, snapshot_valid, overflow, refused};
         end else if (addr_node_id) begin
@@ -192,7 +192,7 @@ module hduc_ring_node (
         end
     end
 
-    // output stage, with the marks in the header and read data in place of D
+    // mark the header and replace D
     always @(posedge clk) begin
         if (ours) begin
             out_data <= {head[15:2], executed, !executed};
@@ -222,7 +222,7 @@ module hduc_ring_node (
     assign ring_out_data  = out_data;
     assign ring_out_valid = out_valid;
 
-    // posted write
+    // post the write
     assign push       = write_posted;
     assign push_data  = {address, wdata};
     assign fifo_clear = clear;
@@ -236,11 +236,11 @@ module hduc_ring_node (
         end
     end
 
-    // snapshot request, two cycles behind the core reset synchronizer
+    // synchronize the request, two cycles late
     hduc_sync_bit u_req_sync (
         .clk      (clk),
         .rst_n    (rst_n),
-        .data_in  (snap_req),
+        .data_in  (snapshot_req),
         .data_out (req_synced)
     );
 
@@ -261,32 +261,32 @@ module hduc_ring_node (
     // request alone, and use it from the next cycle on.
     reg  [27:0] word_held;
     reg         word_pending;
-    wire        snap_new = req_seen != ack && !block && !clear;
+    wire        snapshot_new = req_seen != ack && !block && !clear;
 
     always @(posedge clk) begin
-        if (snap_new) begin
-            word_held <= snap_word;
+        if (snapshot_new) begin
+            word_held <= snapshot_word;
         end
     end
 
-    // snapshot word fields
-    wire [15:0] snap_data  = word_held[15:0];
-    wire [4:0]  snap_index = word_held[20:16];
-    wire        snap_last  = word_held[21];
-    wire        snap_lost  = word_held[22];
-    wire [4:0]  snap_tag   = word_held[27:23];
+    // split the word
+    wire [15:0] snapshot_data  = word_held[15:0];
+    wire [4:0]  snapshot_index = word_held[20:16];
+    wire        snapshot_last  = word_held[21];
+    wire        snapshot_lost  = word_held[22];
+    wire [4:0]  snapshot_tag   = word_held[27:23];
     // The sign of the age tells whether the core had executed the marked write.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [4:0]  sched_age  = snap_tag - sched_mark;
-    wire [4:0]  part_age   = snap_tag - part_mark;
+    wire [4:0]  sched_age  = snapshot_tag - sched_mark;
+    wire [4:0]  part_age   = snapshot_tag - part_mark;
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Hold off a capture in a cycle that writes the image.
     wire capture      = word_pending && !block && !clear && !write_packet;
     wire sched_stale  = sched_pending && sched_age[4];
     wire part_stale   = part_pending && part_age[4];
-    wire index_sched  = snap_index == 5'd17;
-    wire index_part   = snap_index[4:2] == 3'b110;
+    wire index_sched  = snapshot_index == 5'd17;
+    wire index_part   = snapshot_index[4:2] == 3'b110;
     wire capture_keep = capture && !(index_sched && sched_stale) && !(index_part && part_stale);
 
     always @(posedge clk or negedge rst_n) begin
@@ -294,7 +294,7 @@ module hduc_ring_node (
             ack <= 1'b0;
         end else if (clear) begin
             ack <= 1'b0;
-        end else if (snap_new) begin
+        end else if (snapshot_new) begin
             ack <= !ack;
         end
     end
@@ -304,16 +304,16 @@ module hduc_ring_node (
             word_pending <= 1'b0;
         end else if (clear) begin
             word_pending <= 1'b0;
-        end else if (snap_new) begin
+        end else if (snapshot_new) begin
             word_pending <= 1'b1;
         end else if (capture) begin
             word_pending <= 1'b0;
         end
     end
 
-    assign snap_ack = ack;
+    assign snapshot_ack = ack;
 
-    // local status and write marks
+    // update status and write marks
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             refused        <= 1'b0;
@@ -333,7 +333,7 @@ module hduc_ring_node (
             end
 
             // Writes left in the FIFO when the core resets are lost, so mark them.
-            if (write_refuse || read_refuse || (block && !block_seen && fifo_pending) || (capture && snap_lost)) begin
+            if (write_refuse || read_refuse || (block && !block_seen && fifo_pending) || (capture && snapshot_lost)) begin
                 refused <= 1'b1;
             end
             if (write_full) begin
@@ -346,7 +346,7 @@ module hduc_ring_node (
                 sched_pending  <= 1'b0;
                 part_pending   <= 1'b0;
             end else begin
-                if (capture && snap_last) begin
+                if (capture && snapshot_last) begin
                     snapshot_valid <= 1'b1;
                 end
                 if (push) begin
@@ -370,15 +370,15 @@ module hduc_ring_node (
         end
     end
 
-    // image updates
+    // update the image
     wire        store_write = write_posted && (addr_freq || addr_gain || addr_sym || addr_ho_chains || addr_ho_symbol
                                                || (addr_part_write && cfg_chain));
     wire        clear_sched = write_posted && addr_sched_status;
     wire        clear_part  = write_posted && addr_part_write && cfg_status;
     reg  [4:0]  write_index;
     wire        store       = store_write || capture_keep;
-    wire [4:0]  store_index = capture_keep ? snap_index : write_index;
-    wire [15:0] store_value = capture_keep ? snap_data : wdata;
+    wire [4:0]  store_index = capture_keep ? snapshot_index : write_index;
+    wire [15:0] store_value = capture_keep ? snapshot_data : wdata;
 
     always @(*) begin
         write_index = 5'd0;
@@ -397,7 +397,7 @@ module hduc_ring_node (
         end
     end
 
-    // open in reset, as for the core registers
+    // gate the image clock, open in reset
     hduc_clock_gate u_image_gate (
         .clk       (clk),
         .enable    (store || clear_sched || clear_part || !rst_n),
@@ -408,68 +408,68 @@ module hduc_ring_node (
     always @(posedge image_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (index = 0; index < 8; index = index + 1) begin
-                img_freq[index] <= 16'h0000;
+                image_freq[index] <= 16'h0000;
             end
             for (index = 0; index < 4; index = index + 1) begin
-                img_gain[index]       <= 16'h8000;
-                img_chain_cfg[index]  <= 6'd0;
-                img_part_flags[index] <= 6'd0;
-                img_part_count[index] <= 8'd0;
+                image_gain[index]       <= 16'h8000;
+                image_chain_cfg[index]  <= 6'd0;
+                image_part_flags[index] <= 6'd0;
+                image_part_count[index] <= 8'd0;
             end
-            img_sym_len        <= 16'd1096;
-            img_sym_long_len   <= 16'd1104;
-            img_sym_long_every <= 16'd7;
-            img_ho_chains      <= 6'd0;
-            img_ho_symbol      <= 16'd0;
-            img_sched_status   <= 9'd0;
-            img_symbol_now     <= 16'd0;
-            img_chain_run      <= 4'd0;
+            image_sym_len        <= 16'd1096;
+            image_sym_long_len   <= 16'd1104;
+            image_sym_long_every <= 16'd7;
+            image_ho_chains      <= 6'd0;
+            image_ho_symbol      <= 16'd0;
+            image_sched_status   <= 9'd0;
+            image_symbol_now     <= 16'd0;
+            image_chain_run      <= 4'd0;
         end else begin
             for (index = 0; index < 8; index = index + 1) begin
                 if (store && store_index == index[4:0]) begin
-                    img_freq[index] <= store_value;
+                    image_freq[index] <= store_value;
                 end
             end
             for (index = 0; index < 4; index = index + 1) begin
                 if (store && store_index == 5'd8 + index[4:0]) begin
-                    img_gain[index] <= store_value;
+                    image_gain[index] <= store_value;
                 end
                 if (store && store_index == 5'd20 + index[4:0]) begin
-                    img_chain_cfg[index] <= {store_value[8], store_value[5:4], store_value[2:0]};
+                    image_chain_cfg[index] <= {store_value[8], store_value[5:4], store_value[2:0]};
                 end
                 if (store && store_index == 5'd24 + index[4:0]) begin
-                    img_part_flags[index] <= store_value[5:0];
-                    img_part_count[index] <= store_value[15:8];
+                    image_part_flags[index] <= store_value[5:0];
+                    image_part_count[index] <= store_value[15:8];
                 end else if (clear_part) begin
-                    img_part_flags[index] <= img_part_flags[index] & ~wdata[5:0];
-                    img_part_count[index] <= 8'd0;
+                    image_part_flags[index] <= image_part_flags[index] & ~wdata[5:0];
+                    image_part_count[index] <= 8'd0;
                 end
             end
             if (store && store_index == 5'd12) begin
-                img_sym_len <= store_value;
+                image_sym_len <= store_value;
             end
             if (store && store_index == 5'd13) begin
-                img_sym_long_len <= store_value;
+                image_sym_long_len <= store_value;
             end
             if (store && store_index == 5'd14) begin
-                img_sym_long_every <= store_value;
+                image_sym_long_every <= store_value;
             end
             if (store && store_index == 5'd15) begin
-                img_ho_chains <= {store_value[7], store_value[5:4], store_value[3], store_value[1:0]};
+                image_ho_chains <= {store_value[7], store_value[5:4], store_value[3], store_value[1:0]};
             end
             if (store && store_index == 5'd16) begin
-                img_ho_symbol <= store_value;
+                image_ho_symbol <= store_value;
             end
             if (store && store_index == 5'd17) begin
-                img_sched_status <= {store_value[11:8], store_value[4:0]};
+                image_sched_status <= {store_value[11:8], store_value[4:0]};
             end else if (clear_sched) begin
-                img_sched_status <= img_sched_status & ~{wdata[11:8], wdata[4:2], 2'b00};
+                image_sched_status <= image_sched_status & ~{wdata[11:8], wdata[4:2], 2'b00};
             end
             if (store && store_index == 5'd18) begin
-                img_symbol_now <= store_value;
+                image_symbol_now <= store_value;
             end
             if (store && store_index == 5'd19) begin
-                img_chain_run <= store_value[3:0];
+                image_chain_run <= store_value[3:0];
             end
         end
     end

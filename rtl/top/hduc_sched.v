@@ -47,7 +47,7 @@ module hduc_sched (
     integer antenna;
     integer step;
 
-    // period counter
+    // count the cycles of a round
     reg  [3:0]  cycle_count;
     reg         first_tick;
     wire        tick = cycle_count == 4'd8;
@@ -64,7 +64,7 @@ module hduc_sched (
         end
     end
 
-    // symbol counter
+    // count symbols
     reg  [15:0] symbol;
     reg  [15:0] position;
     reg  [15:0] active_len;
@@ -73,7 +73,7 @@ module hduc_sched (
     wire [15:0] length     = long_symbol ? active_long_len : active_len;
     wire        symbol_end = position == length - 16'd1;
 
-    // long-symbol test, (symbol mod SYM_LONG_EVERY) == 0, one bit a cycle
+    // test for a long symbol, one bit a cycle
     reg         divide_busy;
     reg  [4:0]  divide_count;
     reg  [15:0] remainder;
@@ -131,18 +131,18 @@ module hduc_sched (
     reg  [5:0]  ramp;
     reg  [3:0]  running;
     reg  [3:0]  checked;
-    reg         pend_arm;
-    reg         pend_cancel;
-    reg         pend_refuse;
+    reg         pending_arm;
+    reg         pending_cancel;
+    reg         pending_refuse;
     reg         refused;
     reg         cancel_late;
     reg         done;
     reg  [3:0]  symbol_error;
 
-    // commands of this period
-    wire        arm_request    = pend_arm || cmd_arm;
-    wire        cancel_request = pend_cancel || cmd_cancel;
-    wire        refuse_request = pend_refuse || (pend_arm && cmd_arm);
+    // collect this period's commands
+    wire        arm_request    = pending_arm || cmd_arm;
+    wire        cancel_request = pending_cancel || cmd_cancel;
+    wire        refuse_request = pending_refuse || (pending_arm && cmd_arm);
     wire        cancel_ok      = cancel_request && state == ARMED;
     wire        cancel_after   = cancel_request && (state == STARTED || state == RAMP);
     wire        idle_after     = state == IDLE || cancel_ok;
@@ -165,7 +165,7 @@ module hduc_sched (
     wire [1:0]  use_old_chain = arm_accept ? arm_old_chain : old_chain;
     wire [15:0] use_symbol   = arm_accept ? ho_symbol : target_symbol;
 
-    // start-ahead C_t of the new chain's type
+    // look up the start-ahead
     wire [1:0]  new_type = chain_type[2 * use_chain +: 2];
     reg  [15:0] start_ahead;
     always @(*) begin
@@ -176,7 +176,7 @@ module hduc_sched (
         endcase
     end
 
-    // events at the end of this period
+    // find this period's events
     wire [15:0] start_position = length - start_ahead;
     wire        trigger     = waiting && use_new && !symbol_end
                            && symbol == use_symbol - 16'd1 && position + 16'd1 == start_position;
@@ -184,7 +184,7 @@ module hduc_sched (
     wire        enter_ramp  = boundary && (state == STARTED || (waiting && !use_new));
     wire        finish      = state == RAMP && ramp == 6'd63;
 
-    // next state
+    // choose the next state
     reg  [1:0]  state_next;
     reg  [5:0]  ramp_next;
     always @(*) begin
@@ -210,7 +210,7 @@ module hduc_sched (
     wire [3:0] running_next = (running | start_mask) & ~stop_mask;
     wire [3:0] checked_next = (checked | (enter_ramp ? new_mask : 4'b0000)) & ~stop_mask;
 
-    // fade of every chain for the next period
+    // set each chain's fade
     wire [15:0] ramp_value;
     reg  [16:0] fade_next [0:3];
     reg  [16:0] fade_q    [0:3];
@@ -234,9 +234,9 @@ module hduc_sched (
         end
     end
 
-    // period update
-    reg [3:0] seq_start_pend;
-    reg [3:0] seq_stop_pend;
+    // step to the next period
+    reg [3:0] seq_start_pending;
+    reg [3:0] seq_stop_pending;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -249,11 +249,11 @@ module hduc_sched (
             ramp           <= 6'd0;
             running        <= 4'd0;
             checked        <= 4'd0;
-            pend_arm       <= 1'b0;
-            pend_cancel    <= 1'b0;
-            pend_refuse    <= 1'b0;
-            seq_start_pend <= 4'd0;
-            seq_stop_pend  <= 4'd0;
+            pending_arm       <= 1'b0;
+            pending_cancel    <= 1'b0;
+            pending_refuse    <= 1'b0;
+            seq_start_pending <= 4'd0;
+            seq_stop_pending  <= 4'd0;
             for (lane = 0; lane < 4; lane = lane + 1) begin
                 fade_q[lane] <= 17'd0;
             end
@@ -262,11 +262,11 @@ module hduc_sched (
             ramp           <= ramp_next;
             running        <= running_next;
             checked        <= checked_next;
-            pend_arm       <= 1'b0;
-            pend_cancel    <= 1'b0;
-            pend_refuse    <= 1'b0;
-            seq_start_pend <= start_mask;
-            seq_stop_pend  <= stop_mask;
+            pending_arm       <= 1'b0;
+            pending_cancel    <= 1'b0;
+            pending_refuse    <= 1'b0;
+            seq_start_pending <= start_mask;
+            seq_stop_pending  <= stop_mask;
             if (arm_accept) begin
                 new_valid     <= arm_new_valid;
                 new_chain     <= arm_new_chain;
@@ -278,13 +278,13 @@ module hduc_sched (
                 fade_q[lane] <= fade_next[lane];
             end
         end else begin
-            pend_arm    <= arm_request;
-            pend_cancel <= cancel_request;
-            pend_refuse <= refuse_request;
+            pending_arm    <= arm_request;
+            pending_cancel <= cancel_request;
+            pending_refuse <= refuse_request;
         end
     end
 
-    // partition sequencing, pin period p starts in cycle 8 of round p + 1
+    // delay seq_* to cycle 8 of the next round
     reg       seq_period_q;
     reg [3:0] seq_start_hold;
     reg [3:0] seq_stop_hold;
@@ -299,8 +299,8 @@ module hduc_sched (
             seq_start_q    <= 4'd0;
             seq_stop_q     <= 4'd0;
         end else if (cycle_count == 4'd7) begin
-            seq_start_hold <= seq_start_pend;
-            seq_stop_hold  <= seq_stop_pend;
+            seq_start_hold <= seq_start_pending;
+            seq_stop_hold  <= seq_stop_pending;
             seq_period_q   <= first_tick;
             seq_start_q    <= seq_start_hold;
             seq_stop_q     <= seq_stop_hold;
@@ -360,7 +360,7 @@ module hduc_sched (
         end
     end
 
-    // status, a hardware set wins over a clear
+    // update status, a set wins
     /* verilator lint_off UNUSEDSIGNAL */
     wire [11:0] clear_bits = status_clear ? status_mask : 12'h000;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -379,7 +379,7 @@ module hduc_sched (
         end
     end
 
-    // outputs
+    // drive the outputs
     assign cycle        = cycle_count;
     assign fade         = {fade_q[3], fade_q[2], fade_q[1], fade_q[0]};
     assign copy_now     = enter_ramp && use_new;

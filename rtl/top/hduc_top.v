@@ -48,7 +48,7 @@ module hduc_top (
     output wire        ring_out_valid
 );
 
-    // resets of both domains, and each seen from the other
+    // synchronize both resets
     /* verilator lint_off SYNCASYNCNET */
     wire core_reset_n;
     wire ring_reset_n;
@@ -94,9 +94,9 @@ module hduc_top (
     wire        fifo_pop;
     wire        fifo_empty;
     wire [31:0] fifo_data;
-    wire [27:0] snap_word;
-    wire        snap_req;
-    wire        snap_ack;
+    wire [27:0] snapshot_word;
+    wire        snapshot_req;
+    wire        snapshot_ack;
 
     hduc_ring_node u_ring_node (
         .clk            (ring_clk),
@@ -112,9 +112,9 @@ module hduc_top (
         .fifo_full      (fifo_full),
         .fifo_pending   (fifo_pending),
         .fifo_clear     (fifo_wr_clear),
-        .snap_word      (snap_word),
-        .snap_req       (snap_req),
-        .snap_ack       (snap_ack)
+        .snapshot_word      (snapshot_word),
+        .snapshot_req       (snapshot_req),
+        .snapshot_ack       (snapshot_ack)
     );
 
     hduc_async_fifo u_write_fifo (
@@ -172,9 +172,9 @@ module hduc_top (
         .fifo_data      (fifo_data),
         .fifo_pop       (fifo_pop),
         .fifo_clear     (fifo_rd_clear),
-        .snap_word      (snap_word),
-        .snap_req       (snap_req),
-        .snap_ack       (snap_ack),
+        .snapshot_word      (snapshot_word),
+        .snapshot_req       (snapshot_req),
+        .snapshot_ack       (snapshot_ack),
         .sym_len        (sym_len),
         .sym_long_len   (sym_long_len),
         .sym_long_every (sym_long_every),
@@ -269,7 +269,7 @@ module hduc_top (
         .osc_valid   (osc_valid)
     );
 
-    // antenna pins as buses
+    // gather the antenna pins
     wire [127:0] pin_ing_data   = {ing3_data, ing2_data, ing1_data, ing0_data};
     wire [3:0]   pin_ing_valid  = {ing3_valid, ing2_valid, ing1_valid, ing0_valid};
     wire [11:0]  pin_ing_slot   = {ing3_slot, ing2_slot, ing1_slot, ing0_slot};
@@ -291,7 +291,7 @@ module hduc_top (
     wire [127:0] part_egr_data;
     wire [3:0]   part_egr_valid;
 
-    // partition returns
+    // register the partition returns
     wire [63:0] cfg_rdata;
     wire [3:0]  cfg_rvalid;
     wire [15:0] stat_symbol;
