@@ -142,6 +142,7 @@ module reset_known_tb;
     reg checking = 1'b0;
     reg [8*24-1:0] phase = "start";
     integer unknown = 0;
+    integer samples = 0;
     integer seed = 1;
 
     @LEVEL@ u_dut (
@@ -160,6 +161,7 @@ module reset_known_tb;
     // Check the control outputs on every falling clock edge after the first release
     always @(@EDGES@) begin
         if (checking) begin
+            samples = samples + 1;
 @CHECKS@
         end
     end
@@ -168,7 +170,7 @@ module reset_known_tb;
     initial begin
         #1.7;
 @PHASES@
-        $display("RESET RESULT %0d unknown control output samples", unknown);
+        $display("RESET RESULT %0d unknown control output samples of %0d", unknown, samples);
         $finish;
     end
 endmodule}]
@@ -195,7 +197,7 @@ set file [open $work/simulation.log]
 set log [read $file]
 close $file
 foreach line [split $log \n] {
-    if {[regexp {^(asserting|UNKNOWN)} $line]} {
+    if {[regexp {^(asserting|UNKNOWN|RESET RESULT)} $line]} {
         puts "    $line"
     }
 }
