@@ -30,10 +30,10 @@ random pattern at 20 MHz with ``test_mode`` and ``scan_en`` high, and requires
 each output to stay unknown for exactly the chain's length and then to repeat the
 input of that many cycles before.
 
-The partition's scan shift also passed on a netlist written from its clock tree
-database (``8_cts``), outside the project, with the same chain lengths, so the
-simulation without delays still shifts exactly one flop a cycle behind a clock
-tree.
+The partition's scan shift also passed on netlists written from its clock tree
+database (``8_cts``) and its detailed routing database (``10_route_detail``),
+outside the project, with the same chain lengths, so the simulation without
+delays still shifts exactly one flop a cycle behind a clock tree.
 
 Flat timing fails on hold only, as expected before the clock tree and hold
 repair. The worst hold paths are the writes into the table RAM, for example::
