@@ -134,6 +134,8 @@ check-floorplan-fails:
 pictures: runs/$(PART).png runs/$(TOP).png
 runs/%.png: $(BUILD)/%/11_finish.odb flow/picture.tcl
 	$(call PICTURE,$*,$(BUILD)/$*,$@) > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
+	convert $@ -colors 32 PNG8:$@
+	test $$(stat -c %s $@) -lt 300000
 
 # Early sign-off of the constraints on the placed DEF of each level
 early: $(BUILD)/$(PART)/7_place_detail.odb $(BUILD)/$(TOP)/7_place_detail.odb

@@ -13,7 +13,7 @@ proc clock_arrival {pin corner clock} {
     set head "($clock ^) r "
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "cts: no arrival of $clock at $pin"
+        return ""
     }
     return $late
 }
@@ -74,7 +74,7 @@ foreach entry $srams {
         set driver [$output getInst]
         set name [$driver getName]/[[$output getMTerm] getName]
         set arrival [clock_arrival [get_pins $name] slow core_clk]
-        if {$arrival > $register_arrival - $sram_clock_lead} continue
+        if {$arrival eq "" || $arrival > $register_arrival - $sram_clock_lead} continue
         lassign [pin_center $output] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
