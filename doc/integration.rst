@@ -13,8 +13,8 @@ Views
 =====
 
 The Makefile builds the views from a clean checkout with the installed tools, and none of them is committed. The
-flow reaches detailed placement at both levels and has a clock tree stage. The hand-off target and the ECO are
-not written yet.
+flow has stages through routing, fill and the GDS merge, but the runs record holds no run past detailed placement
+yet. The SPEF, the top's abstract and the ECO are not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -26,32 +26,32 @@ not written yet.
      - Top
    * - GDS
      - full layout, with the partition's GDS placed four times in the top
-     - not built yet
-     - not built yet
+     - stage written, no recorded run
+     - stage written, no recorded run
    * - LEF
      - abstract with pins, obstructions and TopMetal1 supply straps
-     - built from the placed database by ``make partition``, for the top's placement
-     - not built yet
+     - built from the routed database by ``make partition``, no recorded run
+     - not written yet
    * - Liberty
      - timing model per corner (slow 1.08 V 125 C, typical, fast), each corner in a session of its own
-     - built from the placed database, for the top's placement
-     - not built yet
+     - built from the routed database, no recorded run
+     - not written yet
    * - netlist
      - routed Verilog netlist, with and without physical cells
-     - placed netlist only
-     - placed netlist only
+     - stage written, no recorded run
+     - stage written, no recorded run
    * - SPEF
      - extracted parasitics per corner
-     - not built yet
-     - not built yet
+     - not written yet
+     - not written yet
    * - SDC
      - constraints per mode (``func``, ``shift``), ``constraints/hduc_antenna.sdc`` and
        ``constraints/hduc_top.sdc``
      - written
      - written
 
-Each view will exist twice, from the first sign-off database and after the kit-update ECO. The ECO set is built
-from the signed-off databases with the outline, pins, macros and grid held, so the two LEF views differ only in
+Each view will exist twice, from the first sign-off database and after the kit-update ECO. The ECO set is to be
+built from the signed-off databases with the outline, pins, macros and grid held, so the two LEF views differ only in
 the kit's layer data. Until the design has signed off, the views come from the best routed database, and the
 README says that the block is not signed off.
 
@@ -222,11 +222,11 @@ Status
    * - synthesis, floorplan, scan swap and stitching, power grid, placement
      - built at both levels, placed timing with ideal clocks in the runs record
    * - partition abstract (LEF, Liberty per corner)
-     - built from the placed database
-   * - clock tree
-     - stage written, no run record yet
-   * - routing, finishing, hand-off views
-     - not built yet
+     - built from the routed database
+   * - clock tree, routing, fill, GDS merge
+     - stages written, no run record yet
+   * - SPEF, the top's abstract
+     - not written yet
    * - kit update scripts and ECO
      - not built yet
    * - sign-off

@@ -1219,9 +1219,10 @@ its own, driven by make:
      - the kit update, on the signed-off databases
 
 The partition is hardened first, and the top reads its LEF and per-corner Liberty views. All four partitions are
-the same GDS. The tools that run each stage are listed in the tools README. The flow reaches detailed placement
-at both levels, and the clock tree stage is written but has no run record yet. Routing, finishing, the hand-off
-views and the ECO are not built yet.
+the same GDS. The tools that run each stage are listed in the tools README. The flow has stages through the clock
+tree, global and detailed routing, fill and the GDS merge, and the partition's abstract comes from its routed
+database. The runs record holds no run past detailed placement yet. SPEF, the top's abstract and the ECO are not
+written yet.
 
 Each stage reruns only when the content of one of its inputs changes, and every tool runs with the same thread
 count, so a rerun gives the same database. The make targets ``partition``, ``top`` and ``all`` build the levels,
