@@ -51,8 +51,8 @@ yet. The SPEF, the top's abstract and the ECO are not written yet.
      - written
 
 Each view will exist twice, from the first sign-off database and after the kit-update ECO. The ECO set is to be
-built from the signed-off databases with the outline, pins, macros and grid held, so the two LEF views differ only in
-the kit's layer data. Until the design has signed off, the views come from the best routed database, and the
+built from the signed-off databases with the outline, pins, macros and grid held, so the two LEF views differ only
+in the kit's layer data. Until the design has signed off, the views come from the best routed database, and the
 README says that the block is not signed off.
 
 The flow reads the cells' LEF and Liberty, and the 64 x 64 SRAM's, from the IHP platform of the open flow,
