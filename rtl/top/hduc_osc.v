@@ -100,15 +100,15 @@ module hduc_osc (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ram_addr  <= 8'd0;
-            ram_read  <= 1'b0;
-            ram_write <= 1'b0;
-            stage1_valid  <= 1'b0;
+            ram_addr     <= 8'd0;
+            ram_read     <= 1'b0;
+            ram_write    <= 1'b0;
+            stage1_valid <= 1'b0;
         end else begin
-            ram_addr  <= slot_write ? table_addr : offset[29:22];
-            ram_read  <= slot_lookup && !slot_write;
-            ram_write <= slot_write;
-            stage1_valid  <= slot_lookup;
+            ram_addr     <= slot_write ? table_addr : offset[29:22];
+            ram_read     <= slot_lookup && !slot_write;
+            ram_write    <= slot_write;
+            stage1_valid <= slot_lookup;
         end
     end
 
@@ -228,27 +228,27 @@ module hduc_osc (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage2_valid  <= 1'b0;
-            stage3_valid  <= 1'b0;
-            stage4_valid  <= 1'b0;
-            stage5_valid  <= 1'b0;
-            stage6_valid  <= 1'b0;
-            stage7_valid  <= 1'b0;
-            out_valid <= 1'b0;
-            out_value <= 18'd0;
-            out_chain <= 2'd0;
-            out_sin   <= 1'b0;
+            stage2_valid <= 1'b0;
+            stage3_valid <= 1'b0;
+            stage4_valid <= 1'b0;
+            stage5_valid <= 1'b0;
+            stage6_valid <= 1'b0;
+            stage7_valid <= 1'b0;
+            out_valid    <= 1'b0;
+            out_value    <= 18'd0;
+            out_chain    <= 2'd0;
+            out_sin      <= 1'b0;
         end else begin
-            stage2_valid  <= stage1_valid;
-            stage3_valid  <= stage2_valid;
-            stage4_valid  <= stage3_valid;
-            stage5_valid  <= stage4_valid;
-            stage6_valid  <= stage5_valid;
-            stage7_valid  <= stage6_valid;
-            out_valid <= stage7_valid;
-            out_value <= stage7_value;
-            out_chain <= stage7_chain;
-            out_sin   <= stage7_sin;
+            stage2_valid <= stage1_valid;
+            stage3_valid <= stage2_valid;
+            stage4_valid <= stage3_valid;
+            stage5_valid <= stage4_valid;
+            stage6_valid <= stage5_valid;
+            stage7_valid <= stage6_valid;
+            out_valid    <= stage7_valid;
+            out_value    <= stage7_value;
+            out_chain    <= stage7_chain;
+            out_sin      <= stage7_sin;
         end
     end
 

@@ -150,7 +150,7 @@ module hduc_regs (
             execute_count      <= 5'd0;
             execute_count_seen <= 5'd0;
             execute_count_late <= 5'd0;
-            lost            <= 1'b0;
+            lost               <= 1'b0;
         end else begin
             if (fifo_pop) begin
                 execute_valid <= 1'b1;
@@ -299,7 +299,7 @@ module hduc_regs (
                 cfg_addr_q  <= execute_addr[9:0];
                 cfg_wdata_q <= execute_data;
             end else if (poll_issue) begin
-                cfg_addr_q  <= 10'h010;
+                cfg_addr_q <= 10'h010;
             end
 
             if (poll_issue) begin
@@ -394,19 +394,19 @@ module hduc_regs (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            req        <= 1'b0;
-            full_pass  <= 1'b1;
+            req            <= 1'b0;
+            full_pass      <= 1'b1;
             snapshot_index <= 5'd0;
             snapshot_hold  <= 28'd0;
         end else if (clear) begin
-            req        <= 1'b0;
-            full_pass  <= 1'b1;
+            req            <= 1'b0;
+            full_pass      <= 1'b1;
             snapshot_index <= 5'd0;
         end else if (snapshot_send) begin
             snapshot_hold <= {execute_count_late, lost, full_pass && snapshot_index == 5'd27, snapshot_index, snapshot_value};
-            req       <= !req;
+            req           <= !req;
             if (snapshot_index == 5'd27) begin
-                full_pass  <= 1'b0;
+                full_pass      <= 1'b0;
                 snapshot_index <= 5'd17;
             end else if (snapshot_index == 5'd19 && !full_pass) begin
                 snapshot_index <= 5'd24;

@@ -89,19 +89,19 @@ module hduc_ring_node (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_valid <= 1'b0;
-            in_position   <= 2'd0;
-            a_valid  <= 1'b0;
-            a_position    <= 2'd0;
-            b_valid  <= 1'b0;
-            b_position    <= 2'd0;
+            in_valid    <= 1'b0;
+            in_position <= 2'd0;
+            a_valid     <= 1'b0;
+            a_position  <= 2'd0;
+            b_valid     <= 1'b0;
+            b_position  <= 2'd0;
         end else begin
-            in_valid <= ring_in_valid;
-            in_position   <= (in_valid && in_position != 2'd2) ? in_position + 2'd1 : 2'd0;
-            a_valid  <= in_valid;
-            a_position    <= in_position;
-            b_valid  <= a_valid;
-            b_position    <= a_position;
+            in_valid    <= ring_in_valid;
+            in_position <= (in_valid && in_position != 2'd2) ? in_position + 2'd1 : 2'd0;
+            a_valid     <= in_valid;
+            a_position  <= in_position;
+            b_valid     <= a_valid;
+            b_position  <= a_position;
         end
     end
 

@@ -240,15 +240,15 @@ module hduc_sched (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state          <= IDLE;
-            new_valid      <= 1'b0;
-            new_chain      <= 2'd0;
-            old_valid      <= 1'b0;
-            old_chain      <= 2'd0;
-            target_symbol  <= 16'd0;
-            ramp           <= 6'd0;
-            running        <= 4'd0;
-            checked        <= 4'd0;
+            state             <= IDLE;
+            new_valid         <= 1'b0;
+            new_chain         <= 2'd0;
+            old_valid         <= 1'b0;
+            old_chain         <= 2'd0;
+            target_symbol     <= 16'd0;
+            ramp              <= 6'd0;
+            running           <= 4'd0;
+            checked           <= 4'd0;
             pending_arm       <= 1'b0;
             pending_cancel    <= 1'b0;
             pending_refuse    <= 1'b0;
@@ -258,10 +258,10 @@ module hduc_sched (
                 fade_q[lane] <= 17'd0;
             end
         end else if (tick) begin
-            state          <= state_next;
-            ramp           <= ramp_next;
-            running        <= running_next;
-            checked        <= checked_next;
+            state             <= state_next;
+            ramp              <= ramp_next;
+            running           <= running_next;
+            checked           <= checked_next;
             pending_arm       <= 1'b0;
             pending_cancel    <= 1'b0;
             pending_refuse    <= 1'b0;
