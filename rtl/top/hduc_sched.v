@@ -324,10 +324,16 @@ module hduc_sched (
     reg  [3:0]  flag_error;
 
     always @(*) begin
-        expected = history_now;
-        if (sample_lag != 3'd0) begin
-            expected = history[sample_lag];
-        end
+        case (sample_lag)
+            3'd1:    expected = history[1];
+            3'd2:    expected = history[2];
+            3'd3:    expected = history[3];
+            3'd4:    expected = history[4];
+            3'd5:    expected = history[5];
+            3'd6:    expected = history[6];
+            3'd7:    expected = history[7];
+            default: expected = history_now;
+        endcase
         for (antenna = 0; antenna < 4; antenna = antenna + 1) begin
             flag_error[antenna] = lag_known && egress_valid[antenna]
                                && ((expected[4] ? 1'b0 : |stat_symbol[4 * antenna +: 4])
