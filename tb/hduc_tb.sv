@@ -23,6 +23,7 @@ module hduc_tb;
   localparam int OP_WRITE = 1;
   localparam int OP_READ = 2;
   localparam int EXTRA_LEAD_SAMPLES = 40;
+  localparam int FLAT_SLOPE = 100;
 
   // Register addresses
   localparam int ADDR_GAIN = 16'h0008;
@@ -505,7 +506,9 @@ module hduc_tb;
   endtask
 
   task automatic release_core_reset();
-    // the first rising edge after the release is edge 1
+    // Release between two edges, because a release on an edge may or may not count it. The first rising
+    // edge after the release is edge 1.
+    @(negedge core_clk);
     core_rst_n = 1;
     core_release_cycle = core_cycle + 1;
     @(posedge core_clk);
@@ -770,6 +773,7 @@ module hduc_tb;
   endtask
 
   task automatic release_ring_reset();
+    @(negedge ring_clk);
     ring_rst_n = 1;
     ring_release_cycle = ring_cycle + 1;
     @(posedge ring_clk);
@@ -846,6 +850,13 @@ module hduc_tb;
     write_reg(ADDR_SYM_LONG_EVERY, every);
   endtask
 
+  // Variant 1 scales entries 1 to 254 by 3/4. Variant 2 keeps the sine and gives those entries one slope.
+  function automatic int table_entry_variant(int variant, int index);
+    if (variant == 0 || index == 0 || index == 255) return intended_table_entry(index);
+    if (variant == 2) return pack16(upper16(intended_table_entry(index)), FLAT_SLOPE);
+    return modified_table_entry(index);
+  endfunction
+
   function automatic int modified_table_entry(int index);
     int sample;
     int next;
@@ -862,7 +873,7 @@ module hduc_tb;
     int last;
     note($sformatf("loading the oscillator table (variant %0d)", variant));
     for (int k = 0; k < 256; k++) begin
-      entry = (variant == 0) ? intended_table_entry(k) : modified_table_entry(k);
+      entry = table_entry_variant(variant, k);
       id = queue_packet(NODE, OP_WRITE, ADDR_TABLE + 2 * k, entry & 16'hFFFF, 0);
       last = queue_packet(NODE, OP_WRITE, ADDR_TABLE + 2 * k + 1, (entry >> 16) & 16'hFFFF, 0);
     end
@@ -1244,6 +1255,7 @@ module hduc_tb;
     note("unmapped and write-only addresses refused");
 
     // second arm while one is armed
+    load_coefficients(0, 1, 0);
     configure_chain(1, 2, 0, 0, frequency_word(-1.0e6), 16'h5000);
     standard_chain_plan(1, 52, 3, 12000);
     arm_handover(1, 1, 0, 0, 3);
@@ -1547,22 +1559,26 @@ module hduc_tb;
     int refused;
     bit overflow;
     bring_up(304, 312, 3, 0);
+    load_table(2);
+    load_coefficients(0, 0, 0);
+    configure_chain(0, 1, 0, 0, 0, 16'h6000);
+    standard_chain_plan(0, 71, 3, 12000);
+    add_carrier(0, 1);
 
-    // table high halves alone at the ring's own rate, before any chain runs
-    for (int k = 0; k < 300; k++) last = queue_packet(NODE, OP_WRITE, ADDR_TABLE + 1 + 2 * (k % 256), k, 0);
+    // Table high halves alone at the ring's own rate while a chain runs. Every entry that they touch has the
+    // same low half, so the table does not change.
+    write_reg(ADDR_TABLE + 2, FLAT_SLOPE);
+    for (int k = 0; k < 300; k++) begin
+      last = queue_packet(NODE, OP_WRITE, ADDR_TABLE + 3 + 2 * (k % 254),
+                          upper16(table_entry_variant(2, 1 + k % 254)) & 16'hFFFF, 0);
+    end
     wait_packet(last);
     refused = 0;
     for (int id = last - 299; id <= last; id++) refused += packets[id].error;
     read_reg(ADDR_RING_STATUS, value);
     note($sformatf("300 table high halves back to back: %0d refused, RING_STATUS 0x%04h", refused, value));
     if (refused != 0 || value != 16'h0004) fail("table writes at the ring's own rate were refused");
-    write_reg(ADDR_RING_STATUS, 16'h0003);
-    load_table(0);
-
-    load_coefficients(0, 0, 0);
-    configure_chain(0, 1, 0, 0, 0, 16'h6000);
-    standard_chain_plan(0, 71, 3, 12000);
-    add_carrier(0, 1);
+    if (value != 16'h0004) write_reg(ADDR_RING_STATUS, 16'h0003);
 
     // a carrier at 0 Hz reads table entries 0 and 255 only, which both tables share
     configure_chain(1, 2, 0, 1, frequency_word(3.0e6), 16'h6000);
