@@ -72,6 +72,15 @@ Target                     Case                                     Result
                                                                     ``sg13g2_dlygate4sd3_1``, floorplan checker fails
 =========================  =======================================  ===========================================================
 
+A second run of ``make own-checks`` took 75 s, once both levels had been routed
+and the partition's sign-off run had exported its layout. The scan shift then ran
+on ``build/signoff/hduc_antenna/layout/final.v`` and ``build/hduc_top/final.v``
+(303,501 instances with fill, top chains of 672, 672, 672 and 802 flops) and
+passed. The floorplan checker passed on both final DEFs. Flat timing stayed on the
+placed levels, as the top had no extracted parasitics yet (func slow setup
++0.471 ns, hold -0.461 ns slow and -0.197 ns fast), and neither level had an IR
+figure.
+
 Not checked yet: the routed netlists and extracted parasitics, which the checks
 take from ``build/signoff/<level>/`` once both levels have them (flat timing then
 propagates the clocks, and that path of the script has only run on the placed
