@@ -81,6 +81,39 @@ placed levels, as the top had no extracted parasitics yet (func slow setup
 +0.471 ns, hold -0.461 ns slow and -0.197 ns fast), and neither level had an IR
 figure.
 
+To try the routed path of the flat timing script before the top has extracted
+parasitics, it was run once by hand, outside ``make``, on the partition's signed-off
+netlist and extracted SPEF of both corners and on the top's final netlist with
+parasitics estimated from its routed DEF, with propagated clocks. Every driver was
+annotated, and the results are a preview only:
+
+=========  ===========  ==========  =================================================================
+Mode       Corner       Worst       Worst path
+=========  ===========  ==========  =================================================================
+func       slow setup   -0.005 ns   ``u_ant1/u_seq.running[0]`` to ``u_ant1/u_mixer.sample_i[4]``
+func       slow hold    -0.150 ns   ``ing2_symbol`` to ``u_port2.ing_symbol_pin``
+func       fast hold    -0.296 ns   ``ing2_symbol`` to ``u_port2.ing_symbol_pin``
+shift      slow setup   +4.482 ns
+shift      fast hold    -0.296 ns   the same input port paths
+=========  ===========  ==========  =================================================================
+
+The first try read the constraints before the parasitics, so the port budgets were
+placed on a clock tree without wires, and gave -0.215 ns and -0.334 ns of hold. The
+script now reads the parasitics before the constraints and again after them.
+
+Note that the top's constraints place their port budgets at the mean clock
+arrival of every register they see. In the flat design that mean includes the
+23,961 registers of the partitions, which the top's own sign-off reads through the
+abstract. The script prints both means, and in this run they were::
+
+    flat_timing: core_clk mean arrival 2.485 ns over 23961 registers, 2.873 ns over the top's own 2017 (slow)
+    flat_timing: core_clk mean arrival 1.198 ns over 23961 registers, 1.515 ns over the top's own 2017 (fast)
+
+The input budgets therefore start 0.39 ns (slow) and 0.32 ns (fast) earlier than
+at the top alone, which is about the size of the input hold misses above. Port
+paths in flat timing are measured against this earlier reference until the
+constraints can leave the partitions' registers out of the mean.
+
 Not checked yet: the routed netlists and extracted parasitics, which the checks
 take from ``build/signoff/<level>/`` once both levels have them (flat timing then
 propagates the clocks, and that path of the script has only run on the placed

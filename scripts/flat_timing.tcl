@@ -84,13 +84,26 @@ read_verilog $partition_netlist
 read_verilog $top_netlist
 set sta_recovery_removal_checks_enabled 1
 
+# Read the parasitics of the top and of each partition copy
+proc read_parasitics {} {
+    foreach corner $::corners {
+        read_spef -corner $corner [corner_spef $::top_spef $corner]
+        foreach partition $::partitions {
+            read_spef -corner $corner -path $partition [corner_spef $::partition_spef $corner]
+        }
+    }
+}
+
 # Time each mode in a design linked afresh
-# Linking again drops the constraints and parasitics of the mode before.
+# Linking again drops the constraints and parasitics of the mode before. The parasitics are read before the
+# constraints, so that the port budgets follow the loaded clock tree, and again after them, because set_load
+# changes the loads that the first reading annotated.
 close [open $report w]
 set results {}
 foreach mode $modes {
     puts "flat_timing: linking hduc_top for $mode mode"
     link_design hduc_top
+    read_parasitics
     set ::env(HDUC_MODE) $mode
     set ::env(SIGNOFF_MODE) $mode
     if {$clocks eq "propagated"} {
@@ -100,12 +113,19 @@ foreach mode $modes {
     if {$clocks eq "propagated"} {
         set_propagated_clock [all_clocks]
     }
-    foreach corner $corners {
-        read_spef -corner $corner [corner_spef $top_spef $corner]
-        foreach partition $partitions {
-            read_spef -corner $corner -path $partition [corner_spef $partition_spef $corner]
+
+    # Show the reference of the port budgets
+    # The mean clock arrival counts the partitions' registers here, which the top alone reads through the abstract.
+    if {$clocks eq "propagated" && ![catch {::clock_arrival::sinks core_clk} sinks]} {
+        dict for {scene pins} $sinks {
+            set all [dict values $pins]
+            set own [lmap {pin time} $pins { expr {[string match u_ant* [get_full_name $pin]] ? [continue] : $time} }]
+            puts [format "flat_timing: core_clk mean arrival %.3f ns over %d registers, %.3f ns over the top's own %d (%s)" \
+                [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [llength $all] \
+                [expr {[tcl::mathop::+ {*}$own] / max(1, [llength $own])}] [llength $own] $scene]
         }
     }
+    read_parasitics
     with_output_to_variable annotation { report_parasitic_annotation }
     if {[regexp {(\d+) unannotated} $annotation -> unannotated]} {
         puts "flat_timing: $unannotated drivers without parasitics"
