@@ -13,8 +13,8 @@ Views
 =====
 
 The Makefile builds the views from a clean checkout with the installed tools, and none of them is committed. The
-flow has stages through routing, fill and the GDS merge, but the runs record holds no run past detailed placement
-yet. The SPEF, the top's abstract and the ECO are not written yet.
+flow has stages through routing, fill and the GDS merge, and both levels have been routed once, but the runs
+table holds no routed figures yet. The SPEF, the top's abstract and the ECO are not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -180,11 +180,13 @@ No chain mixes clock domains or ends on the first stage of a synchronizer. Clock
    * - Chains
      - Flops in the first placement
    * - each partition, bits 4a to 4a + 3
-     - 1,382 or 1,383 each, 5,530 in a partition
+     - about 1,370 each, one quarter of the partition's flops
    * - top core chains, bits 16 to 18
-     - 668, 668 and 670
+     - about 670 each
    * - top ring chain, bit 19
-     - 773
+     - about 770 to 800
+
+The exact counts move with each RTL change, and the own checks record gives the counts of its scan shift run.
 
 In ``func`` mode the scan ports keep the ingress and egress budgets. The chains of partitions 0 to 2 end on the
 east edge and the chains of partition 3 start on the west edge, so these paths cross up to 3.9 mm of die. They

@@ -750,7 +750,8 @@ Core reset alone
    * - Port or crossing
      - Behaviour
    * - ``ing<a>_ready``
-     - 0 during the reset and in the cycle after it. It rises within 8 cycles after the release.
+     - 0 during the reset and in the cycle after it. It rises within 8 cycles after the release (in cycle 7
+       with the current partition).
    * - ``ing<a>_*`` inputs
      - ignored. No transfer is accepted while ready is 0.
    * - ``egr<a>_valid``, ``egr<a>_data``
@@ -788,6 +789,10 @@ Ring reset alone
        as the first, the first word forwarded is the one at ``ring_in`` in the third cycle. Release
        ``ring_rst_n`` away from a rising edge of ``ring_clk``, because a release on the edge may or may not count
        that edge.
+   * - packets at the release
+     - a header in the first or second cycle is lost with the reset, and the first of its A and D words that is
+       sampled is taken as a header, so the rest of that packet is misframed. A header in the third cycle or later
+       is decided normally.
    * - ring node, image and ring registers
      - reset. RING_STATUS clears.
    * - write FIFO

@@ -1221,7 +1221,8 @@ its own, driven by make:
 The partition is hardened first, and the top reads its LEF and per-corner Liberty views. All four partitions are
 the same GDS. The tools that run each stage are listed in the tools README. The flow has stages through the clock
 tree, global and detailed routing, fill and the GDS merge, and the partition's abstract comes from its routed
-database. The runs record holds no run past detailed placement yet. SPEF, the top's abstract and the ECO are not
+database. Both levels have been routed once, but the runs table
+holds no routed figures yet. SPEF, the top's abstract and the ECO are not
 written yet.
 
 Each stage reruns only when the content of one of its inputs changes, and every tool runs with the same thread
