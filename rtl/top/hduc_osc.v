@@ -83,10 +83,23 @@ module hduc_osc (
     wire [29:0] offset      = quadrant[0] ? ~slot_phase[29:0] : slot_phase[29:0];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Slot 8 takes a posted table write. In a round where every fade is 0 no
-    // lookup can be seen, so any slot takes one, which speeds up the load.
-    wire        quiet       = fade == 68'd0;
-    wire        slot_write  = table_valid && (cycle == 4'd8 || quiet);
+    // Slot 8 takes a posted table write, and so does any slot after the last
+    // lookup of a chain with a nonzero fade. Those later lookups are never
+    // heard, so a write there still reaches audible chains only in the next
+    // period, and the table keeps up with writes at the ring's rate.
+    wire [3:0]  audible = {fade[51 +: 17] != 17'd0, fade[34 +: 17] != 17'd0, fade[17 +: 17] != 17'd0, fade[0 +: 17] != 17'd0};
+    reg  [3:0]  first_free;
+    always @(*) begin
+        casez (audible)
+            4'b1???: first_free = 4'd8;
+            4'b01??: first_free = 4'd6;
+            4'b001?: first_free = 4'd4;
+            4'b0001: first_free = 4'd2;
+            default: first_free = 4'd0;
+        endcase
+    end
+
+    wire        slot_write  = table_valid && cycle >= first_free;
 
     // register the table address
     reg  [7:0]  ram_addr;
