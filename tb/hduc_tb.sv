@@ -1494,11 +1494,11 @@ module hduc_tb;
     int values[6];
     int new_values[6];
     bring_up(0, 0, 0, 0);
-    for (int round = 0; round < 27; round++) begin
+    for (int round = 0; round < 108; round++) begin
       int kind;
       real offset;
       kind = round % 3;
-      offset = 2.0 + real'(round) * 7.7;
+      offset = 2.0 + real'(round / 3) * 7.7;
       for (int k = 0; k < 6; k++) write_reg(spare_address[k], spare_value(k, 2 * round));
       wait_ns(1000.0);
       read_spares(old_values);
@@ -1671,7 +1671,7 @@ module hduc_tb;
     if ($value$plusargs("seed=%d", seed)) random_state = mix32(seed) | 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("trace=%d", trace_from));
-    limit_us = 1500.0;
+    limit_us = 2000.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     for (int a = 0; a < 4; a++) begin
       egress_count[a] = 0;
