@@ -312,7 +312,7 @@ module hduc_top (
         end
     end
 
-
+    // register the antenna ports
     hduc_port_regs u_port0 (
         .clk             (core_clk),
         .rst_n           (core_reset_n),
@@ -389,6 +389,7 @@ module hduc_top (
         .part_egr_valid  (part_egr_valid[3])
     );
 
+    // connect the four partitions
     hduc_antenna u_ant0 (
         .core_clk      (core_clk),
         .core_rst_n    (core_reset_n),
