@@ -49,7 +49,14 @@ signoff_early() {
     verdict "build/ci/early_$1.out" signoff run "signoff/$1.toml" --early "$2" -j "$jobs"
 }
 
+# Expect a failure, to show that the engine size check can fail
+engine_mults_fails() {
+    ! bash scripts/check_engine_mults.sh 3
+}
+
 step lock signoff lock
+step engine_mults bash scripts/check_engine_mults.sh
+step engine_mults_fails engine_mults_fails
 step function_hduc_antenna signoff_function hduc_antenna
 step function_hduc_top signoff_function hduc_top
 step flow_partition make flow-ci
