@@ -61,7 +61,7 @@ set cells_before [llength [$block getInsts]]
 for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $route_setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/9_route_global.congestion
