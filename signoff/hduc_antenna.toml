@@ -26,6 +26,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the first global placement, and the RTL ties scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer or other test bypass, so test_mode is a port of the common scan interface that nothing inside reads"
+
 # Partition port budgets, derived in the specification's floorplan section
 [[timing.port]]
 name = ["core_rst_n"]
