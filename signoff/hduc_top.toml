@@ -59,3 +59,7 @@ sources.VSS = [
     ["TopMetal1", 66.28, 1360.8], ["TopMetal1", 141.88, 1360.8], ["TopMetal1", 217.48, 1360.8], ["TopMetal1", 293.08, 1360.8], ["TopMetal1", 368.68, 1360.8], ["TopMetal1", 444.28, 1360.8], ["TopMetal1", 519.88, 1360.8], ["TopMetal1", 595.48, 1360.8], ["TopMetal1", 671.08, 1360.8], ["TopMetal1", 746.68, 1360.8], ["TopMetal1", 822.28, 1360.8], ["TopMetal1", 897.88, 1360.8], ["TopMetal1", 973.48, 1360.8], ["TopMetal1", 1049.08, 1360.8], ["TopMetal1", 1124.68, 1360.8], ["TopMetal1", 1200.28, 1360.8], ["TopMetal1", 1275.88, 1360.8], ["TopMetal1", 1351.48, 1360.8], ["TopMetal1", 1427.08, 1360.8], ["TopMetal1", 1502.68, 1360.8], ["TopMetal1", 1578.28, 1360.8], ["TopMetal1", 1653.88, 1360.8], ["TopMetal1", 1729.48, 1360.8], ["TopMetal1", 1805.08, 1360.8], ["TopMetal1", 1880.68, 1360.8], ["TopMetal1", 1956.28, 1360.8], ["TopMetal1", 2031.88, 1360.8], ["TopMetal1", 2107.48, 1360.8], ["TopMetal1", 2183.08, 1360.8], ["TopMetal1", 2258.68, 1360.8], ["TopMetal1", 2334.28, 1360.8], ["TopMetal1", 2409.88, 1360.8], ["TopMetal1", 2485.48, 1360.8], ["TopMetal1", 2561.08, 1360.8], ["TopMetal1", 2636.68, 1360.8], ["TopMetal1", 2712.28, 1360.8], ["TopMetal1", 2787.88, 1360.8], ["TopMetal1", 2863.48, 1360.8], ["TopMetal1", 2939.08, 1360.8], ["TopMetal1", 3014.68, 1360.8], ["TopMetal1", 3090.28, 1360.8], ["TopMetal1", 3165.88, 1360.8], ["TopMetal1", 3241.48, 1360.8], ["TopMetal1", 3317.08, 1360.8], ["TopMetal1", 3392.68, 1360.8], ["TopMetal1", 3468.28, 1360.8], ["TopMetal1", 3543.88, 1360.8], ["TopMetal1", 3619.48, 1360.8], ["TopMetal1", 3695.08, 1360.8], ["TopMetal1", 3770.68, 1360.8], ["TopMetal1", 3846.28, 1360.8],
     ["TopMetal1", 66.28, 1512.0], ["TopMetal1", 141.88, 1512.0], ["TopMetal1", 217.48, 1512.0], ["TopMetal1", 293.08, 1512.0], ["TopMetal1", 368.68, 1512.0], ["TopMetal1", 444.28, 1512.0], ["TopMetal1", 519.88, 1512.0], ["TopMetal1", 595.48, 1512.0], ["TopMetal1", 671.08, 1512.0], ["TopMetal1", 746.68, 1512.0], ["TopMetal1", 822.28, 1512.0], ["TopMetal1", 897.88, 1512.0], ["TopMetal1", 973.48, 1512.0], ["TopMetal1", 1049.08, 1512.0], ["TopMetal1", 1124.68, 1512.0], ["TopMetal1", 1200.28, 1512.0], ["TopMetal1", 1275.88, 1512.0], ["TopMetal1", 1351.48, 1512.0], ["TopMetal1", 1427.08, 1512.0], ["TopMetal1", 1502.68, 1512.0], ["TopMetal1", 1578.28, 1512.0], ["TopMetal1", 1653.88, 1512.0], ["TopMetal1", 1729.48, 1512.0], ["TopMetal1", 1805.08, 1512.0], ["TopMetal1", 1880.68, 1512.0], ["TopMetal1", 1956.28, 1512.0], ["TopMetal1", 2031.88, 1512.0], ["TopMetal1", 2107.48, 1512.0], ["TopMetal1", 2183.08, 1512.0], ["TopMetal1", 2258.68, 1512.0], ["TopMetal1", 2334.28, 1512.0], ["TopMetal1", 2409.88, 1512.0], ["TopMetal1", 2485.48, 1512.0], ["TopMetal1", 2561.08, 1512.0], ["TopMetal1", 2636.68, 1512.0], ["TopMetal1", 2712.28, 1512.0], ["TopMetal1", 2787.88, 1512.0], ["TopMetal1", 2863.48, 1512.0], ["TopMetal1", 2939.08, 1512.0], ["TopMetal1", 3014.68, 1512.0], ["TopMetal1", 3090.28, 1512.0], ["TopMetal1", 3165.88, 1512.0], ["TopMetal1", 3241.48, 1512.0], ["TopMetal1", 3317.08, 1512.0], ["TopMetal1", 3392.68, 1512.0], ["TopMetal1", 3468.28, 1512.0], ["TopMetal1", 3543.88, 1512.0], ["TopMetal1", 3619.48, 1512.0], ["TopMetal1", 3695.08, 1512.0], ["TopMetal1", 3770.68, 1512.0], ["TopMetal1", 3846.28, 1512.0],
 ]
+
+# Rule decks
+[decks]
+extra_rules = false                # as at a release: the extra rules run on one core, took 37 minutes on one partition, and would take hours on the whole die; the partition's own run checks them inside each copy
