@@ -59,5 +59,12 @@ which they have to spare. The design review asked for 1,200 hold buffers or
 so without the branch. The 145 in the table cover the whole partition, since
 the run does not count the SRAM inputs apart.
 
-Not checked here: the SRAM hold after routing, which only the sign-off timing
-shows (``signoff_antenna.rst``).
+The first sign-off run of the routed partition (``signoff_antenna.rst``) timed
+381 SRAM input pins, and every one met hold with extracted wires:
+
+======================  ================================  ========
+Corner                  Worst SRAM input                  Slack
+======================  ================================  ========
+slow_1p08V_125C         ``u_state_old/A_DIN[52]``         0.247 ns
+fast_1p32V_m40C         ``u_state_old/A_DIN[52]``         0.077 ns
+======================  ================================  ========

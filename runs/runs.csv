@@ -11,3 +11,8 @@ port_buffers,hduc_antenna,7_place_detail,1.000,0.000,-0.562,not recorded,not rou
 port_buffers,hduc_top,7_place_detail,0.723,0.000,-0.474,not recorded,not routed,311162.3
 clean_checkout_64106ae,hduc_antenna,7_place_detail,0.700,0.000,-0.418,0.0984,not routed,619594.0
 clean_checkout_64106ae,hduc_top,7_place_detail,0.599,0.000,-0.529,0.0997,not routed,314455.5
+routed_first,hduc_antenna,11_finish,0.368,0.000,0.074,0,0,645614.3
+routed_first,hduc_top,11_finish,0.433,0.000,0.069,0,0,331792.1
+signoff_antenna_1,hduc_antenna,signoff,-0.004,-0.004,0.056,0,0,645614.3
+route_margin,hduc_antenna,11_finish,0.616,0.000,0.075,0,0,645481.9
+route_margin,hduc_top,11_finish,0.248,0.000,0.055,0,0,340091.1

@@ -32,6 +32,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the first global placement, and the RTL ties scan_out low"
 
+# Crossings between the core and ring clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req", "u_ring_node.ack", "u_write_fifo.read_gray", "u_write_fifo.write_gray"]
+reason = "the snapshot handshake's request and acknowledge, and the write FIFO's Gray-coded pointers, each enter a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_reset.first", "u_core_reset.second", "u_ring_reset.first", "u_ring_reset.second"]
+modes = ["func"]
+reason = "each asynchronous reset pin is asserted at once and released through its own domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second", "u_ring_reset.second"]
+modes = ["func"]
+reason = "each domain's synchronized reset is synchronized again into the other domain, so that either reset clears both ends of the write FIFO and the snapshot handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot_hold"]
+to = ["u_ring_node.word_held"]
+reason = "the snapshot words are held while the request is up, and the ring node takes them only after its synchronized copy of that request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_fifo.entry"]
+to = ["u_regs.execute_addr", "u_regs.execute_data"]
+reason = "a FIFO entry is read only once the synchronized Gray write pointer shows it written"
+
 # Supply feed points of the chip
 # TopMetal2 belongs to the chip, whose straps run east and west with one VDD and one VSS strap every 151.2 um (two TopMetal1 pitches), VDD from y = 75.6 um and VSS from y = 151.2 um. Each feeds the top's TopMetal1 straps of its net where they cross, so every crossing is a source.
 [power]
