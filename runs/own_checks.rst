@@ -114,9 +114,38 @@ at the top alone, which is about the size of the input hold misses above. Port
 paths in flat timing are measured against this earlier reference until the
 constraints can leave the partitions' registers out of the mean.
 
-Not checked yet: the routed netlists and extracted parasitics, which the checks
-take from ``build/signoff/<level>/`` once both levels have them (flat timing then
-propagates the clocks, and that path of the script has only run on the placed
-netlists, where the untreed clocks give meaningless slacks); capture cycles of scan; and the reset check with
+Routed levels
+-------------
+
+Once both sign-off runs had exported their layouts and parasitics
+(``build/signoff/<level>/layout/final.v`` and ``parasitics/*.spef``), ``make
+flat-timing`` switched to them by itself and propagated the clocks. It took 37 s.
+
+=========  ===========  ==========  ==========================================================================
+Mode       Corner       Worst       Worst path
+=========  ===========  ==========  ==========================================================================
+func       slow setup   -0.212 ns   ``u_regs.snapshot_index[2]`` to ``u_regs.snapshot_hold[8]`` (top)
+func       slow setup   -0.005 ns   ``u_ant2/u_seq.running[0]`` to ``u_ant2/u_mixer.sample_i[4]`` (partition)
+func       slow hold    -0.046 ns   ``ing2_data[23]`` to ``u_port2.ing_data_pin[23]``
+func       fast setup   +2.042 ns
+func       fast hold    -0.014 ns   ``ing0_data[24]`` to ``u_port0.ing_data_pin[24]``
+shift      slow setup   +4.465 ns
+shift      slow hold    -0.046 ns   the same input port path
+=========  ===========  ==========  ==========================================================================
+
+The partition's own sign-off gave -0.0035 ns on the same partition path, so the
+flat figure differs by about 1.5 ps. The top's snapshot path comes from the RTL of
+the top's latest run. The clock means behind the port budgets were 2.213 ns over
+all registers and 2.423 ns over the top's own at the slow corner (0.964 and
+1.022 ns at the fast one), so the input hold misses are within the shift of the
+reference described above.
+
+The partition's sign-off report gives ``ir_drop_pct`` 0.098%. The top's run had
+not finished, so the summed IR drop is still unchecked and ``make targets``
+fails on the missing figure.
+
+Not checked yet: the summed IR drop, which waits for the top's full sign-off
+report; capture cycles of scan; scan shift with delays; and the reset check with
 traffic, since it drives every control input idle and only the data inputs with
-random values.
+random values. Port paths in flat timing count from the mean arrival of all
+registers, partitions included, and so do not match the top's own budgets.
