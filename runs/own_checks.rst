@@ -1,10 +1,10 @@
-Own checks on the placed levels
-===============================
+Own checks of both levels
+=========================
 
 ``make own-checks`` runs the four checks that sign-off does not make: the scan
 shift simulation, the four-state reset simulation of the RTL, flat timing of the
 top with its four partitions, and the targets beside sign-off. Each ends with a
-PASS or FAIL line and fails when its inputs are missing. The run below is on the
+PASS or FAIL line and fails when its inputs are missing. The first run below is on the
 RTL and flow of commit c3a4637, with the placed netlists
 ``build/hduc_antenna/7_place_detail.v`` and ``build/hduc_top/7_place_detail.v``,
 because neither level was routed yet. It took 30 s on 3 threads.
