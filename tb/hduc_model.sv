@@ -503,6 +503,10 @@ package hduc_model_pkg;
       old_chain = ho_chains & 3;
       if (ho_armed || ho_active) begin
         refused = 1;
+      end else if (!new_valid && !old_valid) begin
+        refused = 1;
+      end else if (new_valid && old_valid && new_chain == old_chain) begin
+        refused = 1;
       end else if (new_valid && running[new_chain]) begin
         refused = 1;
       end else if (old_valid && !running[old_chain]) begin
