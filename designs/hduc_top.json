@@ -52,7 +52,8 @@
       "reset_ring": "+test=reset_ring",
       "reset_sweep": "+test=reset_sweep",
       "timebase": "+test=timebase",
-      "coef": "+test=coef"
+      "coef": "+test=coef",
+      "requests": "+test=requests"
     }
   },
   "spec": "doc/plan.rst",

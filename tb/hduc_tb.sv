@@ -1031,6 +1031,7 @@ module hduc_tb;
     standard_chain_plan(0, 21, 4, 11000);
     standard_chain_plan(3, 24, 2, 11000);
     add_carrier(0, 1);
+    plan_late[0][3] = 40;
     add_carrier(3, 2);
 
     // retune at the start of the long symbol 3
@@ -1090,6 +1091,7 @@ module hduc_tb;
 
   // router lead, late sample, idle antenna, misplaced flag, unmapped tags, release with samples left
   task automatic test_ingress();
+    int low_before;
     bring_up(304, 312, 3, 1);
     for (int c = 0; c < 3; c++) load_coefficients(0, c, 0);
     configure_chain(0, 1, 0, 0, frequency_word(-3.0e6), 16'h5000);
@@ -1110,12 +1112,19 @@ module hduc_tb;
     inject_tag[0] = 6;
     inject_count[0] = 3;
 
-    // 1.4 MHz on time, with one late sample on antenna 2
+    // 1.4 MHz with one late sample on antenna 2, and on antenna 0 past the lead, which ready must hold back
     plan_late[2][1] = 40;
     note($sformatf("ing1_ready low for %0d cycles with the router past its lead", ready_low_cycles[1]));
     if (ready_low_cycles[1] == 0) fail("ing1_ready never fell with a FIFO past 9 entries");
     ready_may_fall[1] = 0;
+    plan_extra_lead[0][1] = 10;
+    ready_may_fall[0] = 1;
+    low_before = ready_low_cycles[0];
     add_carrier(1, 2);
+    wait_periods(60);
+    note($sformatf("ing0_ready low for %0d cycles with chain 1 past its lead", ready_low_cycles[0] - low_before));
+    if (ready_low_cycles[0] == low_before) fail("ing0_ready never fell with chain 1's FIFO past 9 entries");
+    ready_may_fall[0] = 0;
 
     // 3 MHz at the full lead from its start, antenna 0 idle
     plan_idle[0][2] = 1;
@@ -1476,6 +1485,17 @@ module hduc_tb;
       wait_snapshot();
       read_spares(values);
       check_prefix(values, old_values, new_values, first, $sformatf("ring reset %0d ns into the burst", 20 * round));
+
+      // check that later passes report nothing more
+      wait_ns(2000.0);
+      ring_loose = 1;
+      ring_read(ADDR_RING_STATUS, done, value);
+      ring_loose = 0;
+      if (value != 16'h0004) begin
+        fail($sformatf("ring reset %0d ns into the burst: RING_STATUS 0x%04h after the clear, expected 0x0004", 20 * round,
+                       value));
+        write_reg(ADDR_RING_STATUS, 16'h0003);
+      end
     end
 
     // core registers and traffic untouched
@@ -1639,6 +1659,127 @@ module hduc_tb;
     check_sched_status("coefficients");
   endtask
 
+  // read every register that has a ring-domain image
+  task automatic read_images();
+    int value;
+    int addresses[$];
+    addresses = {0, 1, 2, 3, 4, 5, 6, 7, ADDR_GAIN, ADDR_GAIN + 1, ADDR_GAIN + 2, ADDR_GAIN + 3, ADDR_SYM_LEN,
+                 ADDR_SYM_LONG_LEN, ADDR_SYM_LONG_EVERY, ADDR_HO_CHAINS, ADDR_HO_SYMBOL};
+    for (int a = 0; a < 4; a++) begin
+      for (int c = 0; c < 4; c++) addresses.push_back(ADDR_PART + (a << 10) + c);
+    end
+    foreach (addresses[k]) read_reg(addresses[k], value);
+  endtask
+
+  // Set the refused bit, clear it, and read it back in the next packets. A snapshot that the core took before
+  // it executed the clear must not show the bit again.
+  task automatic check_refused_clear(int round);
+    int value;
+    int id;
+    int first;
+    bit done;
+    write_reg(ADDR_HO_CHAINS, 16'h0080);
+    write_reg(ADDR_HO_CTRL, 1);
+    wait_ns(2000.0 + real'(round * 53));
+    ring_loose = 1;
+    ring_read(ADDR_SCHED_STATUS, done, value);
+    ring_loose = 0;
+    if (!done || !value[2]) fail($sformatf("round %0d: SCHED_STATUS 0x%04h 2 us after a refused arm", round, value));
+
+    id = queue_packet(NODE, OP_WRITE, ADDR_SCHED_STATUS, 16'h0004, 0);
+    ring_loose = 1;
+    first = id + 1;
+    for (int k = 0; k < 16; k++) id = queue_packet(NODE, OP_READ, ADDR_SCHED_STATUS, 0, 2);
+    ring_loose = 0;
+    wait_packet(id);
+    for (int k = first; k <= id; k++) begin
+      if (!packets[k].done || packets[k].read_data[2]) begin
+        fail($sformatf("round %0d: read %0d after the clear gave SCHED_STATUS 0x%04h", round, k - first,
+                       packets[k].read_data));
+      end
+    end
+  endtask
+
+  // queue table writes so that high halves back up behind slot 8 and low halves meet a waiting entry
+  task automatic queue_table_backlog(output int first, output int last);
+    int entry;
+    entry = 1;
+    first = queue_packet(NODE, OP_WRITE, ADDR_TABLE + 2, FLAT_SLOPE, 0);
+    for (int k = 0; k < 60; k++) begin
+      last = queue_packet(NODE, OP_WRITE, ADDR_TABLE + 2 * entry + 1, upper16(modified_table_entry(entry)) & 16'hFFFF,
+                          0);
+      entry++;
+    end
+    for (int round = 0; round < 10; round++) begin
+      last = queue_packet(NODE, OP_WRITE, ADDR_TABLE + 2 * entry, FLAT_SLOPE, 0);
+      for (int k = 0; k < 12; k++) begin
+        last = queue_packet(NODE, OP_WRITE, ADDR_TABLE + 2 * entry + 1,
+                            upper16(modified_table_entry(entry)) & 16'hFFFF, 0);
+        entry++;
+      end
+    end
+  endtask
+
+  // image writes, status clears against snapshots, bank changes and table writes in a backlog
+  task automatic test_requests();
+    int value;
+    int first;
+    int last;
+    int writes[$];
+    int data[$];
+    bringup_with_one_chain();
+
+    // check that writes without an image leave every image register as it was
+    writes = {ADDR_HO_CTRL, ADDR_SCHED_STATUS, ADDR_PART + CFG_PART_STATUS, ADDR_TABLE + 14,
+              ADDR_PART + CFG_COEF + (1 << 8) + (3 << 6), ADDR_RING_STATUS};
+    data = {16'h0000, 16'h0000, 16'h0000, 16'h5A5A, 16'h1357, 16'h0000};
+    foreach (writes[k]) begin
+      write_reg(writes[k], data[k]);
+      read_reg(0, value);
+    end
+    read_images();
+    note("image registers unchanged by writes without an image");
+
+    // clear the refused bit at every count of posted writes
+    for (int round = 0; round < 16; round++) check_refused_clear(round);
+    note("refused bit set and cleared in 16 rounds");
+
+    // change the bank of running chains, which wait for their next start
+    load_coefficients(1, 0, 1);
+    write_reg(ADDR_PART, (1 << 8) | 1);
+    load_coefficients(0, 2, 0);
+    load_coefficients(0, 3, 0);
+    configure_chain(2, 3, 0, 0, 0, 16'h3000);
+    configure_chain(3, 4, 0, 0, 0, 16'h3000);
+    standard_chain_plan(2, 82, 3, 9000);
+    standard_chain_plan(3, 83, 3, 9000);
+    add_carrier(2, model.symbol + 2);
+    add_carrier(3, model.symbol + 2);
+    load_coefficients(1, 3, 1);
+    write_reg(ADDR_PART + 3, (1 << 8) | 4);
+    arm_handover(0, 0, 1, 0, model.symbol + 2);
+    wait_handover_idle();
+    note("chain 0 released after running on its first bank");
+
+    // back up high halves while chain 3 is heard, with low halves between them
+    queue_table_backlog(first, last);
+    wait_packet(last);
+    for (int id = first; id <= last; id++) begin
+      if (!packets[id].done) fail($sformatf("table write to 0x%04h refused", packets[id].address));
+    end
+    wait_ns(2000.0);
+    read_reg(ADDR_RING_STATUS, value);
+    note($sformatf("%0d table writes behind slot 8, RING_STATUS 0x%04h", last - first + 1, value));
+
+    // restart chain 0 on its new bank, sweeping the rewritten entries
+    configure_chain(0, 1, 0, 1, frequency_word(1.2345678e6), 16'h6000);
+    standard_chain_plan(0, 84, 3, 12000);
+    add_carrier(0, model.symbol + 2);
+    wait_periods(300);
+    check_part_status("requests");
+    check_sched_status("requests");
+  endtask
+
   // Run control
 
   function automatic real egress_cycles_per_sample();
@@ -1699,6 +1840,7 @@ module hduc_tb;
       "reset_sweep": test_reset_sweep();
       "timebase": test_timebase();
       "coef": test_coef();
+      "requests": test_requests();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name == "workload") $display("FIGURE egress_cycles_per_sample %0.3f", egress_cycles_per_sample());
