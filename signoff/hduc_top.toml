@@ -66,6 +66,7 @@ reason = "a FIFO entry is read only once the synchronized Gray write pointer sho
 # Supply feed points of the chip
 # TopMetal2 belongs to the chip, whose straps run east and west with one VDD and one VSS strap every 151.2 um (two TopMetal1 pitches), VDD from y = 75.6 um and VSS from y = 151.2 um. Each feeds the top's TopMetal1 straps of its net where they cross, so every crossing is a source.
 [power]
+macro_mw.hduc_antenna = 30.6       # the partition's own sign-off power at its workload, since its timing views carry none
 sources.VDD = [
     ["TopMetal1", 28.48, 75.6], ["TopMetal1", 104.08, 75.6], ["TopMetal1", 179.68, 75.6], ["TopMetal1", 255.28, 75.6], ["TopMetal1", 330.88, 75.6], ["TopMetal1", 406.48, 75.6], ["TopMetal1", 482.08, 75.6], ["TopMetal1", 557.68, 75.6], ["TopMetal1", 633.28, 75.6], ["TopMetal1", 708.88, 75.6], ["TopMetal1", 784.48, 75.6], ["TopMetal1", 860.08, 75.6], ["TopMetal1", 935.68, 75.6], ["TopMetal1", 981.86, 75.6], ["TopMetal1", 1011.28, 75.6], ["TopMetal1", 1086.88, 75.6], ["TopMetal1", 1162.48, 75.6], ["TopMetal1", 1238.08, 75.6], ["TopMetal1", 1313.68, 75.6], ["TopMetal1", 1389.28, 75.6], ["TopMetal1", 1464.88, 75.6], ["TopMetal1", 1540.48, 75.6], ["TopMetal1", 1616.08, 75.6], ["TopMetal1", 1691.68, 75.6], ["TopMetal1", 1767.28, 75.6], ["TopMetal1", 1842.88, 75.6], ["TopMetal1", 1918.48, 75.6], ["TopMetal1", 1964.54, 75.6], ["TopMetal1", 1994.08, 75.6], ["TopMetal1", 2069.68, 75.6], ["TopMetal1", 2145.28, 75.6], ["TopMetal1", 2220.88, 75.6], ["TopMetal1", 2296.48, 75.6], ["TopMetal1", 2372.08, 75.6], ["TopMetal1", 2447.68, 75.6], ["TopMetal1", 2523.28, 75.6], ["TopMetal1", 2598.88, 75.6], ["TopMetal1", 2674.48, 75.6], ["TopMetal1", 2750.08, 75.6], ["TopMetal1", 2825.68, 75.6], ["TopMetal1", 2901.28, 75.6], ["TopMetal1", 2947.22, 75.6], ["TopMetal1", 2976.88, 75.6], ["TopMetal1", 3052.48, 75.6], ["TopMetal1", 3128.08, 75.6], ["TopMetal1", 3203.68, 75.6], ["TopMetal1", 3279.28, 75.6], ["TopMetal1", 3354.88, 75.6], ["TopMetal1", 3430.48, 75.6], ["TopMetal1", 3506.08, 75.6], ["TopMetal1", 3581.68, 75.6], ["TopMetal1", 3657.28, 75.6], ["TopMetal1", 3732.88, 75.6], ["TopMetal1", 3808.48, 75.6], ["TopMetal1", 3884.08, 75.6],
     ["TopMetal1", 28.48, 226.8], ["TopMetal1", 104.08, 226.8], ["TopMetal1", 179.68, 226.8], ["TopMetal1", 255.28, 226.8], ["TopMetal1", 330.88, 226.8], ["TopMetal1", 406.48, 226.8], ["TopMetal1", 482.08, 226.8], ["TopMetal1", 557.68, 226.8], ["TopMetal1", 633.28, 226.8], ["TopMetal1", 708.88, 226.8], ["TopMetal1", 784.48, 226.8], ["TopMetal1", 860.08, 226.8], ["TopMetal1", 935.68, 226.8], ["TopMetal1", 981.86, 226.8], ["TopMetal1", 1011.28, 226.8], ["TopMetal1", 1086.88, 226.8], ["TopMetal1", 1162.48, 226.8], ["TopMetal1", 1238.08, 226.8], ["TopMetal1", 1313.68, 226.8], ["TopMetal1", 1389.28, 226.8], ["TopMetal1", 1464.88, 226.8], ["TopMetal1", 1540.48, 226.8], ["TopMetal1", 1616.08, 226.8], ["TopMetal1", 1691.68, 226.8], ["TopMetal1", 1767.28, 226.8], ["TopMetal1", 1842.88, 226.8], ["TopMetal1", 1918.48, 226.8], ["TopMetal1", 1964.54, 226.8], ["TopMetal1", 1994.08, 226.8], ["TopMetal1", 2069.68, 226.8], ["TopMetal1", 2145.28, 226.8], ["TopMetal1", 2220.88, 226.8], ["TopMetal1", 2296.48, 226.8], ["TopMetal1", 2372.08, 226.8], ["TopMetal1", 2447.68, 226.8], ["TopMetal1", 2523.28, 226.8], ["TopMetal1", 2598.88, 226.8], ["TopMetal1", 2674.48, 226.8], ["TopMetal1", 2750.08, 226.8], ["TopMetal1", 2825.68, 226.8], ["TopMetal1", 2901.28, 226.8], ["TopMetal1", 2947.22, 226.8], ["TopMetal1", 2976.88, 226.8], ["TopMetal1", 3052.48, 226.8], ["TopMetal1", 3128.08, 226.8], ["TopMetal1", 3203.68, 226.8], ["TopMetal1", 3279.28, 226.8], ["TopMetal1", 3354.88, 226.8], ["TopMetal1", 3430.48, 226.8], ["TopMetal1", 3506.08, 226.8], ["TopMetal1", 3581.68, 226.8], ["TopMetal1", 3657.28, 226.8], ["TopMetal1", 3732.88, 226.8], ["TopMetal1", 3808.48, 226.8], ["TopMetal1", 3884.08, 226.8],
