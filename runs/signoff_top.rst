@@ -71,14 +71,23 @@ IR figure an estimate without it.
 
 For the setup miss, repair on the global routes was tried in a scratch build
 with a margin of 0.8 ns in place of 0.4 ns. The top then met setup by 0.580 ns
-at the flow's extraction (0.248 ns before) for 1,114 um2 more cells. It has not
-been through sign-off, so the flow keeps 0.4 ns.
+at the flow's extraction (0.248 ns before) for 1,114 um2 more cells. A run of
+``--only slack,electrical`` on that layout passed:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 111 s
+   PASS  slack        45 of 45 items passed, 111 s
+   figures: period_ns=7.233 setup_slack_ns=0.47851 hold_slack_ns=0.049625
+
+The flow now uses 0.8 ns at the top, and the rebuilt top's DEF is the same, byte
+for byte, as the scratch build's. No whole run has been made on it yet.
 
 ==========================  ===========  ================  =============
-Figure                      First run    Scratch, 0.8 ns   Limit
+Figure                      First run    Margin 0.8 ns     Limit
 ==========================  ===========  ================  =============
-Setup WNS (func, slow)      -0.213 ns    0.580 ns (flow)   0
-Hold WNS (fast)             0.041 ns     0.063 ns (flow)   0
+Setup WNS (func, slow)      -0.213 ns    0.479 ns          0
+Hold WNS (fast)             0.041 ns     0.050 ns          0
 Cell area                   340,091 um2  341,205 um2
 Router markers              0            0                 0
 DRC markers                 10,240       not run           0
@@ -87,5 +96,5 @@ Clock skew                  0.137 ns     not run
 ==========================  ===========  ================  =============
 
 The IR figure of the first run leaves out the partitions' own current, so it
-is an estimate that is too low. The flow figures of the scratch build come
-from the flow's nominal extraction, not from sign-off.
+is an estimate that is too low. The slacks of the second column come from the
+partial sign-off run.
