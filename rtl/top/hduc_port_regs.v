@@ -47,6 +47,8 @@ module hduc_port_regs (
     end
 
     // register valid and ready
+    // A sample counts only when ready was high at the pin in its cycle, so a router that holds valid
+    // through a low ready sends each sample once.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ing_valid_pin   <= 1'b0;
@@ -54,7 +56,7 @@ module hduc_port_regs (
             ing_ready_stage <= 1'b0;
             ing_ready_pin   <= 1'b0;
         end else begin
-            ing_valid_pin   <= pin_ing_valid;
+            ing_valid_pin   <= pin_ing_valid && ing_ready_pin;
             ing_valid_stage <= ing_valid_pin;
             ing_ready_stage <= part_ing_ready;
             ing_ready_pin   <= ing_ready_stage;
