@@ -219,6 +219,8 @@ module hduc_tb;
   int inject_count[4];
   int inject_tag[4];
   int inject_first_ready[4];
+  bit offer_while_not_ready;
+  int offers_not_ready[4];
   int late_sent[4];
 
   function automatic int stream_sample(int a, int c, int index);
@@ -348,7 +350,17 @@ module hduc_tb;
     end
 
     ing_valid[a] = 0;
-    if (!ing_ready[a]) return;
+    if (!ing_ready[a]) begin
+      // offer a stray sample while ready is low, which the block must not take
+      if (offer_while_not_ready && best >= 0) begin
+        ing_valid[a] = 1;
+        ing_data[32 * a +: 32] = next_random();
+        ing_slot[3 * a +: 3] = 3'(stream_tag[a][best]);
+        ing_symbol[a] = 0;
+        offers_not_ready[a]++;
+      end
+      return;
+    end
 
     if (best >= 0) begin
       int index;
@@ -387,6 +399,11 @@ module hduc_tb;
   task automatic core_tick();
     if (!core_rst_n || core_held) begin
       ing_valid = 0;
+      if (offer_while_not_ready) begin
+        ing_valid = 4'hF;
+        ing_data = {next_random(), next_random(), next_random(), next_random()};
+        offers_not_ready[0]++;
+      end
       if (core_cycle - core_assert_cycle >= 2) begin
         if (ing_ready != 0) fail($sformatf("ing_ready %b during core reset", ing_ready));
         if (egr_valid != 0) fail($sformatf("egr_valid %b during core reset", egr_valid));
@@ -1092,6 +1109,7 @@ module hduc_tb;
   // router lead, late sample, idle antenna, misplaced flag, unmapped tags, release with samples left
   task automatic test_ingress();
     int low_before;
+    offer_while_not_ready = 1;
     bring_up(304, 312, 3, 1);
     for (int c = 0; c < 3; c++) load_coefficients(0, c, 0);
     configure_chain(0, 1, 0, 0, frequency_word(-3.0e6), 16'h5000);
@@ -1138,6 +1156,9 @@ module hduc_tb;
     wait_periods(50);
     if (late_sent[2] != 1) fail("bench: the late sample was not sent");
     note($sformatf("FIFO peak of chain 0 in the model: %0d entries", model.fifo_peak[1][0]));
+    note($sformatf("stray samples offered while ready was low: %0d, %0d, %0d, %0d", offers_not_ready[0],
+                   offers_not_ready[1], offers_not_ready[2], offers_not_ready[3]));
+    if (offers_not_ready[0] == 0) fail("bench: no stray sample was offered while ready was low");
     check_part_status("ingress");
     check_sched_status("ingress");
   endtask
