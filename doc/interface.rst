@@ -176,7 +176,7 @@ Ingress
 =======
 
 A transfer happens in every ``core_clk`` cycle in which ``ing<a>_valid`` and ``ing<a>_ready`` are both 1 at the
-pins. The router must not assert valid while ready is 0. ``ing<a>_data``, ``ing<a>_slot`` and
+pins. The router may hold valid high while ready is 0, and the block then takes nothing. ``ing<a>_data``, ``ing<a>_slot`` and
 ``ing<a>_symbol`` are sampled with the transfer. The router sends every carrier's samples in order and marks the
 first sample of each symbol with ``ing<a>_symbol`` = 1.
 
@@ -237,7 +237,7 @@ Samples that are not used
    * - samples left in the FIFO at ``seq_stop``
      - flushed, and pending discards are cleared
    * - valid while ready is 0 at the pins
-     - not allowed. The sample is not accepted.
+     - no transfer. The sample is not accepted, and the router sends it again once ready is 1.
    * - a pop and an arriving sample of the same tag in one cycle, while a discard is pending
      - the arriving sample is the one discarded
    * - two running chains with the same tag
