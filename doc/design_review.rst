@@ -93,8 +93,8 @@ First review
        room for only two carriers.
      - Only M = 4 is built, and elaboration stops for any other value. The design specification gives the
        reasons for 3, 5 and 6.
-     - an elaboration with M = 3, which stops on the missing module ``hduc_engine_mults_must_be_4``. It was
-       run during the partition's lint and has no make target yet.
+     - ``scripts/check_engine_mults.sh``, which elaborates the partition with M = 3 to 6 in every landing check:
+       only M = 4 elaborates, and the others stop on the missing module ``hduc_engine_mults_must_be_4``.
    * - DR9
      - medium
      - The SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner. Buffer-only repair needs about six
