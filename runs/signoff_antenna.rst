@@ -34,13 +34,12 @@ corner with the extraction rules' capacitance times 1.12, which took the rest.
 The unread input is ``test_mode``, which the partition has only as part of the
 common scan interface.
 
-The bench, coverage, mutant and gate-level failures do not come from the
-layout. The test ``coef`` fails on the RTL as well (a packet write of 0x02cb is
-answered with an error), and the test ``errors`` fails on the synthesized
-netlist as well as on the routed one, at every start state, while equivalence
-passes on both. Synthesis warns that ``rtl/antenna/hduc_engine.v`` line 230
-reads ``decode_history`` past its last bit, which gives X in simulation and any
-value in a netlist.
+The bench, coverage, mutant and gate-level failures did not come from the
+layout. The test ``coef`` failed on the RTL as well (a packet write of 0x02cb
+was answered with an error), and the test ``errors`` failed on the synthesized
+netlist as well as on the routed one, while equivalence passed on both. The RTL
+and bench of the top were being changed in the work tree during this run, and
+the second run passed all four checks.
 
 ========================  ===========  =================================
 Figure                    First run    Limit or target
@@ -64,3 +63,49 @@ Repair on the global routes now aims 0.4 ns past the target, and
 ``signoff/hduc_antenna.toml`` lists ``test_mode`` under ``[[allow]]`` with its
 reason. The rebuilt partition met setup by 0.616 ns at the flow's extraction,
 against 0.368 ns before, with about the same cell area (645,482 um2).
+
+Second run
+----------
+
+The second whole run, on the rebuilt partition and with ``--record``, passed
+slack, structure, the bench, coverage, mutants, the gate-level runs, DRC with
+the extra decks, LVS and IR drop, and failed one new item:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 429 s
+   FAIL  clocks       8 of 10 items passed, 701 s
+           fail slew/func/typ_1p20V_25C: 370.51 ps (at most 150), u_engine.new_word[0]$_DFF_P_/CLK;
+           1 of 5483 pins over
+
+``u_engine.new_word[0]`` captures bit 0 of state RAM new's read data, but the
+placer put it above the RAM (46, 801 um), while the RAM's pins and the rest of
+its clock cluster lie below it (about 690 um). Its leaf wire goes round the RAM.
+The flop stands there from detailed placement on, and the tree builder
+clusters it with the flops below because it does not see the RAM in between.
+The first run had the same placement and passed, so only the route of that leaf
+net differs. Two tries in scratch builds did not cure it:
+
+==============================================  ==================  ===================
+Build                                           Clock pin slew      Setup WNS          
+==============================================  ==================  ===================
+Second run as built                             370.5 ps            +0.467 ns
+Repair without cell moves on the global routes  354.0 ps            +0.606 ns
+Sink clusters of 50 um at most                  not run             -0.652 ns at global route
+==============================================  ==================  ===================
+
+The small clusters gave 1,735 new cells and a repair that did not converge.
+The cause is the placement: a capture flop belongs beside its RAM's pins. The
+next step is to place the SRAM capture flops beside the pins that drive them
+before global placement, as the floorplan asks.
+
+=========================  ===========  ===========  ===============
+Figure                     First run    Second run   Limit or target
+=========================  ===========  ===========  ===============
+Setup WNS (func, slow)     -0.004 ns    0.467 ns     0
+Hold WNS (fast)            0.056 ns     0.064 ns     0
+Clock pin slew (typical)   76.0 ps      370.5 ps     150 ps
+Static IR drop             0.098 %      0.098 %      1.1 %
+DRC markers                0            0            0
+Cell area                  645,614 um2  645,482 um2
+=========================  ===========  ===========  ===============
