@@ -94,14 +94,14 @@ Repair without cell moves on the global routes  354.0 ps            +0.606 ns
 Sink clusters of 50 um at most                  not run             -0.652 ns at global route
 ==============================================  ==================  ===================
 
-The two items now stand in ``signoff/pending``, and a run of ``--only clocks``
-on the same layout reports them as open (``OPEN  clocks  8 of 10 items
-passed``), so every other check of the partition passed in its last whole run.
-
 The small clusters gave 1,735 new cells and a repair that did not converge.
 The cause is the placement: a capture flop belongs beside its RAM's pins. The
 next step is to place the SRAM capture flops beside the pins that drive them
 before global placement, as the floorplan asks.
+
+The two items now stand in ``signoff/pending``, and a run of ``--only clocks``
+on the same layout reports them as open (``OPEN  clocks  8 of 10 items
+passed``), so every other check of the partition passed in its last whole run.
 
 =========================  ===========  ===========  ===============
 Figure                     First run    Second run   Limit or target
