@@ -26,7 +26,7 @@ STAGES := 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swa
     5_grid:grid 6_place_global:place_global 7_place_detail:place_detail
 FLOW_COMMON := flow/common.tcl flow/views.tcl
 
-.PHONY: all place ci flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early pictures versions clean FORCE
+.PHONY: all place ci signoff flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early pictures versions clean FORCE
 
 all: place check-floorplan pictures
 
@@ -108,6 +108,14 @@ equivalence: $(BUILD)/$(PART)/6_place_global.odb
 # Every landing check, with a count of passed and failed steps
 ci:
 	bash scripts/ci.sh
+
+# Both levels to GDS, the whole sign-off of each in turn, then the project's own checks
+signoff: partition top
+	signoff run signoff/$(PART).toml --out $(BUILD)/signoff/$(PART) -j $(THREADS) | tee $(BUILD)/signoff_$(PART).log
+	grep -Eq '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff_$(PART).log
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) | tee $(BUILD)/signoff_$(TOP).log
+	grep -Eq '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff_$(TOP).log
+	$(MAKE) own-checks
 
 # Flow of the partition through global placement, for every landing
 flow-ci: $(BUILD)/$(PART)/6_place_global.odb
