@@ -41,7 +41,7 @@ verdict() {
 }
 
 signoff_function() {
-    verdict "build/ci/function_$1.out" signoff run "signoff/$1.toml" --only lock,design,bench,mutants \
+    verdict "build/ci/function_$1.out" signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants \
         --out "build/signoff/ci_$1_function" -j "$jobs"
 }
 
