@@ -1274,25 +1274,37 @@ runs have happened.
      - Measured
    * - worst setup slack after routing, partition and top, slow corner, both modes
      - 0 or more
-     - to be measured
+     - +0.467 ns and +0.099 ns
    * - worst hold slack after routing, slow and fast corners
      - 0 or more
-     - to be measured
+     - +0.064 ns and +0.051 ns (fast corner)
    * - hold slack at the SRAM inputs, slow and fast corners
      - 0 or more
-     - to be measured
+     - 0.247 ns and 0.077 ns
    * - hold buffers in a partition
      - well under 1,200
-     - to be measured
+     - 145
    * - SRAM clock arrival against the capture flops' clock
      - earlier
-     - to be measured
+     - 1.32 to 1.43 ns against a mean of 1.65 ns at the slow corner
    * - oscillator broadcast, broadcast register to partition input register, after the kit update
      - one period
      - to be measured
    * - static IR drop, partition and top
      - 1.1% and 0.8%
-     - to be measured
+     - 0.098% and 0.081%
    * - routed cells, whole block
      -
-     - to be measured
+     - 130,422 (the top run's all_levels_cells figure)
+
+These figures come from the whole sign-off runs of both levels on the RTL of commit ``5b396f5``, recorded in
+``runs/signoff_antenna.rst``, ``runs/signoff_top.rst`` and ``runs/signoff.csv``. The oscillator broadcast after the
+kit update is not measured, because the kit-update ECO is not built.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``5b396f5``, after the first whole sign-off runs of both levels. From then on an RTL
+change needs a reason from a report, a review or a failing test, given in its commit message. Coverage is part of
+every landing check from the freeze on.
