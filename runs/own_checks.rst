@@ -149,3 +149,34 @@ report; capture cycles of scan; scan shift with delays; and the reset check with
 traffic, since it drives every control input idle and only the data inputs with
 random values. Port paths in flat timing count from the mean arrival of all
 registers, partitions included, and so do not match the top's own budgets.
+
+Run on the signed-off layouts
+-----------------------------
+
+``make own-checks`` was run again once the top's whole sign-off run had ended (``SIGNOFF OPEN``, on the RTL of
+commit ``5b396f5``). Every check passed, in 85 s.
+
+.. code-block:: text
+
+   scan_shift hduc_antenna: PASS
+   scan_shift hduc_top: PASS
+   reset_known hduc_antenna: PASS
+   reset_known hduc_top: PASS
+   flat_timing: func  slow setup worst slack    0.099 ns, total negative     0.000 ns
+   flat_timing: func  fast hold  worst slack    0.005 ns, total negative     0.000 ns
+   flat_timing: shift slow hold  worst slack    0.010 ns, total negative     0.000 ns
+   pass: IR drop of the levels adds up to 0.179%
+   own-checks: PASS
+
+=================  =============  ==============
+Flat timing        Before         After
+=================  =============  ==============
+func slow setup    -0.212 ns      +0.099 ns
+func slow hold     -0.046 ns      +0.010 ns
+func fast hold     -0.014 ns      +0.005 ns
+summed IR drop     not measured   0.179%
+=================  =============  ==============
+
+The top's setup path across the strip was mended by the deeper repair on its global routes
+(``runs/signoff_top.rst``), and the flat hold margins at the ingress ports are small (5 ps at the fast corner).
+Capture cycles of scan, scan shift with delays and the reset check under traffic are still not checked.

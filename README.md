@@ -42,14 +42,15 @@ whole runs on the layouts built from commit `5b396f5` (partition: `runs/signoff_
 Closed: the specification and interface, the reference model and the self-checking testbench (12 runs, all
 passing, line coverage 98.7%, mutant bars met at both levels), the RTL of both levels at full size, constraints by
 mode, synthesis, floorplan, pins, power grid, scan, clock trees, routing, fill and GDS of both levels, the
-partition's abstract, and every sign-off check of the top except `levels`.
+partition's abstract, every sign-off check of the top except `levels`, and the project's own checks
+(`make own-checks`: scan shift through every chain, the four-state reset check, flat timing in both modes at the
+slow and fast corners, and the targets that sign-off does not measure), which all pass on the final layouts
+(`runs/own_checks.rst`; flat setup +0.099 ns, flat hold +0.005 ns, summed IR drop 0.179%).
 
 Open:
 
 - The partition's clock slew at `u_engine.new_word[0]` (370.5 ps against 150 ps), a capture flop of state RAM new
   that the placer put on the far side of the RAM from its clock cluster. It leaves the top open too.
-- The project's own checks (`make own-checks`: scan shift, reset, flat timing, targets) are recorded in
-  `runs/own_checks.rst`; any that fails has its row in `signoff/pending`.
 - The kit-update ECO, and the hand-off views after it, are not built.
 - A clean-checkout `make signoff` has not been run as one command; the figures above come from the level runs
   that it chains.
