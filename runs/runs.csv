@@ -19,3 +19,4 @@ route_margin,hduc_top,11_finish,0.248,0.000,0.055,0,0,340091.1
 signoff_top_1,hduc_top,signoff,-0.213,-0.222,0.041,0,10240,340091.1
 top_margin_0.8,hduc_top,signoff slack only,0.479,0.000,0.050,0,not run,341205.2
 signoff_antenna_2,hduc_antenna,signoff,0.467,0.000,0.064,0,0,645481.9
+signoff_top_2,hduc_top,signoff,0.099,0.000,0.051,0,0,336852

@@ -98,3 +98,38 @@ Clock skew                  0.137 ns     not run
 The IR figure of the first run leaves out the partitions' own current, so it
 is an estimate that is too low. The slacks of the second column come from the
 partial sign-off run.
+
+Whole run on the frozen RTL
+---------------------------
+
+The port registers changed once more (commit ``5b396f5``: a sample counts only when ready was high at the pin),
+so the top was rebuilt from synthesis to GDS (73 s) and run whole with ``--record``, then again after the mended
+rows were taken off ``signoff/pending``. The partition's second run had by then judged the GDS that the top reads,
+so lvs inside the partition and the DRC of its SRAMs passed, with the partition a black box that its own run
+cleared. The second whole run took 13 minutes on 12 cores.
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed
+   PASS  slack        46 of 46 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  levels       0 of 1 items passed
+           fail hduc_antenna: build/signoff/hduc_antenna/report.json says FAIL
+   SIGNOFF OPEN hduc_top (not signed off): 30 passed; open: levels
+
+==========================  ===========  ================  =============
+Figure                      First run    Frozen RTL        Limit
+==========================  ===========  ================  =============
+Setup WNS (func, slow)      -0.213 ns    +0.099 ns         0
+Hold WNS (fast)             0.041 ns     0.051 ns          0
+Clock slew (typical)        not judged   54 ps             150 ps
+DRC markers                 10,240       0                 0
+Static IR drop              0.116 %      0.081 %           0.8 %
+Power of the workload       not judged   142.8 mW
+==========================  ===========  ================  =============
+
+The setup slack fell from the slack-only run's +0.479 ns to +0.099 ns on the rebuilt layout, on the same snapshot
+path across the strip, so the margin is placement-sensitive. The only open item is the partition's clock slew,
+which its own run must clear before the top can pass ``levels``.
