@@ -101,9 +101,9 @@ First review
        buffers a net, about 1,200 cells per partition, and the kit update bans delay gates.
      - The RAM clock pins get an early, shorter clock branch, which helps both that hold and the read path, and
        the remaining hold is repaired with buffers.
-     - the partition's clock tree run: hold slack at every SRAM input at both corners, SRAM clock arrival
-       against the flops, and the hold buffer count, in its run record. The clock tree stage with the early
-       branch is written, and its run record is still to come.
+     - the partition's clock tree run (``runs/clock_tree.rst``): the SRAM clocks arrive 0.2 to 0.3 ns before the
+       flops' mean at the slow corner, hold repair needed 145 buffers (315 without the early branch), and the
+       whole sign-off run gives at least 0.247 ns (slow) and 0.077 ns (fast) of hold at every SRAM input.
 
 The same review recomputed the other budgets and found them consistent: macro and partition areas within 5% of
 the plan, the north edge and partition pin counts against their edges, the top strip's tracks against the

@@ -13,8 +13,9 @@ Views
 =====
 
 The Makefile builds the views from a clean checkout with the installed tools, and none of them is committed. The
-flow has stages through routing, fill and the GDS merge, and both levels have been routed once, but the runs
-table holds no routed figures yet. The SPEF, the top's abstract and the ECO are not written yet.
+flow runs both levels through routing, fill and the GDS merge, and the whole sign-off run of each level writes its
+final netlist and its SPEF for each corner under ``build/signoff/<level>/``. The top's abstract and the kit-update
+ECO are not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -26,24 +27,24 @@ table holds no routed figures yet. The SPEF, the top's abstract and the ECO are 
      - Top
    * - GDS
      - full layout, with the partition's GDS placed four times in the top
-     - stage written, no recorded run
-     - stage written, no recorded run
+     - built, DRC and LVS clean in its sign-off run
+     - built, DRC and LVS clean in its sign-off run
    * - LEF
      - abstract with pins, obstructions and TopMetal1 supply straps
-     - built from the routed database by ``make partition``, no recorded run
+     - built from the routed database by ``make partition``, read by the top's flow and sign-off
      - not written yet
    * - Liberty
      - timing model per corner (slow 1.08 V 125 C, typical, fast), each corner in a session of its own
-     - built from the routed database, no recorded run
+     - built from the routed, extracted database, read by the top's flow and sign-off
      - not written yet
    * - netlist
      - routed Verilog netlist, with and without physical cells
-     - stage written, no recorded run
-     - stage written, no recorded run
+     - built
+     - built
    * - SPEF
      - extracted parasitics per corner
-     - not written yet
-     - not written yet
+     - written by the sign-off run
+     - written by the sign-off run
    * - SDC
      - constraints per mode (``func``, ``shift``), ``constraints/hduc_antenna.sdc`` and
        ``constraints/hduc_top.sdc``
@@ -218,7 +219,7 @@ Status
    * - Item
      - State
    * - RTL of both levels and the testbench
-     - written, under test
+     - written, frozen at commit ``5b396f5``, all 12 bench runs passing
    * - constraints per mode
      - written
    * - synthesis, floorplan, scan swap and stitching, power grid, placement
@@ -226,10 +227,11 @@ Status
    * - partition abstract (LEF, Liberty per corner)
      - built from the routed database
    * - clock tree, routing, fill, GDS merge
-     - stages written, no run record yet
-   * - SPEF, the top's abstract
+     - built at both levels (``runs/clock_tree.rst``, ``runs/global_route_repair.rst``)
+   * - the top's abstract
      - not written yet
    * - kit update scripts and ECO
      - not built yet
    * - sign-off
-     - early checks only
+     - whole runs of both levels: the top ends OPEN on ``levels``, the partition on one clock pin's slew
+       (``runs/signoff_antenna.rst``, ``runs/signoff_top.rst``)
