@@ -25,3 +25,8 @@ uncertainty_ns = [0.05, 0.22]
 [[goal]]
 figure = "bench_egress_cycles_per_sample"
 max = 9.0
+
+[[goal]]
+figure = "die_area_um2"            # outline at 54% starting utilization: 962.80 x 1,315.44 um
+min = 1266000
+max = 1267000

@@ -76,3 +76,8 @@ load_ff = 15
 [[goal]]
 figure = "bench_egress_cycles_per_sample"
 max = 9.0
+
+[[goal]]
+figure = "die_area_um2"            # outline at 2.5:1 over four partitions: 3,931.68 x 1,572.48 um
+min = 6182000
+max = 6183000
