@@ -28,7 +28,27 @@ KIT_UPDATE_RUN = KIT_UPDATE_OUT=$(1) KIT_UPDATE_FACTORS="$(2)" KIT_UPDATE_BANNED
     KIT_UPDATE_LIBERTY="$(KIT_UPDATE_LIBERTY)" KIT_UPDATE_SETRC=$(KIT_UPDATE_SETRC) KIT_UPDATE_RULES=$(KIT_UPDATE_RULES) \
     tclsh scripts/kit_update.tcl
 
-.PHONY: kit-update kit-update-inputs
+# Probe extraction: $(1) rules, $(2) output path without its .spef or .log
+KIT_UPDATE_PROBE := $(KIT_UPDATE)/probe
+KIT_UPDATE_EXTRACT = PROBE_TECH_LEF=$(KIT_UPDATE_TECH_LEF) PROBE_CELL_LEF=$(KIT_UPDATE_CELL_LEF) \
+    PROBE_DEF=tests/cases/kit_update_probe/kit_probe.def PROBE_RULES=$(1) PROBE_SPEF=$(2).spef \
+    $(KIT_UPDATE_OPENROAD) scripts/kit_update_extract.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# Probe ratios: $(1) SPEF with the kit's rules, $(2) SPEFs with updated rules
+# The rules keep six digits, so a net's ratio can stray from its factor by a few parts in a million.
+KIT_UPDATE_TOLERANCE := 0.001
+KIT_UPDATE_PROBE_NETS := Metal1 probe_metal1 Metal2 probe_metal2 Metal3 probe_metal3 Metal4 probe_metal4 \
+    Metal5 probe_metal5 TopMetal1 probe_topmetal1
+KIT_UPDATE_RATIOS = PROBE_BEFORE=$(1) PROBE_AFTER="$(2)" PROBE_NETS="$(KIT_UPDATE_PROBE_NETS)" \
+    PROBE_FACTORS="$(KIT_UPDATE_FACTORS)" PROBE_TOLERANCE=$(KIT_UPDATE_TOLERANCE) tclsh scripts/kit_update_ratios.tcl
+
+# Flow layer RC read back in OpenROAD: $(1) updated settings
+KIT_UPDATE_LAYER_RC = RC_TECH_LEF=$(KIT_UPDATE_TECH_LEF) RC_CELL_LEF=$(KIT_UPDATE_CELL_LEF) \
+    RC_LIBERTY=$(KIT_UPDATE_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib RC_DEF=tests/cases/kit_update_probe/kit_probe.def \
+    RC_KIT=$(KIT_UPDATE_SETRC) RC_UPDATED=$(1) RC_FACTORS="$(KIT_UPDATE_FACTORS)" RC_TOLERANCE=$(KIT_UPDATE_TOLERANCE) \
+    $(KIT_UPDATE_OPENROAD) scripts/kit_update_layer_rc.tcl
+
+.PHONY: kit-update kit-update-inputs kit-update-probe kit-update-probe-fails
 
 kit-update: $(KIT_UPDATE_VIEWS)
 
@@ -47,5 +67,41 @@ $(KIT_UPDATE_VIEWS) &: $(KIT_UPDATE)/kit_update.stamp
 	$(call KIT_UPDATE_RUN,$(KIT_UPDATE),$(KIT_UPDATE_FACTORS)) > $(KIT_UPDATE)/kit_update.log 2>&1 \
 	    || { cat $(KIT_UPDATE)/kit_update.log; exit 1; }
 	grep -E "removed|scaled|x1" $(KIT_UPDATE)/kit_update.log
+
+# Extract the probe layout with the kit's rules and each corner's updated rules, compare, and read back the flow's RC
+kit-update-probe: $(KIT_UPDATE_VIEWS) tests/cases/kit_update_probe/kit_probe.def
+	@mkdir -p $(KIT_UPDATE_PROBE)
+	$(call KIT_UPDATE_EXTRACT,$(KIT_UPDATE_RULES),$(KIT_UPDATE_PROBE)/kit)
+	for corner in $(KIT_UPDATE_CORNERS); do \
+	    $(call KIT_UPDATE_EXTRACT,$(KIT_UPDATE)/rcx_$$corner.rules,$(KIT_UPDATE_PROBE)/$$corner); \
+	done
+	$(call KIT_UPDATE_RATIOS,$(KIT_UPDATE_PROBE)/kit.spef,$(foreach corner,$(KIT_UPDATE_CORNERS),$(KIT_UPDATE_PROBE)/$(corner).spef))
+	$(call KIT_UPDATE_LAYER_RC,$(KIT_UPDATE)/setRC.tcl) > $(KIT_UPDATE_PROBE)/layer_rc.log 2>&1 \
+	    || { cat $(KIT_UPDATE_PROBE)/layer_rc.log; exit 1; }
+	grep -v "^\[" $(KIT_UPDATE_PROBE)/layer_rc.log
+
+# Show that the probe and the RC check fail on swapped layer factors
+KIT_UPDATE_SWAPPED := $(KIT_UPDATE)/swapped_factors
+kit-update-probe-fails: tests/cases/kit_update_swapped_factors/layer_factors
+	@mkdir -p $(KIT_UPDATE_SWAPPED)
+	@$(call KIT_UPDATE_RUN,$(KIT_UPDATE_SWAPPED),$$(cat $<)) > $(KIT_UPDATE_SWAPPED)/kit_update.log 2>&1 \
+	    || { cat $(KIT_UPDATE_SWAPPED)/kit_update.log; exit 1; }
+	@$(call KIT_UPDATE_EXTRACT,$(KIT_UPDATE_RULES),$(KIT_UPDATE_SWAPPED)/kit)
+	@$(call KIT_UPDATE_EXTRACT,$(KIT_UPDATE_SWAPPED)/rcx_typ_1p20V_25C.rules,$(KIT_UPDATE_SWAPPED)/typ_1p20V_25C)
+	@if $(call KIT_UPDATE_RATIOS,$(KIT_UPDATE_SWAPPED)/kit.spef,$(KIT_UPDATE_SWAPPED)/typ_1p20V_25C.spef) \
+	    > $(KIT_UPDATE_SWAPPED)/ratios.log 2>&1; then \
+	    echo "kit-update-probe-fails: the probe passed swapped factors"; exit 1; fi
+	@grep "^FAIL" $(KIT_UPDATE_SWAPPED)/ratios.log
+	@for layer in Metal1 Metal2 Metal3 Metal4 Metal5; do \
+	    grep -q "^FAIL: $$layer net probe_$${layer,} changes by x1.0500 .*, expected x1.1000" $(KIT_UPDATE_SWAPPED)/ratios.log || exit 1; \
+	done
+	@grep -q "^FAIL: TopMetal1 net probe_topmetal1 changes by x1.1000 .*, expected x1.0500" $(KIT_UPDATE_SWAPPED)/ratios.log
+	@if $(call KIT_UPDATE_LAYER_RC,$(KIT_UPDATE_SWAPPED)/setRC.tcl) > $(KIT_UPDATE_SWAPPED)/layer_rc.log 2>&1; then \
+	    echo "kit-update-probe-fails: the RC check passed swapped factors"; exit 1; fi
+	@grep "^FAIL" $(KIT_UPDATE_SWAPPED)/layer_rc.log
+	@for layer in Metal1 Metal2 Metal3 Metal4 Metal5 signal clock; do \
+	    grep -q "^FAIL: $$layer capacitance changes by x1.0500, expected x1.1000" $(KIT_UPDATE_SWAPPED)/layer_rc.log || exit 1; \
+	done
+	@echo "kit-update-probe-fails: the probe and the RC check failed on every swapped layer, as they must"
 
 .DEFAULT_GOAL := $(KIT_UPDATE_GOAL)
