@@ -15,6 +15,9 @@ SIMULATE_NETLIST = timeout 1800 poppy sim -nospecify --threads $(CHECK_THREADS) 
 SCAN_SHIFT = SCAN_LEVEL=$(1) SCAN_NETLISTS="$(2)" SCAN_FIGURES="$(3)" SCAN_WORK=$(4) \
     SCAN_SIMULATE="$(SIMULATE_NETLIST)" $(OPENROAD) scripts/scan_shift.tcl
 
+# Scan capture, with the arguments of the scan shift
+SCAN_CAPTURE = SCAN_CHECK=capture $(call SCAN_SHIFT,$(1),$(2),$(3),$(4))
+
 # RTL simulation in four states
 SIMULATE_RTL = timeout 1800 poppy sim --threads $(CHECK_THREADS) --top @TOP@ -f @FILES@
 
@@ -41,13 +44,13 @@ FLAT_ROUTED = $(and $(word 2,$(SIGNED_NETLISTS)),$(SIGNED_SPEF_hduc_antenna),$(S
 CHECK_TARGETS = TARGETS_REPORTS="$(1)" TARGETS_NETLISTS="$(2)" TARGETS_FLOORPLANS="$(3)" \
     TARGETS_FLOORPLAN_CHECK='$(call CHECK_FLOORPLAN,@LEVEL@,@DIR@)' tclsh scripts/check_targets.tcl
 
-.PHONY: own-checks scan-shift scan-shift-fails reset-known reset-known-fails flat-timing flat-timing-fails flat-timing-parasitics \
-    targets targets-fails
+.PHONY: own-checks scan-shift scan-shift-fails scan-capture scan-capture-fails reset-known reset-known-fails \
+    flat-timing flat-timing-fails flat-timing-parasitics targets targets-fails
 
 # Every check of the project's own, each run even when one before it fails
 own-checks:
 	@failed=""; \
-	for check in scan-shift reset-known flat-timing targets; do \
+	for check in scan-shift scan-capture reset-known flat-timing targets; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
@@ -66,6 +69,26 @@ scan-shift-fails:
 	@grep -E "^FAIL|^    chain" $(CHECKS_BUILD)/scan_shift_fails.log
 	@grep -Eq "^    chain 2: .*, [1-9][0-9]* wrong" $(CHECKS_BUILD)/scan_shift_fails.log
 	@echo "scan-shift-fails: the scan shift failed on the stuck enable, as it must"
+
+scan-capture:
+	$(call SCAN_CAPTURE,hduc_antenna,$(call newest_netlist,hduc_antenna),build/hduc_antenna/figures.txt,$(CHECKS_BUILD)/capture_hduc_antenna)
+	$(call SCAN_CAPTURE,hduc_top,$(call newest_netlist,hduc_top) $(call newest_netlist,hduc_antenna),build/hduc_antenna/figures.txt build/hduc_top/figures.txt,$(CHECKS_BUILD)/capture_hduc_top)
+
+# Show that the scan capture fails on a scan enable tied high, which the shift passes, and on the stuck enable
+scan-capture-fails:
+	@mkdir -p $(CHECKS_BUILD)
+	@if $(call SCAN_CAPTURE,hduc_antenna,tests/cases/scan_enable_tied_high/hduc_antenna.v,,$(CHECKS_BUILD)/capture_enable_tied_high) \
+	    > $(CHECKS_BUILD)/scan_capture_fails.log 2>&1; then \
+	    echo "scan-capture-fails: the scan capture passed a scan enable tied high"; exit 1; fi
+	@grep -E "^FAIL|^    chain 1," $(CHECKS_BUILD)/scan_capture_fails.log
+	@grep -q "^FAIL: chain 1, alternating pattern: 1 of 3 flops wrong, the first at chain1_flop1$$" $(CHECKS_BUILD)/scan_capture_fails.log
+	@! grep -q "^FAIL: chain [023]," $(CHECKS_BUILD)/scan_capture_fails.log
+	@if $(call SCAN_CAPTURE,hduc_antenna,tests/cases/scan_stuck_enable/hduc_antenna.v,,$(CHECKS_BUILD)/capture_stuck_enable) \
+	    > $(CHECKS_BUILD)/scan_capture_stuck.log 2>&1; then \
+	    echo "scan-capture-fails: the scan capture passed a stuck enable"; exit 1; fi
+	@grep -E "^FAIL" $(CHECKS_BUILD)/scan_capture_stuck.log
+	@grep -q "^FAIL: chain 2, alternating pattern: .*, the first at chain2_flop1$$" $(CHECKS_BUILD)/scan_capture_stuck.log
+	@echo "scan-capture-fails: the scan capture failed on the enable tied high and on the stuck enable, as it must"
 
 reset-known:
 	$(call RESET_KNOWN,hduc_antenna,$(sort $(wildcard rtl/common/*.v) $(wildcard rtl/antenna/*.v)),$(CHECKS_BUILD)/reset_hduc_antenna)
