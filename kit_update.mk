@@ -48,7 +48,11 @@ KIT_UPDATE_LAYER_RC = RC_TECH_LEF=$(KIT_UPDATE_TECH_LEF) RC_CELL_LEF=$(KIT_UPDAT
     RC_KIT=$(KIT_UPDATE_SETRC) RC_UPDATED=$(1) RC_FACTORS="$(KIT_UPDATE_FACTORS)" RC_TOLERANCE=$(KIT_UPDATE_TOLERANCE) \
     $(KIT_UPDATE_OPENROAD) scripts/kit_update_layer_rc.tcl
 
-.PHONY: kit-update kit-update-inputs kit-update-probe kit-update-probe-fails
+# Netlist link: $(1) Liberty, $(2) netlist, $(3) top
+KIT_UPDATE_LINK = LINK_TECH_LEF=$(KIT_UPDATE_TECH_LEF) LINK_CELL_LEF=$(KIT_UPDATE_CELL_LEF) LINK_LIBERTY=$(1) \
+    LINK_NETLIST=$(2) LINK_TOP=$(3) $(KIT_UPDATE_OPENROAD) scripts/kit_update_link.tcl
+
+.PHONY: kit-update kit-update-inputs kit-update-probe kit-update-probe-fails kit-update-refuses banned-cells banned-cells-fails
 
 kit-update: $(KIT_UPDATE_VIEWS)
 
@@ -103,5 +107,40 @@ kit-update-probe-fails: tests/cases/kit_update_swapped_factors/layer_factors
 	    grep -q "^FAIL: $$layer capacitance changes by x1.0500, expected x1.1000" $(KIT_UPDATE_SWAPPED)/layer_rc.log || exit 1; \
 	done
 	@echo "kit-update-probe-fails: the probe and the RC check failed on every swapped layer, as they must"
+
+# Link a netlist that holds banned cells against the kit's Liberty and each updated one
+kit-update-refuses: $(KIT_UPDATE_VIEWS) tests/cases/banned_cell/hduc_antenna.v
+	@mkdir -p $(KIT_UPDATE_PROBE)
+	$(call KIT_UPDATE_LINK,$(KIT_UPDATE_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib,tests/cases/banned_cell/hduc_antenna.v,hduc_antenna) \
+	    > $(KIT_UPDATE_PROBE)/link_kit.log 2>&1 || { cat $(KIT_UPDATE_PROBE)/link_kit.log; exit 1; }
+	grep "^kit_update_link" $(KIT_UPDATE_PROBE)/link_kit.log
+	@for corner in $(KIT_UPDATE_CORNERS); do \
+	    log=$(KIT_UPDATE_PROBE)/link_$$corner.log; \
+	    if $(call KIT_UPDATE_LINK,$(KIT_UPDATE)/sg13g2_stdcell_$$corner.lib,tests/cases/banned_cell/hduc_antenna.v,hduc_antenna) \
+	        > $$log 2>&1; then echo "kit-update-refuses: the $$corner Liberty linked banned cells"; exit 1; fi; \
+	    grep -E "ORD-2011|^FAIL|cells in" $$log; \
+	    grep -q "^FAIL: instance u_flags.none has no Liberty cell sg13g2_nor3_1" $$log || exit 1; \
+	    grep -q "^FAIL: instance u_hold/first_delay has no Liberty cell sg13g2_dlygate4sd3_1" $$log || exit 1; \
+	done
+	@echo "kit-update-refuses: every updated Liberty refused the banned cells, which the kit's linked"
+
+# Banned cells in netlists, the signed-off ones unless named
+NETLISTS ?= build/signoff/hduc_antenna/layout/final.v build/signoff/hduc_top/layout/final.v
+banned-cells:
+	BANNED_CELLS="$(KIT_UPDATE_BANNED)" tclsh scripts/check_banned_cells.tcl $(NETLISTS)
+
+# Show that the check fails on banned cells and on missing, empty and cell-free netlists
+banned-cells-fails:
+	@mkdir -p $(KIT_UPDATE)
+	@if BANNED_CELLS="$(KIT_UPDATE_BANNED)" tclsh scripts/check_banned_cells.tcl $(addprefix tests/cases/banned_cell/,hduc_antenna.v no_cells.v empty.v missing.v) \
+	    > $(KIT_UPDATE)/banned_cells_fails.log 2>&1; then \
+	    echo "banned-cells-fails: the check passed the bad netlists"; exit 1; fi
+	@grep "^FAIL" $(KIT_UPDATE)/banned_cells_fails.log
+	@grep -q "^FAIL: tests/cases/banned_cell/hduc_antenna.v: instance .u_flags.none in module hduc_antenna is the banned cell sg13g2_nor3_1" $(KIT_UPDATE)/banned_cells_fails.log
+	@grep -q "^FAIL: tests/cases/banned_cell/hduc_antenna.v: instance first_delay in module hduc_hold is the banned cell sg13g2_dlygate4sd3_1" $(KIT_UPDATE)/banned_cells_fails.log
+	@grep -q "^FAIL: tests/cases/banned_cell/no_cells.v holds no cell instances" $(KIT_UPDATE)/banned_cells_fails.log
+	@grep -q "^FAIL: tests/cases/banned_cell/empty.v is empty" $(KIT_UPDATE)/banned_cells_fails.log
+	@grep -q "^FAIL: tests/cases/banned_cell/missing.v is missing" $(KIT_UPDATE)/banned_cells_fails.log
+	@echo "banned-cells-fails: the check failed on each bad netlist, as it must"
 
 .DEFAULT_GOAL := $(KIT_UPDATE_GOAL)

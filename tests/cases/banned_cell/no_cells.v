@@ -1,0 +1,6 @@
+module hduc_antenna (flags, any_set);
+ input [2:0] flags;
+ output any_set;
+
+ assign any_set = |flags;
+endmodule
