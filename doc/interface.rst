@@ -266,10 +266,17 @@ A packet is three words in consecutive valid cycles. A packet starts with the fi
 cycle or after a complete packet, so packets can follow each other back to back. If valid drops in the middle of
 a packet, the packet is aborted. It is forwarded unchanged and not executed.
 
+After a ring reset the node takes no header until it has sampled an invalid cycle at ``ring_in``, counting from
+the first forwarded cycle (section Ring reset alone). The first word after the release can lie anywhere in a
+packet, and an A or D word can decode as a header, so until that invalid cycle the node forwards every word
+unchanged and executes nothing. The rest of a packet that the reset cut, and every packet that follows it back to
+back, pass with done and error at 0, and no RING_STATUS bit is set for them. You need not keep the ring idle
+across a ring reset for safety. Send at least one invalid cycle after the release before your first packet, and
+send again every packet to this node that came back with neither done nor error.
+
 The node decides on a packet when its header word leaves for the output flop, so the header already carries done
 or error. A write is executed in that cycle. A read takes the register value in that cycle, and the value
-replaces the D word as it passes two cycles later. The first word that arrives after a ring reset starts a
-packet, so a packet that was cut by the end of a ring reset is misframed. Keep the ring idle across a ring reset.
+replaces the D word as it passes two cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -408,6 +415,10 @@ Error marking
      - unchanged
      -
    * - aborted packet
+     - unchanged
+     - unchanged
+     -
+   * - packet whose header comes before the first invalid cycle after a ring reset
      - unchanged
      - unchanged
      -
@@ -790,9 +801,9 @@ Ring reset alone
        ``ring_rst_n`` away from a rising edge of ``ring_clk``, because a release on the edge may or may not count
        that edge.
    * - packets at the release
-     - a header in the first or second cycle is lost with the reset, and the first of its A and D words that is
-       sampled is taken as a header, so the rest of that packet is misframed. A header in the third cycle or later
-       is decided normally.
+     - words in the first and second cycle are lost with the reset. From the third cycle on every word is
+       forwarded, and the node executes only packets whose header follows the first invalid cycle sampled from
+       then on (section Packet format). A packet that starts in the third cycle is therefore forwarded unexecuted.
    * - ring node, image and ring registers
      - reset. RING_STATUS clears.
    * - write FIFO
@@ -807,8 +818,8 @@ Ring reset alone
      - unaffected. Chains keep transmitting and core registers keep their values.
    * - register access after the release
      - until the last word of the first pass (about 3 us), reads of core registers return error and writes to
-       them are refused, with RING_STATUS[0] set. RING_STATUS and NODE_ID answer from the first forwarded
-       word on.
+       them are refused, with RING_STATUS[0] set. RING_STATUS and NODE_ID answer from the first packet that
+       follows an invalid cycle.
 
 Both resets
 -----------

@@ -837,11 +837,17 @@ package hduc_model_pkg;
     return 0;
   endfunction
 
+  // word positions at ring_in as the node frames them
+  localparam int WORD_IDLE = -1;
+  localparam int WORD_UNFRAMED = -2;
+
   class hduc_ring_model;
     bit core_ready;
     bit refused_sticky;
     bit overflow_sticky;
     int image[int];
+    bit idle_seen;
+    int next_position;
 
     function new();
       ring_reset();
@@ -852,6 +858,24 @@ package hduc_model_pkg;
       refused_sticky = 0;
       overflow_sticky = 0;
       image.delete();
+      idle_seen = 0;
+      next_position = 0;
+    endfunction
+
+    // Take one ring_clk cycle at ring_in, from the first forwarded one after a ring reset, and give the
+    // position of its word. A header starts a packet only after the first invalid cycle since the reset, and
+    // every word before that cycle is forwarded unexecuted.
+    function int frame(bit valid);
+      int position;
+      if (!valid) begin
+        idle_seen = 1;
+        next_position = 0;
+        return WORD_IDLE;
+      end
+      if (!idle_seen) return WORD_UNFRAMED;
+      position = next_position;
+      next_position = (position == 2) ? 0 : position + 1;
+      return position;
     endfunction
 
     function void core_reset();

@@ -554,6 +554,7 @@ module hduc_tb;
     bit is_read;
     bit aborted;
     bit loose;
+    bit unframed;
     int words;
     bit answered;
     bit done;
@@ -599,11 +600,16 @@ module hduc_tb;
     end
 
     // next input word
-    if (ring_queue.size() > 0 && ring_cycle >= ring_release_cycle + RING_FIRST_CYCLE - 2) begin
+    if (ring_cycle >= ring_release_cycle + RING_FIRST_CYCLE - 2) begin
       ring_word_t word;
-      word = ring_queue.pop_front();
+      word.valid = 0;
+      word.data = 16'h0000;
+      word.packet = -1;
+      word.position = 0;
+      if (ring_queue.size() > 0) word = ring_queue.pop_front();
       ring_in_valid = word.valid;
       ring_in_data = word.data;
+      frame_word(word);
       if (word.valid) begin
         flight.cycle = ring_cycle + RING_LATENCY;
         flight.word = word;
@@ -612,6 +618,24 @@ module hduc_tb;
       end
     end else begin
       ring_in_valid = 0;
+    end
+  endtask
+
+  // Frame the word as the model's node does. A packet whose header comes before the first invalid cycle after
+  // a ring reset is forwarded unexecuted.
+  task automatic frame_word(ring_word_t word);
+    int position;
+    position = ring.frame(word.valid);
+    if (!word.valid) return;
+    if (word.packet >= 0 && word.position == 0) begin
+      if (position == WORD_UNFRAMED) begin
+        packets[word.packet].executes = 0;
+        packets[word.packet].unframed = 1;
+      end else if (position != 0) begin
+        fail($sformatf("bench: header of packet %0d sent at position %0d", word.packet, position));
+      end
+    end else if (position == 0) begin
+      fail($sformatf("bench: word 0x%04h sent where the node takes a header", word.data));
     end
   endtask
 
@@ -708,6 +732,7 @@ module hduc_tb;
     packet.is_read = (op == OP_READ);
     packet.aborted = (words < 3);
     packet.loose = ring_loose;
+    packet.unframed = 0;
     packet.words = words;
     packet.answered = 0;
     packet.done = 0;

@@ -29,6 +29,8 @@ module hduc_ring_node (
     reg [15:0] in_data;
     reg        in_valid;
     reg [1:0]  in_position;
+    reg        in_started;
+    reg        in_framed;
     reg [15:0] a_data;
     reg        a_valid;
     reg [1:0]  a_position;
@@ -87,10 +89,15 @@ module hduc_ring_node (
         b_data  <= a_data;
     end
 
+    // After a ring reset the first word can lie inside a packet, so a header
+    // counts only once an invalid cycle has been sampled. in_started keeps the
+    // reset value of in_valid from counting as that cycle.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_valid    <= 1'b0;
             in_position <= 2'd0;
+            in_started  <= 1'b0;
+            in_framed   <= 1'b0;
             a_valid     <= 1'b0;
             a_position  <= 2'd0;
             b_valid     <= 1'b0;
@@ -98,6 +105,8 @@ module hduc_ring_node (
         end else begin
             in_valid    <= ring_in_valid;
             in_position <= (in_valid && in_position != 2'd2) ? in_position + 2'd1 : 2'd0;
+            in_started  <= 1'b1;
+            in_framed   <= in_framed || (in_started && !in_valid);
             a_valid     <= in_valid;
             a_position  <= in_position;
             b_valid     <= a_valid;
@@ -111,7 +120,8 @@ module hduc_ring_node (
     /* verilator lint_on UNUSEDSIGNAL */
     wire [15:0] address = a_data;
     wire [15:0] wdata   = in_data;
-    wire        packet  = b_valid && b_position == 2'd0 && a_valid && a_position == 2'd1 && in_valid;
+    // Three valid words in a row, so the header is framed whenever D is.
+    wire        packet  = b_valid && b_position == 2'd0 && a_valid && a_position == 2'd1 && in_valid && in_framed;
     wire        ours    = packet && head[15:12] == NODE_ADDRESS && (head[11:10] == 2'b01 || head[11:10] == 2'b10);
     wire        is_write = head[11:10] == 2'b01;
 
