@@ -48,12 +48,12 @@
       "ingress": "+test=ingress",
       "regs": "+test=regs",
       "errors": "+test=errors",
-      "reset_core": "+test=reset_core",
-      "reset_ring": "+test=reset_ring",
+      "reset_core+reset_ring": "+test=reset_core,reset_ring",
       "reset_sweep": "+test=reset_sweep",
       "timebase": "+test=timebase",
       "coef": "+test=coef",
-      "requests": "+test=requests"
+      "requests": "+test=requests",
+      "ring_cut": "+test=ring_cut"
     }
   },
   "spec": "doc/plan.rst",

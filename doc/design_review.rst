@@ -5,7 +5,8 @@ Design review
 Before design work the plan went through a review that worked concrete cases through it, from the block
 implementation specification and the plan alone, to break it. Each fault below comes with the case that shows
 it, and its fix is now part of the design specification and the interface specification. A later change of the
-architecture went through the same review, and its four cases are in the second table.
+architecture went through the same review, and its four cases are in the second table. The third table lists
+faults found after the RTL freeze that changed the RTL.
 
 The testbench is ``tb/hduc_tb.sv``. You select its runs with ``+test=NAME``, and the README lists them with what
 each covers. The run names below are the bench's own.
@@ -155,3 +156,34 @@ Second review
        return error and core writes are refused, with RING_STATUS[0] set.
      - runs ``errors``, ``reset_core`` and ``reset_ring``: accesses during a core reset and before the first
        snapshot, refused, and correct values after it
+
+
+After the RTL freeze
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - high
+     - A ring reset of the minimum length ended inside a run of back-to-back packets, and the node took the first
+       forwarded word as a header. Cut at the A word of a PART_STATUS read of antenna 1, the A word 0x1410 decoded
+       as a write, the read's D word 0x0001 as the address of FREQ_HI[0] and the next header as data. Once the
+       first snapshot opened the core registers, about 3 us after the release, these writes executed. FREQ_HI[0]
+       of the running chain 0 read back 0x1430 instead of 0x1400, so the carrier was retuned. A cut at a D word
+       that decodes as a write header likewise wrote GAIN[0], and the misframed packets changed the marks of
+       the words that they passed on. The node was safe only if every host and upstream node kept the ring idle
+       across a reset that they may not see.
+     - After a ring reset the node takes a header only once it has sampled an invalid cycle, as it does after an
+       aborted packet. Until then it forwards every word unchanged, executes nothing and sets no status bit. This
+       changes the ring node after the RTL freeze, because the previous rule let data words retune a live carrier.
+     - run ``ring_cut``: a minimum-length ring reset ends at each word of a block of four back-to-back packets
+       and at the invalid cycle before it, the packets go on past the first snapshot, and every core register
+       that they could write is read back against the model while the egress is checked. On the RTL before the
+       fix it fails with ``ERROR at 102363.1 ns: read 0x0001 returned 0x1430, expected 0x1400``.

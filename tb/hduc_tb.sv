@@ -563,6 +563,10 @@ module hduc_tb;
   } packet_t;
 
   ring_word_t ring_queue[$];
+  ring_word_t ring_lost[$];
+  bit count_changes = 0;
+  int changed_words = 0;
+  string first_change;
   ring_flight_t ring_flight[$];
   packet_t packets[int];
   int packet_total = 0;
@@ -580,6 +584,7 @@ module hduc_tb;
     ring_flight_t flight;
     if (!ring_rst_n || ring_held) begin
       ring_in_valid = 0;
+      if (ring_lost.size() > 0) drive_lost_word();
       ring_flight.delete();
       if (ring_cycle - ring_assert_cycle >= 1 && ring_out_valid) fail("ring_out_valid during ring reset");
       return;
@@ -616,10 +621,20 @@ module hduc_tb;
         ring_flight.push_back(flight);
         ring_words++;
       end
+    end else if (ring_lost.size() > 0) begin
+      drive_lost_word();
     end else begin
       ring_in_valid = 0;
     end
   endtask
+
+  // drive a word in a cycle whose word the node must lose
+  function automatic void drive_lost_word();
+    ring_word_t word;
+    word = ring_lost.pop_front();
+    ring_in_valid = word.valid;
+    ring_in_data = word.data;
+  endfunction
 
   // Frame the word as the model's node does. A packet whose header comes before the first invalid cycle after
   // a ring reset is forwarded unexecuted.
@@ -645,7 +660,12 @@ module hduc_tb;
     out = ring_out_data;
     id = word.packet;
     if (id < 0 || !packets[id].executes || packets[id].aborted) begin
-      if (out != word.data) fail($sformatf("ring word changed: sent 0x%04h, got 0x%04h", word.data, out));
+      if (out != word.data && count_changes) begin
+        if (changed_words == 0) first_change = $sformatf("sent 0x%04h, got 0x%04h", word.data, out);
+        changed_words++;
+      end else if (out != word.data) begin
+        fail($sformatf("ring word changed: sent 0x%04h, got 0x%04h", word.data, out));
+      end
       if (id >= 0 && word.position == packets[id].words - 1) packets[id].answered = 1;
       return;
     end
@@ -718,13 +738,15 @@ module hduc_tb;
 
   // Ring requests
 
-  function automatic int queue_packet(int node, int op, int address, int data, int gap, int words = 3);
+  function automatic int queue_packet(int node, int op, int address, int data, int gap, int words = 3,
+                                      int free = -1);
     packet_t packet;
     ring_word_t word;
     int id;
     bit [7:0] free_bits;
     id = packet_total++;
     free_bits = 8'(next_random());
+    if (free >= 0) free_bits = free[7:0];
     packet.header = {node[3:0], op[1:0], free_bits, 2'b00};
     packet.address = address[15:0];
     packet.data = data[15:0];
@@ -803,6 +825,7 @@ module hduc_tb;
     ring_held = 1;
     ring_assert_cycle = ring_cycle;
     ring_queue.delete();
+    ring_lost.delete();
     ring_flight.delete();
     foreach (packets[id]) begin
       if (!packets[id].answered) begin
@@ -1826,6 +1849,127 @@ module hduc_tb;
     check_sched_status("requests");
   endtask
 
+  // Packets of the ring_cut block. As headers, both its A words 0x1410 and 0x1404 and its D words 0x1404 and
+  // 0x1804 decode as requests to this node, and the words after them address FREQ_HI[0], FREQ_LO[0] and GAIN[0]
+  // of the live chain 0. The third packet is for node 0 with op 00, whose header 0x0008 is the address of GAIN[0].
+  localparam int CUT_PACKETS = 4;
+  localparam int CUT_TRAIN = 160;
+  localparam int CUT_LOST_WORDS = 18;
+  int cut_node[CUT_PACKETS] = '{NODE, NODE, 0, NODE};
+  int cut_op[CUT_PACKETS] = '{OP_READ, OP_WRITE, 0, OP_WRITE};
+  int cut_free[CUT_PACKETS] = '{16'h0A, 16'h0C, 16'h02, 16'h0E};
+  int cut_address[CUT_PACKETS] = '{ADDR_PART + (1 << 10) + CFG_PART_STATUS, 2, 16'h1404, ADDR_GAIN + 3};
+  int cut_data[CUT_PACKETS] = '{16'h0001, 16'h1404, 16'h0000, 16'h1804};
+
+  function automatic bit [15:0] cut_word(int index);
+    int p;
+    p = (index / 3) % CUT_PACKETS;
+    case (index % 3)
+      0: return {cut_node[p][3:0], cut_op[p][1:0], cut_free[p][7:0], 2'b00};
+      1: return cut_address[p][15:0];
+      default: return cut_data[p][15:0];
+    endcase
+  endfunction
+
+  // End a minimum-length ring reset so that the first forwarded word is word offset of a block of back-to-back
+  // packets, or with offset 3 * CUT_PACKETS the invalid cycle before the block. The packets go on back to back
+  // past the first snapshot, then an invalid cycle ends them.
+  task automatic ring_cut_round(int offset);
+    ring_word_t word;
+    int value;
+    int last;
+    int first_packet;
+    bit gap_first;
+    string where;
+    gap_first = (offset == 3 * CUT_PACKETS);
+
+    // assert a cycle's quarter after a rising edge, so that the release lies away from one too
+    @(posedge ring_clk);
+    #2.0;
+    assert_ring_reset();
+
+    // words that the node loses during the reset and its first two cycles
+    for (int k = 0; k < CUT_LOST_WORDS; k++) begin
+      word.valid = 1;
+      word.data = cut_word(offset - CUT_LOST_WORDS + k + 6 * CUT_PACKETS);
+      word.packet = -1;
+      word.position = 0;
+      ring_lost.push_back(word);
+    end
+
+    // the rest of the cut packet, then whole packets
+    ring_loose = 1;
+    if (gap_first) begin
+      word.valid = 0;
+      word.data = 16'h0000;
+      ring_queue.push_back(word);
+    end else begin
+      for (int k = offset; k % 3 != 0; k++) begin
+        word.valid = 1;
+        word.data = cut_word(k);
+        ring_queue.push_back(word);
+      end
+    end
+    first_packet = gap_first ? 0 : (offset + 2) / 3;
+    for (int n = 0; n < CUT_TRAIN; n++) begin
+      int p;
+      p = (first_packet + n) % CUT_PACKETS;
+      last = queue_packet(cut_node[p], cut_op[p], cut_address[p], cut_data[p], (n == CUT_TRAIN - 1) ? 1 : 0, 3,
+                          cut_free[p]);
+    end
+    ring_loose = 0;
+
+    // release 16 cycles later
+    repeat (16) @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1;
+    ring_release_cycle = ring_cycle + 1;
+    @(posedge ring_clk);
+    ring_held = 0;
+
+    // count the forwarded words that changed, and report them once
+    count_changes = 1;
+    changed_words = 0;
+    wait_packet(last);
+    count_changes = 0;
+    where = gap_first ? "the gap" : $sformatf("word %0d", offset);
+    note($sformatf("ring reset ended at %s: %0d packets forwarded unexecuted", where,
+                   count_unframed(last - CUT_TRAIN + 1, last)));
+    if (changed_words > 0) begin
+      fail($sformatf("ring reset ended at %s: %0d words that must pass unchanged were changed, the first %s", where,
+                     changed_words, first_change));
+    end
+    if (gap_first && count_unframed(last - CUT_TRAIN + 1, last) != 0) fail("bench: packets after the gap unframed");
+    if (!gap_first && count_unframed(last - CUT_TRAIN + 1, last) != CUT_TRAIN) begin
+      fail("bench: packets before the first gap framed");
+    end
+
+    // the status and every register that a misframed word could write
+    wait_snapshot();
+    read_reg(ADDR_RING_STATUS, value);
+    if (value != ring.ring_status()) begin
+      fail($sformatf("ring reset ended at %s: RING_STATUS 0x%04h, expected 0x%04h", where, value,
+                     ring.ring_status()));
+    end
+    if (value[0]) write_reg(ADDR_RING_STATUS, 1);
+    read_images();
+  endtask
+
+  function automatic int count_unframed(int first, int last);
+    int count;
+    count = 0;
+    for (int id = first; id <= last; id++) count += packets[id].unframed;
+    return count;
+  endfunction
+
+  // a ring reset that ends at every word of a packet and at the gap, while packets go on back to back
+  task automatic test_ring_cut();
+    bringup_with_one_chain();
+    for (int offset = 0; offset <= 3 * CUT_PACKETS; offset++) ring_cut_round(offset);
+    check_part_status("ring_cut");
+    check_sched_status("ring_cut");
+  endtask
+
   // Run control
 
   function automatic real egress_cycles_per_sample();
@@ -1874,7 +2018,27 @@ module hduc_tb;
         finish();
       end
     join_none
-    case (test_name)
+    // run each test of a comma-separated list in turn
+    begin
+      string name;
+      name = "";
+      for (int k = 0; k <= test_name.len(); k++) begin
+        if (k == test_name.len() || test_name[k] == ",") begin
+          run_test(name);
+          name = "";
+        end else begin
+          name = {name, test_name.substr(k, k)};
+        end
+      end
+    end
+    finish();
+  end
+
+  task automatic run_test(string name);
+    note($sformatf("run %s", name));
+    offer_while_not_ready = 0;
+    for (int a = 0; a < 4; a++) ready_may_fall[a] = 0;
+    case (name)
       "workload": test_workload();
       "handover": test_handover();
       "chains": test_chains();
@@ -1887,10 +2051,10 @@ module hduc_tb;
       "timebase": test_timebase();
       "coef": test_coef();
       "requests": test_requests();
-      default: fail($sformatf("unknown test %s", test_name));
+      "ring_cut": test_ring_cut();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    if (test_name == "workload") $display("FIGURE egress_cycles_per_sample %0.3f", egress_cycles_per_sample());
-    finish();
-  end
+    if (name == "workload") $display("FIGURE egress_cycles_per_sample %0.3f", egress_cycles_per_sample());
+  endtask
 
 endmodule
