@@ -29,19 +29,21 @@ foreach inst [$block getInsts] {
 record floorplan synthesis_cell_area_um2 [format %.1f $cell_area]
 record floorplan synthesis_macro_area_um2 [format %.1f $macro_area]
 
+# Hold the frozen outline
+# The outline was sized at the RTL freeze (the partition for its starting utilization, with its width plus one
+# channel a whole number of top straps; the top from its four partitions at about 2.5 to 1), and is fixed since,
+# so a later netlist changes the utilization and not the outline.
+lassign $die_size die_width die_height
+set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+set rows [expr {int(floor(($die_height - 2 * $core_margin_y) / $row_height + 1e-6))}]
+set core_height [expr {$rows * $row_height}]
+set core_box [list $core_margin $core_margin_y [expr {$core_margin + $core_width}] [expr {$core_margin_y + $core_height}]]
 if {$level eq "hduc_antenna"} {
-    # Size the partition for its starting utilization
-    # The die width plus one channel is a whole number of top straps, so that every copy at the top sits on the same strap grid.
-    set core_area [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
-    set straps [expr {int(ceil(($least_core_width + 2 * $core_margin + $channel) / $top_strap_pitch))}]
-    set die_width [expr {$straps * $top_strap_pitch - $channel}]
-    set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
-    set rows [expr {int(round($core_area / $core_width / $row_height))}]
-    set core_height [expr {$rows * $row_height}]
-    set die_height [expr {$core_height + 2 * $core_margin_y}]
-    set core_box [list $core_margin $core_margin_y [expr {$core_margin + $core_width}] [expr {$core_margin_y + $core_height}]]
+    set straps [expr {($die_width + $channel) / $top_strap_pitch}]
+    if {abs($straps - round($straps)) > 1e-6} {
+        error "floorplan: the partition's width plus one channel is not a whole number of top straps"
+    }
 } else {
-    # Size the top from its partitions
     foreach inst [$block getInsts] {
         if {[string match $partition_pattern [$inst getName]]} {
             set partition [$inst getMaster]
@@ -50,12 +52,9 @@ if {$level eq "hduc_antenna"} {
     }
     set partition_width [expr {[$partition getWidth] / double($dbu)}]
     set partition_height [expr {[$partition getHeight] / double($dbu)}]
-    set core_width [expr {ceil((4 * $partition_width + 3 * $channel) / $site_width) * $site_width}]
-    set die_width [expr {$core_width + 2 * $core_margin}]
-    set rows [expr {int(round(($die_width / $aspect_ratio - 2 * $core_margin_y) / $row_height))}]
-    set core_height [expr {$rows * $row_height}]
-    set die_height [expr {$core_height + 2 * $core_margin_y}]
-    set core_box [list $core_margin $core_margin_y [expr {$core_margin + $core_width}] [expr {$core_margin_y + $core_height}]]
+    if {4 * $partition_width + 3 * $channel > $core_width + 1e-6} {
+        error "floorplan: four partitions and their channels do not fit the core"
+    }
     record floorplan top_strip_height_um [format %.2f [expr {$core_height - $partition_height - [lindex $partition_halo 3]}]]
 }
 

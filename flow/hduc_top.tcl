@@ -14,7 +14,8 @@ set synthesis_dont_use {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_
 set resets {core_rst_n ring_rst_n}
 
 # Floorplan
-set aspect_ratio 2.5
+# The outline is the one frozen at RTL freeze, four partitions wide at about 2.5 to 1.
+set die_size {3931.68 1572.48}
 set core_margin 10.08
 set core_margin_y 11.34
 set channel 20.0
