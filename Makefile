@@ -8,6 +8,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/checks.mk
+include kit_update.mk
 
 BUILD := build
 PART := hduc_antenna
@@ -24,7 +25,7 @@ ABSTRACT := $(BUILD)/$(PART)/abstract/$(PART).lef \
     $(foreach corner,slow typ fast,$(BUILD)/$(PART)/abstract/$(PART)_$(corner).lib)
 STAGES := 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swap \
     5_grid:grid 6_place_global:place_global 7_place_detail:place_detail
-FLOW_COMMON := flow/common.tcl flow/views.tcl
+FLOW_COMMON := flow/common.tcl flow/views.tcl flow/bands.tcl
 
 .PHONY: all place ci signoff flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early pictures versions clean FORCE
 

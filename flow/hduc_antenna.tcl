@@ -14,8 +14,9 @@ set synthesis_dont_use {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_
 set resets {core_rst_n}
 
 # Floorplan
+# The outline is the one frozen at RTL freeze; the starting utilization is checked against its target.
+set die_size {962.80 1315.44}
 set utilization 54.0
-set least_core_width 950.0
 set core_margin 4.8
 set core_margin_y 7.56
 set channel 20.0
@@ -28,7 +29,6 @@ set state_new_pattern *new*
 set state_old_pattern *old*
 set macro_halo {10.0 20.0}
 set interface_depth 120.0
-set state_new_height 0.55
 set least_state_gap 100.0
 
 # Pins
@@ -51,6 +51,20 @@ set synchronizer_pattern {}
 
 # Placement
 set place_density 0.68
+
+# Bands
+# Global placement keeps the interface logic above state RAM new and the engine below it, with the gap beside the RAM for the engine's side of what crosses.
+# The wirelength model does not see the RAM, so without the fences logic of both bands lands on either side and its nets go round the RAM.
+# The coefficient RAM's address, write data and capture registers sit in the interface band beside its pins.
+set band_patterns {
+    interface {u_ingress.* u_mixer.* u_fade_sum.* u_regs.* ing_* osc_* cfg_* seq_* underrun_* u_engine.coef_word* u_engine.coef_addr* u_engine.coef_wdata*}
+    engine {u_engine.*}
+}
+set band_widest_net 24
+set port_band interface
+set macro_bands {*u_coef* interface * engine}
+set crossing_buffer sg13g2_buf_4
+set gap_strip 60.0
 
 # Routing
 set signal_layers Metal2-Metal5

@@ -68,12 +68,35 @@ if {$level eq "hduc_antenna"} {
     lassign [size_of $state_old] width height
     put $state_old $core_left $core_bottom MX [list $side $side $side $pin_side]
 
-    # Place state RAM new, pins south
-    # The gap to its east carries the traffic between the interface band and the engine.
+    # Place state RAM new, pins south, at the height that loads both bands alike
+    # The engine band below it takes the engine's cells and the interface band above it the rest (see bands.tcl),
+    # and the gap to its east carries the traffic between them, with its buffers.
+    source [file join $flow_dir bands.tcl]
+    set areas [band_areas [sort_into_bands $block $band_patterns $band_widest_net]]
+    set engine_cells [dict get $areas engine]
+    set interface_cells [dict get $areas interface]
     lassign [size_of $state_new] width height
-    set y [snap [expr {$core_bottom + $state_new_height * ($core_top - $core_bottom)}] $core_bottom 3.78]
-    put $state_new $core_left $y R0 [list $side $pin_side $side $side]
+    lassign [size_of $state_old] old_width old_height
+    lassign [size_of $coefficient] coefficient_width coefficient_height
+    set core_width [expr {$core_right - $core_left}]
     set gap [expr {$core_right - $core_left - $width}]
+    set old_top [expr {$core_bottom + $old_height + $pin_side}]
+    set coefficient_keepout [expr {($coefficient_width + $side) * ($coefficient_height + $side + $pin_side)}]
+    set best {}
+    for {set y [snap [expr {$old_top + $pin_side}] $core_bottom 3.78]} {$y + $height + $side < $core_top} {set y [expr {$y + 3.78}]} {
+        set engine_area [expr {$core_width * ($y - $pin_side - $old_top) + ($core_width - $old_width - $side) * ($old_height + $pin_side)}]
+        set interface_area [expr {$core_width * ($core_top - $y - $height - $side) - $coefficient_keepout}]
+        if {$engine_area <= 0 || $interface_area <= 0} continue
+        set difference [expr {abs($engine_cells / $engine_area - $interface_cells / $interface_area)}]
+        if {$best eq "" || $difference < [lindex $best 1]} {
+            set best [list $y $difference [expr {100.0 * $engine_cells / $engine_area}] [expr {100.0 * $interface_cells / $interface_area}]]
+        }
+    }
+    lassign $best y difference engine_utilization interface_utilization
+    put $state_new $core_left $y R0 [list $side $pin_side $side $side]
+    record macros state_new_y_um [format %.2f $y]
+    record macros engine_band_utilization_pct [format %.1f $engine_utilization]
+    record macros interface_band_utilization_pct [format %.1f $interface_utilization]
     record macros state_gap_um [format %.2f $gap]
     if {$gap < $least_state_gap} {
         error "macros: the gap beside state RAM new is $gap um, under $least_state_gap"
