@@ -39,14 +39,14 @@
       "handover": "+test=handover",
       "chains": "+test=chains",
       "ingress": "+test=ingress",
-      "regs": "+test=regs",
-      "errors": "+test=errors",
+      "regs+errors": "+test=regs,errors",
       "reset_core+reset_ring": "+test=reset_core,reset_ring",
       "reset_sweep": "+test=reset_sweep",
       "timebase": "+test=timebase",
       "coef": "+test=coef",
       "requests": "+test=requests",
-      "ring_cut": "+test=ring_cut"
+      "ring_cut": "+test=ring_cut",
+      "drop_saturation": "+test=drop_saturation"
     }
   },
   "spec": "doc/plan.rst",

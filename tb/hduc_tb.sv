@@ -1970,6 +1970,44 @@ module hduc_tb;
     check_sched_status("ring_cut");
   endtask
 
+  // read the drop count of every antenna and compare it with the stated count and the model
+  task automatic check_drop_counts(string when, int expected[4]);
+    int value;
+    settle_snapshot();
+    for (int a = 0; a < 4; a++) begin
+      read_reg(ADDR_PART + (a << 10) + CFG_PART_STATUS, value);
+      if (value[15:8] != expected[a] || value[15:8] != model.part_status(a) >> 8) begin
+        fail($sformatf("%s: drop count of antenna %0d is %0d, expected %0d (model %0d)", when, a, value[15:8],
+                       expected[a], model.part_status(a) >> 8));
+      end
+    end
+    note($sformatf("%s: drop counts %0d, %0d, %0d, %0d", when, expected[0], expected[1], expected[2], expected[3]));
+  endtask
+
+  task automatic drop_samples(int counts[4]);
+    for (int a = 0; a < 4; a++) begin
+      inject_tag[a] = 6;
+      inject_count[a] = counts[a];
+    end
+    while (inject_count[0] + inject_count[1] + inject_count[2] + inject_count[3] > 0) @(negedge core_clk);
+  endtask
+
+  // drops past the count's range, then the clear by a PART_STATUS write
+  task automatic test_drop_saturation();
+    bring_up(304, 312, 3, 0);
+    drop_samples('{254, 255, 256, 600});
+    check_drop_counts("254, 255, 256 and 600 drops", '{254, 255, 255, 255});
+    drop_samples('{1, 100, 1, 100});
+    check_drop_counts("more drops", '{255, 255, 255, 255});
+
+    // a write with no data bit set clears the count
+    write_reg(ADDR_PART + CFG_PART_STATUS, 16'h0000);
+    check_drop_counts("after a PART_STATUS write of 0", '{0, 0, 0, 0});
+    drop_samples('{3, 1, 0, 2});
+    check_drop_counts("drops after the clear", '{3, 1, 0, 2});
+    check_part_status("drop_saturation");
+  endtask
+
   // Run control
 
   function automatic real egress_cycles_per_sample();
@@ -2052,6 +2090,7 @@ module hduc_tb;
       "coef": test_coef();
       "requests": test_requests();
       "ring_cut": test_ring_cut();
+      "drop_saturation": test_drop_saturation();
       default: fail($sformatf("unknown test %s", name));
     endcase
     if (name == "workload") $display("FIGURE egress_cycles_per_sample %0.3f", egress_cycles_per_sample());
