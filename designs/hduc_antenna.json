@@ -36,17 +36,17 @@
     "seconds": 40,
     "plusargs": {
       "workload": "+test=workload",
-      "handover": "+test=handover",
+      "handover+timebase": "+test=handover,timebase",
       "chains": "+test=chains",
       "ingress": "+test=ingress",
       "regs+errors": "+test=regs,errors",
       "reset_core+reset_ring": "+test=reset_core,reset_ring",
       "reset_sweep": "+test=reset_sweep",
-      "timebase": "+test=timebase",
       "coef": "+test=coef",
       "requests": "+test=requests",
       "ring_cut": "+test=ring_cut",
-      "drop_saturation": "+test=drop_saturation"
+      "drop_saturation": "+test=drop_saturation",
+      "same_tag": "+test=same_tag"
     }
   },
   "spec": "doc/plan.rst",

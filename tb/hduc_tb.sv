@@ -216,6 +216,7 @@ module hduc_tb;
   int plan_extra_lead[4][4];
   int plan_misflag[4][4];
   bit plan_idle[4][4];
+  int plan_silence[4];
   int inject_count[4];
   int inject_tag[4];
   int inject_first_ready[4];
@@ -268,6 +269,7 @@ module hduc_tb;
       plan_key[c] = c + 1;
       plan_lead[c] = 3;
       plan_amplitude[c] = 12000;
+      plan_silence[c] = -1;
       for (int a = 0; a < 4; a++) begin
         plan_late[a][c] = -1;
         plan_misflag[a][c] = -1;
@@ -298,7 +300,14 @@ module hduc_tb;
     end
     for (int c = 0; c < 4; c++) begin
       if (model.stopped_now[c]) close_streams(c);
-      if (model.started_now[c]) open_streams(c);
+      if (model.started_now[c]) begin
+        open_streams(c);
+        // stop the stream of a chain whose tag the new chain takes
+        if (plan_silence[c] >= 0) begin
+          for (int a = 0; a < 4; a++) stream_idle[a][plan_silence[c]] = 1;
+          plan_silence[c] = -1;
+        end
+      end
       if (model.planned_release[c] >= 0) begin
         for (int a = 0; a < 4; a++) stream_stop[a][c] = model.planned_release[c] - 3;
       end
@@ -2008,6 +2017,35 @@ module hduc_tb;
     check_part_status("drop_saturation");
   endtask
 
+  // two running chains with one tag: the lower index takes every sample of it
+  task automatic test_same_tag();
+    bring_up(304, 312, 3, 1);
+    for (int c = 0; c < 4; c++) load_coefficients(0, c, 0);
+
+    // chain 1 started on the tag of the running chain 2
+    configure_chain(2, 3, 0, 0, frequency_word(2.2e6), 16'h5000);
+    standard_chain_plan(2, 91, 3, 11000);
+    add_carrier(2, 1);
+    configure_chain(1, 3, 1, 0, frequency_word(-2.6e6), 16'h5000);
+    standard_chain_plan(1, 92, 3, 11000);
+    plan_silence[1] = 2;
+    add_carrier(1, 2);
+    note("chain 1 runs on the tag of chain 2");
+
+    // chain 3 started on the tag of the running chain 0
+    configure_chain(0, 5, 0, 0, frequency_word(-0.8e6), 16'h5000);
+    standard_chain_plan(0, 93, 3, 11000);
+    add_carrier(0, 3);
+    configure_chain(3, 5, 2, 0, frequency_word(4.4e6), 16'h5000);
+    standard_chain_plan(3, 94, 3, 11000);
+    for (int a = 0; a < 4; a++) plan_idle[a][3] = 1;
+    add_carrier(3, 4);
+    note("chain 3 runs on the tag of chain 0");
+    wait_periods(100);
+    check_part_status("same_tag");
+    check_sched_status("same_tag");
+  endtask
+
   // Run control
 
   function automatic real egress_cycles_per_sample();
@@ -2091,6 +2129,7 @@ module hduc_tb;
       "requests": test_requests();
       "ring_cut": test_ring_cut();
       "drop_saturation": test_drop_saturation();
+      "same_tag": test_same_tag();
       default: fail($sformatf("unknown test %s", name));
     endcase
     if (name == "workload") $display("FIGURE egress_cycles_per_sample %0.3f", egress_cycles_per_sample());

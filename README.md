@@ -89,9 +89,11 @@ input changes.
 | `requests` | requests that meet on one register or resource: image reads after other writes, clears against snapshots, bank changes, table writes behind slot 8 |
 | `ring_cut` | a minimum-length ring reset that ends at every word of a run of back-to-back packets and at the gap, with A and D words that decode as writes to the live carrier's frequency and gain |
 | `drop_saturation` | more than 255 samples of an unmapped tag, the drop count held at 255, cleared by a PART_STATUS write of 0, and counting again from 0 |
+| `same_tag` | two running chains with one tag, the lower index started second and then first: it takes every sample, and the other chain underruns |
 
 You select a run with `+test=NAME`, or several in turn with `+test=NAME,NAME`. Sign-off takes at most 12 runs of
-a bench, so `designs/*.json` runs `reset_core` with `reset_ring`, and `regs` with `errors`, as one simulation each.
+a bench, so `designs/*.json` runs `reset_core` with `reset_ring`, `regs` with `errors`, and `handover` with
+`timebase`, as one simulation each.
 
 ## Repository
 
