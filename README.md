@@ -89,11 +89,24 @@ input changes.
 | `requests` | requests that meet on one register or resource: image reads after other writes, clears against snapshots, bank changes, table writes behind slot 8 |
 | `ring_cut` | a minimum-length ring reset that ends at every word of a run of back-to-back packets and at the gap, with A and D words that decode as writes to the live carrier's frequency and gain |
 | `drop_saturation` | more than 255 samples of an unmapped tag, the drop count held at 255, cleared by a PART_STATUS write of 0, and counting again from 0 |
-| `same_tag` | two running chains with one tag, the lower index started second and then first: it takes every sample, and the other chain underruns |
+| `same_tag` | two running chains with one tag, in both start orders, where the lower index takes every sample and the other chain underruns |
 
 You select a run with `+test=NAME`, or several in turn with `+test=NAME,NAME`. Sign-off takes at most 12 runs of
 a bench, so `designs/*.json` runs `reset_core` with `reset_ring`, `regs` with `errors`, and `handover` with
 `timebase`, as one simulation each.
+
+No run exercises these outcomes of the interface specification:
+
+- a w1c clear and a hardware set of the same status bit in one cycle, and a PART_STATUS write in the cycle of a
+  dropped sample, because a ring write reaches the core through the asynchronous write FIFO in a cycle that the
+  bench does not choose
+- a coefficient write to a bank that a running chain uses, whose outcome is not specified
+- an arm that comes too late, which waits 65,536 symbols (about 72 million periods) for the symbol counter to come
+  round
+- arm and cancel in one write, a write of HO_CHAINS or HO_SYMBOL while a handover is armed or in progress,
+  SYM_LONG_EVERY of 0 or 1, two writes to one register in back-to-back packets, a write that finds the write FIFO
+  full, and a sample that arrives in the cycle of a pop of its chain while a discard is pending, for which no run
+  has been written yet
 
 ## Repository
 
