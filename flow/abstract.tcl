@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] common.tcl]
 # Time the views without the drivers and loads of the partition's own constraints
 set ::env(HDUC_ABSTRACT_VIEW) 1
 set ::clock_tree_built 1
-open_stage 11_finish
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+open_stage [expr {[info exists ::env(FLOW_ABSTRACT_STAGE)] ? $::env(FLOW_ABSTRACT_STAGE) : "11_finish"}]
+extract_as_signoff [list $corner]
 
 # Write this corner's timing view
 file mkdir $build/abstract

@@ -38,12 +38,77 @@ proc read_views {{corners {}}} {
         if {[llength $corners] > 1} {
             set scene [list -corner $corner]
         }
-        read_liberty {*}$scene $kit_dir/lib/sg13g2_stdcell_[dict get $stdcell_corner $corner].lib
+        read_liberty {*}$scene [stdcell_lib $corner]
         foreach macro $macros {
             read_liberty {*}$scene [macro_file lib ${macro}_[dict get $sram_corner $corner].lib]
         }
         foreach block $blocks {
             read_liberty {*}$scene [flow_setting BLOCK_DIR]/${block}_$corner.lib
+        }
+    }
+}
+
+# Standard-cell Liberty of a corner
+# A kit update gives its own folder of updated views in FLOW_KIT_UPDATE.
+proc stdcell_lib {corner} {
+    set name sg13g2_stdcell_[dict get $::stdcell_corner $corner].lib
+    if {[info exists ::env(FLOW_KIT_UPDATE)] && $::env(FLOW_KIT_UPDATE) ne ""} {
+        return $::env(FLOW_KIT_UPDATE)/$name
+    }
+    return $::kit_dir/lib/$name
+}
+
+# Layer RC for wire estimates, and extraction rules of a corner
+proc layer_rc_file {} {
+    if {[info exists ::env(FLOW_KIT_UPDATE)] && $::env(FLOW_KIT_UPDATE) ne ""} {
+        return $::env(FLOW_KIT_UPDATE)/setRC.tcl
+    }
+    return $::platform_dir/setRC.tcl
+}
+proc extraction_rules {corner} {
+    if {[info exists ::env(FLOW_KIT_UPDATE)] && $::env(FLOW_KIT_UPDATE) ne ""} {
+        return $::env(FLOW_KIT_UPDATE)/rcx_[dict get $::stdcell_corner $corner].rules
+    }
+    return $::platform_dir/rcx_patterns.rules
+}
+
+# Extract the routed layout as sign-off does, and annotate each loaded corner
+# Sign-off extracts with the kit's rules and its own cut resistances, and then scales the capacitance by 1.12 at
+# the slow corner and 0.88 at the fast one. The flow's last timing does the same, so that its slack predicts
+# sign-off's.
+set signoff_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set signoff_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+proc extract_as_signoff {corners} {
+    global build signoff_cut_ohms signoff_cap_scale
+    dict for {layer ohms} $signoff_cut_ohms {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    foreach corner $corners {
+        set raw $build/extracted_$corner.raw.spef
+        extract_parasitics -ext_model_file [extraction_rules $corner]
+        write_spef $raw
+        set in [open $raw]
+        set out [open $build/extracted_$corner.spef w]
+        set scaled 0
+        while {[gets $in line] >= 0} {
+            if {!$scaled && [string match "*C_UNIT 1 PF" $line]} {
+                set line "*C_UNIT [dict get $signoff_cap_scale $corner] PF"
+                set scaled 1
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        file delete $raw
+        if {!$scaled} {
+            error "extraction: no capacitance unit line in $raw"
+        }
+    }
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner $build/extracted_$corner.spef
+        } else {
+            read_spef $build/extracted_$corner.spef
         }
     }
 }
@@ -68,7 +133,7 @@ proc read_constraints {} {
     strict_queries
     set ::env(HDUC_MODE) $mode
     read_sdc $::flow_dir/../constraints/$level.sdc
-    source $::platform_dir/setRC.tcl
+    source [layer_rc_file]
     set_dont_use $::dont_use
 }
 
