@@ -27,7 +27,7 @@ STAGES := 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swa
     5_grid:grid 6_place_global:place_global 7_place_detail:place_detail
 FLOW_COMMON := flow/common.tcl flow/views.tcl flow/bands.tcl
 
-.PHONY: all place ci signoff flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early pictures versions clean FORCE
+.PHONY: all place eco ci signoff flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early pictures versions clean FORCE
 
 all: place check-floorplan pictures
 
@@ -88,6 +88,39 @@ $(BUILD)/%/final.gds: $(BUILD)/%/11_finish.odb flow/gds.py $$(BLOCK_GDS_$$*)
 	    -rd blocks="$(BLOCK_GDS_$*)" -rd layer_map=$(LAYER_MAP) -rd out=$@ > $(BUILD)/$*/gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
 	tail -1 $(BUILD)/$*/gds.log
+
+# Kit update ECO of a level, on its signed-off layout, with the updated libraries and wire capacitance
+# The top's ECO reads the partition's ECO views.
+ECO := $(BUILD)/eco
+ECO_BLOCK_DIR := $(abspath $(ECO)/$(PART)/abstract)
+ECO_ABSTRACT := $(ECO)/$(PART)/abstract/$(PART).lef \
+    $(foreach corner,slow typ fast,$(ECO)/$(PART)/abstract/$(PART)_$(corner).lib)
+ECO_INPUTS_$(PART) :=
+ECO_INPUTS_$(TOP) := $(ECO_ABSTRACT)
+ECO_LAYOUT = FLOW_KIT_UPDATE=$(abspath $(KIT_UPDATE)) FLOW_ECO_START=$(BUILD)/$(1)/11_finish.odb \
+    $(subst BLOCK_DIR=$(BLOCK_DIR),BLOCK_DIR=$(ECO_BLOCK_DIR),$(call LAYOUT,$(1),$(ECO)/$(1),$(2),$(3)))
+$(ECO)/%/12_eco.stamp: $(BUILD)/%/11_finish.odb flow/eco.tcl $(FLOW_COMMON) flow/%.tcl constraints/%.sdc tools/tools.mk \
+    $(KIT_UPDATE_VIEWS) $$(ECO_INPUTS_$$*) FORCE
+	$(stamp)
+$(ECO)/%/12_eco.odb: $(ECO)/%/12_eco.stamp
+	$(call ECO_LAYOUT,$*,flow/eco.tcl) > $(@D)/12_eco.log 2>&1 || { tail -30 $(@D)/12_eco.log; exit 1; }
+	grep "^FIGURE" $(@D)/12_eco.log
+$(ECO)/$(PART)/abstract/$(PART)_%.lib: $(ECO)/$(PART)/12_eco.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	FLOW_ABSTRACT_STAGE=12_eco $(call ECO_LAYOUT,$(PART),flow/abstract.tcl,$*) > $(ECO)/$(PART)/abstract_$*.log 2>&1 \
+	    || { tail -20 $(ECO)/$(PART)/abstract_$*.log; exit 1; }
+$(ECO)/$(PART)/abstract/$(PART).lef: $(ECO)/$(PART)/abstract/$(PART)_slow.lib
+	test -s $@
+BLOCK_GDS_ECO_$(TOP) := $(ECO)/$(PART)/final.gds
+LEFS_ECO_$(PART) := $(LEFS_$(PART))
+LEFS_ECO_$(TOP) := $(filter-out $(BUILD)/$(PART)/abstract/$(PART).lef,$(LEFS_$(TOP))) $(ECO)/$(PART)/abstract/$(PART).lef
+$(ECO)/%/final.gds: $(ECO)/%/12_eco.odb flow/gds.py $$(BLOCK_GDS_ECO_$$*)
+	klayout -zz -r flow/gds.py -rd top=$* -rd layout_def=$(ECO)/$*/final.def -rd lefs="$(LEFS_ECO_$*)" \
+	    -rd libraries="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS_$*),$(call macro_view,gds,$(macro)))" \
+	    -rd blocks="$(BLOCK_GDS_ECO_$*)" -rd layer_map=$(LAYER_MAP) -rd out=$@ > $(ECO)/$*/gds.log 2>&1 \
+	    || { tail -20 $(ECO)/$*/gds.log; exit 1; }
+	tail -1 $(ECO)/$*/gds.log
+eco: $(ECO)/$(PART)/final.gds $(ECO_ABSTRACT) $(ECO)/$(TOP)/final.gds
 
 # Shift-mode timing of a placed level
 $(BUILD)/%/7_place_detail.shift: $(BUILD)/%/7_place_detail.odb flow/report_shift.tcl constraints/%.sdc

@@ -73,3 +73,10 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set fill_cells_pattern sg13g2_fill_*
+
+# Kit update ECO
+set banned_cells {sg13g2_nor3_1 sg13g2_nor4_1 sg13g2_mux4_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set eco_replacements {sg13g2_nor3_1 sg13g2_nor3_2 sg13g2_nor4_1 sg13g2_nor4_2
+    sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_dlygate4sd2_1 sg13g2_buf_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1}
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
