@@ -1892,7 +1892,7 @@ module hduc_tb;
     string where;
     gap_first = (offset == 3 * CUT_PACKETS);
 
-    // assert a cycle's quarter after a rising edge, so that the release lies away from one too
+    // assert 2 ns after a rising edge, so that the release 16 cycles later lies away from one too
     @(posedge ring_clk);
     #2.0;
     assert_ring_reset();
