@@ -27,7 +27,7 @@ STAGES := 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swa
     5_grid:grid 6_place_global:place_global 7_place_detail:place_detail
 FLOW_COMMON := flow/common.tcl flow/views.tcl flow/bands.tcl
 
-.PHONY: all place eco ci signoff flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early pictures versions clean FORCE
+.PHONY: all place eco detours ci signoff own-checks-eco flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early pictures versions clean FORCE
 
 all: place check-floorplan pictures
 
@@ -143,13 +143,27 @@ equivalence: $(BUILD)/$(PART)/6_place_global.odb
 ci:
 	bash scripts/ci.sh
 
-# Both levels to GDS, the whole sign-off of each in turn, then the project's own checks
+# Both levels to GDS, the whole sign-off of each in turn, then the project's own checks, and the same for the kit
+# update ECO of both levels
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs.
 signoff: partition top
-	signoff run signoff/$(PART).toml --out $(BUILD)/signoff/$(PART) -j $(THREADS) | tee $(BUILD)/signoff_$(PART).log
+	signoff run signoff/$(PART).toml --out $(BUILD)/signoff/$(PART) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff_$(PART).log
 	grep -Eq '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff_$(PART).log
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) | tee $(BUILD)/signoff_$(TOP).log
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff_$(TOP).log
 	grep -Eq '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff_$(TOP).log
 	$(MAKE) own-checks
+	$(MAKE) eco
+	signoff run signoff/$(PART)_eco.toml --out $(BUILD)/signoff/$(PART)_eco -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff_$(PART)_eco.log
+	grep -Eq '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff_$(PART)_eco.log
+	signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff/$(TOP)_eco -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff_$(TOP)_eco.log
+	grep -Eq '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff_$(TOP)_eco.log
+	$(MAKE) own-checks-eco
+
+# Own checks of the ECO: no banned cell at any level, and scan shift through every chain of the changed netlists
+own-checks-eco:
+	$(MAKE) banned-cells NETLISTS="$(ECO)/$(PART)/final.v $(ECO)/$(TOP)/final.v $(wildcard $(BUILD)/signoff/$(PART)_eco/layout/final.v $(BUILD)/signoff/$(TOP)_eco/layout/final.v)"
+	$(call SCAN_SHIFT,$(PART),$(ECO)/$(PART)/final.v,$(BUILD)/$(PART)/figures.txt,$(CHECKS_BUILD)/scan_eco_$(PART))
+	$(call SCAN_SHIFT,$(TOP),$(ECO)/$(TOP)/final.v $(ECO)/$(PART)/final.v,$(BUILD)/$(PART)/figures.txt $(BUILD)/$(TOP)/figures.txt,$(CHECKS_BUILD)/scan_eco_$(TOP))
 
 # Flow of the partition through global placement, for every landing
 flow-ci: $(BUILD)/$(PART)/6_place_global.odb
@@ -183,6 +197,13 @@ runs/%.png: $(BUILD)/%/11_finish.odb flow/picture.tcl
 early: $(BUILD)/$(PART)/7_place_detail.odb $(BUILD)/$(TOP)/7_place_detail.odb
 	signoff run signoff/$(PART).toml --early $(BUILD)/$(PART)/7_place_detail.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/7_place_detail.def
+
+# Nets whose routes go round a macro, on the final layout of each level
+DETOURS = DETOUR_LEVEL=$(1) DETOUR_DEF=$(2) DETOUR_REPORT=$(3) BLOCK_DIR=$(BLOCK_DIR) $(OPENROAD) scripts/report_detours.tcl
+detours: $(BUILD)/$(PART)/final.gds $(BUILD)/$(TOP)/final.gds
+	@mkdir -p $(BUILD)/detours
+	$(call DETOURS,$(PART),$(BUILD)/$(PART)/final.def,$(BUILD)/detours/$(PART).tsv) | grep "^DETOURS"
+	$(call DETOURS,$(TOP),$(BUILD)/$(TOP)/final.def,$(BUILD)/detours/$(TOP).tsv) | grep "^DETOURS"
 
 # Tool versions, for the table in tools/README.rst
 versions:

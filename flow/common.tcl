@@ -113,6 +113,39 @@ proc extract_as_signoff {corners} {
     }
 }
 
+# Set the wire estimates, each corner's capacitance scaled as sign-off scales its extraction
+# The layer RC of the platform is taken as the typical wire.
+proc apply_layer_rc {} {
+    global signoff_cap_scale
+    set file [open [layer_rc_file]]
+    set lines [split [read $file] \n]
+    close $file
+    set corners [lmap corner [sta::corners] {$corner name}]
+    foreach line $lines {
+        if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+            set command [list set_layer_rc -layer $layer -resistance $resistance]
+        } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+            set command [list set_wire_rc -$kind -resistance $resistance]
+        } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)$} $line -> via resistance]} {
+            set_layer_rc -via $via -resistance $resistance
+            continue
+        } elseif {[string trim $line] eq "" || [string match "#*" [string trim $line]]} {
+            continue
+        } else {
+            error "layer RC: unparsed line: $line"
+        }
+        foreach corner $corners {
+            set name [expr {[dict exists $signoff_cap_scale $corner] ? $corner : $::corner}]
+            set scaled [expr {$capacitance * [dict get $signoff_cap_scale $name]}]
+            if {[llength $corners] > 1} {
+                {*}$command -corner $corner -capacitance $scaled
+            } else {
+                {*}$command -capacitance $scaled
+            }
+        }
+    }
+}
+
 # Fail on empty queries
 proc strict_queries {} {
     foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
@@ -133,7 +166,7 @@ proc read_constraints {} {
     strict_queries
     set ::env(HDUC_MODE) $mode
     read_sdc $::flow_dir/../constraints/$level.sdc
-    source [layer_rc_file]
+    apply_layer_rc
     set_dont_use $::dont_use
 }
 

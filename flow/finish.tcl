@@ -36,3 +36,16 @@ report_checks -path_delay min -sort_by_slack -group_path_count 5 > $build/11_fin
 record finish setup_wns_ns [format %.3f [worst_slack -max]]
 record finish setup_tns_ns [format %.3f [total_negative_slack -max]]
 record finish hold_wns_ns [format %.3f [worst_slack -min]]
+
+# Read the worst slew at every clock pin, at the slow corner, where the tree is slowest
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [get_pins -hierarchical -filter "is_clock" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+record finish clock_pin_slew_slow_ns [format %.3f $worst_slew]
+puts "worst clock pin slew $worst_slew ns at $worst_pin"

@@ -34,6 +34,7 @@ set least_state_gap 100.0
 # Pins
 set pin_layer Metal4
 set pin_side top
+set scan_pin_keepout 1.92
 
 # Power grid
 set rail_width 0.44
@@ -82,8 +83,8 @@ set hold_margin 0.08
 # Routing and finishing
 # Global routing keeps part of each layer's capacity free for the detailed router, most on the crowded lower layers.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
-# Sign-off times the slow corner with 12% more wire capacitance than the flow's extraction rules, which cost the partition's longest wires 0.37 ns, so repair on the global routes aims that much further.
-set route_setup_margin 0.4
+# The wire estimates carry sign-off's corner scaling, so repair on the global routes aims only a little past zero.
+set route_setup_margin 0.15
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -67,8 +67,9 @@ set hold_margin 0.08
 # Routing and finishing
 # Global routing keeps part of each layer's capacity free for the detailed router, most on the crowded lower layers.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
-# Sign-off times the slow corner with 12% more wire capacitance than the flow's extraction rules, which cost the register snapshot mux across the strip 0.46 ns, so repair on the global routes aims further.
-set route_setup_margin 0.8
+# The wire estimates carry sign-off's corner scaling. Repair aims further than in the partition, to leave the
+# die-wide nets the slack that the kit update's 10% more wire capacitance takes.
+set route_setup_margin 0.3
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

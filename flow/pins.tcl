@@ -24,16 +24,19 @@ if {$level eq "hduc_antenna"} {
     set top [expr {[$die yMax] / double($dbu)}]
     set indexes [dict get $scan_groups core_clk]
     set column [expr {$width / [llength $indexes]}]
+    set keepouts {}
     foreach index $indexes {
         set start [expr {$left + [lsearch $indexes $index] * $column}]
         foreach {port share} [list scan_in 0.25 scan_out 0.75] {
             set x [expr {round(($start + $share * $column) / 0.48) * 0.48 + 0.24}]
             place_pin -pin_name "$port\[$index\]" -layer $pin_layer -location [list $x $top] -force_to_die_boundary
+            lappend keepouts -exclude $pin_side:[expr {$x - $scan_pin_keepout}]-[expr {$x + $scan_pin_keepout}]
         }
     }
     set signals [lmap name $signals { expr {[string match scan_in* $name] || [string match scan_out* $name] ? [continue] : $name} }]
     set_io_pin_constraint -pin_names $signals -region $pin_side:*
-    place_pins -hor_layers Metal3 -ver_layers $pin_layer -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+    # Keep the other pins off the scan pins, since the top reaches three pins on neighbouring tracks only with shorts
+    place_pins -hor_layers Metal3 -ver_layers $pin_layer -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks {*}$keepouts
 } else {
     # Read the north pin order
     set file [open $north_order]
