@@ -208,7 +208,22 @@ module hduc_model_check;
     $display("handover add of type 2: start %0d, boundary %0d, symbol now %0d", start, boundary, model.symbol);
   endtask
 
+  // Ring framing after a ring reset
+
+  task automatic check_framing();
+    hduc_ring_model ring;
+    bit valid[12] = '{1, 1, 1, 1, 0, 1, 1, 1, 1, 1, 0, 1};
+    int want[12] = '{WORD_UNFRAMED, WORD_UNFRAMED, WORD_UNFRAMED, WORD_UNFRAMED, WORD_IDLE, 0, 1, 2, 0, 1,
+                     WORD_IDLE, 0};
+    ring = new();
+    foreach (valid[k]) expect_equal($sformatf("word %0d after the ring reset", k), ring.frame(valid[k]), want[k]);
+    ring.ring_reset();
+    expect_equal("first word after a second ring reset", ring.frame(1), WORD_UNFRAMED);
+    $display("ring framing after a ring reset checked");
+  endtask
+
   initial begin
+    check_framing();
     check_rounding();
     for (int t = 0; t < 3; t++) begin
       check_cascade(t, 12345, 0);
