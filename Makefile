@@ -74,6 +74,14 @@ $(eval $(call layout_stage,9_route_global,$(BUILD)/%/8_cts.odb,route_global,))
 $(eval $(call layout_stage,10_route_detail,$(BUILD)/%/9_route_global.odb,route_detail,))
 $(eval $(call layout_stage,11_finish,$(BUILD)/%/10_route_detail.odb,finish,))
 
+# Last repair of each level, on its routed and extracted layout, by the same script as the kit update's ECO
+$(BUILD)/%/12_repair.stamp: $(BUILD)/%/11_finish.odb flow/eco.tcl $(FLOW_COMMON) flow/%.tcl constraints/%.sdc tools/tools.mk FORCE
+	$(stamp)
+$(BUILD)/%/12_repair.odb: $(BUILD)/%/12_repair.stamp
+	FLOW_ECO_STAGE=12_repair FLOW_ECO_START=$(BUILD)/$*/11_finish.odb $(call LAYOUT,$*,$(@D),flow/eco.tcl) > $(@D)/12_repair.log 2>&1 \
+	    || { tail -30 $(@D)/12_repair.log; exit 1; }
+	grep "^FIGURE" $(@D)/12_repair.log
+
 # GDS of a level: the routed layout with the drawn cells, SRAMs and blocks merged in
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2).$(1)) $(SRAM_DIR)/$(1)/$(2).$(1))
@@ -82,7 +90,7 @@ LEFS_$(PART) := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_s
 LEFS_$(TOP) := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(MACROS_$(TOP)),$(call macro_view,lef,$(macro))) $(BUILD)/$(PART)/abstract/$(PART).lef
 BLOCK_GDS_$(TOP) := $(BUILD)/$(PART)/final.gds
-$(BUILD)/%/final.gds: $(BUILD)/%/11_finish.odb flow/gds.py $$(BLOCK_GDS_$$*)
+$(BUILD)/%/final.gds: $(BUILD)/%/12_repair.odb flow/gds.py $$(BLOCK_GDS_$$*)
 	klayout -zz -r flow/gds.py -rd top=$* -rd layout_def=$(BUILD)/$*/final.def -rd lefs="$(LEFS_$*)" \
 	    -rd libraries="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS_$*),$(call macro_view,gds,$(macro)))" \
 	    -rd blocks="$(BLOCK_GDS_$*)" -rd layer_map=$(LAYER_MAP) -rd out=$@ > $(BUILD)/$*/gds.log 2>&1 \
@@ -97,9 +105,9 @@ ECO_ABSTRACT := $(ECO)/$(PART)/abstract/$(PART).lef \
     $(foreach corner,slow typ fast,$(ECO)/$(PART)/abstract/$(PART)_$(corner).lib)
 ECO_INPUTS_$(PART) :=
 ECO_INPUTS_$(TOP) := $(ECO_ABSTRACT)
-ECO_LAYOUT = FLOW_KIT_UPDATE=$(abspath $(KIT_UPDATE)) FLOW_ECO_START=$(BUILD)/$(1)/11_finish.odb \
+ECO_LAYOUT = FLOW_KIT_UPDATE=$(abspath $(KIT_UPDATE)) FLOW_ECO_START=$(BUILD)/$(1)/12_repair.odb FLOW_ECO_STAGE=12_eco \
     $(subst BLOCK_DIR=$(BLOCK_DIR),BLOCK_DIR=$(ECO_BLOCK_DIR),$(call LAYOUT,$(1),$(ECO)/$(1),$(2),$(3)))
-$(ECO)/%/12_eco.stamp: $(BUILD)/%/11_finish.odb flow/eco.tcl $(FLOW_COMMON) flow/%.tcl constraints/%.sdc tools/tools.mk \
+$(ECO)/%/12_eco.stamp: $(BUILD)/%/12_repair.odb flow/eco.tcl $(FLOW_COMMON) flow/%.tcl constraints/%.sdc tools/tools.mk \
     $(KIT_UPDATE_VIEWS) $$(ECO_INPUTS_$$*) FORCE
 	$(stamp)
 $(ECO)/%/12_eco.odb: $(ECO)/%/12_eco.stamp
@@ -128,7 +136,7 @@ $(BUILD)/%/7_place_detail.shift: $(BUILD)/%/7_place_detail.odb flow/report_shift
 	grep "^FIGURE" $(@D)/report_shift.log
 
 # Partition abstract, each corner's timing view in a session of its own
-$(BUILD)/$(PART)/abstract/$(PART)_%.lib: $(BUILD)/$(PART)/11_finish.odb flow/abstract.tcl
+$(BUILD)/$(PART)/abstract/$(PART)_%.lib: $(BUILD)/$(PART)/12_repair.odb flow/abstract.tcl
 	@mkdir -p $(@D)
 	$(call LAYOUT,$(PART),$(BUILD)/$(PART),flow/abstract.tcl,$*) > $(BUILD)/$(PART)/abstract_$*.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(PART)/abstract_$*.log; exit 1; }
@@ -188,7 +196,7 @@ check-floorplan-fails:
 
 # Pictures of the placed levels
 pictures: runs/$(PART).png runs/$(TOP).png
-runs/%.png: $(BUILD)/%/11_finish.odb flow/picture.tcl
+runs/%.png: $(BUILD)/%/12_repair.odb flow/picture.tcl
 	$(call PICTURE,$*,$(BUILD)/$*,$@) > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
 	convert $@ -colors 32 PNG8:$@
 	test $$(stat -c %s $@) -lt 300000

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 # Time the views without the drivers and loads of the partition's own constraints
 set ::env(HDUC_ABSTRACT_VIEW) 1
 set ::clock_tree_built 1
-open_stage [expr {[info exists ::env(FLOW_ABSTRACT_STAGE)] ? $::env(FLOW_ABSTRACT_STAGE) : "11_finish"}]
+open_stage [expr {[info exists ::env(FLOW_ABSTRACT_STAGE)] ? $::env(FLOW_ABSTRACT_STAGE) : "12_repair"}]
 extract_as_signoff [list $corner]
 
 # Write this corner's timing view

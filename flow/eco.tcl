@@ -1,6 +1,7 @@
 # Timing ECO on a routed layout
 
 source [file join [file dirname [info script]] common.tcl]
+set stage [flow_setting FLOW_ECO_STAGE]
 set ::clock_tree_built 1
 read_views {slow fast}
 read_db [flow_setting FLOW_ECO_START]
@@ -30,15 +31,15 @@ foreach inst [$block getInsts] {
     $inst swapMaster [[ord::get_db] findMaster [dict get $eco_replacements $cell]]
     incr replaced
 }
-record eco replaced_cells $replaced
+record $stage replaced_cells $replaced
 
 # Time the routed layout as sign-off does
 extract_as_signoff {slow fast}
-record eco start_setup_wns_ns [format %.3f [worst_slack -max]]
-record eco start_hold_wns_ns [format %.3f [worst_slack -min]]
-report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end > $build/12_eco.ends_before
-report_checks -path_delay min -sort_by_slack -group_path_count 20 -format end > $build/12_eco.hold_before
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/12_eco.electrical_before
+record $stage start_setup_wns_ns [format %.3f [worst_slack -max]]
+record $stage start_hold_wns_ns [format %.3f [worst_slack -min]]
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end > $build/$stage.ends_before
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -format end > $build/$stage.hold_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/$stage.electrical_before
 
 # Repair on the extracted wires
 # Only new and resized cells may move: every cell that stands is locked through legalization.
@@ -62,8 +63,8 @@ dict for {inst locked} $moved_status {
 }
 
 # List the changed cells
-set changes [open $build/12_eco.changes w]
-puts $changes "# Cells changed by the timing ECO, written by flow/eco.tcl"
+set changes [open $build/$stage.changes w]
+puts $changes "# Cells changed by the ECO stage $stage, written by flow/eco.tcl"
 puts $changes "# change\tcell\tmaster\tx_um\ty_um"
 set counts [dict create added 0 resized 0 moved 0 removed 0]
 set after [dict create]
@@ -95,7 +96,7 @@ dict for {name entry} $before {
 }
 close $changes
 dict for {kind count} $counts {
-    record eco cells_$kind $count
+    record $stage cells_$kind $count
 }
 
 # Reroute the nets whose pins changed
@@ -117,14 +118,14 @@ foreach net $touched {
         odb::dbWire_destroy $wire
     }
 }
-record eco nets_rerouted [llength $touched]
-global_route -end_incremental -congestion_report_file $build/12_eco.congestion
+record $stage nets_rerouted [llength $touched]
+global_route -end_incremental -congestion_report_file $build/$stage.congestion
 if {[llength $touched]} {
-    detailed_route -output_drc $build/12_eco.drc -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer -verbose 1
+    detailed_route -output_drc $build/$stage.drc -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer -verbose 1
 }
 set markers 0
-if {[file exists $build/12_eco.drc]} {
-    set file [open $build/12_eco.drc]
+if {[file exists $build/$stage.drc]} {
+    set file [open $build/$stage.drc]
     foreach line [split [read $file] \n] {
         if {[string match "violation type:*" [string trim $line]]} {
             incr markers
@@ -132,21 +133,21 @@ if {[file exists $build/12_eco.drc]} {
     }
     close $file
 }
-record eco router_markers $markers
+record $stage router_markers $markers
 
 # Fill and save before extraction
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-save_stage 12_eco
+save_stage $stage
 write_def $build/final.def
 write_verilog $build/final.v
 
 # Time the result as sign-off does
 extract_as_signoff {slow fast}
-report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end > $build/12_eco.ends
-report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {capacitance slew fanout} > $build/12_eco.paths
-report_checks -path_delay min -sort_by_slack -group_path_count 5 > $build/12_eco.hold
-record eco setup_wns_ns [format %.3f [worst_slack -max]]
-record eco setup_tns_ns [format %.3f [total_negative_slack -max]]
-record eco hold_wns_ns [format %.3f [worst_slack -min]]
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end > $build/$stage.ends
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {capacitance slew fanout} > $build/$stage.paths
+report_checks -path_delay min -sort_by_slack -group_path_count 5 > $build/$stage.hold
+record $stage setup_wns_ns [format %.3f [worst_slack -max]]
+record $stage setup_tns_ns [format %.3f [total_negative_slack -max]]
+record $stage hold_wns_ns [format %.3f [worst_slack -min]]
