@@ -140,7 +140,7 @@ $(HANDOFF_DIR)/$(1)/SHA256SUMS: $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(
 endef
 $(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_set,$(set))))
 
-.PHONY: handoff handoff-eco handoff-sdc-fails
+.PHONY: handoff handoff-eco handoff-sdc-fails power-sources power-sources-check power-sources-check-fails
 
 # Views of the signed-off layouts, and of the kit-update ECO
 handoff: $(HANDOFF_DIR)/signoff/SHA256SUMS
@@ -159,6 +159,24 @@ handoff-sdc-fails: $(HANDOFF_DIR)/signoff/hduc_antenna/hduc_antenna_func.sdc
 	@grep -q "^FAIL: hduc_antenna_func.sdc line [0-9]* runs set" $(HANDOFF_FAILS)/sdc.log
 	@grep -q "^FAIL: hduc_antenna func setup/slow_1p08V_125C" $(HANDOFF_FAILS)/sdc.log
 	@echo "handoff-sdc-fails: the check failed on the changed SDC, as it must"
+
+# Feed points of the top's supply, generated from its routed straps
+POWER_SOURCES_DEF := build/hduc_top/final.def
+POWER_SOURCES_FILES = signoff/hduc_top.toml $(wildcard signoff/hduc_top_eco.toml)
+power-sources: $(abspath $(POWER_SOURCES_DEF))
+	python3 scripts/gen_power_sources.py --def $(POWER_SOURCES_DEF) $(POWER_SOURCES_FILES)
+power-sources-check: $(abspath $(POWER_SOURCES_DEF))
+	python3 scripts/gen_power_sources.py --check --def $(POWER_SOURCES_DEF) $(POWER_SOURCES_FILES)
+
+# Show that the feed point check fails on a moved feed point
+power-sources-check-fails: $(abspath $(POWER_SOURCES_DEF))
+	@mkdir -p $(HANDOFF_FAILS)
+	@if python3 scripts/gen_power_sources.py --check --def $(POWER_SOURCES_DEF) tests/cases/power_sources_moved/hduc_top.toml \
+	    > $(HANDOFF_FAILS)/power_sources.log 2>&1; then \
+	    echo "power-sources-check-fails: the check passed a moved feed point"; exit 1; fi
+	@grep -A2 "^FAIL" $(HANDOFF_FAILS)/power_sources.log
+	@grep -q "^FAIL: tests/cases/power_sources_moved/hduc_top.toml differs" $(HANDOFF_FAILS)/power_sources.log
+	@echo "power-sources-check-fails: the check failed on the moved feed point, as it must"
 
 # Keep the Makefile's own first target as the default goal
 .DEFAULT_GOAL := $(HANDOFF_DEFAULT_GOAL)
