@@ -9,6 +9,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/checks.mk
 include kit_update.mk
+include handoff.mk
 
 BUILD := build
 PART := hduc_antenna

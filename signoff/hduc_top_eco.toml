@@ -93,6 +93,10 @@ reason = "a FIFO entry is read only once the synchronized Gray write pointer sho
 # TopMetal2 belongs to the chip, whose straps run east and west with one VDD and one VSS strap every 151.2 um (two TopMetal1 pitches), VDD from y = 75.6 um and VSS from y = 151.2 um. Each feeds the top's TopMetal1 straps of its net where they cross, so every crossing is a source.
 [power]
 macro_mw.hduc_antenna = 30.6       # the partition's own sign-off power at its workload, since its timing views carry none
+# Feed points: begin of the block that scripts/gen_power_sources.py writes
+# Generated from the TopMetal1 straps of build/hduc_top/final.def and an assumed chip TopMetal2 grid: straps east to
+# west, one VDD and one VSS every 151.2 um, VDD from y = 75.6 um and VSS from y = 151.2 um. Each crossing
+# with a TopMetal1 strap of the same net is a source. Run make power-sources after a grid change.
 sources.VDD = [
     ["TopMetal1", 28.48, 75.6], ["TopMetal1", 104.08, 75.6], ["TopMetal1", 179.68, 75.6], ["TopMetal1", 255.28, 75.6], ["TopMetal1", 330.88, 75.6], ["TopMetal1", 406.48, 75.6], ["TopMetal1", 482.08, 75.6], ["TopMetal1", 557.68, 75.6], ["TopMetal1", 633.28, 75.6], ["TopMetal1", 708.88, 75.6], ["TopMetal1", 784.48, 75.6], ["TopMetal1", 860.08, 75.6], ["TopMetal1", 935.68, 75.6], ["TopMetal1", 981.86, 75.6], ["TopMetal1", 1011.28, 75.6], ["TopMetal1", 1086.88, 75.6], ["TopMetal1", 1162.48, 75.6], ["TopMetal1", 1238.08, 75.6], ["TopMetal1", 1313.68, 75.6], ["TopMetal1", 1389.28, 75.6], ["TopMetal1", 1464.88, 75.6], ["TopMetal1", 1540.48, 75.6], ["TopMetal1", 1616.08, 75.6], ["TopMetal1", 1691.68, 75.6], ["TopMetal1", 1767.28, 75.6], ["TopMetal1", 1842.88, 75.6], ["TopMetal1", 1918.48, 75.6], ["TopMetal1", 1964.54, 75.6], ["TopMetal1", 1994.08, 75.6], ["TopMetal1", 2069.68, 75.6], ["TopMetal1", 2145.28, 75.6], ["TopMetal1", 2220.88, 75.6], ["TopMetal1", 2296.48, 75.6], ["TopMetal1", 2372.08, 75.6], ["TopMetal1", 2447.68, 75.6], ["TopMetal1", 2523.28, 75.6], ["TopMetal1", 2598.88, 75.6], ["TopMetal1", 2674.48, 75.6], ["TopMetal1", 2750.08, 75.6], ["TopMetal1", 2825.68, 75.6], ["TopMetal1", 2901.28, 75.6], ["TopMetal1", 2947.22, 75.6], ["TopMetal1", 2976.88, 75.6], ["TopMetal1", 3052.48, 75.6], ["TopMetal1", 3128.08, 75.6], ["TopMetal1", 3203.68, 75.6], ["TopMetal1", 3279.28, 75.6], ["TopMetal1", 3354.88, 75.6], ["TopMetal1", 3430.48, 75.6], ["TopMetal1", 3506.08, 75.6], ["TopMetal1", 3581.68, 75.6], ["TopMetal1", 3657.28, 75.6], ["TopMetal1", 3732.88, 75.6], ["TopMetal1", 3808.48, 75.6], ["TopMetal1", 3884.08, 75.6],
     ["TopMetal1", 28.48, 226.8], ["TopMetal1", 104.08, 226.8], ["TopMetal1", 179.68, 226.8], ["TopMetal1", 255.28, 226.8], ["TopMetal1", 330.88, 226.8], ["TopMetal1", 406.48, 226.8], ["TopMetal1", 482.08, 226.8], ["TopMetal1", 557.68, 226.8], ["TopMetal1", 633.28, 226.8], ["TopMetal1", 708.88, 226.8], ["TopMetal1", 784.48, 226.8], ["TopMetal1", 860.08, 226.8], ["TopMetal1", 935.68, 226.8], ["TopMetal1", 981.86, 226.8], ["TopMetal1", 1011.28, 226.8], ["TopMetal1", 1086.88, 226.8], ["TopMetal1", 1162.48, 226.8], ["TopMetal1", 1238.08, 226.8], ["TopMetal1", 1313.68, 226.8], ["TopMetal1", 1389.28, 226.8], ["TopMetal1", 1464.88, 226.8], ["TopMetal1", 1540.48, 226.8], ["TopMetal1", 1616.08, 226.8], ["TopMetal1", 1691.68, 226.8], ["TopMetal1", 1767.28, 226.8], ["TopMetal1", 1842.88, 226.8], ["TopMetal1", 1918.48, 226.8], ["TopMetal1", 1964.54, 226.8], ["TopMetal1", 1994.08, 226.8], ["TopMetal1", 2069.68, 226.8], ["TopMetal1", 2145.28, 226.8], ["TopMetal1", 2220.88, 226.8], ["TopMetal1", 2296.48, 226.8], ["TopMetal1", 2372.08, 226.8], ["TopMetal1", 2447.68, 226.8], ["TopMetal1", 2523.28, 226.8], ["TopMetal1", 2598.88, 226.8], ["TopMetal1", 2674.48, 226.8], ["TopMetal1", 2750.08, 226.8], ["TopMetal1", 2825.68, 226.8], ["TopMetal1", 2901.28, 226.8], ["TopMetal1", 2947.22, 226.8], ["TopMetal1", 2976.88, 226.8], ["TopMetal1", 3052.48, 226.8], ["TopMetal1", 3128.08, 226.8], ["TopMetal1", 3203.68, 226.8], ["TopMetal1", 3279.28, 226.8], ["TopMetal1", 3354.88, 226.8], ["TopMetal1", 3430.48, 226.8], ["TopMetal1", 3506.08, 226.8], ["TopMetal1", 3581.68, 226.8], ["TopMetal1", 3657.28, 226.8], ["TopMetal1", 3732.88, 226.8], ["TopMetal1", 3808.48, 226.8], ["TopMetal1", 3884.08, 226.8],
@@ -106,17 +110,18 @@ sources.VDD = [
     ["TopMetal1", 28.48, 1436.4], ["TopMetal1", 104.08, 1436.4], ["TopMetal1", 179.68, 1436.4], ["TopMetal1", 255.28, 1436.4], ["TopMetal1", 330.88, 1436.4], ["TopMetal1", 406.48, 1436.4], ["TopMetal1", 482.08, 1436.4], ["TopMetal1", 557.68, 1436.4], ["TopMetal1", 633.28, 1436.4], ["TopMetal1", 708.88, 1436.4], ["TopMetal1", 784.48, 1436.4], ["TopMetal1", 860.08, 1436.4], ["TopMetal1", 935.68, 1436.4], ["TopMetal1", 1011.28, 1436.4], ["TopMetal1", 1086.88, 1436.4], ["TopMetal1", 1162.48, 1436.4], ["TopMetal1", 1238.08, 1436.4], ["TopMetal1", 1313.68, 1436.4], ["TopMetal1", 1389.28, 1436.4], ["TopMetal1", 1464.88, 1436.4], ["TopMetal1", 1540.48, 1436.4], ["TopMetal1", 1616.08, 1436.4], ["TopMetal1", 1691.68, 1436.4], ["TopMetal1", 1767.28, 1436.4], ["TopMetal1", 1842.88, 1436.4], ["TopMetal1", 1918.48, 1436.4], ["TopMetal1", 1994.08, 1436.4], ["TopMetal1", 2069.68, 1436.4], ["TopMetal1", 2145.28, 1436.4], ["TopMetal1", 2220.88, 1436.4], ["TopMetal1", 2296.48, 1436.4], ["TopMetal1", 2372.08, 1436.4], ["TopMetal1", 2447.68, 1436.4], ["TopMetal1", 2523.28, 1436.4], ["TopMetal1", 2598.88, 1436.4], ["TopMetal1", 2674.48, 1436.4], ["TopMetal1", 2750.08, 1436.4], ["TopMetal1", 2825.68, 1436.4], ["TopMetal1", 2901.28, 1436.4], ["TopMetal1", 2976.88, 1436.4], ["TopMetal1", 3052.48, 1436.4], ["TopMetal1", 3128.08, 1436.4], ["TopMetal1", 3203.68, 1436.4], ["TopMetal1", 3279.28, 1436.4], ["TopMetal1", 3354.88, 1436.4], ["TopMetal1", 3430.48, 1436.4], ["TopMetal1", 3506.08, 1436.4], ["TopMetal1", 3581.68, 1436.4], ["TopMetal1", 3657.28, 1436.4], ["TopMetal1", 3732.88, 1436.4], ["TopMetal1", 3808.48, 1436.4], ["TopMetal1", 3884.08, 1436.4],
 ]
 sources.VSS = [
-    ["TopMetal1", 66.28, 151.2], ["TopMetal1", 141.88, 151.2], ["TopMetal1", 217.48, 151.2], ["TopMetal1", 293.08, 151.2], ["TopMetal1", 368.68, 151.2], ["TopMetal1", 444.28, 151.2], ["TopMetal1", 519.88, 151.2], ["TopMetal1", 595.48, 151.2], ["TopMetal1", 671.08, 151.2], ["TopMetal1", 746.68, 151.2], ["TopMetal1", 822.28, 151.2], ["TopMetal1", 897.88, 151.2], ["TopMetal1", 973.48, 151.2], ["TopMetal1", 986.42, 151.2], ["TopMetal1", 1049.08, 151.2], ["TopMetal1", 1124.68, 151.2], ["TopMetal1", 1200.28, 151.2], ["TopMetal1", 1275.88, 151.2], ["TopMetal1", 1351.48, 151.2], ["TopMetal1", 1427.08, 151.2], ["TopMetal1", 1502.68, 151.2], ["TopMetal1", 1578.28, 151.2], ["TopMetal1", 1653.88, 151.2], ["TopMetal1", 1729.48, 151.2], ["TopMetal1", 1805.08, 151.2], ["TopMetal1", 1880.68, 151.2], ["TopMetal1", 1956.28, 151.2], ["TopMetal1", 1969.10, 151.2], ["TopMetal1", 2031.88, 151.2], ["TopMetal1", 2107.48, 151.2], ["TopMetal1", 2183.08, 151.2], ["TopMetal1", 2258.68, 151.2], ["TopMetal1", 2334.28, 151.2], ["TopMetal1", 2409.88, 151.2], ["TopMetal1", 2485.48, 151.2], ["TopMetal1", 2561.08, 151.2], ["TopMetal1", 2636.68, 151.2], ["TopMetal1", 2712.28, 151.2], ["TopMetal1", 2787.88, 151.2], ["TopMetal1", 2863.48, 151.2], ["TopMetal1", 2939.08, 151.2], ["TopMetal1", 2951.78, 151.2], ["TopMetal1", 3014.68, 151.2], ["TopMetal1", 3090.28, 151.2], ["TopMetal1", 3165.88, 151.2], ["TopMetal1", 3241.48, 151.2], ["TopMetal1", 3317.08, 151.2], ["TopMetal1", 3392.68, 151.2], ["TopMetal1", 3468.28, 151.2], ["TopMetal1", 3543.88, 151.2], ["TopMetal1", 3619.48, 151.2], ["TopMetal1", 3695.08, 151.2], ["TopMetal1", 3770.68, 151.2], ["TopMetal1", 3846.28, 151.2],
-    ["TopMetal1", 66.28, 302.4], ["TopMetal1", 141.88, 302.4], ["TopMetal1", 217.48, 302.4], ["TopMetal1", 293.08, 302.4], ["TopMetal1", 368.68, 302.4], ["TopMetal1", 444.28, 302.4], ["TopMetal1", 519.88, 302.4], ["TopMetal1", 595.48, 302.4], ["TopMetal1", 671.08, 302.4], ["TopMetal1", 746.68, 302.4], ["TopMetal1", 822.28, 302.4], ["TopMetal1", 897.88, 302.4], ["TopMetal1", 973.48, 302.4], ["TopMetal1", 986.42, 302.4], ["TopMetal1", 1049.08, 302.4], ["TopMetal1", 1124.68, 302.4], ["TopMetal1", 1200.28, 302.4], ["TopMetal1", 1275.88, 302.4], ["TopMetal1", 1351.48, 302.4], ["TopMetal1", 1427.08, 302.4], ["TopMetal1", 1502.68, 302.4], ["TopMetal1", 1578.28, 302.4], ["TopMetal1", 1653.88, 302.4], ["TopMetal1", 1729.48, 302.4], ["TopMetal1", 1805.08, 302.4], ["TopMetal1", 1880.68, 302.4], ["TopMetal1", 1956.28, 302.4], ["TopMetal1", 1969.10, 302.4], ["TopMetal1", 2031.88, 302.4], ["TopMetal1", 2107.48, 302.4], ["TopMetal1", 2183.08, 302.4], ["TopMetal1", 2258.68, 302.4], ["TopMetal1", 2334.28, 302.4], ["TopMetal1", 2409.88, 302.4], ["TopMetal1", 2485.48, 302.4], ["TopMetal1", 2561.08, 302.4], ["TopMetal1", 2636.68, 302.4], ["TopMetal1", 2712.28, 302.4], ["TopMetal1", 2787.88, 302.4], ["TopMetal1", 2863.48, 302.4], ["TopMetal1", 2939.08, 302.4], ["TopMetal1", 2951.78, 302.4], ["TopMetal1", 3014.68, 302.4], ["TopMetal1", 3090.28, 302.4], ["TopMetal1", 3165.88, 302.4], ["TopMetal1", 3241.48, 302.4], ["TopMetal1", 3317.08, 302.4], ["TopMetal1", 3392.68, 302.4], ["TopMetal1", 3468.28, 302.4], ["TopMetal1", 3543.88, 302.4], ["TopMetal1", 3619.48, 302.4], ["TopMetal1", 3695.08, 302.4], ["TopMetal1", 3770.68, 302.4], ["TopMetal1", 3846.28, 302.4],
-    ["TopMetal1", 66.28, 453.6], ["TopMetal1", 141.88, 453.6], ["TopMetal1", 217.48, 453.6], ["TopMetal1", 293.08, 453.6], ["TopMetal1", 368.68, 453.6], ["TopMetal1", 444.28, 453.6], ["TopMetal1", 519.88, 453.6], ["TopMetal1", 595.48, 453.6], ["TopMetal1", 671.08, 453.6], ["TopMetal1", 746.68, 453.6], ["TopMetal1", 822.28, 453.6], ["TopMetal1", 897.88, 453.6], ["TopMetal1", 973.48, 453.6], ["TopMetal1", 986.42, 453.6], ["TopMetal1", 1049.08, 453.6], ["TopMetal1", 1124.68, 453.6], ["TopMetal1", 1200.28, 453.6], ["TopMetal1", 1275.88, 453.6], ["TopMetal1", 1351.48, 453.6], ["TopMetal1", 1427.08, 453.6], ["TopMetal1", 1502.68, 453.6], ["TopMetal1", 1578.28, 453.6], ["TopMetal1", 1653.88, 453.6], ["TopMetal1", 1729.48, 453.6], ["TopMetal1", 1805.08, 453.6], ["TopMetal1", 1880.68, 453.6], ["TopMetal1", 1956.28, 453.6], ["TopMetal1", 1969.10, 453.6], ["TopMetal1", 2031.88, 453.6], ["TopMetal1", 2107.48, 453.6], ["TopMetal1", 2183.08, 453.6], ["TopMetal1", 2258.68, 453.6], ["TopMetal1", 2334.28, 453.6], ["TopMetal1", 2409.88, 453.6], ["TopMetal1", 2485.48, 453.6], ["TopMetal1", 2561.08, 453.6], ["TopMetal1", 2636.68, 453.6], ["TopMetal1", 2712.28, 453.6], ["TopMetal1", 2787.88, 453.6], ["TopMetal1", 2863.48, 453.6], ["TopMetal1", 2939.08, 453.6], ["TopMetal1", 2951.78, 453.6], ["TopMetal1", 3014.68, 453.6], ["TopMetal1", 3090.28, 453.6], ["TopMetal1", 3165.88, 453.6], ["TopMetal1", 3241.48, 453.6], ["TopMetal1", 3317.08, 453.6], ["TopMetal1", 3392.68, 453.6], ["TopMetal1", 3468.28, 453.6], ["TopMetal1", 3543.88, 453.6], ["TopMetal1", 3619.48, 453.6], ["TopMetal1", 3695.08, 453.6], ["TopMetal1", 3770.68, 453.6], ["TopMetal1", 3846.28, 453.6],
-    ["TopMetal1", 66.28, 604.8], ["TopMetal1", 141.88, 604.8], ["TopMetal1", 217.48, 604.8], ["TopMetal1", 293.08, 604.8], ["TopMetal1", 368.68, 604.8], ["TopMetal1", 444.28, 604.8], ["TopMetal1", 519.88, 604.8], ["TopMetal1", 595.48, 604.8], ["TopMetal1", 671.08, 604.8], ["TopMetal1", 746.68, 604.8], ["TopMetal1", 822.28, 604.8], ["TopMetal1", 897.88, 604.8], ["TopMetal1", 973.48, 604.8], ["TopMetal1", 986.42, 604.8], ["TopMetal1", 1049.08, 604.8], ["TopMetal1", 1124.68, 604.8], ["TopMetal1", 1200.28, 604.8], ["TopMetal1", 1275.88, 604.8], ["TopMetal1", 1351.48, 604.8], ["TopMetal1", 1427.08, 604.8], ["TopMetal1", 1502.68, 604.8], ["TopMetal1", 1578.28, 604.8], ["TopMetal1", 1653.88, 604.8], ["TopMetal1", 1729.48, 604.8], ["TopMetal1", 1805.08, 604.8], ["TopMetal1", 1880.68, 604.8], ["TopMetal1", 1956.28, 604.8], ["TopMetal1", 1969.10, 604.8], ["TopMetal1", 2031.88, 604.8], ["TopMetal1", 2107.48, 604.8], ["TopMetal1", 2183.08, 604.8], ["TopMetal1", 2258.68, 604.8], ["TopMetal1", 2334.28, 604.8], ["TopMetal1", 2409.88, 604.8], ["TopMetal1", 2485.48, 604.8], ["TopMetal1", 2561.08, 604.8], ["TopMetal1", 2636.68, 604.8], ["TopMetal1", 2712.28, 604.8], ["TopMetal1", 2787.88, 604.8], ["TopMetal1", 2863.48, 604.8], ["TopMetal1", 2939.08, 604.8], ["TopMetal1", 2951.78, 604.8], ["TopMetal1", 3014.68, 604.8], ["TopMetal1", 3090.28, 604.8], ["TopMetal1", 3165.88, 604.8], ["TopMetal1", 3241.48, 604.8], ["TopMetal1", 3317.08, 604.8], ["TopMetal1", 3392.68, 604.8], ["TopMetal1", 3468.28, 604.8], ["TopMetal1", 3543.88, 604.8], ["TopMetal1", 3619.48, 604.8], ["TopMetal1", 3695.08, 604.8], ["TopMetal1", 3770.68, 604.8], ["TopMetal1", 3846.28, 604.8],
-    ["TopMetal1", 66.28, 756.0], ["TopMetal1", 141.88, 756.0], ["TopMetal1", 217.48, 756.0], ["TopMetal1", 293.08, 756.0], ["TopMetal1", 368.68, 756.0], ["TopMetal1", 444.28, 756.0], ["TopMetal1", 519.88, 756.0], ["TopMetal1", 595.48, 756.0], ["TopMetal1", 671.08, 756.0], ["TopMetal1", 746.68, 756.0], ["TopMetal1", 822.28, 756.0], ["TopMetal1", 897.88, 756.0], ["TopMetal1", 973.48, 756.0], ["TopMetal1", 986.42, 756.0], ["TopMetal1", 1049.08, 756.0], ["TopMetal1", 1124.68, 756.0], ["TopMetal1", 1200.28, 756.0], ["TopMetal1", 1275.88, 756.0], ["TopMetal1", 1351.48, 756.0], ["TopMetal1", 1427.08, 756.0], ["TopMetal1", 1502.68, 756.0], ["TopMetal1", 1578.28, 756.0], ["TopMetal1", 1653.88, 756.0], ["TopMetal1", 1729.48, 756.0], ["TopMetal1", 1805.08, 756.0], ["TopMetal1", 1880.68, 756.0], ["TopMetal1", 1956.28, 756.0], ["TopMetal1", 1969.10, 756.0], ["TopMetal1", 2031.88, 756.0], ["TopMetal1", 2107.48, 756.0], ["TopMetal1", 2183.08, 756.0], ["TopMetal1", 2258.68, 756.0], ["TopMetal1", 2334.28, 756.0], ["TopMetal1", 2409.88, 756.0], ["TopMetal1", 2485.48, 756.0], ["TopMetal1", 2561.08, 756.0], ["TopMetal1", 2636.68, 756.0], ["TopMetal1", 2712.28, 756.0], ["TopMetal1", 2787.88, 756.0], ["TopMetal1", 2863.48, 756.0], ["TopMetal1", 2939.08, 756.0], ["TopMetal1", 2951.78, 756.0], ["TopMetal1", 3014.68, 756.0], ["TopMetal1", 3090.28, 756.0], ["TopMetal1", 3165.88, 756.0], ["TopMetal1", 3241.48, 756.0], ["TopMetal1", 3317.08, 756.0], ["TopMetal1", 3392.68, 756.0], ["TopMetal1", 3468.28, 756.0], ["TopMetal1", 3543.88, 756.0], ["TopMetal1", 3619.48, 756.0], ["TopMetal1", 3695.08, 756.0], ["TopMetal1", 3770.68, 756.0], ["TopMetal1", 3846.28, 756.0],
-    ["TopMetal1", 66.28, 907.2], ["TopMetal1", 141.88, 907.2], ["TopMetal1", 217.48, 907.2], ["TopMetal1", 293.08, 907.2], ["TopMetal1", 368.68, 907.2], ["TopMetal1", 444.28, 907.2], ["TopMetal1", 519.88, 907.2], ["TopMetal1", 595.48, 907.2], ["TopMetal1", 671.08, 907.2], ["TopMetal1", 746.68, 907.2], ["TopMetal1", 822.28, 907.2], ["TopMetal1", 897.88, 907.2], ["TopMetal1", 973.48, 907.2], ["TopMetal1", 986.42, 907.2], ["TopMetal1", 1049.08, 907.2], ["TopMetal1", 1124.68, 907.2], ["TopMetal1", 1200.28, 907.2], ["TopMetal1", 1275.88, 907.2], ["TopMetal1", 1351.48, 907.2], ["TopMetal1", 1427.08, 907.2], ["TopMetal1", 1502.68, 907.2], ["TopMetal1", 1578.28, 907.2], ["TopMetal1", 1653.88, 907.2], ["TopMetal1", 1729.48, 907.2], ["TopMetal1", 1805.08, 907.2], ["TopMetal1", 1880.68, 907.2], ["TopMetal1", 1956.28, 907.2], ["TopMetal1", 1969.10, 907.2], ["TopMetal1", 2031.88, 907.2], ["TopMetal1", 2107.48, 907.2], ["TopMetal1", 2183.08, 907.2], ["TopMetal1", 2258.68, 907.2], ["TopMetal1", 2334.28, 907.2], ["TopMetal1", 2409.88, 907.2], ["TopMetal1", 2485.48, 907.2], ["TopMetal1", 2561.08, 907.2], ["TopMetal1", 2636.68, 907.2], ["TopMetal1", 2712.28, 907.2], ["TopMetal1", 2787.88, 907.2], ["TopMetal1", 2863.48, 907.2], ["TopMetal1", 2939.08, 907.2], ["TopMetal1", 2951.78, 907.2], ["TopMetal1", 3014.68, 907.2], ["TopMetal1", 3090.28, 907.2], ["TopMetal1", 3165.88, 907.2], ["TopMetal1", 3241.48, 907.2], ["TopMetal1", 3317.08, 907.2], ["TopMetal1", 3392.68, 907.2], ["TopMetal1", 3468.28, 907.2], ["TopMetal1", 3543.88, 907.2], ["TopMetal1", 3619.48, 907.2], ["TopMetal1", 3695.08, 907.2], ["TopMetal1", 3770.68, 907.2], ["TopMetal1", 3846.28, 907.2],
-    ["TopMetal1", 66.28, 1058.4], ["TopMetal1", 141.88, 1058.4], ["TopMetal1", 217.48, 1058.4], ["TopMetal1", 293.08, 1058.4], ["TopMetal1", 368.68, 1058.4], ["TopMetal1", 444.28, 1058.4], ["TopMetal1", 519.88, 1058.4], ["TopMetal1", 595.48, 1058.4], ["TopMetal1", 671.08, 1058.4], ["TopMetal1", 746.68, 1058.4], ["TopMetal1", 822.28, 1058.4], ["TopMetal1", 897.88, 1058.4], ["TopMetal1", 973.48, 1058.4], ["TopMetal1", 986.42, 1058.4], ["TopMetal1", 1049.08, 1058.4], ["TopMetal1", 1124.68, 1058.4], ["TopMetal1", 1200.28, 1058.4], ["TopMetal1", 1275.88, 1058.4], ["TopMetal1", 1351.48, 1058.4], ["TopMetal1", 1427.08, 1058.4], ["TopMetal1", 1502.68, 1058.4], ["TopMetal1", 1578.28, 1058.4], ["TopMetal1", 1653.88, 1058.4], ["TopMetal1", 1729.48, 1058.4], ["TopMetal1", 1805.08, 1058.4], ["TopMetal1", 1880.68, 1058.4], ["TopMetal1", 1956.28, 1058.4], ["TopMetal1", 1969.10, 1058.4], ["TopMetal1", 2031.88, 1058.4], ["TopMetal1", 2107.48, 1058.4], ["TopMetal1", 2183.08, 1058.4], ["TopMetal1", 2258.68, 1058.4], ["TopMetal1", 2334.28, 1058.4], ["TopMetal1", 2409.88, 1058.4], ["TopMetal1", 2485.48, 1058.4], ["TopMetal1", 2561.08, 1058.4], ["TopMetal1", 2636.68, 1058.4], ["TopMetal1", 2712.28, 1058.4], ["TopMetal1", 2787.88, 1058.4], ["TopMetal1", 2863.48, 1058.4], ["TopMetal1", 2939.08, 1058.4], ["TopMetal1", 2951.78, 1058.4], ["TopMetal1", 3014.68, 1058.4], ["TopMetal1", 3090.28, 1058.4], ["TopMetal1", 3165.88, 1058.4], ["TopMetal1", 3241.48, 1058.4], ["TopMetal1", 3317.08, 1058.4], ["TopMetal1", 3392.68, 1058.4], ["TopMetal1", 3468.28, 1058.4], ["TopMetal1", 3543.88, 1058.4], ["TopMetal1", 3619.48, 1058.4], ["TopMetal1", 3695.08, 1058.4], ["TopMetal1", 3770.68, 1058.4], ["TopMetal1", 3846.28, 1058.4],
-    ["TopMetal1", 66.28, 1209.6], ["TopMetal1", 141.88, 1209.6], ["TopMetal1", 217.48, 1209.6], ["TopMetal1", 293.08, 1209.6], ["TopMetal1", 368.68, 1209.6], ["TopMetal1", 444.28, 1209.6], ["TopMetal1", 519.88, 1209.6], ["TopMetal1", 595.48, 1209.6], ["TopMetal1", 671.08, 1209.6], ["TopMetal1", 746.68, 1209.6], ["TopMetal1", 822.28, 1209.6], ["TopMetal1", 897.88, 1209.6], ["TopMetal1", 973.48, 1209.6], ["TopMetal1", 986.42, 1209.6], ["TopMetal1", 1049.08, 1209.6], ["TopMetal1", 1124.68, 1209.6], ["TopMetal1", 1200.28, 1209.6], ["TopMetal1", 1275.88, 1209.6], ["TopMetal1", 1351.48, 1209.6], ["TopMetal1", 1427.08, 1209.6], ["TopMetal1", 1502.68, 1209.6], ["TopMetal1", 1578.28, 1209.6], ["TopMetal1", 1653.88, 1209.6], ["TopMetal1", 1729.48, 1209.6], ["TopMetal1", 1805.08, 1209.6], ["TopMetal1", 1880.68, 1209.6], ["TopMetal1", 1956.28, 1209.6], ["TopMetal1", 1969.10, 1209.6], ["TopMetal1", 2031.88, 1209.6], ["TopMetal1", 2107.48, 1209.6], ["TopMetal1", 2183.08, 1209.6], ["TopMetal1", 2258.68, 1209.6], ["TopMetal1", 2334.28, 1209.6], ["TopMetal1", 2409.88, 1209.6], ["TopMetal1", 2485.48, 1209.6], ["TopMetal1", 2561.08, 1209.6], ["TopMetal1", 2636.68, 1209.6], ["TopMetal1", 2712.28, 1209.6], ["TopMetal1", 2787.88, 1209.6], ["TopMetal1", 2863.48, 1209.6], ["TopMetal1", 2939.08, 1209.6], ["TopMetal1", 2951.78, 1209.6], ["TopMetal1", 3014.68, 1209.6], ["TopMetal1", 3090.28, 1209.6], ["TopMetal1", 3165.88, 1209.6], ["TopMetal1", 3241.48, 1209.6], ["TopMetal1", 3317.08, 1209.6], ["TopMetal1", 3392.68, 1209.6], ["TopMetal1", 3468.28, 1209.6], ["TopMetal1", 3543.88, 1209.6], ["TopMetal1", 3619.48, 1209.6], ["TopMetal1", 3695.08, 1209.6], ["TopMetal1", 3770.68, 1209.6], ["TopMetal1", 3846.28, 1209.6],
+    ["TopMetal1", 66.28, 151.2], ["TopMetal1", 141.88, 151.2], ["TopMetal1", 217.48, 151.2], ["TopMetal1", 293.08, 151.2], ["TopMetal1", 368.68, 151.2], ["TopMetal1", 444.28, 151.2], ["TopMetal1", 519.88, 151.2], ["TopMetal1", 595.48, 151.2], ["TopMetal1", 671.08, 151.2], ["TopMetal1", 746.68, 151.2], ["TopMetal1", 822.28, 151.2], ["TopMetal1", 897.88, 151.2], ["TopMetal1", 973.48, 151.2], ["TopMetal1", 986.42, 151.2], ["TopMetal1", 1049.08, 151.2], ["TopMetal1", 1124.68, 151.2], ["TopMetal1", 1200.28, 151.2], ["TopMetal1", 1275.88, 151.2], ["TopMetal1", 1351.48, 151.2], ["TopMetal1", 1427.08, 151.2], ["TopMetal1", 1502.68, 151.2], ["TopMetal1", 1578.28, 151.2], ["TopMetal1", 1653.88, 151.2], ["TopMetal1", 1729.48, 151.2], ["TopMetal1", 1805.08, 151.2], ["TopMetal1", 1880.68, 151.2], ["TopMetal1", 1956.28, 151.2], ["TopMetal1", 1969.1, 151.2], ["TopMetal1", 2031.88, 151.2], ["TopMetal1", 2107.48, 151.2], ["TopMetal1", 2183.08, 151.2], ["TopMetal1", 2258.68, 151.2], ["TopMetal1", 2334.28, 151.2], ["TopMetal1", 2409.88, 151.2], ["TopMetal1", 2485.48, 151.2], ["TopMetal1", 2561.08, 151.2], ["TopMetal1", 2636.68, 151.2], ["TopMetal1", 2712.28, 151.2], ["TopMetal1", 2787.88, 151.2], ["TopMetal1", 2863.48, 151.2], ["TopMetal1", 2939.08, 151.2], ["TopMetal1", 2951.78, 151.2], ["TopMetal1", 3014.68, 151.2], ["TopMetal1", 3090.28, 151.2], ["TopMetal1", 3165.88, 151.2], ["TopMetal1", 3241.48, 151.2], ["TopMetal1", 3317.08, 151.2], ["TopMetal1", 3392.68, 151.2], ["TopMetal1", 3468.28, 151.2], ["TopMetal1", 3543.88, 151.2], ["TopMetal1", 3619.48, 151.2], ["TopMetal1", 3695.08, 151.2], ["TopMetal1", 3770.68, 151.2], ["TopMetal1", 3846.28, 151.2],
+    ["TopMetal1", 66.28, 302.4], ["TopMetal1", 141.88, 302.4], ["TopMetal1", 217.48, 302.4], ["TopMetal1", 293.08, 302.4], ["TopMetal1", 368.68, 302.4], ["TopMetal1", 444.28, 302.4], ["TopMetal1", 519.88, 302.4], ["TopMetal1", 595.48, 302.4], ["TopMetal1", 671.08, 302.4], ["TopMetal1", 746.68, 302.4], ["TopMetal1", 822.28, 302.4], ["TopMetal1", 897.88, 302.4], ["TopMetal1", 973.48, 302.4], ["TopMetal1", 986.42, 302.4], ["TopMetal1", 1049.08, 302.4], ["TopMetal1", 1124.68, 302.4], ["TopMetal1", 1200.28, 302.4], ["TopMetal1", 1275.88, 302.4], ["TopMetal1", 1351.48, 302.4], ["TopMetal1", 1427.08, 302.4], ["TopMetal1", 1502.68, 302.4], ["TopMetal1", 1578.28, 302.4], ["TopMetal1", 1653.88, 302.4], ["TopMetal1", 1729.48, 302.4], ["TopMetal1", 1805.08, 302.4], ["TopMetal1", 1880.68, 302.4], ["TopMetal1", 1956.28, 302.4], ["TopMetal1", 1969.1, 302.4], ["TopMetal1", 2031.88, 302.4], ["TopMetal1", 2107.48, 302.4], ["TopMetal1", 2183.08, 302.4], ["TopMetal1", 2258.68, 302.4], ["TopMetal1", 2334.28, 302.4], ["TopMetal1", 2409.88, 302.4], ["TopMetal1", 2485.48, 302.4], ["TopMetal1", 2561.08, 302.4], ["TopMetal1", 2636.68, 302.4], ["TopMetal1", 2712.28, 302.4], ["TopMetal1", 2787.88, 302.4], ["TopMetal1", 2863.48, 302.4], ["TopMetal1", 2939.08, 302.4], ["TopMetal1", 2951.78, 302.4], ["TopMetal1", 3014.68, 302.4], ["TopMetal1", 3090.28, 302.4], ["TopMetal1", 3165.88, 302.4], ["TopMetal1", 3241.48, 302.4], ["TopMetal1", 3317.08, 302.4], ["TopMetal1", 3392.68, 302.4], ["TopMetal1", 3468.28, 302.4], ["TopMetal1", 3543.88, 302.4], ["TopMetal1", 3619.48, 302.4], ["TopMetal1", 3695.08, 302.4], ["TopMetal1", 3770.68, 302.4], ["TopMetal1", 3846.28, 302.4],
+    ["TopMetal1", 66.28, 453.6], ["TopMetal1", 141.88, 453.6], ["TopMetal1", 217.48, 453.6], ["TopMetal1", 293.08, 453.6], ["TopMetal1", 368.68, 453.6], ["TopMetal1", 444.28, 453.6], ["TopMetal1", 519.88, 453.6], ["TopMetal1", 595.48, 453.6], ["TopMetal1", 671.08, 453.6], ["TopMetal1", 746.68, 453.6], ["TopMetal1", 822.28, 453.6], ["TopMetal1", 897.88, 453.6], ["TopMetal1", 973.48, 453.6], ["TopMetal1", 986.42, 453.6], ["TopMetal1", 1049.08, 453.6], ["TopMetal1", 1124.68, 453.6], ["TopMetal1", 1200.28, 453.6], ["TopMetal1", 1275.88, 453.6], ["TopMetal1", 1351.48, 453.6], ["TopMetal1", 1427.08, 453.6], ["TopMetal1", 1502.68, 453.6], ["TopMetal1", 1578.28, 453.6], ["TopMetal1", 1653.88, 453.6], ["TopMetal1", 1729.48, 453.6], ["TopMetal1", 1805.08, 453.6], ["TopMetal1", 1880.68, 453.6], ["TopMetal1", 1956.28, 453.6], ["TopMetal1", 1969.1, 453.6], ["TopMetal1", 2031.88, 453.6], ["TopMetal1", 2107.48, 453.6], ["TopMetal1", 2183.08, 453.6], ["TopMetal1", 2258.68, 453.6], ["TopMetal1", 2334.28, 453.6], ["TopMetal1", 2409.88, 453.6], ["TopMetal1", 2485.48, 453.6], ["TopMetal1", 2561.08, 453.6], ["TopMetal1", 2636.68, 453.6], ["TopMetal1", 2712.28, 453.6], ["TopMetal1", 2787.88, 453.6], ["TopMetal1", 2863.48, 453.6], ["TopMetal1", 2939.08, 453.6], ["TopMetal1", 2951.78, 453.6], ["TopMetal1", 3014.68, 453.6], ["TopMetal1", 3090.28, 453.6], ["TopMetal1", 3165.88, 453.6], ["TopMetal1", 3241.48, 453.6], ["TopMetal1", 3317.08, 453.6], ["TopMetal1", 3392.68, 453.6], ["TopMetal1", 3468.28, 453.6], ["TopMetal1", 3543.88, 453.6], ["TopMetal1", 3619.48, 453.6], ["TopMetal1", 3695.08, 453.6], ["TopMetal1", 3770.68, 453.6], ["TopMetal1", 3846.28, 453.6],
+    ["TopMetal1", 66.28, 604.8], ["TopMetal1", 141.88, 604.8], ["TopMetal1", 217.48, 604.8], ["TopMetal1", 293.08, 604.8], ["TopMetal1", 368.68, 604.8], ["TopMetal1", 444.28, 604.8], ["TopMetal1", 519.88, 604.8], ["TopMetal1", 595.48, 604.8], ["TopMetal1", 671.08, 604.8], ["TopMetal1", 746.68, 604.8], ["TopMetal1", 822.28, 604.8], ["TopMetal1", 897.88, 604.8], ["TopMetal1", 973.48, 604.8], ["TopMetal1", 986.42, 604.8], ["TopMetal1", 1049.08, 604.8], ["TopMetal1", 1124.68, 604.8], ["TopMetal1", 1200.28, 604.8], ["TopMetal1", 1275.88, 604.8], ["TopMetal1", 1351.48, 604.8], ["TopMetal1", 1427.08, 604.8], ["TopMetal1", 1502.68, 604.8], ["TopMetal1", 1578.28, 604.8], ["TopMetal1", 1653.88, 604.8], ["TopMetal1", 1729.48, 604.8], ["TopMetal1", 1805.08, 604.8], ["TopMetal1", 1880.68, 604.8], ["TopMetal1", 1956.28, 604.8], ["TopMetal1", 1969.1, 604.8], ["TopMetal1", 2031.88, 604.8], ["TopMetal1", 2107.48, 604.8], ["TopMetal1", 2183.08, 604.8], ["TopMetal1", 2258.68, 604.8], ["TopMetal1", 2334.28, 604.8], ["TopMetal1", 2409.88, 604.8], ["TopMetal1", 2485.48, 604.8], ["TopMetal1", 2561.08, 604.8], ["TopMetal1", 2636.68, 604.8], ["TopMetal1", 2712.28, 604.8], ["TopMetal1", 2787.88, 604.8], ["TopMetal1", 2863.48, 604.8], ["TopMetal1", 2939.08, 604.8], ["TopMetal1", 2951.78, 604.8], ["TopMetal1", 3014.68, 604.8], ["TopMetal1", 3090.28, 604.8], ["TopMetal1", 3165.88, 604.8], ["TopMetal1", 3241.48, 604.8], ["TopMetal1", 3317.08, 604.8], ["TopMetal1", 3392.68, 604.8], ["TopMetal1", 3468.28, 604.8], ["TopMetal1", 3543.88, 604.8], ["TopMetal1", 3619.48, 604.8], ["TopMetal1", 3695.08, 604.8], ["TopMetal1", 3770.68, 604.8], ["TopMetal1", 3846.28, 604.8],
+    ["TopMetal1", 66.28, 756.0], ["TopMetal1", 141.88, 756.0], ["TopMetal1", 217.48, 756.0], ["TopMetal1", 293.08, 756.0], ["TopMetal1", 368.68, 756.0], ["TopMetal1", 444.28, 756.0], ["TopMetal1", 519.88, 756.0], ["TopMetal1", 595.48, 756.0], ["TopMetal1", 671.08, 756.0], ["TopMetal1", 746.68, 756.0], ["TopMetal1", 822.28, 756.0], ["TopMetal1", 897.88, 756.0], ["TopMetal1", 973.48, 756.0], ["TopMetal1", 986.42, 756.0], ["TopMetal1", 1049.08, 756.0], ["TopMetal1", 1124.68, 756.0], ["TopMetal1", 1200.28, 756.0], ["TopMetal1", 1275.88, 756.0], ["TopMetal1", 1351.48, 756.0], ["TopMetal1", 1427.08, 756.0], ["TopMetal1", 1502.68, 756.0], ["TopMetal1", 1578.28, 756.0], ["TopMetal1", 1653.88, 756.0], ["TopMetal1", 1729.48, 756.0], ["TopMetal1", 1805.08, 756.0], ["TopMetal1", 1880.68, 756.0], ["TopMetal1", 1956.28, 756.0], ["TopMetal1", 1969.1, 756.0], ["TopMetal1", 2031.88, 756.0], ["TopMetal1", 2107.48, 756.0], ["TopMetal1", 2183.08, 756.0], ["TopMetal1", 2258.68, 756.0], ["TopMetal1", 2334.28, 756.0], ["TopMetal1", 2409.88, 756.0], ["TopMetal1", 2485.48, 756.0], ["TopMetal1", 2561.08, 756.0], ["TopMetal1", 2636.68, 756.0], ["TopMetal1", 2712.28, 756.0], ["TopMetal1", 2787.88, 756.0], ["TopMetal1", 2863.48, 756.0], ["TopMetal1", 2939.08, 756.0], ["TopMetal1", 2951.78, 756.0], ["TopMetal1", 3014.68, 756.0], ["TopMetal1", 3090.28, 756.0], ["TopMetal1", 3165.88, 756.0], ["TopMetal1", 3241.48, 756.0], ["TopMetal1", 3317.08, 756.0], ["TopMetal1", 3392.68, 756.0], ["TopMetal1", 3468.28, 756.0], ["TopMetal1", 3543.88, 756.0], ["TopMetal1", 3619.48, 756.0], ["TopMetal1", 3695.08, 756.0], ["TopMetal1", 3770.68, 756.0], ["TopMetal1", 3846.28, 756.0],
+    ["TopMetal1", 66.28, 907.2], ["TopMetal1", 141.88, 907.2], ["TopMetal1", 217.48, 907.2], ["TopMetal1", 293.08, 907.2], ["TopMetal1", 368.68, 907.2], ["TopMetal1", 444.28, 907.2], ["TopMetal1", 519.88, 907.2], ["TopMetal1", 595.48, 907.2], ["TopMetal1", 671.08, 907.2], ["TopMetal1", 746.68, 907.2], ["TopMetal1", 822.28, 907.2], ["TopMetal1", 897.88, 907.2], ["TopMetal1", 973.48, 907.2], ["TopMetal1", 986.42, 907.2], ["TopMetal1", 1049.08, 907.2], ["TopMetal1", 1124.68, 907.2], ["TopMetal1", 1200.28, 907.2], ["TopMetal1", 1275.88, 907.2], ["TopMetal1", 1351.48, 907.2], ["TopMetal1", 1427.08, 907.2], ["TopMetal1", 1502.68, 907.2], ["TopMetal1", 1578.28, 907.2], ["TopMetal1", 1653.88, 907.2], ["TopMetal1", 1729.48, 907.2], ["TopMetal1", 1805.08, 907.2], ["TopMetal1", 1880.68, 907.2], ["TopMetal1", 1956.28, 907.2], ["TopMetal1", 1969.1, 907.2], ["TopMetal1", 2031.88, 907.2], ["TopMetal1", 2107.48, 907.2], ["TopMetal1", 2183.08, 907.2], ["TopMetal1", 2258.68, 907.2], ["TopMetal1", 2334.28, 907.2], ["TopMetal1", 2409.88, 907.2], ["TopMetal1", 2485.48, 907.2], ["TopMetal1", 2561.08, 907.2], ["TopMetal1", 2636.68, 907.2], ["TopMetal1", 2712.28, 907.2], ["TopMetal1", 2787.88, 907.2], ["TopMetal1", 2863.48, 907.2], ["TopMetal1", 2939.08, 907.2], ["TopMetal1", 2951.78, 907.2], ["TopMetal1", 3014.68, 907.2], ["TopMetal1", 3090.28, 907.2], ["TopMetal1", 3165.88, 907.2], ["TopMetal1", 3241.48, 907.2], ["TopMetal1", 3317.08, 907.2], ["TopMetal1", 3392.68, 907.2], ["TopMetal1", 3468.28, 907.2], ["TopMetal1", 3543.88, 907.2], ["TopMetal1", 3619.48, 907.2], ["TopMetal1", 3695.08, 907.2], ["TopMetal1", 3770.68, 907.2], ["TopMetal1", 3846.28, 907.2],
+    ["TopMetal1", 66.28, 1058.4], ["TopMetal1", 141.88, 1058.4], ["TopMetal1", 217.48, 1058.4], ["TopMetal1", 293.08, 1058.4], ["TopMetal1", 368.68, 1058.4], ["TopMetal1", 444.28, 1058.4], ["TopMetal1", 519.88, 1058.4], ["TopMetal1", 595.48, 1058.4], ["TopMetal1", 671.08, 1058.4], ["TopMetal1", 746.68, 1058.4], ["TopMetal1", 822.28, 1058.4], ["TopMetal1", 897.88, 1058.4], ["TopMetal1", 973.48, 1058.4], ["TopMetal1", 986.42, 1058.4], ["TopMetal1", 1049.08, 1058.4], ["TopMetal1", 1124.68, 1058.4], ["TopMetal1", 1200.28, 1058.4], ["TopMetal1", 1275.88, 1058.4], ["TopMetal1", 1351.48, 1058.4], ["TopMetal1", 1427.08, 1058.4], ["TopMetal1", 1502.68, 1058.4], ["TopMetal1", 1578.28, 1058.4], ["TopMetal1", 1653.88, 1058.4], ["TopMetal1", 1729.48, 1058.4], ["TopMetal1", 1805.08, 1058.4], ["TopMetal1", 1880.68, 1058.4], ["TopMetal1", 1956.28, 1058.4], ["TopMetal1", 1969.1, 1058.4], ["TopMetal1", 2031.88, 1058.4], ["TopMetal1", 2107.48, 1058.4], ["TopMetal1", 2183.08, 1058.4], ["TopMetal1", 2258.68, 1058.4], ["TopMetal1", 2334.28, 1058.4], ["TopMetal1", 2409.88, 1058.4], ["TopMetal1", 2485.48, 1058.4], ["TopMetal1", 2561.08, 1058.4], ["TopMetal1", 2636.68, 1058.4], ["TopMetal1", 2712.28, 1058.4], ["TopMetal1", 2787.88, 1058.4], ["TopMetal1", 2863.48, 1058.4], ["TopMetal1", 2939.08, 1058.4], ["TopMetal1", 2951.78, 1058.4], ["TopMetal1", 3014.68, 1058.4], ["TopMetal1", 3090.28, 1058.4], ["TopMetal1", 3165.88, 1058.4], ["TopMetal1", 3241.48, 1058.4], ["TopMetal1", 3317.08, 1058.4], ["TopMetal1", 3392.68, 1058.4], ["TopMetal1", 3468.28, 1058.4], ["TopMetal1", 3543.88, 1058.4], ["TopMetal1", 3619.48, 1058.4], ["TopMetal1", 3695.08, 1058.4], ["TopMetal1", 3770.68, 1058.4], ["TopMetal1", 3846.28, 1058.4],
+    ["TopMetal1", 66.28, 1209.6], ["TopMetal1", 141.88, 1209.6], ["TopMetal1", 217.48, 1209.6], ["TopMetal1", 293.08, 1209.6], ["TopMetal1", 368.68, 1209.6], ["TopMetal1", 444.28, 1209.6], ["TopMetal1", 519.88, 1209.6], ["TopMetal1", 595.48, 1209.6], ["TopMetal1", 671.08, 1209.6], ["TopMetal1", 746.68, 1209.6], ["TopMetal1", 822.28, 1209.6], ["TopMetal1", 897.88, 1209.6], ["TopMetal1", 973.48, 1209.6], ["TopMetal1", 986.42, 1209.6], ["TopMetal1", 1049.08, 1209.6], ["TopMetal1", 1124.68, 1209.6], ["TopMetal1", 1200.28, 1209.6], ["TopMetal1", 1275.88, 1209.6], ["TopMetal1", 1351.48, 1209.6], ["TopMetal1", 1427.08, 1209.6], ["TopMetal1", 1502.68, 1209.6], ["TopMetal1", 1578.28, 1209.6], ["TopMetal1", 1653.88, 1209.6], ["TopMetal1", 1729.48, 1209.6], ["TopMetal1", 1805.08, 1209.6], ["TopMetal1", 1880.68, 1209.6], ["TopMetal1", 1956.28, 1209.6], ["TopMetal1", 1969.1, 1209.6], ["TopMetal1", 2031.88, 1209.6], ["TopMetal1", 2107.48, 1209.6], ["TopMetal1", 2183.08, 1209.6], ["TopMetal1", 2258.68, 1209.6], ["TopMetal1", 2334.28, 1209.6], ["TopMetal1", 2409.88, 1209.6], ["TopMetal1", 2485.48, 1209.6], ["TopMetal1", 2561.08, 1209.6], ["TopMetal1", 2636.68, 1209.6], ["TopMetal1", 2712.28, 1209.6], ["TopMetal1", 2787.88, 1209.6], ["TopMetal1", 2863.48, 1209.6], ["TopMetal1", 2939.08, 1209.6], ["TopMetal1", 2951.78, 1209.6], ["TopMetal1", 3014.68, 1209.6], ["TopMetal1", 3090.28, 1209.6], ["TopMetal1", 3165.88, 1209.6], ["TopMetal1", 3241.48, 1209.6], ["TopMetal1", 3317.08, 1209.6], ["TopMetal1", 3392.68, 1209.6], ["TopMetal1", 3468.28, 1209.6], ["TopMetal1", 3543.88, 1209.6], ["TopMetal1", 3619.48, 1209.6], ["TopMetal1", 3695.08, 1209.6], ["TopMetal1", 3770.68, 1209.6], ["TopMetal1", 3846.28, 1209.6],
     ["TopMetal1", 66.28, 1360.8], ["TopMetal1", 141.88, 1360.8], ["TopMetal1", 217.48, 1360.8], ["TopMetal1", 293.08, 1360.8], ["TopMetal1", 368.68, 1360.8], ["TopMetal1", 444.28, 1360.8], ["TopMetal1", 519.88, 1360.8], ["TopMetal1", 595.48, 1360.8], ["TopMetal1", 671.08, 1360.8], ["TopMetal1", 746.68, 1360.8], ["TopMetal1", 822.28, 1360.8], ["TopMetal1", 897.88, 1360.8], ["TopMetal1", 973.48, 1360.8], ["TopMetal1", 1049.08, 1360.8], ["TopMetal1", 1124.68, 1360.8], ["TopMetal1", 1200.28, 1360.8], ["TopMetal1", 1275.88, 1360.8], ["TopMetal1", 1351.48, 1360.8], ["TopMetal1", 1427.08, 1360.8], ["TopMetal1", 1502.68, 1360.8], ["TopMetal1", 1578.28, 1360.8], ["TopMetal1", 1653.88, 1360.8], ["TopMetal1", 1729.48, 1360.8], ["TopMetal1", 1805.08, 1360.8], ["TopMetal1", 1880.68, 1360.8], ["TopMetal1", 1956.28, 1360.8], ["TopMetal1", 2031.88, 1360.8], ["TopMetal1", 2107.48, 1360.8], ["TopMetal1", 2183.08, 1360.8], ["TopMetal1", 2258.68, 1360.8], ["TopMetal1", 2334.28, 1360.8], ["TopMetal1", 2409.88, 1360.8], ["TopMetal1", 2485.48, 1360.8], ["TopMetal1", 2561.08, 1360.8], ["TopMetal1", 2636.68, 1360.8], ["TopMetal1", 2712.28, 1360.8], ["TopMetal1", 2787.88, 1360.8], ["TopMetal1", 2863.48, 1360.8], ["TopMetal1", 2939.08, 1360.8], ["TopMetal1", 3014.68, 1360.8], ["TopMetal1", 3090.28, 1360.8], ["TopMetal1", 3165.88, 1360.8], ["TopMetal1", 3241.48, 1360.8], ["TopMetal1", 3317.08, 1360.8], ["TopMetal1", 3392.68, 1360.8], ["TopMetal1", 3468.28, 1360.8], ["TopMetal1", 3543.88, 1360.8], ["TopMetal1", 3619.48, 1360.8], ["TopMetal1", 3695.08, 1360.8], ["TopMetal1", 3770.68, 1360.8], ["TopMetal1", 3846.28, 1360.8],
     ["TopMetal1", 66.28, 1512.0], ["TopMetal1", 141.88, 1512.0], ["TopMetal1", 217.48, 1512.0], ["TopMetal1", 293.08, 1512.0], ["TopMetal1", 368.68, 1512.0], ["TopMetal1", 444.28, 1512.0], ["TopMetal1", 519.88, 1512.0], ["TopMetal1", 595.48, 1512.0], ["TopMetal1", 671.08, 1512.0], ["TopMetal1", 746.68, 1512.0], ["TopMetal1", 822.28, 1512.0], ["TopMetal1", 897.88, 1512.0], ["TopMetal1", 973.48, 1512.0], ["TopMetal1", 1049.08, 1512.0], ["TopMetal1", 1124.68, 1512.0], ["TopMetal1", 1200.28, 1512.0], ["TopMetal1", 1275.88, 1512.0], ["TopMetal1", 1351.48, 1512.0], ["TopMetal1", 1427.08, 1512.0], ["TopMetal1", 1502.68, 1512.0], ["TopMetal1", 1578.28, 1512.0], ["TopMetal1", 1653.88, 1512.0], ["TopMetal1", 1729.48, 1512.0], ["TopMetal1", 1805.08, 1512.0], ["TopMetal1", 1880.68, 1512.0], ["TopMetal1", 1956.28, 1512.0], ["TopMetal1", 2031.88, 1512.0], ["TopMetal1", 2107.48, 1512.0], ["TopMetal1", 2183.08, 1512.0], ["TopMetal1", 2258.68, 1512.0], ["TopMetal1", 2334.28, 1512.0], ["TopMetal1", 2409.88, 1512.0], ["TopMetal1", 2485.48, 1512.0], ["TopMetal1", 2561.08, 1512.0], ["TopMetal1", 2636.68, 1512.0], ["TopMetal1", 2712.28, 1512.0], ["TopMetal1", 2787.88, 1512.0], ["TopMetal1", 2863.48, 1512.0], ["TopMetal1", 2939.08, 1512.0], ["TopMetal1", 3014.68, 1512.0], ["TopMetal1", 3090.28, 1512.0], ["TopMetal1", 3165.88, 1512.0], ["TopMetal1", 3241.48, 1512.0], ["TopMetal1", 3317.08, 1512.0], ["TopMetal1", 3392.68, 1512.0], ["TopMetal1", 3468.28, 1512.0], ["TopMetal1", 3543.88, 1512.0], ["TopMetal1", 3619.48, 1512.0], ["TopMetal1", 3695.08, 1512.0], ["TopMetal1", 3770.68, 1512.0], ["TopMetal1", 3846.28, 1512.0],
 ]
+# Feed points: end of the generated block
 
 # Rule decks
 [decks]
