@@ -6,7 +6,7 @@ Before design work the plan went through a review that worked concrete cases thr
 implementation specification and the plan alone, to break it. Each fault below comes with the case that shows
 it, and its fix is now part of the design specification and the interface specification. A later change of the
 architecture went through the same review, and its four cases are in the second table. The third table lists
-faults found after the RTL freeze that changed the RTL.
+faults found after the RTL freeze, in the RTL or in the specifications' account of it.
 
 The testbench is ``tb/hduc_tb.sv``. You select its runs with ``+test=NAME``, and the README lists them with what
 each covers. The run names below are the bench's own.
@@ -187,3 +187,21 @@ After the RTL freeze
        and at the invalid cycle before it, the packets go on past the first snapshot, and every core register
        that they could write is read back against the model while the egress is checked. On the RTL before the
        fix it fails with ``ERROR at 102363.1 ns: read 0x0001 returned 0x1430, expected 0x1400``.
+   * - F2
+     - low
+     - The interface specification said that the table takes one entry per period while any chain's fade is not 0,
+       that the entry is written in slot 8, and that about 120 table high halves sent back to back every 60 ns
+       overflow the write FIFO. The top takes a table write in any slot after the last lookup of a chain whose fade
+       is not 0. Run ``coef`` sends 300 high halves back to back while chain 0 is heard, and none is refused. A host
+       or a check written from the text expected refused writes that never came and writes to the table only in
+       slot 8.
+     - The text now states what the RTL does, in the interface specification (Maximum write rate, Table writes)
+       and in the design specification (Use of the oscillator table). The first slot free for a write is 2h + 2
+       for the highest chain h whose fade is not 0. While chain 3's fade is 0 the table keeps up with the ring's
+       rate, and while it is not 0 slot 8 alone takes one entry per period and the write FIFO is full after about
+       100 high halves. The RTL, which is frozen, does not change, because no chain that is heard sees the table
+       change inside a period. The reference model writes the table at once and has no slot or rate, so it does
+       not change either.
+     - run ``coef``: 300 high halves back to back with chain 0 heard, none refused and RING_STATUS 0x0004. Run
+       ``requests`` backs up high halves behind slot 8 while chain 3 is heard. No run sends high halves back to
+       back while chain 3 is heard, so the refusals that remain are not exercised.

@@ -367,12 +367,14 @@ Maximum write rate
 
 The ring's own rate is one packet per 3 ``ring_clk`` cycles (60 ns). Every register takes writes at that rate, with
 two exceptions. The partition coefficients (COEF) take at most one write per 120 ns sustained (every second packet
-slot) and bursts of 4 back to back. The table takes one entry per period (65.1 ns) while any chain's fade is not 0.
-Entries written as low and high halves in turn (120 ns an entry) never back up, but high halves alone back to back
-every 60 ns back up by one entry every 13 writes, and the write FIFO overflows after about 120 of them. While every
-fade is 0 the table takes entries at the ring's rate. A coefficient write that finds a partition's 4-entry buffer
-full is dropped in that partition and sets its PART_STATUS[5]. A table entry takes two packets (low half, then high
-half), so a full 256-entry table load takes 512 packets, 30.7 us at the full ring rate.
+slot) and bursts of 4 back to back. The table takes entries at the ring's rate while chain 3's fade is 0, because
+slots 6 to 8 of every period, at least, can then take a write (section Table writes). While chain 3's fade is not 0
+only slot 8 can, and the table takes one entry per period (65.1 ns). Entries written as low and high halves in turn
+(120 ns an entry) still never back up, but high halves alone, back to back every 60 ns, back up by one entry every
+13 writes. The write FIFO is then full after about 100 of them, and from there on about one write in 13 finds it
+full and is refused. A coefficient write that finds a partition's 4-entry buffer full is dropped in that partition
+and sets its PART_STATUS[5]. A table entry takes two packets (low half, then high half), so a full 256-entry table
+load takes 512 packets, 30.7 us at the full ring rate.
 
 Error marking
 -------------
@@ -509,7 +511,8 @@ registers live in ``ring_clk``.
      - TABLE_HI[i]
      - w
      -
-     - high half. The write posts the 32-bit entry, which is written in slot 8 of the next period.
+     - high half. The write posts the 32-bit entry, which is written in the next slot free for it (section Table
+       writes).
    * - 0x0F00
      - RING_STATUS
      - r, w1c
@@ -541,10 +544,14 @@ Table writes
 ------------
 
 The table should be loaded before any chain runs. A table write while chains run is allowed and changes their
-output. The entry is written in slot 8 of the period after the core receives the high half, after the eight
-lookups of that period, so all eight values of one period come from the same table, and lookups from the next
-period on use the new entry. In a period in which every fade is 0, any slot can take the entry, because every
-value of that period is 0.
+output. A chain is audible while its fade is not 0. Once the core has applied a high half, the entry is written in
+the first later cycle whose slot is 2h + 2 or above, where h is the highest audible chain of that period. That is
+slot 8 alone while chain 3 is audible, and any slot while no chain is audible. The write takes the place of the
+slot's lookup, which belongs to a chain whose fade is 0 and whose value is 0 anyway. Every audible chain's values
+of one period therefore come from the same table, and audible chains use the new entry from the next period on.
+
+A low half is taken into the holding register at once, even while the entry before it still waits. A high half
+waits until that entry has been written, and every write behind it in the write FIFO waits with it.
 
 Handover commands
 -----------------
@@ -811,7 +818,7 @@ Ring reset alone
        and stops taking entries, and from the next cycle its pointers are cleared for as long as the reset is
        seen. No stale or half-written entry is executed. Writes still in the FIFO are lost, and the first pass
        after the release sets RING_STATUS[0] for them. An acknowledged write is lost this way only when the FIFO
-       is backed up behind a table write that waits for slot 8.
+       is backed up behind a table write that waits for its slot.
    * - snapshot handshake
      - both ends cleared. The core sends a full pass once it sees the ring side out of reset.
    * - core, partitions, ingress and egress
@@ -852,7 +859,8 @@ Requests that meet
    * - cancel after the new chain has started
      - ignored, SCHED_STATUS.cancel_late set
    * - table write while chains run
-     - allowed. It is written in slot 8, and lookups from the next period on use it.
+     - allowed. It is written after the last lookup of every audible chain in its period, and those chains use it
+       from the next period on.
    * - coefficient write to a bank that a running chain uses
      - the host must not do this. The chain's outputs change from an unspecified sample on.
    * - CHAIN_CFG write while the chain runs

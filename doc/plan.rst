@@ -691,10 +691,17 @@ Use of the oscillator table
 ---------------------------
 
 The table pipeline has 9 slots per output period. Slots 0 to 7 look up the cosine and the sine of chains 0 to 3,
-and slot 8 takes one posted 32-bit table write from the holding register. A table write therefore waits at most
-one output period (65.1 ns), and lookups use it from the next period on. In a period in which every chain's fade
-is 0, any slot takes a posted word in place of its lookup, whose value would be 0 anyway. A table load before the
-chains start therefore runs at the ring's rate. A 256-entry table needs 512 ring packets, two per entry.
+and slot 8 is free. A posted 32-bit table write from the holding register takes slot 8, or an earlier slot after
+the last lookup of every chain whose fade is not 0, in place of that slot's lookup. The lookups that it replaces
+belong to chains whose fade is 0, so their values are 0 anyway, and the chains that are heard use the new entry
+from the next period on. Every period's values of those chains therefore come from one table, and a table write
+waits at most one output period (65.1 ns).
+
+While chain 3's fade is 0, slots 6 to 8 at least take writes. An entry is then written within 7 cycles of the
+core applying its high half, and the next high half can be applied a cycle later, inside the 8.3 cycles (60 ns)
+between two ring packets, so the table keeps up with the ring's rate. While chain 3's fade is not 0, slot 8 alone
+takes one entry per period, and high halves sent back to back outrun it. The interface specification gives the
+resulting write rate. A 256-entry table needs 512 ring packets, two per entry.
 
 
 Ingress FIFO and the router's lead
@@ -736,7 +743,7 @@ given:
    * - 1
      - s
      - table address register
-     - index from the folded phase (plus 2^30 for the cosine), or the address of the slot 8 write
+     - index from the folded phase (plus 2^30 for the cosine), or the address of a table write
    * - 2
      - s + 1
      - SRAM input latch
@@ -776,10 +783,11 @@ partition (up to 1.9 mm) does not fit one period after the kit update. The broad
 partitions' nets and nothing else, because these die-wide nets take the capacitance increase hardest.
 
 The envelope e_c = (GAIN_c x FADE_c(n)) >> 15 is computed once per period for each chain, in cycle c, by one
-16 x 17 multiplier, and held in a register per chain. The phases advance at the end of cycle 8. Slot 8 writes the
-posted table entry, and the SRAM takes it at the end of cycle 0 of the next period, before that period's first
-lookup. A handover copies phase_old + FREQ_old (or 0 for an add) into the new chain at the end of period
-B(S) - 1, so that phase_new(B(S)) = phase_old(B(S)).
+16 x 17 multiplier, and held in a register per chain. The phases advance at the end of cycle 8. A slot that takes
+the posted table entry loads its address in place of a lookup, and the SRAM takes the entry at the end of the next
+cycle. For slot 8 that is the end of cycle 0 of the next period, before that period's first lookup. A handover
+copies phase_old + FREQ_old (or 0 for an add) into the new chain at the end of period B(S) - 1, so that
+phase_new(B(S)) = phase_old(B(S)).
 
 
 Clocks, resets and crossings
