@@ -21,6 +21,9 @@ SCAN_CAPTURE = SCAN_CHECK=capture $(call SCAN_SHIFT,$(1),$(2),$(3),$(4))
 # RTL simulation in four states
 SIMULATE_RTL = timeout 1800 poppy sim --threads $(CHECK_THREADS) --top @TOP@ -f @FILES@
 
+# Testbench in four states, with the SRAM models' functional view: $(1) top, $(2) file list, $(3) plusargs
+SIMULATE_BENCH = timeout 1800 poppy sim --threads $(CHECK_THREADS) -DFUNCTIONAL --top $(1) -f $(2) $(3)
+
 # Known control outputs after reset: $(1) level, $(2) sources, $(3) work folder
 RESET_KNOWN = RESET_LEVEL=$(1) RESET_SOURCES="$(2)" RESET_WORK=$(3) RESET_SIMULATE="$(SIMULATE_RTL)" tclsh scripts/reset_known.tcl
 
