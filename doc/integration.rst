@@ -378,8 +378,10 @@ Status
    * - Item
      - State
    * - RTL of both levels and the testbench
-     - written, frozen at commit ``5b396f5``, and the ring node changed after the freeze by commit ``8e2d766``
-       (a header only after an invalid cycle, following a ring reset)
+     - written. The partition's RTL is unchanged since commit ``5b396f5``. The top's RTL is frozen at commit
+       ``8e2d766``, which changed the ring node after the freeze so that it takes a header only after an invalid
+       cycle following a ring reset, because misframed packets could otherwise retune a live carrier. The
+       testbench gained the runs ``ring_cut``, ``drop_saturation`` and ``same_tag`` after the freeze.
    * - constraints per mode
      - written, and written resolved for the hand-off
    * - synthesis, floorplan, scan swap and stitching, power grid, placement

@@ -1313,6 +1313,13 @@ kit update is not measured, because the kit-update ECO is not built.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``5b396f5``, after the first whole sign-off runs of both levels. From then on an RTL
-change needs a reason from a report, a review or a failing test, given in its commit message. Coverage is part of
-every landing check from the freeze on.
+Both levels were frozen at commit ``5b396f5``, after their first whole sign-off runs. The partition's RTL
+(``rtl/antenna/`` and the wrappers in ``rtl/common/``) has not changed since. The top's RTL is frozen at commit
+``8e2d766``, which changed the ring node after the freeze. After a ring reset the node now takes a header only once
+it has sampled an invalid cycle, because under the previous rule a reset that ended inside back-to-back packets let
+A and D words execute as writes and retune a live carrier (finding F1 of the design review, shown by the ring_cut
+run). The top's recorded sign-off runs are on layouts of commit ``5b396f5``, so the top must be rebuilt and signed
+off again from commit ``8e2d766``.
+
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit
+message. Coverage is part of every landing check from the freeze on.
