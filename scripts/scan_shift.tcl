@@ -264,16 +264,19 @@ module scan_shift_tb;
     end
 endmodule}
 
-# Load two patterns, capture each in one cycle with scan_en low, and unload the captured values
+# Load four patterns, capture each in one cycle with scan_en low, and unload the captured values
 # A flop's expected value is its D pin just before the capture edge. Where its clock pin stays low through that
-# edge, because the functional enable of its clock gate is low, it must keep its loaded value instead.
+# edge, because the functional enable of its clock gate is low, it must keep its loaded value instead. The last two
+# patterns repeat the first two kinds with every clock gate's GATE pin forced high through the capture cycle, so
+# that the flops behind gates that no load opens are captured too.
 set capture_bench {`timescale 1ns/1ps
 module scan_capture_tb;
     localparam integer CHAINS = @CHAINS@;
     localparam integer FLOPS = @FLOPS@;
     localparam integer LONGEST = @LONGEST@;
     localparam integer HELD = @HELD@;
-    localparam integer PATTERNS = 2;
+    localparam integer PATTERNS = 4;
+    localparam integer FORCED = 2;
 
     reg clock = 1'b0;
     reg scan_en = 1'b1;
@@ -292,6 +295,7 @@ module scan_capture_tb;
     reg [FLOPS-1:0] expected;
     reg [FLOPS-1:0] wrong;
     reg [FLOPS-1:0] clocked;
+    reg [FLOPS-1:0] compared;
     reg [CHAINS-1:0] failed;
     reg [31:0] random;
     integer length [0:CHAINS-1];
@@ -301,6 +305,7 @@ module scan_capture_tb;
     integer unloaded_wrong [0:CHAINS-1];
     integer held_flops [0:CHAINS-1];
     integer unknown_flops [0:CHAINS-1];
+    integer compared_flops [0:CHAINS-1];
     integer seed = 1;
     integer pattern;
     integer cycle;
@@ -310,6 +315,7 @@ module scan_capture_tb;
     integer index;
     integer count;
     integer first_wrong;
+    integer unclocked;
 
     @LEVEL@ u_dut (
 @PORTS@
@@ -317,23 +323,36 @@ module scan_capture_tb;
 
 @PROBES@
 
+    task open_gates;
+        begin
+@FORCES@
+        end
+    endtask
+
+    task release_gates;
+        begin
+@RELEASES@
+        end
+    endtask
+
     initial begin
 @LENGTHS@
         failed = {CHAINS{1'b0}};
         expected = {FLOPS{1'bx}};
         wrong = {FLOPS{1'b0}};
         clocked = {FLOPS{1'b0}};
+        compared = {FLOPS{1'b0}};
         for (pattern = 0; pattern <= PATTERNS; pattern = pattern + 1) begin
-            // Choose alternating bits with the inputs at 0, then random bits and inputs
+            // Choose alternating bits with the inputs at 0 in even patterns, random bits and inputs in odd ones
             for (chain = 0; chain < CHAINS; chain = chain + 1) begin
                 for (position = 0; position < length[chain]; position = position + 1) begin
                     random = $random(seed);
-                    loaded[first[chain] + position] = pattern == 0 ? position % 2 : random[16];
+                    loaded[first[chain] + position] = pattern % 2 == 0 ? position % 2 : random[16];
                 end
             end
             for (index = 0; index < HELD; index = index + 1) begin
                 random = $random(seed);
-                held[index] = pattern == 0 ? 1'b0 : random[16];
+                held[index] = pattern % 2 == 0 ? 1'b0 : random[16];
             end
             if (pattern < PATTERNS)
                 $display("pattern %0d: loading", pattern);
@@ -373,9 +392,9 @@ module scan_capture_tb;
                     end
                     if (count != 0)
                         failed[chain] = 1'b1;
-                    $display("pattern %0d chain %0d: %0d flops, %0d wrong, first wrong %0d, %0d loaded wrong, %0d captured wrong, %0d unloaded wrong, %0d held, %0d unknown",
+                    $display("pattern %0d chain %0d: %0d flops, %0d wrong, first wrong %0d, %0d loaded wrong, %0d captured wrong, %0d unloaded wrong, %0d held, %0d unknown, %0d compared",
                         pattern - 1, chain, length[chain], count, first_wrong, loaded_wrong[chain], captured_wrong[chain],
-                        unloaded_wrong[chain], held_flops[chain], unknown_flops[chain]);
+                        unloaded_wrong[chain], held_flops[chain], unknown_flops[chain], compared_flops[chain]);
                 end
             end
 
@@ -388,6 +407,7 @@ module scan_capture_tb;
                     unloaded_wrong[chain] = 0;
                     held_flops[chain] = 0;
                     unknown_flops[chain] = 0;
+                    compared_flops[chain] = 0;
                     for (flop = first[chain]; flop < first[chain] + length[chain]; flop = flop + 1) begin
                         if (flop_q[flop] !== loaded[flop]) begin
                             loaded_wrong[chain] = loaded_wrong[chain] + 1;
@@ -397,7 +417,11 @@ module scan_capture_tb;
                 end
 
                 // Capture in one clock cycle with scan_en low
+                // The gates are forced while the clock is low, so their latches are open, and released while it is
+                // high, so their latches hold the forced value until scan_en opens them again.
                 scan_en = 1'b0;
+                if (pattern >= FORCED)
+                    open_gates;
                 #24;
                 d_before = flop_d;
                 q_before = flop_q;
@@ -407,10 +431,12 @@ module scan_capture_tb;
                 #5;
                 q_after = flop_q;
                 clock_after = flop_clock;
+                if (pattern >= FORCED)
+                    release_gates;
                 #20;
                 clock = 1'b0;
                 scan_en = 1'b1;
-                $display("pattern %0d: captured", pattern);
+                $display("pattern %0d: captured%s", pattern, pattern >= FORCED ? " with the clock gates forced open" : "");
 
                 // Compare each flop with its expected value
                 for (chain = 0; chain < CHAINS; chain = chain + 1) begin
@@ -418,6 +444,10 @@ module scan_capture_tb;
                         if (clock_before[flop] === 1'b0 && clock_after[flop] === 1'b1) begin
                             expected[flop] = d_before[flop];
                             clocked[flop] = 1'b1;
+                            if (d_before[flop] !== 1'bx) begin
+                                compared[flop] = 1'b1;
+                                compared_flops[chain] = compared_flops[chain] + 1;
+                            end
                         end else if (clock_before[flop] === 1'b0 && clock_after[flop] === 1'b0) begin
                             expected[flop] = q_before[flop];
                             held_flops[chain] = held_flops[chain] + 1;
@@ -435,12 +465,19 @@ module scan_capture_tb;
             end
         end
 
-        // Count the flops that no capture clocked
+        // List the flops that no capture compared with their D pin
         for (chain = 0; chain < CHAINS; chain = chain + 1) begin
             count = 0;
-            for (flop = first[chain]; flop < first[chain] + length[chain]; flop = flop + 1)
-                count = count + !clocked[flop];
-            $display("chain %0d: %0d flops clocked in no capture", chain, count);
+            unclocked = 0;
+            for (position = 0; position < length[chain]; position = position + 1) begin
+                flop = first[chain] + position;
+                if (!compared[flop]) begin
+                    count = count + 1;
+                    unclocked = unclocked + !clocked[flop];
+                    $display("chain %0d position %0d: never compared, clocked %0d", chain, position, clocked[flop]);
+                end
+            end
+            $display("chain %0d: %0d flops never compared, %0d of them never clocked", chain, count, unclocked);
         end
 
         count = 0;
@@ -454,6 +491,17 @@ endmodule}
 # Write the testbench
 # Each flop's pins are probed by its hierarchical name, with every part of the name that is not a plain identifier
 # escaped.
+set clock_gates {sg13g2_slgcp_1 sg13g2_lgcp_1}
+
+proc bench_path {inst} {
+    set path u_dut
+    foreach part [split [$inst getName] /] {
+        set part [string map {\\ {}} $part]
+        append path . [expr {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $part] ? $part : "\\$part "}]
+    }
+    return $path
+}
+
 if {$check eq "shift"} {
     set checked 200
     set cycles [expr {[tcl::mathfunc::max {*}$lengths] + $checked}]
@@ -461,26 +509,34 @@ if {$check eq "shift"} {
     set bench [string map [list @LEVEL@ $level @CHAINS@ $chains @CYCLES@ $cycles @CHECKED@ $checked \
         @PORTS@ $ports @LENGTHS@ [join $length_lines \n]] $shift_bench]
 } else {
-    set summary "[expr {3 * [tcl::mathfunc::max {*}$lengths]}] shift cycles and 2 capture cycles"
+    set summary "[expr {5 * [tcl::mathfunc::max {*}$lengths]}] shift cycles and 4 capture cycles"
     set probes {}
     set flop 0
     for {set chain 0} {$chain < $chains} {incr chain} {
         lappend length_lines [format "        first\[%d\] = %d;" $chain $flop]
         foreach inst [lindex $members $chain] {
-            set path u_dut
-            foreach part [split [$inst getName] /] {
-                set part [string map {\\ {}} $part]
-                append path . [expr {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $part] ? $part : "\\$part "}]
-            }
+            set path [bench_path $inst]
             foreach {wire pin} {flop_d D flop_q Q flop_clock CLK} {
                 lappend probes "    assign $wire\[$flop\] = $path.$pin;"
             }
             incr flop
         }
     }
+
+    # Force the enable of every clock gate
+    set forces {}
+    set releases {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $clock_gates} continue
+        set pin [bench_path $inst].GATE
+        lappend forces "            force $pin = 1'b1;"
+        lappend releases "            release $pin;"
+    }
+    puts "$name $level: [llength $forces] clock gates to force open"
     set bench [string map [list @LEVEL@ $level @CHAINS@ $chains @FLOPS@ $flop \
         @LONGEST@ [tcl::mathfunc::max {*}$lengths] @HELD@ [expr {max($held, 1)}] @PORTS@ $ports \
-        @PROBES@ [join $probes \n] @LENGTHS@ [join $length_lines \n]] $capture_bench]
+        @PROBES@ [join $probes \n] @LENGTHS@ [join $length_lines \n] \
+        @FORCES@ [join $forces \n] @RELEASES@ [join $releases \n]] $capture_bench]
 }
 set file [open $work/${name}_tb.v w]
 puts $file $bench
@@ -526,35 +582,101 @@ if {$check eq "shift"} {
 }
 
 # Read the capture result
-set names {alternating random}
+set names {alternating random alternating random}
 set reports 0
 foreach line [split $log \n] {
     if {[regexp {^(pattern \d+: |shift cycle)} $line]} {
         puts "    $line"
     }
-    if {![regexp {^pattern (\d+) chain (\d+): (\d+) flops, (\d+) wrong, first wrong (-?\d+), (\d+) loaded wrong, (\d+) captured wrong, (\d+) unloaded wrong, (\d+) held, (\d+) unknown$} \
-        $line -> pattern chain flops wrong first loaded captured unloaded held unknown]} continue
+    if {![regexp {^pattern (\d+) chain (\d+): (\d+) flops, (\d+) wrong, first wrong (-?\d+), (\d+) loaded wrong, (\d+) captured wrong, (\d+) unloaded wrong, (\d+) held, (\d+) unknown, (\d+) compared$} \
+        $line -> pattern chain flops wrong first loaded captured unloaded held unknown compared]} continue
     incr reports
-    set text "chain $chain, [lindex $names $pattern]: $flops flops, $wrong wrong"
+    set label "[lindex $names $pattern] pattern"
+    set short [lindex $names $pattern]
+    if {$pattern >= 2} {
+        append label " with gates forced open"
+        append short ", gates forced open"
+    }
+    set text "chain $chain, $short: $flops flops, $compared compared with D, $wrong wrong"
     if {$first >= 0} {
         set flop [[lindex $members $chain $first] getName]
         append text ", first wrong flop $flop ($loaded loaded, $captured captured, $unloaded unloaded)"
-        fault "chain $chain, [lindex $names $pattern] pattern: $wrong of $flops flops wrong, the first at $flop"
+        fault "chain $chain, $label: $wrong of $flops flops wrong, the first at $flop"
     }
     puts "    $text, $held held by a closed clock gate, $unknown unknown"
     if {$unknown == $flops} {
-        fault "chain $chain, [lindex $names $pattern] pattern: every captured value is unknown"
+        fault "chain $chain, $label: every captured value is unknown"
     }
 }
-set idle 0
+
+# Find the flops that load an SRAM's read data
+# Hold buffers may sit between the RAM's output and its capture flop.
+proc reads_ram {inst} {
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        if {[[$driver getMaster] isBlock]} {
+            return 1
+        }
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# Sort the flops that no capture compared with D
+# An SRAM's capture flop is clocked with an unknown D, because the RAMs start unwritten. Any other flop that is
+# never compared is a fault.
+set summaries 0
+set ram_groups {}
+set ram_flops {}
+set unexplained {}
+set never_total 0
+set ram_total 0
 foreach line [split $log \n] {
-    if {[regexp {^chain (\d+): (\d+) flops clocked in no capture$} $line -> chain flops]} {
-        puts "    chain $chain: $flops flops clocked in neither capture"
-        incr idle
+    if {[regexp {^chain (\d+) position (\d+): never compared, clocked (\d)$} $line -> chain position clocked]} {
+        set inst [lindex $members $chain $position]
+        if {$clocked && [reads_ram $inst]} {
+            regsub {\[\d+\](\$.*)?$} [string map {\\ {}} [$inst getName]] {} group
+            dict incr ram_groups $group
+            dict lappend ram_flops $chain $inst
+        } else {
+            dict lappend unexplained $chain [$inst getName]
+        }
+    }
+    if {![regexp {^chain (\d+): (\d+) flops never compared, (\d+) of them never clocked$} $line -> chain never unclocked]} continue
+    incr summaries
+    set flops [lindex $lengths $chain]
+    set ram [expr {[dict exists $ram_flops $chain] ? [llength [dict get $ram_flops $chain]] : 0}]
+    puts "    chain $chain: $flops flops, [expr {$flops - $never}] compared with D in some capture, $never never compared ($ram SRAM read data, $unclocked never clocked)"
+    incr never_total $never
+    incr ram_total $ram
+    if {[dict exists $unexplained $chain]} {
+        set others [dict get $unexplained $chain]
+        fault "chain $chain: [llength $others] of $flops flops never compared with D and not SRAM read data, the first at [lindex $others 0]"
+        foreach flop [lrange $others 0 9] {
+            puts "        $flop"
+        }
     }
 }
-if {![regexp {CAPTURE RESULT (\d+) of (\d+) chains failed} $log -> failed total] || $reports != 2 * $chains || $idle != $chains} {
-    fault "the simulation ended without a full result (status $status, $reports of [expr {2 * $chains}] chain reports), see $work/simulation.log"
+set all_flops [tcl::mathop::+ {*}$lengths]
+puts "$name $level: [expr {$all_flops - $never_total}] of $all_flops flops compared with D, $never_total never compared, $ram_total of them SRAM read data"
+dict for {group count} $ram_groups {
+    puts "    SRAM read data never compared: $group ($count flops)"
+}
+
+if {![regexp {CAPTURE RESULT (\d+) of (\d+) chains failed} $log -> failed total] || $reports != 4 * $chains || $summaries != $chains} {
+    fault "the simulation ended without a full result (status $status, $reports of [expr {4 * $chains}] chain reports), see $work/simulation.log"
 } elseif {$failed && !$faults} {
     fault "$failed of $total chains failed, but no chain report names a wrong bit"
 } elseif {$status} {
