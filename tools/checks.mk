@@ -77,7 +77,8 @@ scan-capture:
 	$(call SCAN_CAPTURE,hduc_antenna,$(call newest_netlist,hduc_antenna),build/hduc_antenna/figures.txt,$(CHECKS_BUILD)/capture_hduc_antenna)
 	$(call SCAN_CAPTURE,hduc_top,$(call newest_netlist,hduc_top) $(call newest_netlist,hduc_antenna),build/hduc_antenna/figures.txt build/hduc_top/figures.txt,$(CHECKS_BUILD)/capture_hduc_top)
 
-# Show that the scan capture fails on a scan enable tied high, which the shift passes, and on the stuck enable
+# Show that the scan capture fails on a scan enable tied high, which the shift passes, on the stuck enable, on a
+# gated flop's scan enable tied high, which only the capture with forced gates finds, and on a flop never compared
 scan-capture-fails:
 	@mkdir -p $(CHECKS_BUILD)
 	@if $(call SCAN_CAPTURE,hduc_antenna,tests/cases/scan_enable_tied_high/hduc_antenna.v,,$(CHECKS_BUILD)/capture_enable_tied_high) \
@@ -91,7 +92,20 @@ scan-capture-fails:
 	    echo "scan-capture-fails: the scan capture passed a stuck enable"; exit 1; fi
 	@grep -E "^FAIL" $(CHECKS_BUILD)/scan_capture_stuck.log
 	@grep -q "^FAIL: chain 2, alternating pattern: .*, the first at chain2_flop1$$" $(CHECKS_BUILD)/scan_capture_stuck.log
-	@echo "scan-capture-fails: the scan capture failed on the enable tied high and on the stuck enable, as it must"
+	@if $(call SCAN_CAPTURE,hduc_antenna,tests/cases/scan_gated_enable_tied_high/hduc_antenna.v,,$(CHECKS_BUILD)/capture_gated_enable_tied_high) \
+	    > $(CHECKS_BUILD)/scan_capture_gated.log 2>&1; then \
+	    echo "scan-capture-fails: the scan capture passed a gated scan enable tied high"; exit 1; fi
+	@grep -E "^FAIL|^    chain 3," $(CHECKS_BUILD)/scan_capture_gated.log
+	@grep -q "^FAIL: chain 3, alternating pattern with gates forced open: 1 of 3 flops wrong, the first at chain3_flop1$$" $(CHECKS_BUILD)/scan_capture_gated.log
+	@! grep -Eq "^FAIL: chain [012],|^FAIL: chain 3, (alternating|random) pattern:" $(CHECKS_BUILD)/scan_capture_gated.log
+	@if $(call SCAN_CAPTURE,hduc_antenna,tests/cases/scan_capture_unknown_data/hduc_antenna.v,,$(CHECKS_BUILD)/capture_unknown_data) \
+	    > $(CHECKS_BUILD)/scan_capture_unknown.log 2>&1; then \
+	    echo "scan-capture-fails: the scan capture passed a flop that no capture compares"; exit 1; fi
+	@grep -E "^FAIL|never compared" $(CHECKS_BUILD)/scan_capture_unknown.log
+	@grep -q "^FAIL: chain 2: 1 of 3 flops never compared with D and not SRAM read data, the first at chain2_flop1$$" $(CHECKS_BUILD)/scan_capture_unknown.log
+	@grep -q "^    SRAM read data never compared: chain0_flop0 (1 flops)$$" $(CHECKS_BUILD)/scan_capture_unknown.log
+	@! grep -q "^FAIL: chain [013]" $(CHECKS_BUILD)/scan_capture_unknown.log
+	@echo "scan-capture-fails: the scan capture failed on both scan enables tied high, on the stuck enable and on the flop never compared, as it must"
 
 reset-known:
 	$(call RESET_KNOWN,hduc_antenna,$(sort $(wildcard rtl/common/*.v) $(wildcard rtl/antenna/*.v)),$(CHECKS_BUILD)/reset_hduc_antenna)
