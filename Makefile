@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/checks.mk
 include kit_update.mk
 include handoff.mk
+include ring_cut.mk
 
 BUILD := build
 PART := hduc_antenna
