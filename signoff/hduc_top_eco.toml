@@ -49,6 +49,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "hduc_antenna"
 lef = "build/eco/hduc_antenna/abstract/hduc_antenna.lef"
+report = "build/signoff/hduc_antenna_eco/report.json"
 gds = "build/eco/hduc_antenna/final.gds"
 lib = { slow = "build/eco/hduc_antenna/abstract/hduc_antenna_slow.lib", typical = "build/eco/hduc_antenna/abstract/hduc_antenna_typ.lib", fast = "build/eco/hduc_antenna/abstract/hduc_antenna_fast.lib" }
 
