@@ -997,9 +997,9 @@ written once, as data, and the pin placement script reads it.
 Partition size
 --------------
 
-The partition's core is sized at 54% starting utilization, counting the synthesized cells and the macros over the
-core area as the placer does. The plan's estimate and the synthesis recorded in the runs record (its counts move by
-a few hundred cells with each RTL change):
+The partition's outline was sized at the RTL freeze for 54% starting utilization, counting the synthesized cells
+and the macros over the core area as the placer does. The plan's estimate and the synthesis recorded in the runs
+record at that time (its counts move by a few hundred cells with each RTL change):
 
 .. list-table::
    :header-rows: 1
@@ -1048,10 +1048,15 @@ channel is also a whole number of TopMetal1 strap pitches, so that the top's str
    core area  = (518,824 + 150,467) / 0.54 = 1,239,428 um2
    rows       = round(1,239,428 / 952.8 / 3.78) = 344, die height 344 x 3.78 + 2 x 7.56 = 1,315.44 um
 
-The gap beside state RAM new is 168 um. A trial global route of the partition found two endpoints at -0.75 ns,
-from the ingress read pointer to the engine's state input, whose wires go round state RAM new. They are to be
-repaired after global routing. The partition has 165 pins, all
-on its north edge, which gives an average pitch of about 5.8 um.
+This outline of 962.80 x 1,315.44 um is frozen. The floorplan stage holds it for every netlist and records the
+starting utilization that results, so a later synthesis moves the utilization and never the outline. The stage
+stops if the width plus one channel is not a whole number of strap pitches.
+
+The gap beside state RAM new is 952.8 - 784.48 = 168.32 um wide. The partition has 165 pins, all on its north
+edge, which gives an average pitch of about 5.8 um. The four scan inputs and four scan outputs are placed over the
+columns of their chains, and every other pin is kept 1.92 um (four tracks) clear of each scan pin. Without that
+keep-out two egress pins took the tracks beside a scan pin, and the top's router could reach the three pins only
+with a short.
 
 Partition floorplan, from north to south:
 
@@ -1063,19 +1068,58 @@ Partition floorplan, from north to south:
      - Contents
    * - interface band
      - ingress FIFOs, oscillator and configuration registers, mixer, fade sum and egress under the north pins,
-       with the coefficient RAM (pins facing south)
+       with the coefficient RAM (pins facing south) and its address, write data and capture registers
    * - state RAM new
-     - pins facing south, towards the engine
+     - pins facing south, towards the engine, and east of it the gap with the crossing buffers
    * - engine band
      - pre-adders, multipliers, accumulators and the capture flops of both state RAMs
    * - state RAM old
      - on the south core edge, mirrored (MX) so that its pins face north, towards the engine
 
-State RAM old sits at the west end of the south edge, mirrored (MX). State RAM new sits at the west edge at 55%
-of the core height (R0), and the coefficient RAM at the east edge with its top 120 um below the core's top (R0),
-which leaves the interface band under the pins. IHP SRAMs are never rotated by 90 degrees, because their Metal2
-signal pins and Metal4 supply pins need their own orientation. Each macro has a placement keep-out of 10 um, and
-20 um on its pin side, and its capture flops sit beside its pins.
+State RAM old sits at the west end of the south edge, mirrored (MX). State RAM new sits at the west edge (R0), at
+the height that the placement bands below give it, and the coefficient RAM at the east edge with its top 120 um
+below the core's top (R0), which leaves the interface band under the pins. IHP SRAMs are never rotated by 90
+degrees, because their Metal2 signal pins and Metal4 supply pins need their own orientation. Each macro has a
+placement keep-out of 10 um, and 20 um on its pin side, and its capture flops sit beside its pins.
+
+Placement bands
+---------------
+
+State RAM new spans 784 um of the core's 953 um, and the placer's wire model does not see it. The model takes a
+net's length from the box of its pins, as if the net could cross the RAM, but a net between the two bands is
+routed round the RAM's east end, through the gap:
+
+.. code-block:: text
+
+   state RAM new with keep-outs   784.48 + 10 = 794.5 um from the core's west edge, 64.36 + 20 + 10 = 94.4 um high
+   net with pins just below and just above its west end
+     placer's estimate            about 94 um
+     route through the gap        2 x 794.5 + 94 = about 1,680 um
+
+Left to itself, the placer put cells of both bands on either side of the RAM. On the layout signed off from
+commit ``5b396f5``, 339 routed nets went round state RAM new, ten of them clock leaves
+(``runs/placement_bands.rst``). Whatever crosses between the interface band and the engine band must use the gap,
+so the flow (``flow/bands.tcl``) keeps the two bands apart and makes every crossing net pass the gap in a way that
+the placer can see:
+
+- Registers are sorted into the two bands by name (``band_patterns`` in ``flow/hduc_antenna.tcl``). A gate takes
+  the band of the nearest register in its fan-in, through nets of at most 24 pins, and a few passes then move each
+  gate to the band in which fewer of its nets cross. About 400 nets cross.
+- The macros stage places state RAM new at the row where the cells of both bands fill the same share of their
+  free area. The engine band has the rows between the state RAMs and those beside state RAM old, and the interface
+  band the rows above state RAM new less the coefficient RAM and its keep-out. In the current build the lower
+  edge of state RAM new is 544.32 um above the partition's south edge.
+- Global placement fences each band. Every crossing net other than a clock gets two ``sg13g2_buf_4`` in the gap,
+  one in a strip along the RAM's edge on the driver's side and one in a strip along its edge on the loads' side.
+  Each part of the net then looks as long as its route will be, the placer draws the crossing logic towards the
+  gap, and no part of the net turns a corner over the RAM. The buffers are kept from repair, which would
+  otherwise remove them once the placer had used them. Nets that the scan stitching makes cross are buffered the
+  same way, and every cell that placement adds joins the band of most of its neighbours.
+- The fences are taken off at the end of global placement, before repair and legalization.
+
+With the bands, no routed net goes round state RAM new. The nets that still detour go round the coefficient RAM,
+and none of them is on a failing path (``runs/placement_bands.rst``). ``make detours`` lists every net whose route
+goes round a macro on the final layout of each level.
 
 Die size
 --------
@@ -1114,7 +1158,8 @@ the height follows from the width, and the top strip gets what the partitions le
 synthesis took 111 um of the planned strip. The next strap-aligned partition width (14 pitches, 1,038.4 um) would
 give a strip of about 480 um. The top's placed timing met with the 229 um strip, and a trial global route found
 27 gcell edges over their adjusted capacity, all with free tracks, with the top's slack unchanged. The narrower
-width is therefore kept.
+width is therefore kept. Both outlines were frozen at the RTL freeze. The top's floorplan stage holds
+3,931.68 x 1,572.48 um and stops if four partitions and their channels do not fit its core.
 
 Top strip
 ---------
@@ -1196,57 +1241,173 @@ widths and pitch are the platform's defaults until it has.
 Flow
 ====
 
-The flow is the project's own Tcl, one script per stage, each reading the previous stage's database and writing
-its own, driven by make:
+The flow is the project's own Tcl, one script per stage in ``flow/``, driven by make. Each stage reads the previous
+stage's database and writes its own into ``build/<level>/``. The settings of each level are in
+``flow/hduc_antenna.tcl`` and ``flow/hduc_top.tcl``, arranged by stage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 18 20 62
 
    * - Stage
+     - Output
      - Work
    * - synthesis
-     - full RTL against the slow Liberty and the SRAM views, registers kept, same polarity, no delay gates
+     - ``synth.v``
+     - full RTL against the slow Liberty and the SRAM views, registers kept, same polarity, with no scan flop and
+       none of the six cells that the kit update bans
    * - floorplan
-     - outline from the synthesis area, macros and pins placed by query
+     - ``1_floorplan``
+     - the frozen outline, rows, and tracks on the cells' grid, and the starting utilization that results
+   * - macros
+     - ``2_macros``
+     - SRAMs found by query and placed with their keep-outs, state RAM new at the height that loads both bands
+       alike. The top places its four partitions in a row and its table RAM.
+   * - pins
+     - ``3_pins``
+     - the partition's pins on its north edge, scan pins over their chains and the other pins kept off them. The
+       top's north pins in the sample router's order (``flow/hduc_top.north_pins``).
+   * - scan swap
+     - ``4_scan_swap``
+     - every flop swapped for its scan twin
    * - power grid
+     - ``5_grid``
      - rails and straps of the section Power grid
-   * - scan
-     - flop swap after the floorplan, chains stitched by location after a first global placement
-   * - placement
-     - global and detailed placement
+   * - global placement
+     - ``6_place_global``
+     - the partition's bands fenced and its crossing nets buffered in the gap, timing-driven placement, scan chains
+       stitched by location, port buffers, incremental placement, fences taken off
+   * - detailed placement
+     - ``7_place_detail``
+     - repair on the placement estimates, legalization, and the checks of constraints, macros and supplies
    * - clock tree
-     - with the early branch to the SRAM clock pins
-   * - routing
-     - Metal1 to Metal5
-   * - finishing
-     - fill, final checks
+     - ``8_cts``
+     - the register tree with the early branch to the SRAM clock pins, then setup and hold repair with buffers
+   * - global route
+     - ``9_route_global``
+     - diodes at the partitions' pins (top only), global routing, two rounds of repair aimed 0.15 ns (partition)
+       and 0.3 ns (top) past zero, and antenna repair
+   * - detailed route
+     - ``10_route_detail``
+     - routing on Metal1 to Metal5, antenna repair
+   * - finish
+     - ``11_finish``
+     - fill, then timing at the slow and fast corners with sign-off's extraction, and the worst clock-pin slew at
+       the slow corner
+   * - last repair
+     - ``12_repair``, ``final.def``, ``final.v``
+     - the ECO script with the kit's views: repair on the extracted wires, only added and resized cells moved, and
+       the touched nets rerouted
+   * - GDS
+     - ``final.gds``
+     - the routed layout with the cells, the SRAMs and, in the top, the partition's GDS merged in by KLayout
+   * - abstract views
+     - ``abstract/``
+     - the partition's LEF, and its Liberty of each corner from sign-off's extraction, one corner at a time
    * - hand-off views
-     - GDS, LEF, Liberty per corner, netlist, SPEF and SDC
-   * - ECO
-     - the kit update, on the signed-off databases
+     - ``build/handoff/``
+     - the views of both levels, before and after the kit update ECO
+   * - kit update ECO
+     - ``build/eco/<level>/``
+     - the ECO script with the updated views, on ``12_repair`` (subsection Kit update ECO)
 
 The partition is hardened first, and the top reads its LEF and per-corner Liberty views. All four partitions are
-the same GDS. The tools that run each stage are listed in the tools README. The flow has stages through the clock
-tree, global and detailed routing, fill and the GDS merge, and the partition's abstract comes from its routed
-database. Both levels have been routed once, but the runs table
-holds no routed figures yet. SPEF, the top's abstract and the ECO are not
-written yet.
+the same GDS. The tools that run each stage are listed in the tools README.
+
+The flow times every routed layout with sign-off's extraction. ``extract_as_signoff`` (``flow/common.tcl``)
+extracts with the kit's rules and sign-off's cut resistances, and scales the capacitance by 1.12 at the slow corner
+and 0.88 at the fast corner, as sign-off does. The wire estimates at placement, clock tree and global route carry
+the same scaling of each corner. Repair on the global routes therefore aims only a little past zero, and the top
+aims further than the partition because its die-wide nets take the kit update's heavier wires hardest. A
+global-route estimate can still be lighter than the extracted wire of a long net. The last repair stage closes such
+nets on the extracted wires of the routed layout, with setup and hold margins of 0.05 ns, so that no larger margin
+is needed earlier. The partition's abstract views are written from that stage.
 
 Each stage reruns only when the content of one of its inputs changes, and every tool runs with the same thread
-count, so a rerun gives the same database. The make targets ``partition``, ``top`` and ``all`` build the levels,
-and ``ci`` runs the partition through global placement with its checks and the equivalence proof of that
-netlist.
+count, so a rerun gives the same database. These make targets drive the flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``partition``, ``top``
+     - one level through GDS, the partition with its abstract views
+   * - ``all``
+     - both levels, the floorplan checks and the pictures
+   * - ``ci``
+     - the landing checks, among them the partition's flow through global placement with its checks and the
+       equivalence proof of that netlist
+   * - ``signoff``
+     - both levels, the whole sign-off of each and the project's own checks, then the kit update ECO with its
+       own sign-off and checks
+   * - ``eco``
+     - the kit update ECO of both levels
+   * - ``handoff``, ``handoff-eco``
+     - the hand-off views of the signed-off layouts, and of the ECO layouts
+   * - ``detours``
+     - the routed nets that go round a macro, on the final layout of each level
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both signed-off levels into ``build/handoff/signoff/<level>/``: the GDS,
+the LEF, the partition's Liberty of each corner, the routed netlist with and without its physical cells, the SPEF
+of the slow, typical and fast corners, and the SDC of each mode with every number resolved. The SPEF repeats
+sign-off's extraction, and each written SDC is read back alone and must give the same slacks as the project's
+constraints. The top's LEF shows every TopMetal1 strap as a supply pin along its whole length.
+``make handoff-eco`` writes the same set from the ECO layouts in ``build/eco/`` into ``build/handoff/eco/``, with
+the kit update's Liberty and extraction rules. Both targets take the layouts in ``build/`` as they stand and never
+rebuild them, because the views must be those of the layouts that were signed off. Build the levels first. The
+integration notes describe each view and its use in the chip.
 
 Kit update ECO
 --------------
 
 After first sign-off the kit update bans ``sg13g2_nor3_1``, ``sg13g2_nor4_1``, ``sg13g2_mux4_1`` and the delay
 gates (``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``), and raises wire capacitance by 10% on Metal1 to Metal5
-and by 5% on TopMetal1. Scripts derive the updated views from the installed kit. The ECO starts from the
-signed-off databases, holds the outline, pins, macros and grid, closes the partition once for all four
-placements and then the top, and records each instance that it changes. Because hold is repaired with buffers
-from the start, the ECO has few delay gates to replace.
+and by 5% on TopMetal1. ``make kit-update`` (``kit_update.mk``) derives the updated views from the installed kit
+into ``build/kit_update/``:
+
+- the cell Liberty of each corner without the six banned cells,
+- the layer RC of the wire estimates, with the capacitance of Metal1 to Metal5 x1.10,
+- the extraction rules of each corner, with every wire capacitance x1.10 on Metal1 to Metal5 and x1.05 on
+  TopMetal1.
+
+Nothing of the kit is copied into the repository. The checks of these views are recorded in
+``runs/kit_update.rst``.
+
+The ECO is the stage ``12_eco`` (``make eco``). It runs the last repair's script, ``flow/eco.tcl``, on the
+``12_repair`` database of each level, with the updated views in place of the kit's. In this order, the stage:
+
+- replaces every banned cell, a NOR with its drive-2 version and a delay gate with a buffer, and stops on a banned
+  cell that has no replacement (``sg13g2_mux4_1``),
+- extracts the layout as sign-off does with the updated rules, and times the slow and fast corners,
+- repairs slew, capacitance, fanout, setup and hold on the extracted wires, with margins of 0.05 ns, while every
+  standing cell stays where it is and only added and resized cells are legalized,
+- lists every added, resized, moved and removed cell in ``12_eco.changes``,
+- reroutes only the nets whose pins changed, fills, and writes ``final.def``, ``final.v`` and ``final.gds`` under
+  ``build/eco/<level>/``.
+
+The outline, pins, macros, grid and clock tree stay as they were signed off. The partition is closed once, and its
+ECO abstract views (``build/eco/hduc_antenna/abstract/``, from ``12_eco`` with the updated rules) serve all four
+placements when the top's ECO runs next. Both levels keep the banned cells out from synthesis on, and hold is
+repaired with buffers from the start. The signed-off netlists therefore hold no banned cell
+(``runs/kit_update.rst``), and the ECO's work is the timing that the heavier wires cost.
+
+Each level's ECO has its own sign-off configuration, ``signoff/hduc_antenna_eco.toml`` and
+``signoff/hduc_top_eco.toml``, which includes the same limits as the first sign-off. Its corners read the updated
+Liberty and extraction rules from ``build/kit_update/``. Its ``[frozen]`` table starts from the signed-off layout
+(``build/<level>/final.def``) and keeps the logic, pins, pin order, outline, placement and clock tree, and the
+TopMetal1 layer, which carries the grid. The top's ECO configuration reads the partition's ECO views and the
+partition's ECO sign-off report.
+
+``make signoff`` runs the ECO after the first sign-off and the project's own checks, then the sign-off of each
+ECO level, and then the ECO's own checks. The banned-cell check (``scripts/check_banned_cells.tcl``) reads the
+ECO netlists that the flow wrote for both levels, and the sign-off runs' copies where they exist. It fails on
+every instance of a banned cell, and on a netlist that is missing, empty or holds no cell. The scan shift then
+runs through every chain of the changed netlists.
 
 
 Sizing parameter
