@@ -171,7 +171,7 @@ signoff: partition top
 
 # Own checks of the ECO: no banned cell at any level, and scan shift through every chain of the changed netlists
 own-checks-eco:
-	$(MAKE) banned-cells NETLISTS="$(ECO)/$(PART)/final.v $(ECO)/$(TOP)/final.v $(wildcard $(BUILD)/signoff/$(PART)_eco/layout/final.v $(BUILD)/signoff/$(TOP)_eco/layout/final.v)"
+	$(MAKE) banned-cells NETLISTS="$(ECO)/$(PART)/final.v $(ECO)/$(TOP)/final.v $(BUILD)/signoff/$(PART)_eco/layout/final.v $(BUILD)/signoff/$(TOP)_eco/layout/final.v"
 	$(call SCAN_SHIFT,$(PART),$(ECO)/$(PART)/final.v,$(BUILD)/$(PART)/figures.txt,$(CHECKS_BUILD)/scan_eco_$(PART))
 	$(call SCAN_SHIFT,$(TOP),$(ECO)/$(TOP)/final.v $(ECO)/$(PART)/final.v,$(BUILD)/$(PART)/figures.txt $(BUILD)/$(TOP)/figures.txt,$(CHECKS_BUILD)/scan_eco_$(TOP))
 
