@@ -44,7 +44,9 @@ handoff_lefs = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 handoff_liberty = $(HANDOFF_CELL_LIBERTY_$(1))/sg13g2_stdcell_$(3).lib \
     $(foreach macro,$(HANDOFF_MACROS_$(2)),$(call handoff_kit_view,lib,$(macro)_$(call handoff_sram_corner,$(3)).lib)) \
     $(foreach block,$(HANDOFF_BLOCKS_$(2)),$(HANDOFF_LAYOUT_$(1))/$(block)/abstract/$(block)_$(call handoff_short_corner,$(3)).lib)
-handoff_extraction = $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(call HANDOFF_RULES_$(1),$(corner)) $(HANDOFF_SCALE_$(corner)))
+# The ECO's rules are each corner's own and already carry the corner's scale, as sign-off takes them.
+handoff_scale = $(if $(filter eco,$(1)),1.0,$(HANDOFF_SCALE_$(2)))
+handoff_extraction = $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(call HANDOFF_RULES_$(1),$(corner)) $(call handoff_scale,$(1),$(corner)))
 
 # Views of a partition's abstract, copied as they are
 HANDOFF_ABSTRACT_hduc_antenna := hduc_antenna.lef $(foreach corner,slow typ fast,hduc_antenna_$(corner).lib)

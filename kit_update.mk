@@ -7,6 +7,8 @@ KIT_UPDATE := build/kit_update
 KIT_UPDATE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_UPDATE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 KIT_UPDATE_BANNED := sg13g2_nor3_1 sg13g2_nor4_1 sg13g2_mux4_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+# Sign-off's capacitance scale of each corner, which a corner's own rules must carry
+KIT_UPDATE_CORNER_SCALES := slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88
 KIT_UPDATE_FACTORS := Metal1 1.10 Metal2 1.10 Metal3 1.10 Metal4 1.10 Metal5 1.10 TopMetal1 1.05
 KIT_UPDATE_OPENROAD := openroad -no_init -no_splash -exit
 
@@ -24,6 +26,7 @@ KIT_UPDATE_VIEWS := $(foreach corner,$(KIT_UPDATE_CORNERS),$(KIT_UPDATE)/sg13g2_
 
 # Kit update script: $(1) output folder, $(2) layer factors
 KIT_UPDATE_RUN = KIT_UPDATE_OUT=$(1) KIT_UPDATE_FACTORS="$(2)" KIT_UPDATE_BANNED="$(KIT_UPDATE_BANNED)" \
+    KIT_UPDATE_CORNER_SCALES="$(KIT_UPDATE_CORNER_SCALES)" \
     KIT_UPDATE_CORNERS="$(KIT_UPDATE_CORNERS)" KIT_UPDATE_TECH_LEF=$(KIT_UPDATE_TECH_LEF) \
     KIT_UPDATE_LIBERTY="$(KIT_UPDATE_LIBERTY)" KIT_UPDATE_SETRC=$(KIT_UPDATE_SETRC) KIT_UPDATE_RULES=$(KIT_UPDATE_RULES) \
     tclsh scripts/kit_update.tcl
@@ -40,6 +43,7 @@ KIT_UPDATE_TOLERANCE := 0.001
 KIT_UPDATE_PROBE_NETS := Metal1 probe_metal1 Metal2 probe_metal2 Metal3 probe_metal3 Metal4 probe_metal4 \
     Metal5 probe_metal5 TopMetal1 probe_topmetal1
 KIT_UPDATE_RATIOS = PROBE_BEFORE=$(1) PROBE_AFTER="$(2)" PROBE_NETS="$(KIT_UPDATE_PROBE_NETS)" \
+    PROBE_CORNER_SCALES="$(KIT_UPDATE_CORNER_SCALES)" \
     PROBE_FACTORS="$(KIT_UPDATE_FACTORS)" PROBE_TOLERANCE=$(KIT_UPDATE_TOLERANCE) tclsh scripts/kit_update_ratios.tcl
 
 # Flow layer RC read back in OpenROAD: $(1) updated settings
@@ -64,7 +68,8 @@ $(KIT_UPDATE)/kit_update.stamp: scripts/kit_update.tcl kit-update-inputs
 	    test -s $$source || { echo "kit-update: FAIL: kit file $$source is missing or empty"; exit 1; }; \
 	done
 	@{ sha256sum scripts/kit_update.tcl $(KIT_UPDATE_SOURCES); \
-	    echo "banned $(KIT_UPDATE_BANNED)"; echo "factors $(KIT_UPDATE_FACTORS)"; echo "corners $(KIT_UPDATE_CORNERS)"; } > $@.new
+	    echo "banned $(KIT_UPDATE_BANNED)"; echo "factors $(KIT_UPDATE_FACTORS)"; echo "corners $(KIT_UPDATE_CORNERS)"; \
+	    echo "corner scales $(KIT_UPDATE_CORNER_SCALES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 
 $(KIT_UPDATE_VIEWS) &: $(KIT_UPDATE)/kit_update.stamp

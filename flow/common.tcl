@@ -72,6 +72,15 @@ proc extraction_rules {corner} {
     return $::platform_dir/rcx_patterns.rules
 }
 
+# Capacitance scale of a corner's extraction
+# A kit update's rules are each corner's own and carry the corner's scale already, as sign-off takes them.
+proc extraction_scale {corner} {
+    if {[info exists ::env(FLOW_KIT_UPDATE)] && $::env(FLOW_KIT_UPDATE) ne ""} {
+        return 1.0
+    }
+    return [dict get $::signoff_cap_scale $corner]
+}
+
 # Extract the routed layout as sign-off does, and annotate each loaded corner
 # Sign-off extracts with the kit's rules and its own cut resistances, and then scales the capacitance by 1.12 at
 # the slow corner and 0.88 at the fast one. The flow's last timing does the same, so that its slack predicts
@@ -92,7 +101,7 @@ proc extract_as_signoff {corners} {
         set scaled 0
         while {[gets $in line] >= 0} {
             if {!$scaled && [string match "*C_UNIT 1 PF" $line]} {
-                set line "*C_UNIT [dict get $signoff_cap_scale $corner] PF"
+                set line "*C_UNIT [extraction_scale $corner] PF"
                 set scaled 1
             }
             puts $out $line

@@ -163,6 +163,7 @@ write_view $out/setRC.tcl "$header\n[join $lines \n]"
 # wire and follows its factor. RESOVER tables hold resistance alone (their first three columns are
 # spacings), so they stay as they are, as does every resistance.
 set source [setting KIT_UPDATE_RULES]
+set corner_scales [setting KIT_UPDATE_CORNER_SCALES]
 set lines {}
 set table ""
 set scaled_count [dict create]
@@ -175,13 +176,10 @@ foreach line [split [read_kit_file $source] \n] {
             error "kit_update: pattern row outside a table in $source: $line"
         }
         lassign $table level kind
-        set factor [dict get $level_factor $level]
-        if {$kind ne "RESOVER" && $factor != 1.0} {
-            lassign $fields spacing coupling plane resistance
-            set coupling [format %g [expr {$coupling * $factor}]]
-            set plane [format %g [expr {$plane * $factor}]]
-            set line "$spacing $coupling $plane $resistance"
+        if {$kind ne "RESOVER"} {
+            lappend lines [list row $fields [dict get $level_factor $level]]
             dict incr scaled_count [lindex $routing_layers $level-1]
+            continue
         }
     } elseif {[regexp {^Metal (\d+) (RESOVER|OVER|UNDER|DIAGUNDER|OVERUNDER)\M} $line -> level kind]} {
         if {![dict exists $level_factor $level]} {
@@ -200,7 +198,7 @@ foreach line [split [read_kit_file $source] \n] {
     } else {
         error "kit_update: unparsed line in $source: $line"
     }
-    lappend lines $line
+    lappend lines [list text $line]
 }
 if {$layer_count eq ""} {
     error "kit_update: $source has no LayerCount line"
@@ -211,9 +209,30 @@ dict for {name factor} $factors {
     }
 }
 dict for {name count} $scaled_count {
-    puts "kit_update: scaled $count pattern rows of $name"
+    puts "kit_update: $count capacitance rows of $name"
 }
+
+# Write each corner's rules
+# Sign-off scales the capacitance of the kit's rules by 1.12 at the slow corner and 0.88 at the fast one, but
+# takes a corner's own rules as they stand, so each corner's file carries that scale on top of the update.
 foreach corner $corners {
-    write_view $out/rcx_$corner.rules [join $lines \n]
+    if {![dict exists $corner_scales $corner]} {
+        error "kit_update: no capacitance scale for corner $corner"
+    }
+    set scale [dict get $corner_scales $corner]
+    set text {}
+    foreach entry $lines {
+        lassign $entry kind value factor
+        if {$kind eq "text"} {
+            lappend text $value
+        } else {
+            lassign $value spacing coupling plane resistance
+            set coupling [format %g [expr {$coupling * $factor * $scale}]]
+            set plane [format %g [expr {$plane * $factor * $scale}]]
+            lappend text "$spacing $coupling $plane $resistance"
+        }
+    }
+    write_view $out/rcx_$corner.rules [join $text \n]
+    puts "kit_update: rcx_$corner.rules with the corner's capacitance scale $scale"
 }
 puts "kit_update: done"

@@ -5,6 +5,7 @@ set after_files $::env(PROBE_AFTER)
 set nets $::env(PROBE_NETS)
 set factors $::env(PROBE_FACTORS)
 set tolerance $::env(PROBE_TOLERANCE)
+set corner_scales $::env(PROBE_CORNER_SCALES)
 set faults 0
 
 proc fault {text} {
@@ -46,10 +47,12 @@ set reference [net_totals $before]
 puts "kit_update_ratios: before $before"
 foreach after $after_files {
     set updated [net_totals $after]
-    puts "kit_update_ratios: after $after"
+    set corner [file rootname [file tail $after]]
+    set scale [expr {[dict exists $corner_scales $corner] ? [dict get $corner_scales $corner] : 1.0}]
+    puts "kit_update_ratios: after $after, corner scale $scale"
     puts [format "    %-10s %-16s %10s %10s %8s %6s" layer net "before fF" "after fF" ratio expect]
     foreach {layer net} $nets {
-        set expect [expr {[dict exists $factors $layer] ? [dict get $factors $layer] : 1.0}]
+        set expect [expr {$scale * ([dict exists $factors $layer] ? [dict get $factors $layer] : 1.0)}]
         if {![dict exists $reference $net] || ![dict exists $updated $net]} {
             fault "$layer net $net was not extracted in both runs"
             continue
@@ -72,4 +75,4 @@ if {$faults} {
     puts "kit_update_ratios: FAIL ($faults faults)"
     exit 1
 }
-puts "kit_update_ratios: PASS, every layer within $tolerance of its factor"
+puts "kit_update_ratios: PASS, every layer within $tolerance of its factor times its corner's scale"
