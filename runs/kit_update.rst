@@ -24,12 +24,15 @@ View                                   Made from                                
                                                                                       x1.10 (the file has no TopMetal1)
 ``rcx_<corner>.rules``, one a corner   the kit's OpenRCX rules, which sign-off and    every capacitance of a wire on
                                        the flow use for every corner                  Metal1 to Metal5 x1.10, on TopMetal1
-                                                                                      x1.05
+                                                                                      x1.05, times the corner's scale
 =====================================  ============================================  =====================================
 
-The SRAM Liberty does not change. The three rules files are identical, so that each corner can name its own.
-Sign-off still scales the capacitance unit of each corner's SPEF (1.12 slow, 1.0 typical, 0.88 fast), so a
-Metal1 to Metal5 wire at the slow corner ends at 1.232 times the kit's nominal value.
+The SRAM Liberty does not change. Sign-off scales the capacitance of the kit's rules by 1.12 at the slow corner
+and 0.88 at the fast one, but takes a corner's own rules (``rcx`` under ``[[corner]]``) as they stand. The rules
+were at first written identical for all corners, and the first ECO sign-off of the partition then read 314.6 pF
+of wire at the slow corner against 320.3 pF before the update, with ``*C_UNIT 1 PF`` in its SPEF. Each corner's
+file now carries its scale on top of the layer factors, so a Metal1 to Metal5 wire at the slow corner ends at
+1.232 times the kit's nominal value, and the flow and the hand-off views do not scale these rules again.
 
 Extraction rules
 ----------------
@@ -51,8 +54,9 @@ Probe extraction
 (``extract_parasitics``, then ``write_spef``) once with the kit's rules and once with each corner's updated
 rules, and compares the total capacitance of one named net per layer. Each net is a 500 um wire between two
 pins on its own layer, with a parallel neighbour one pitch away, and the horizontal and vertical layers cross.
-The check fails when a ratio is more than 0.001 from the layer's factor. All three corners gave the same
-figures:
+The check fails when a ratio is more than 0.001 from the layer's factor times the corner's scale. The typical
+corner gave these figures, and the slow and fast corners 1.10000 times 1.12 and 0.88 (1.23200 and 0.96800 on
+Metal1 to Metal5, 1.17600 and 0.92400 on TopMetal1):
 
 =========  ===================  ==========  ==========  =======  ========
 Layer      Net                  Kit (fF)    Updated     Ratio    Expected
