@@ -1225,17 +1225,18 @@ IR-drop limit per rail is shared out between the levels:
      - Measured
    * - partition, from its TopMetal1 straps to every cell
      - 1.1%
-     - to be measured
+     - 0.136%
    * - top, from the TopMetal2 crossings to the partitions' straps and the top's cells
      - 0.8%
-     - to be measured
+     - 0.077%
    * - sum against the specification's 2%
      - 1.9%
-     - to be measured
+     - 0.213%
 
 The 0.1% left over covers the difference between the partition's own analysis, which takes its straps as ideal
-sources, and the real strap voltage that the top delivers. The IR drop has not been analysed yet, and the strap
-widths and pitch are the platform's defaults until it has.
+sources, and the real strap voltage that the top delivers. The measured figures come from the whole sign-off
+runs of the clean-checkout run of commit ``e1017a8``; the top's figure rests on the chip's TopMetal2 pitch that
+the integration notes state.
 
 
 Flow
@@ -1428,11 +1429,11 @@ Synthesis at M = 4 gives about 31,500 cells against the planned 17,000, so this 
 synthesized size (see the section Partition size). The design is neither padded nor cut.
 
 
-Figures to be measured
-======================
+Measured figures
+================
 
-The figures below rest on layout stages that have not run yet. They are filled in from the runs record when the
-runs have happened.
+The figures below come from the clean-checkout ``make signoff`` of commit ``e1017a8`` (``runs/signoff_clean_checkout.rst``),
+and those after the kit update from its ECO (``runs/kit_update_eco.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1443,32 +1444,31 @@ runs have happened.
      - Measured
    * - worst setup slack after routing, partition and top, slow corner, both modes
      - 0 or more
-     - +0.467 ns and +0.099 ns
+     - +0.619 ns and +0.695 ns
    * - worst hold slack after routing, slow and fast corners
      - 0 or more
-     - +0.064 ns and +0.051 ns (fast corner)
-   * - hold slack at the SRAM inputs, slow and fast corners
+     - +0.094 ns and +0.100 ns (fast corner)
+   * - hold slack at the SRAM inputs, slow corner
      - 0 or more
-     - 0.247 ns and 0.077 ns
-   * - hold buffers in a partition
+     - +0.275 ns (the partition's worst hold path at the slow corner)
+   * - hold buffers in a partition, clock tree stage
      - well under 1,200
-     - 145
-   * - SRAM clock arrival against the capture flops' clock
+     - 174
+   * - SRAM clock arrival against the registers' mean, slow corner
      - earlier
-     - 1.32 to 1.43 ns against a mean of 1.65 ns at the slow corner
-   * - oscillator broadcast, broadcast register to partition input register, after the kit update
+     - 0.48 to 1.05 ns against a mean of 1.78 ns
+   * - oscillator broadcast, broadcast register to partition input, after the kit update
      - one period
-     - to be measured
+     - +0.935 ns of setup slack against the partition's port budget (+1.288 ns before the update)
    * - static IR drop, partition and top
      - 1.1% and 0.8%
-     - 0.098% and 0.081%
+     - 0.136% and 0.077%
    * - routed cells, whole block
      -
-     - 130,422 (the top run's all_levels_cells figure)
+     - 130,478 (the top run's all_levels_cells figure)
 
-These figures come from the whole sign-off runs of both levels on the RTL of commit ``5b396f5``, recorded in
-``runs/signoff_antenna.rst``, ``runs/signoff_top.rst`` and ``runs/signoff.csv``. The oscillator broadcast after the
-kit update is not measured, because the kit-update ECO is not built.
+The oscillator broadcast figures are the flow's, read with sign-off's extraction on the repaired and the ECO
+databases of the top (``runs/top_closure.rst``).
 
 
 RTL freeze

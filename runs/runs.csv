@@ -20,3 +20,8 @@ signoff_top_1,hduc_top,signoff,-0.213,-0.222,0.041,0,10240,340091.1
 top_margin_0.8,hduc_top,signoff slack only,0.479,0.000,0.050,0,not run,341205.2
 signoff_antenna_2,hduc_antenna,signoff,0.467,0.000,0.064,0,0,645481.9
 signoff_top_2,hduc_top,signoff,0.099,0.000,0.051,0,0,336852
+bands_fenced_only,hduc_antenna,9_route_global,-2.620,-10.056,0.088,not recorded,not routed,not recorded
+bands_crossing_buffers,hduc_antenna,11_finish,0.763,0.000,0.063,not recorded,0,656549.7
+bands_signoff_timing,hduc_antenna,signoff timing only,0.603,0.000,0.068,not recorded,not run,656549.7
+clean_checkout_e1017a8,hduc_antenna,signoff,0.619,0.000,0.094,0,0,656874.5
+clean_checkout_e1017a8,hduc_top,signoff,0.695,0.000,0.100,0,0,347555.6
