@@ -25,3 +25,5 @@ bands_crossing_buffers,hduc_antenna,11_finish,0.763,0.000,0.063,not recorded,0,6
 bands_signoff_timing,hduc_antenna,signoff timing only,0.603,0.000,0.068,not recorded,not run,656549.7
 clean_checkout_e1017a8,hduc_antenna,signoff,0.619,0.000,0.094,0,0,656874.5
 clean_checkout_e1017a8,hduc_top,signoff,0.695,0.000,0.100,0,0,347555.6
+kit_update_eco_88cf023,hduc_antenna,signoff,0.536,0.000,0.095,0,0,656976.1
+kit_update_eco_88cf023,hduc_top,signoff,0.344,0.000,0.098,0,16,not recorded

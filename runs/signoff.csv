@@ -1,28 +1,55 @@
 name,figure,value
 hduc_antenna,bench_egress_cycles_per_sample,9
-hduc_antenna,cell_area_um2,645482
+hduc_antenna,cell_area_um2,656874
 hduc_antenna,core_area_um2,1.23894e+06
 hduc_antenna,die_area_um2,1.26651e+06
 hduc_antenna,excepted_endpoints,0
 hduc_antenna,exceptions,4
-hduc_antenna,hold_slack_ns,0.063971
+hduc_antenna,hold_slack_ns,0.093807
 hduc_antenna,period_ns,7.233
-hduc_antenna,power_mw,30.5858
-hduc_antenna,setup_slack_ns,0.466924
+hduc_antenna,power_mw,30.4497
+hduc_antenna,setup_slack_ns,0.61867
 hduc_antenna,synth_cells,31049
 hduc_antenna,timed_endpoints,24780
-hduc_antenna,wire_length_um,2.18972e+06
+hduc_antenna,wire_length_um,1.98912e+06
+hduc_antenna_eco,bench_egress_cycles_per_sample,9
+hduc_antenna_eco,cell_area_um2,656976
+hduc_antenna_eco,core_area_um2,1.23894e+06
+hduc_antenna_eco,die_area_um2,1.26651e+06
+hduc_antenna_eco,excepted_endpoints,0
+hduc_antenna_eco,exceptions,4
+hduc_antenna_eco,hold_slack_ns,0.094943
+hduc_antenna_eco,period_ns,7.233
+hduc_antenna_eco,power_mw,30.7894
+hduc_antenna_eco,setup_slack_ns,0.535882
+hduc_antenna_eco,synth_cells,31049
+hduc_antenna_eco,timed_endpoints,24780
+hduc_antenna_eco,wire_length_um,1.98959e+06
 hduc_top,bench_egress_cycles_per_sample,9
-hduc_top,cell_area_um2,336852
+hduc_top,cell_area_um2,347556
 hduc_top,core_area_um2,6.06207e+06
 hduc_top,die_area_um2,6.18249e+06
-hduc_top,excepted_endpoints,3498
+hduc_top,excepted_endpoints,3502
 hduc_top,exceptions,10
-hduc_top,hold_slack_ns,0.05095
+hduc_top,hold_slack_ns,0.099642
 hduc_top,max_delays_ns,47.3
 hduc_top,period_ns,7.233
-hduc_top,power_mw,142.751
-hduc_top,setup_slack_ns,0.099018
-hduc_top,synth_cells,14520
-hduc_top,timed_endpoints,15695
-hduc_top,wire_length_um,1.92654e+06
+hduc_top,power_mw,142.574
+hduc_top,setup_slack_ns,0.6946
+hduc_top,synth_cells,14575
+hduc_top,timed_endpoints,15705
+hduc_top,wire_length_um,1.9235e+06
+hduc_top_eco,bench_egress_cycles_per_sample,9
+hduc_top_eco,cell_area_um2,347606
+hduc_top_eco,core_area_um2,6.06207e+06
+hduc_top_eco,die_area_um2,6.18249e+06
+hduc_top_eco,excepted_endpoints,3502
+hduc_top_eco,exceptions,10
+hduc_top_eco,hold_slack_ns,0.097968
+hduc_top_eco,max_delays_ns,47.3
+hduc_top_eco,period_ns,7.233
+hduc_top_eco,power_mw,142.844
+hduc_top_eco,setup_slack_ns,0.343977
+hduc_top_eco,synth_cells,14575
+hduc_top_eco,timed_endpoints,15705
+hduc_top_eco,wire_length_um,1.92356e+06

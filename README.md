@@ -15,45 +15,65 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and have had whole sign-off runs. The top ends
-`SIGNOFF OPEN` with every own check passing but `levels`, because the partition's run ends on one clock pin whose
-slew is over the limit (`signoff/pending`). The RTL is frozen at commit `5b396f5`. Sign-off figures come from the
-whole runs on the layouts built from commit `5b396f5` (partition: `runs/signoff_antenna.rst`; top:
-`runs/signoff_top.rst`), and are kept in `runs/signoff.csv`.
+Both levels are **signed off** on the installed kit: one `make signoff` from a clean checkout gave `SIGNOFF PASS`
+at `hduc_antenna` and at `hduc_top`, and every own check passed. After the kit update the partition's ECO gives
+`SIGNOFF PASS`, but the top's ECO gives `SIGNOFF FAIL` on routing, DRC and LVS at the partitions' north pins
+(six rows in `signoff/pending`, cause in `runs/kit_update_eco.rst`), so the design is **not signed off against
+the updated kit**, and release 1.0 has not been made.
 
-| Target (specification) | Limit | Measured | Run |
+The figures below come from one `make signoff` on a clean checkout of commit `e1017a8`, with `build/` empty
+(`runs/signoff_clean_checkout.rst`, `runs/kit_update_eco.rst`, `runs/signoff.csv`). The partition's RTL is unchanged
+since commit `5b396f5`; the top's RTL is frozen at commit `8e2d766`, which changed the ring node's framing after a
+ring reset (design review F1). The kit-update columns are the ECO build, timed with the updated views.
+
+| Target (specification) | Limit | Signed-off build | After the kit update (ECO) |
 |---|---|---|---|
-| Egress throughput, worst antenna | at most 9.0 core cycles a sample | 9.000 | bench `workload` |
-| Setup slack, func and shift, slow, typical and fast | 0 or more | partition +0.467 ns, top +0.099 ns | whole sign-off runs |
-| Hold slack, both modes, every corner | 0 or more | partition +0.064 ns, top +0.051 ns | whole sign-off runs |
-| Clock-pin slew at the typical corner | at most 150 ps | partition 370.5 ps at one pin (open), top 54 ps | whole sign-off runs |
-| Static IR drop | partition 1.1%, top 0.8%, sum under 2% | 0.098%, 0.081% | whole sign-off runs |
-| DRC and LVS | no marker | clean at both levels | whole sign-off runs |
-| Partition cells | 34,000 (17,000 planned) | 31,049 at synthesis | partition sign-off run |
-| Top own cells | 26,000 (13,000 planned) | 14,520 at synthesis | top sign-off run |
-| Partition starting utilization | 54% | 54.0% | `runs/placement_checks.rst` |
-| Die aspect ratio | about 2.5:1 | 3931.7 x 1572.5 um (2.50) | `runs/placement_checks.rst` |
-| Channels between partitions | at most 30 um | 20 um | `runs/placement_checks.rst` |
-| Power of the workload | none stated | 142.8 mW (four partitions of 30.6 mW and the top) | top sign-off run |
-| Banned cells after the kit update | none | kit-update ECO not built | |
+| Egress throughput, worst antenna | at most 9.0 core cycles a sample | 9.000 (bench `workload`) | 9.000 |
+| Setup slack, func and shift, all corners | 0 or more | partition +0.619 ns, top +0.695 ns | partition +0.536 ns, top +0.344 ns |
+| Hold slack, both modes, all corners | 0 or more | partition +0.094 ns, top +0.100 ns | partition +0.095 ns, top +0.098 ns |
+| Setup uncertainty core / ring, hold uncertainty | 220 / 600 ps, 50 ps | in the SDC, checked by sign-off | same |
+| Input delay ingress, output delay egress, ring | 3.3 ns, 3.6 ns, 8 ns | in the SDC, met at both levels | same |
+| Clock-pin slew at the typical corner | at most 150 ps | partition 61 ps, top 63 ps | partition 62.6 ps, top 66.7 ps |
+| Static IR drop per rail | partition 1.1%, top 0.8%, sum under 2% | 0.136%, 0.077%, sum 0.213% | 0.137%, 0.081%, sum 0.218% |
+| DRC and LVS | no marker | clean at both levels | partition clean; top 16 DRC markers, 73 router markers, LVS fault at the partition edge (open) |
+| Partition starting utilization | 54% | 54.0% (frozen outline 962.80 x 1,315.44 um) | outline held |
+| Die outline | about 2.5:1 | 3,931.68 x 1,572.48 um (2.50) | outline held |
+| Channels between partitions | at most 30 um | 20 um | held |
+| Partition cells | 34,000 (17,000 planned) | 31,049 at synthesis | |
+| Top own cells | 26,000 (13,000 planned) | 14,575 at synthesis; 130,478 placed at all levels | |
+| Power of the workload | none stated | 142.6 mW (top run; partition 30.4 mW) | 142.8 mW |
+| Banned cells after the kit update | none at any level | none used (don't-use list) | none in the ECO netlists of both levels (`make own-checks-eco`) |
+| Flat timing across the hierarchy (own check) | 0 or more | setup +0.545 ns, hold +0.072 ns | not run (kit Liberty only) |
 
 ## Closed and open
 
-Closed: the specification and interface, the reference model and the self-checking testbench (12 runs, all
-passing, line coverage 98.7%, mutant bars met at both levels), the RTL of both levels at full size, constraints by
-mode, synthesis, floorplan, pins, power grid, scan, clock trees, routing, fill and GDS of both levels, the
-partition's abstract, every sign-off check of the top except `levels`, and the project's own checks
-(`make own-checks`: scan shift through every chain, the four-state reset check, flat timing in both modes at the
-slow and fast corners, and the targets that sign-off does not measure), which all pass on the final layouts
-(`runs/own_checks.rst`; flat setup +0.099 ns, flat hold +0.005 ns, summed IR drop 0.179%).
+Closed: the specification and interface, the reference model and the self-checking testbench (15 runs in 12
+sign-off runs, all passing; line coverage 98.5% and 98.8%, mutant bars met at both levels), the RTL of both levels
+at full size, constraints by mode, synthesis, floorplan with the frozen outlines, placement in bands around state
+RAM new (`runs/placement_bands.rst`), pins, power grid, scan, clock trees, routing, the last repair on the
+extracted layout, fill and GDS of both levels, the partition's abstract, the whole sign-off of both levels, the
+project's own checks (`make own-checks`: scan shift and scan capture through every chain, the four-state reset
+check, flat timing in both modes, and the targets that sign-off does not measure), the kit update's scripts
+(`runs/kit_update.rst`), the kit-update ECO of both levels with its own sign-off configurations, and the hand-off
+views (`make handoff`, `make handoff-eco`, 21 views a set, built from the clean-checkout build).
 
 Open:
 
-- The partition's clock slew at `u_engine.new_word[0]` (370.5 ps against 150 ps), a capture flop of state RAM new
-  that the placer put on the far side of the RAM from its clock cluster. It leaves the top open too.
-- The kit-update ECO, and the hand-off views after it, are not built.
-- A clean-checkout `make signoff` has not been run as one command; the figures above come from the level runs
-  that it chains.
+- The top's kit-update ECO fails routing, DRC and LVS where its unchanged routes meet the partition's ECO wiring
+  at the north pins. The partition's ECO added 14 hold buffers that its margin did not need. The fixes (repair
+  only what misses its margin; reroute the top's nets to partition pins against the partition's ECO abstract) are
+  written down in `runs/kit_update_eco.rst` and not run.
+- Release 1.0: `signoff run --release` was not run. It compares with recorded figures, so it needs the ECO runs
+  first, and it waits for the top's ECO to pass.
+- The ECO part of the record ran from the same build as the clean-checkout run, after a fix to the updated
+  extraction rules (commit `88cf023`): `make eco`, then the two ECO sign-offs and `make own-checks-eco`, not as one
+  `make signoff`.
+- The flow's last timing reads setup 72 ps (partition) and 79 ps (top) below sign-off on the worst paths, which
+  are reset recovery and port paths (`runs/signoff_clean_checkout.rst`); hold agrees within 18 ps.
+- Flat timing of the ECO build is not run. 67 nets still detour round the coefficient RAM, none on a failing path.
+- Two mutants survive at each level (`rtl/top/hduc_sched.v:332`, `rtl/antenna/hduc_chain_seq.v:45`).
+- The top's IR figure rests on an assumed TopMetal2 grid of the chip (151.2 um), stated in
+  [doc/integration.rst](doc/integration.rst).
 
 ## Building and testing
 
@@ -62,15 +82,22 @@ the `signoff` command, which is the project's sign-off and which the project doe
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off of the design, bench and mutants at both levels, the partition's flow through global placement, the equivalence proof, the floorplan checker and its failing case, and the early sign-off of both levels. This is the project's test command. |
+| `make ci` | the landing checks: sign-off of the design, bench, coverage and mutants at both levels, the partition's flow through global placement, the equivalence proof, the floorplan checker and its failing case, and the early sign-off of both levels. This is the project's test command. |
 | `make all` | both levels through detailed placement, the checker and the pictures |
-| `make partition`, `make top` | one level, with the partition's abstract for the top |
+| `make partition`, `make top` | one level to GDS, with the partition's abstract for the top |
+| `make signoff` | both levels to GDS, the whole sign-off of each, the own checks, then the kit-update ECO of both levels, its sign-off and its own checks (about 2 hours) |
+| `make own-checks` | scan shift and scan capture through every chain, the four-state reset check, flat timing and the targets |
+| `make kit-update` | the kit update's views in `build/kit_update` (Liberty without the banned cells, layer RC and extraction rules with the raised capacitance) |
+| `make eco` | the kit-update ECO of both levels in `build/eco` |
+| `make handoff`, `make handoff-eco` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels, before and after the ECO, in `build/handoff` |
+| `make detours` | the nets whose routes go round a macro, on the final layouts |
+| `make banned-cells NETLISTS=...` | fails on any banned cell in the given netlists |
+| `make model-check`, `make ring-cut-fails` | the reference model's self-test, and the ring_cut run on the node before the ring reset fix, which must fail |
 | `make early` | early sign-off of both placed levels |
-| `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks |
-| `make own-checks` | scan shift through every chain, the four-state reset check, flat timing and the targets |
 
-`build/` holds every result and is rebuilt from the committed files. Stages rerun only when the content of an
-input changes.
+Each own check has a `*-fails` target that runs it on a bad input in `tests/cases/` and passes only if the check
+fails there. `build/` holds every result and is rebuilt from the committed files. Stages rerun only when the
+content of an input changes.
 
 ## Testbench runs
 
