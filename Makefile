@@ -29,7 +29,7 @@ STAGES := 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swa
     5_grid:grid 6_place_global:place_global 7_place_detail:place_detail
 FLOW_COMMON := flow/common.tcl flow/views.tcl flow/bands.tcl
 
-.PHONY: all place eco detours ci signoff own-checks-eco flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early pictures versions clean FORCE
+.PHONY: all place eco detours ci signoff release own-checks-eco flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early pictures versions clean FORCE
 
 all: place check-floorplan pictures
 
@@ -105,10 +105,22 @@ ECO := $(BUILD)/eco
 ECO_BLOCK_DIR := $(abspath $(ECO)/$(PART)/abstract)
 ECO_ABSTRACT := $(ECO)/$(PART)/abstract/$(PART).lef \
     $(foreach corner,slow typ fast,$(ECO)/$(PART)/abstract/$(PART)_$(corner).lib)
+# The top's ECO starts from its layout with the partition's ECO abstract loaded and the nets at the partition pins
+# routed again (flow/eco_views.tcl), since the partition's ECO may change its wiring beside its pins.
 ECO_INPUTS_$(PART) :=
-ECO_INPUTS_$(TOP) := $(ECO_ABSTRACT)
-ECO_LAYOUT = FLOW_KIT_UPDATE=$(abspath $(KIT_UPDATE)) FLOW_ECO_START=$(BUILD)/$(1)/12_repair.odb FLOW_ECO_STAGE=12_eco \
-    $(subst BLOCK_DIR=$(BLOCK_DIR),BLOCK_DIR=$(ECO_BLOCK_DIR),$(call LAYOUT,$(1),$(ECO)/$(1),$(2),$(3)))
+ECO_INPUTS_$(TOP) := $(ECO_ABSTRACT) $(ECO)/$(TOP)/11_views.odb
+ECO_START_$(PART) := $(BUILD)/$(PART)/12_repair.odb
+ECO_START_$(TOP) := $(ECO)/$(TOP)/11_views.odb
+ECO_ENV = FLOW_KIT_UPDATE=$(abspath $(KIT_UPDATE))
+ECO_RUN = $(subst BLOCK_DIR=$(BLOCK_DIR),BLOCK_DIR=$(ECO_BLOCK_DIR),$(call LAYOUT,$(1),$(ECO)/$(1),$(2),$(3)))
+ECO_LAYOUT = $(ECO_ENV) FLOW_ECO_START=$(ECO_START_$(1)) FLOW_ECO_STAGE=12_eco $(call ECO_RUN,$(1),$(2),$(3))
+$(ECO)/$(TOP)/11_views.stamp: $(BUILD)/$(TOP)/12_repair.odb flow/eco_views.tcl $(FLOW_COMMON) flow/$(TOP).tcl \
+    constraints/$(TOP).sdc tools/tools.mk $(KIT_UPDATE_VIEWS) $(ECO_ABSTRACT) FORCE
+	$(stamp)
+$(ECO)/$(TOP)/11_views.odb: $(ECO)/$(TOP)/11_views.stamp
+	$(ECO_ENV) FLOW_ECO_STAGE=11_views FLOW_ECO_DEF=$(BUILD)/$(TOP)/12_repair.def $(call ECO_RUN,$(TOP),flow/eco_views.tcl) \
+	    > $(@D)/11_views.log 2>&1 || { tail -30 $(@D)/11_views.log; exit 1; }
+	grep "^FIGURE" $(@D)/11_views.log
 $(ECO)/%/12_eco.stamp: $(BUILD)/%/12_repair.odb flow/eco.tcl $(FLOW_COMMON) flow/%.tcl constraints/%.sdc tools/tools.mk \
     $(KIT_UPDATE_VIEWS) $$(ECO_INPUTS_$$*) FORCE
 	$(stamp)
@@ -169,11 +181,23 @@ signoff: partition top
 	grep -Eq '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff_$(TOP)_eco.log
 	$(MAKE) own-checks-eco
 
-# Own checks of the ECO: no banned cell at any level, and scan shift through every chain of the changed netlists
+# Release: the release bars on each level's ECO configuration, once both levels have passed and their figures
+# are recorded; an open item fails it
+release:
+	signoff run signoff/$(PART)_eco.toml --release --out $(BUILD)/signoff/$(PART)_eco_release -j $(THREADS) \
+	    | tee $(BUILD)/release_$(PART).log
+	grep -q '^SIGNOFF PASS' $(BUILD)/release_$(PART).log
+	signoff run signoff/$(TOP)_eco.toml --release --out $(BUILD)/signoff/$(TOP)_eco_release -j $(THREADS) \
+	    | tee $(BUILD)/release_$(TOP).log
+	grep -q '^SIGNOFF PASS' $(BUILD)/release_$(TOP).log
+
+# Own checks of the ECO: no banned cell at any level, scan shift through every chain of the changed netlists, and
+# flat timing of the ECO's sign-off layouts with the updated libraries
 own-checks-eco:
 	$(MAKE) banned-cells NETLISTS="$(ECO)/$(PART)/final.v $(ECO)/$(TOP)/final.v $(BUILD)/signoff/$(PART)_eco/layout/final.v $(BUILD)/signoff/$(TOP)_eco/layout/final.v"
 	$(call SCAN_SHIFT,$(PART),$(ECO)/$(PART)/final.v,$(BUILD)/$(PART)/figures.txt,$(CHECKS_BUILD)/scan_eco_$(PART))
 	$(call SCAN_SHIFT,$(TOP),$(ECO)/$(TOP)/final.v $(ECO)/$(PART)/final.v,$(BUILD)/$(PART)/figures.txt $(BUILD)/$(TOP)/figures.txt,$(CHECKS_BUILD)/scan_eco_$(TOP))
+	$(MAKE) flat-timing-eco
 
 # Flow of the partition through global placement, for every landing
 flow-ci: $(BUILD)/$(PART)/6_place_global.odb
