@@ -48,7 +48,7 @@ CHECK_TARGETS = TARGETS_REPORTS="$(1)" TARGETS_NETLISTS="$(2)" TARGETS_FLOORPLAN
     TARGETS_FLOORPLAN_CHECK='$(call CHECK_FLOORPLAN,@LEVEL@,@DIR@)' tclsh scripts/check_targets.tcl
 
 .PHONY: own-checks scan-shift scan-shift-fails scan-capture scan-capture-fails reset-known reset-known-fails \
-    flat-timing flat-timing-fails flat-timing-parasitics targets targets-fails
+    flat-timing flat-timing-eco flat-timing-fails flat-timing-parasitics targets targets-fails
 
 # Every check of the project's own, each run even when one before it fails
 own-checks:
@@ -150,6 +150,20 @@ endif
 
 flat-timing: flat-timing-parasitics
 	$(call FLAT_TIMING,constraints/hduc_top.sdc,$(FLAT_DIR)/paths.txt)
+
+# Flat timing of the kit-update ECO: its sign-off netlists and parasitics, with the updated cell Liberty
+flat-timing-eco: FLAT_PARTITION_NETLIST = build/signoff/hduc_antenna_eco/layout/final.v
+flat-timing-eco: FLAT_TOP_NETLIST = build/signoff/hduc_top_eco/layout/final.v
+flat-timing-eco: FLAT_PARTITION_SPEF = $(wildcard build/signoff/hduc_antenna_eco/parasitics/*.spef)
+flat-timing-eco: FLAT_TOP_SPEF = $(wildcard build/signoff/hduc_top_eco/parasitics/*.spef)
+flat-timing-eco: FLAT_PARASITICS = extracted from the ECO layouts with the updated rules
+flat-timing-eco: FLAT_CLOCKS = propagated
+flat-timing-eco:
+	@mkdir -p $(FLAT_DIR)
+	@for file in $(FLAT_PARTITION_NETLIST) $(FLAT_TOP_NETLIST); do \
+	    test -s $$file || { echo "flat-timing-eco: $$file is missing"; exit 1; }; done
+	@test -n "$(FLAT_PARTITION_SPEF)" && test -n "$(FLAT_TOP_SPEF)" || { echo "flat-timing-eco: ECO parasitics are missing"; exit 1; }
+	FLAT_STDCELL_DIR=$(abspath $(KIT_UPDATE)) $(call FLAT_TIMING,constraints/hduc_top.sdc,$(FLAT_DIR)/paths_eco.txt)
 
 # Show that flat timing fails on 3 ns more setup uncertainty
 flat-timing-fails: flat-timing-parasitics
