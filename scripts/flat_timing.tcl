@@ -73,9 +73,12 @@ foreach level {hduc_antenna hduc_top} {
 }
 set stdcell_corner [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
 set sram_corner [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
+# The cells' Liberty comes from the kit, or from the kit update's folder where FLAT_STDCELL_DIR names it
+set stdcell_dir [expr {[info exists ::env(FLAT_STDCELL_DIR)] ? $::env(FLAT_STDCELL_DIR) : "$::env(KIT_DIR)/lib"}]
+puts "flat_timing: cell Liberty from $stdcell_dir"
 define_corners {*}$corners
 foreach corner $corners {
-    read_liberty -corner $corner $::env(KIT_DIR)/lib/sg13g2_stdcell_[dict get $stdcell_corner $corner].lib
+    read_liberty -corner $corner $stdcell_dir/sg13g2_stdcell_[dict get $stdcell_corner $corner].lib
     foreach macro [lsort -unique $all_macros] {
         read_liberty -corner $corner [macro_file lib ${macro}_[dict get $sram_corner $corner].lib]
     }
