@@ -48,8 +48,9 @@ endef
 # Synthesis of a level
 $(BUILD)/$(PART)/synth.stamp: $(RTL_$(PART)) tools/synth.tcl tools/tools.mk flow/$(PART).tcl constraints/$(PART).sdc FORCE
 	$(stamp)
+# The top's stages read the partition's abstract and its views at every corner, so all of them come first.
 $(BUILD)/$(TOP)/synth.stamp: $(RTL_$(TOP)) tools/synth.tcl tools/tools.mk flow/$(TOP).tcl constraints/$(TOP).sdc \
-    $(BUILD)/$(PART)/abstract/$(PART).lef $(BUILD)/$(PART)/abstract/$(PART)_slow.lib FORCE
+    $(ABSTRACT) FORCE
 	$(stamp)
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	rm -rf $(@D)/stages
