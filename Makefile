@@ -29,7 +29,7 @@ STAGES := 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swa
     5_grid:grid 6_place_global:place_global 7_place_detail:place_detail
 FLOW_COMMON := flow/common.tcl flow/views.tcl flow/bands.tcl
 
-.PHONY: all place eco detours ci signoff release own-checks-eco flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early pictures versions clean FORCE
+.PHONY: all place eco detours ci signoff release own-checks-eco flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early pictures pictures-eco versions clean FORCE
 
 all: place check-floorplan pictures
 
@@ -225,6 +225,11 @@ check-floorplan-fails:
 pictures: runs/$(PART).png runs/$(TOP).png
 runs/%.png: $(BUILD)/%/12_repair.odb flow/picture.tcl
 	$(call PICTURE,$*,$(BUILD)/$*,$@) > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
+# Pictures of the ECO layouts, each level with the partition's ECO abstract
+pictures-eco: runs/$(PART)_eco.png runs/$(TOP)_eco.png
+runs/%_eco.png: $(ECO)/%/12_eco.odb flow/picture.tcl
+	$(subst BLOCK_DIR=$(BLOCK_DIR),BLOCK_DIR=$(ECO_BLOCK_DIR),$(call PICTURE,$*,$(ECO)/$*,$@)) > $(ECO)/$*/picture.log 2>&1 \
+	    || { tail -5 $(ECO)/$*/picture.log; exit 1; }
 	convert $@ -colors 32 PNG8:$@
 	test $$(stat -c %s $@) -lt 300000
 
