@@ -27,3 +27,8 @@ clean_checkout_e1017a8,hduc_antenna,signoff,0.619,0.000,0.094,0,0,656874.5
 clean_checkout_e1017a8,hduc_top,signoff,0.695,0.000,0.100,0,0,347555.6
 kit_update_eco_88cf023,hduc_antenna,signoff,0.536,0.000,0.095,0,0,656976.1
 kit_update_eco_88cf023,hduc_top,signoff,0.344,0.000,0.098,0,16,not recorded
+kit_update_eco_5d0aa3f,hduc_top,signoff,0.380,0.000,0.098,0,0,347650
+clean_checkout_2fb857b,hduc_antenna,signoff,0.619,0.000,0.094,0,0,656874.5
+clean_checkout_2fb857b,hduc_top,signoff,0.695,0.000,0.100,0,0,347555.6
+clean_checkout_2fb857b,hduc_antenna_eco,signoff,0.536,0.000,0.095,0,0,656976.1
+clean_checkout_2fb857b,hduc_top_eco,signoff,0.380,0.000,0.098,0,0,347650

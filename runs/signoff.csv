@@ -40,16 +40,16 @@ hduc_top,synth_cells,14575
 hduc_top,timed_endpoints,15705
 hduc_top,wire_length_um,1.9235e+06
 hduc_top_eco,bench_egress_cycles_per_sample,9
-hduc_top_eco,cell_area_um2,347606
+hduc_top_eco,cell_area_um2,347650
 hduc_top_eco,core_area_um2,6.06207e+06
 hduc_top_eco,die_area_um2,6.18249e+06
 hduc_top_eco,excepted_endpoints,3502
 hduc_top_eco,exceptions,10
-hduc_top_eco,hold_slack_ns,0.097968
+hduc_top_eco,hold_slack_ns,0.09758
 hduc_top_eco,max_delays_ns,47.3
 hduc_top_eco,period_ns,7.233
-hduc_top_eco,power_mw,142.844
-hduc_top_eco,setup_slack_ns,0.343977
+hduc_top_eco,power_mw,142.811
+hduc_top_eco,setup_slack_ns,0.3799
 hduc_top_eco,synth_cells,14575
 hduc_top_eco,timed_endpoints,15705
-hduc_top_eco,wire_length_um,1.92356e+06
+hduc_top_eco,wire_length_um,1.92102e+06

@@ -15,35 +15,39 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-Both levels are **signed off** on the installed kit: one `make signoff` from a clean checkout gave `SIGNOFF PASS`
-at `hduc_antenna` and at `hduc_top`, and every own check passed. After the kit update the partition's ECO gives
-`SIGNOFF PASS`, but the top's ECO gives `SIGNOFF FAIL` on routing, DRC and LVS at the partitions' north pins
-(six rows in `signoff/pending`, cause in `runs/kit_update_eco.rst`), so the design is **not signed off against
-the updated kit**, and release 1.0 has not been made.
+Both levels are **signed off**, on the installed kit and after the kit update: one `make signoff` from a clean
+checkout of commit `2fb857b`, with `build/` empty, gave `SIGNOFF PASS` at `hduc_antenna` and `hduc_top`, then
+built the kit-update ECO of both levels and gave `SIGNOFF PASS` at `hduc_antenna_eco` and `hduc_top_eco`, and
+every own check passed before and after the ECO (`runs/signoff_clean_checkout_2fb857b.rst`). `signoff/pending`
+is empty. Release 1.0 (`make release`, the release bars on both ECO configurations) has not passed yet: see the
+release note below.
 
-The figures below come from one `make signoff` on a clean checkout of commit `e1017a8`, with `build/` empty
-(`runs/signoff_clean_checkout.rst`, `runs/kit_update_eco.rst`, `runs/signoff.csv`). The partition's RTL is unchanged
-since commit `5b396f5`; the top's RTL is frozen at commit `8e2d766`, which changed the ring node's framing after a
-ring reset (design review F1). The kit-update columns are the ECO build, timed with the updated views.
+The figures below come from that run (`runs/signoff.csv`, `runs/kit_update_eco.rst`). Its layouts and figures
+are identical to those of the earlier clean-checkout run of commit `e1017a8` (`runs/signoff_clean_checkout.rst`).
+The partition's RTL is unchanged since commit `5b396f5`; the top's RTL is frozen at commit `8e2d766`, which changed
+the ring node's framing after a ring reset (design review F1). The kit-update column is the ECO build, timed with
+the updated views.
 
 | Target (specification) | Limit | Signed-off build | After the kit update (ECO) |
 |---|---|---|---|
 | Egress throughput, worst antenna | at most 9.0 core cycles a sample | 9.000 (bench `workload`) | 9.000 |
-| Setup slack, func and shift, all corners | 0 or more | partition +0.619 ns, top +0.695 ns | partition +0.536 ns, top +0.344 ns |
+| Setup slack, func and shift, all corners | 0 or more | partition +0.619 ns, top +0.695 ns | partition +0.536 ns, top +0.380 ns |
 | Hold slack, both modes, all corners | 0 or more | partition +0.094 ns, top +0.100 ns | partition +0.095 ns, top +0.098 ns |
 | Setup uncertainty core / ring, hold uncertainty | 220 / 600 ps, 50 ps | in the SDC, checked by sign-off | same |
 | Input delay ingress, output delay egress, ring | 3.3 ns, 3.6 ns, 8 ns | in the SDC, met at both levels | same |
-| Clock-pin slew at the typical corner | at most 150 ps | partition 61 ps, top 63 ps | partition 62.6 ps, top 66.7 ps |
+| Clock-pin slew at the typical corner | at most 150 ps | partition 61 ps, top 63 ps | partition 62.6 ps, top 59.2 ps |
 | Static IR drop per rail | partition 1.1%, top 0.8%, sum under 2% | 0.136%, 0.077%, sum 0.213% | 0.137%, 0.081%, sum 0.218% |
-| DRC and LVS | no marker | clean at both levels | partition clean; top 16 DRC markers, 73 router markers, LVS fault at the partition edge (open) |
+| DRC and LVS | no marker | clean at both levels | clean at both levels |
 | Partition starting utilization | 54% | 54.0% (frozen outline 962.80 x 1,315.44 um) | outline held |
 | Die outline | about 2.5:1 | 3,931.68 x 1,572.48 um (2.50) | outline held |
 | Channels between partitions | at most 30 um | 20 um | held |
-| Partition cells | 34,000 (17,000 planned) | 31,049 at synthesis | |
-| Top own cells | 26,000 (13,000 planned) | 14,575 at synthesis; 130,478 placed at all levels | |
+| Partition cells | 34,000 (17,000 planned) | 31,049 at synthesis | 14 hold buffers added |
+| Top own cells | 26,000 (13,000 planned) | 14,575 at synthesis; 130,478 placed at all levels | 13 hold buffers added |
 | Power of the workload | none stated | 142.6 mW (top run; partition 30.4 mW) | 142.8 mW |
 | Banned cells after the kit update | none at any level | none used (don't-use list) | none in the ECO netlists of both levels (`make own-checks-eco`) |
-| Flat timing across the hierarchy (own check) | 0 or more | setup +0.545 ns, hold +0.072 ns | not run (kit Liberty only) |
+| Flat timing across the hierarchy (own check) | 0 or more | setup +0.545 ns, hold +0.072 ns | setup +0.381 ns, hold +0.067 ns (`make flat-timing-eco`) |
+
+![Top level after the kit-update ECO](runs/hduc_top_eco.png)
 
 ## Closed and open
 
@@ -54,26 +58,27 @@ RAM new (`runs/placement_bands.rst`), pins, power grid, scan, clock trees, routi
 extracted layout, fill and GDS of both levels, the partition's abstract, the whole sign-off of both levels, the
 project's own checks (`make own-checks`: scan shift and scan capture through every chain, the four-state reset
 check, flat timing in both modes, and the targets that sign-off does not measure), the kit update's scripts
-(`runs/kit_update.rst`), the kit-update ECO of both levels with its own sign-off configurations, and the hand-off
-views (`make handoff`, `make handoff-eco`, 21 views a set, built from the clean-checkout build).
+(`runs/kit_update.rst`), the kit-update ECO of both levels with its own sign-off configurations and own checks (banned cells, scan shift,
+flat timing), and the hand-off
+views (`make handoff` on the build of the `e1017a8` run, `make handoff-eco` on the build of the `2fb857b` run, 21
+views a set, each SDC read back).
 
 Open:
 
-- The top's kit-update ECO fails routing, DRC and LVS where its unchanged routes meet the partition's ECO wiring
-  at the north pins. The partition's ECO added 14 hold buffers that its margin did not need. The fixes (repair
-  only what misses its margin; reroute the top's nets to partition pins against the partition's ECO abstract) are
-  written down in `runs/kit_update_eco.rst` and not run.
-- Release 1.0: `signoff run --release` was not run. It compares with recorded figures, so it needs the ECO runs
-  first, and it waits for the top's ECO to pass.
-- The ECO part of the record ran from the same build as the clean-checkout run, after a fix to the updated
-  extraction rules (commit `88cf023`): `make eco`, then the two ECO sign-offs and `make own-checks-eco`, not as one
-  `make signoff`.
+- Release 1.0: see the release note below.
 - The flow's last timing reads setup 72 ps (partition) and 79 ps (top) below sign-off on the worst paths, which
   are reset recovery and port paths (`runs/signoff_clean_checkout.rst`); hold agrees within 18 ps.
-- Flat timing of the ECO build is not run. 67 nets still detour round the coefficient RAM, none on a failing path.
-- Two mutants survive at each level (`rtl/top/hduc_sched.v:332`, `rtl/antenna/hduc_chain_seq.v:45`).
+- 67 nets still detour round the coefficient RAM, none on a failing path.
+- Mutants that survive the testbench, within the bars but not yet answered by a better test: at the partition
+  `rtl/antenna/hduc_engine.v:153`, `rtl/antenna/hduc_pair_fifo.v:20` and `:36`, `rtl/antenna/hduc_ingress.v:69`
+  and `rtl/antenna/hduc_fade_sum.v:82` (28 of 30 and 17 of 20 caught); at the top `rtl/top/hduc_sched.v:332` and
+  `rtl/antenna/hduc_chain_seq.v:45` (28 of 30 and 20 of 20).
 - The top's IR figure rests on an assumed TopMetal2 grid of the chip (151.2 um), stated in
   [doc/integration.rst](doc/integration.rst).
+
+## Release note
+
+RELEASE_NOTE_PLACEHOLDER
 
 ## Building and testing
 
@@ -89,6 +94,8 @@ the `signoff` command, which is the project's sign-off and which the project doe
 | `make own-checks` | scan shift and scan capture through every chain, the four-state reset check, flat timing and the targets |
 | `make kit-update` | the kit update's views in `build/kit_update` (Liberty without the banned cells, layer RC and extraction rules with the raised capacitance) |
 | `make eco` | the kit-update ECO of both levels in `build/eco` |
+| `make release` | the release bars on both ECO configurations, once their figures are recorded |
+| `make pictures-eco` | the pictures of the ECO layouts |
 | `make handoff`, `make handoff-eco` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels, before and after the ECO, in `build/handoff` |
 | `make detours` | the nets whose routes go round a macro, on the final layouts |
 | `make banned-cells NETLISTS=...` | fails on any banned cell in the given netlists |
