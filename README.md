@@ -19,8 +19,8 @@ Both levels are **signed off**, on the installed kit and after the kit update: o
 checkout of commit `2fb857b`, with `build/` empty, gave `SIGNOFF PASS` at `hduc_antenna` and `hduc_top`, then
 built the kit-update ECO of both levels and gave `SIGNOFF PASS` at `hduc_antenna_eco` and `hduc_top_eco`, and
 every own check passed before and after the ECO (`runs/signoff_clean_checkout_2fb857b.rst`). `signoff/pending`
-is empty. Release 1.0 (`make release`, the release bars on both ECO configurations) has not passed yet: see the
-release note below.
+is empty. **Release 1.0** is made from the ECO build of that checkout: `make release` gave `SIGNOFF PASS` at
+`hduc_antenna_eco` and `hduc_top_eco` (`runs/release_1_0.rst`).
 
 The figures below come from that run (`runs/signoff.csv`, `runs/kit_update_eco.rst`). Its layouts and figures
 are identical to those of the earlier clean-checkout run of commit `e1017a8` (`runs/signoff_clean_checkout.rst`).
@@ -65,7 +65,6 @@ views a set, each SDC read back).
 
 Open:
 
-- Release 1.0: see the release note below.
 - The flow's last timing reads setup 72 ps (partition) and 79 ps (top) below sign-off on the worst paths, which
   are reset recovery and port paths (`runs/signoff_clean_checkout.rst`); hold agrees within 18 ps.
 - 67 nets still detour round the coefficient RAM, none on a failing path.
@@ -78,7 +77,15 @@ Open:
 
 ## Release note
 
-RELEASE_NOTE_PLACEHOLDER
+Release 1.0 is the kit-update ECO build of commit `2fb857b`, closed on the updated kit (banned cells removed,
+wire capacitance raised by 10% on Metal1 to Metal5 and 5% on TopMetal1). Its figures are in the table above, and
+`make handoff-eco` gives its views.
+
+- Closed: every target of the specification at both levels before and after the update, the release bars on
+  both ECO configurations, and every own check.
+- Open: the items listed above. None of them is a missed target.
+- Not run: the kit's extra DRC rules at the top, in any run (they run inside each partition copy's own
+  sign-off), and in the partition's release run, which leaves them out at this size. Silicon is not measured.
 
 ## Building and testing
 
