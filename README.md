@@ -71,7 +71,8 @@ Open:
 - Mutants that survive the testbench, within the bars but not yet answered by a better test: at the partition
   `rtl/antenna/hduc_engine.v:153`, `rtl/antenna/hduc_pair_fifo.v:20` and `:36`, `rtl/antenna/hduc_ingress.v:69`
   and `rtl/antenna/hduc_fade_sum.v:82` (28 of 30 and 17 of 20 caught); at the top `rtl/top/hduc_sched.v:332` and
-  `rtl/antenna/hduc_chain_seq.v:45` (28 of 30 and 20 of 20).
+  `rtl/antenna/hduc_chain_seq.v:45` (28 of 30 and 20 of 20). `runs/mutant_survivors.rst` traces why no port shows six of them;
+  the FIFO count survivor (`hduc_pair_fifo.v:36`) rests on the runs only, not on a proof.
 - The top's IR figure rests on an assumed TopMetal2 grid of the chip (151.2 um), stated in
   [doc/integration.rst](doc/integration.rst).
 
