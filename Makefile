@@ -29,7 +29,7 @@ STAGES := 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swa
     5_grid:grid 6_place_global:place_global 7_place_detail:place_detail
 FLOW_COMMON := flow/common.tcl flow/views.tcl flow/bands.tcl
 
-.PHONY: all place eco detours ci signoff release own-checks-eco flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early pictures pictures-eco versions clean FORCE
+.PHONY: all place eco detours ci signoff release own-checks-eco flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early mutant-proofs pictures pictures-eco versions clean FORCE
 
 all: place check-floorplan pictures
 
@@ -244,6 +244,10 @@ detours: $(BUILD)/$(PART)/final.gds $(BUILD)/$(TOP)/final.gds
 	@mkdir -p $(BUILD)/detours
 	$(call DETOURS,$(PART),$(BUILD)/$(PART)/final.def,$(BUILD)/detours/$(PART).tsv) | grep "^DETOURS"
 	$(call DETOURS,$(TOP),$(BUILD)/$(TOP)/final.def,$(BUILD)/detours/$(TOP).tsv) | grep "^DETOURS"
+
+# Sequential equivalence of each surviving mutant with the RTL, and a failing proof of a mutant that differs
+mutant-proofs:
+	BUILD=$(BUILD) bash scripts/mutant_proofs.sh $(PROOF)
 
 # Tool versions, for the table in tools/README.rst
 versions:
