@@ -64,5 +64,9 @@ merged = pya.Layout()
 merged.dbu = layout.dbu
 merged_top = merged.create_cell(top_name)
 merged_top.copy_tree(top_cell)
-merged.write(out)
+
+# Write without dates, so that one layout always gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out, options)
 print(f"gds: wrote {out} with {merged.cells()} cells", flush=True)
