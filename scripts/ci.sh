@@ -55,6 +55,7 @@ engine_mults_fails() {
 }
 
 step lock signoff lock
+step gds_digest python3 tests/gds_digest_test.py
 step engine_mults bash scripts/check_engine_mults.sh
 step engine_mults_fails engine_mults_fails
 step function_hduc_antenna signoff_function hduc_antenna
