@@ -58,7 +58,8 @@ SPEF of every corner is the same as sign-off's, line for line apart from the dat
 
 The top has no Liberty view. Time it in the chip from its netlist and SPEF, with the partition's Liberty for the
 four partition instances, or flat with the partition's netlist and SPEF as well. The project's own flat timing of
-both levels gives +0.099 ns of setup and +0.005 ns of hold (``runs/own_checks.rst``).
+both levels gives +0.545 ns of setup and +0.072 ns of hold on the signed-off layouts, and +0.381 ns and +0.067 ns
+on the ECO layouts with the kit update's cell Liberty (``runs/signoff_clean_checkout_2fb857b.rst``).
 
 The flow reads the cells' LEF and Liberty, and the 64 x 64 SRAM's, from the IHP platform of the open flow,
 because sign-off reads those. The 256 x 32 SRAM's views come from the PDK, because the platform has none. The
@@ -91,7 +92,8 @@ Kit of each set
        with every wire capacitance 10% higher on Metal1 to Metal5 and 5% higher on TopMetal1. Technology LEF,
        cell LEF and SRAM views are unchanged.
 
-The ECO set has not been written yet, because the ECO layouts have not been built in ``build/``.
+The ECO set of release 1.0 was written by ``make handoff-eco`` on the ECO build of commit ``2fb857b``
+(``runs/release_1_0.rst``).
 
 
 Outline and pins
@@ -156,9 +158,9 @@ it:
 The top's sign-off run takes exactly these crossings as ideal sources (the ``[power]`` table of
 ``signoff/hduc_top.toml``, written by ``scripts/gen_power_sources.py`` from the top's routed straps), and the
 partition's run takes its own straps as ideal sources. The static IR drop limit of 2% per rail is split into 1.1%
-inside a partition and 0.8% in the top grid. The measured drops are 0.098% in the partition and 0.081% in the top
-(``runs/signoff_antenna.rst``, ``runs/signoff_top.rst``). The drop in your TopMetal2 up to the crossings comes on
-top of that.
+inside a partition and 0.8% in the top grid. The measured drops are 0.136% in the partition and 0.077% in the top
+on the signed-off layouts, and 0.137% and 0.081% after the kit-update ECO (``runs/kit_update_eco.rst``). The drop
+in your TopMetal2 up to the crossings comes on top of that.
 
 If your TopMetal2 grid has another pitch or other rows, regenerate the feed points for it, for example
 ``python3 scripts/gen_power_sources.py --pitch 302.4 --vdd-offset 75.6 --vss-offset 226.8
@@ -304,7 +306,11 @@ The partition's SDC gives the budgets of its ports inside the top, 4.5 ns in and
      - +0.050 ns
      - same slacks
 
-These figures come from ``make handoff`` on the signed-off layouts, with all three corners and the hand-off SPEF.
+These figures come from ``make handoff`` on the layouts built from commit ``5b396f5`` (the sign-off runs
+``signoff_antenna_2`` and ``signoff_top_2`` in ``runs/runs.csv``), with all three corners and the hand-off SPEF.
+The slacks of the sets written later were not recorded. On the current signed-off layouts sign-off gives
++0.619 ns and +0.094 ns at the partition and +0.695 ns and +0.100 ns at the top
+(``runs/signoff_clean_checkout.rst``).
 
 
 Scan
@@ -349,7 +355,8 @@ The exact counts move with each RTL change, and the own checks record gives the 
 
 In ``func`` mode the scan ports keep the ingress and egress budgets. The chains of partitions 0 to 2 end on the
 east edge and the chains of partition 3 start on the west edge, so these paths cross up to 3.9 mm of die. They
-meet their budgets after placement, but they may need retiming flops near the edges after routing.
+meet their budgets on the signed-off layouts, before and after the kit-update ECO, without retiming flops
+(``runs/signoff_clean_checkout_2fb857b.rst``).
 
 
 Kit update
@@ -364,8 +371,10 @@ repairs the timing that the extra capacitance costs.
 
 The ECO (``make eco``) starts from the signed-off databases with the outline, pins, macros and grid held,
 closes the partition once for all four placements and then the top, and records every instance that it changes.
-Because the grid is held, the ECO set has the same supply straps and feed points as the first set. Its views then
-replace the first set in the hand-off.
+Before the top's ECO, the nets at the partition pins are routed again against the partition's ECO abstract,
+because the partition's ECO buffers changed its wiring beside its north pins (``runs/kit_update_eco.rst``).
+Because the grid is held, the ECO set has the same supply straps and feed points as the first set. Its views
+replace the first set in the hand-off, and release 1.0 is made from the ECO build (``runs/release_1_0.rst``).
 
 
 Status
@@ -389,13 +398,15 @@ Status
    * - clock tree, routing, fill, GDS merge
      - built at both levels (``runs/clock_tree.rst``, ``runs/global_route_repair.rst``)
    * - hand-off views of the signed-off layouts
-     - written by ``make handoff``, 21 views, every SDC read back with the same slacks. They come from the
-       layouts built from commit ``5b396f5``, before the ring node change, and must be written again once the
-       rebuilt layouts have signed off.
+     - written by ``make handoff``, 21 views, every SDC read back with the same slacks, on the build of the
+       clean-checkout run of commit ``e1017a8``, after the ring node change
+       (``runs/signoff_clean_checkout_2fb857b.rst``)
    * - kit update scripts
      - written (``runs/kit_update.rst``)
    * - ECO and its hand-off views
-     - not built yet
+     - built and signed off at both levels (``runs/kit_update_eco.rst``). ``make handoff-eco`` wrote the 21 views
+       of the release build, every SDC read back (``runs/release_1_0.rst``).
    * - sign-off
-     - whole runs of both levels: the top ends OPEN on ``levels``, the partition on one clock pin's slew
-       (``runs/signoff_antenna.rst``, ``runs/signoff_top.rst``)
+     - ``SIGNOFF PASS`` at both levels before and after the kit-update ECO, in one ``make signoff`` from a clean
+       checkout of commit ``2fb857b``, with ``signoff/pending`` empty (``runs/signoff_clean_checkout_2fb857b.rst``).
+       Release 1.0 passed the release bars on both ECO configurations (``runs/release_1_0.rst``).

@@ -52,12 +52,12 @@ Levels and units
    * - Antenna partition (hardened)
      - ``hduc_antenna``
      - ``u_ant0`` to ``u_ant3``
-     - 17,000, 31,579
+     - 17,000, 31,049
      - two ``RM_IHPSG13_1P_64x64_c2_bm_bist``, one ``RM_IHPSG13_1P_256x32_c2_bm_bist``
    * - Top
      - ``hduc_top``
      - one
-     - 13,000, 14,344 own cells
+     - 13,000, 14,575 own cells
      - one ``RM_IHPSG13_1P_256x32_c2_bm_bist``
 
 The partition's units, in data-flow order:
@@ -1036,7 +1036,7 @@ the engine and four 16 x 18 in the mixer), the per-chain accumulators, pending, 
 the double set of oscillator registers. Only 3 flop bits were found unread, so no dead logic accounts for the
 gap. The design keeps the size that its function needs, and its cells stay under the limit of 34,000 in the
 partition's sign-off limits. The flow synthesizes without scan flops and swaps them in after the floorplan, so the
-placed cell area is larger (621,187 um2 after detailed placement, 62% utilization).
+placed cell area is larger (656,874 um2 and 65.2% utilization on the signed-off layout).
 
 The state RAMs are 784 um wide, and the traffic between the interface band and the engine band passes beside
 state RAM new in a gap of at least 100 um, so the core is at least 950 um wide. The partition's width plus one
@@ -1310,7 +1310,8 @@ stage's database and writes its own into ``build/<level>/``. The settings of eac
      - the views of both levels, before and after the kit update ECO
    * - kit update ECO
      - ``build/eco/<level>/``
-     - the ECO script with the updated views, on ``12_repair`` (subsection Kit update ECO)
+     - the ECO script with the updated views, on ``12_repair`` of the partition and ``11_views`` of the top
+       (subsection Kit update ECO)
 
 The partition is hardened first, and the top reads its LEF and per-corner Liberty views. All four partitions are
 the same GDS. The tools that run each stage are listed in the tools README.
@@ -1380,7 +1381,8 @@ Nothing of the kit is copied into the repository. The checks of these views are 
 ``runs/kit_update.rst``.
 
 The ECO is the stage ``12_eco`` (``make eco``). It runs the last repair's script, ``flow/eco.tcl``, on the
-``12_repair`` database of each level, with the updated views in place of the kit's. In this order, the stage:
+partition's ``12_repair`` database and on the top's ``11_views`` database, with the updated views in place of the
+kit's. In this order, the stage:
 
 - replaces every banned cell, a NOR with its drive-2 version and a delay gate with a buffer, and stops on a banned
   cell that has no replacement (``sg13g2_mux4_1``),
@@ -1393,7 +1395,11 @@ The ECO is the stage ``12_eco`` (``make eco``). It runs the last repair's script
 
 The outline, pins, macros, grid and clock tree stay as they were signed off. The partition is closed once, and its
 ECO abstract views (``build/eco/hduc_antenna/abstract/``, from ``12_eco`` with the updated rules) serve all four
-placements when the top's ECO runs next. Both levels keep the banned cells out from synthesis on, and hold is
+placements when the top's ECO runs next. The top's stage ``11_views`` (``flow/eco_views.tcl``) reads the top's
+signed-off DEF again with the partition's ECO abstract and routes the 639 nets at the partition pins again, with
+the cells, placement and grid unchanged. Without that stage the top's first ECO sign-off failed routing, DRC and
+LVS at the partitions' north pins, where the partition's ECO buffers had moved its Metal1 obstruction
+(``runs/kit_update_eco.rst``). Both levels keep the banned cells out from synthesis on, and hold is
 repaired with buffers from the start. The signed-off netlists therefore hold no banned cell
 (``runs/kit_update.rst``), and the ECO's work is the timing that the heavier wires cost.
 
@@ -1406,9 +1412,10 @@ partition's ECO sign-off report.
 
 ``make signoff`` runs the ECO after the first sign-off and the project's own checks, then the sign-off of each
 ECO level, and then the ECO's own checks. The banned-cell check (``scripts/check_banned_cells.tcl``) reads the
-ECO netlists that the flow wrote for both levels, and the sign-off runs' copies where they exist. It fails on
+ECO netlists that the flow wrote for both levels and the netlists that the ECO sign-off runs exported. It fails on
 every instance of a banned cell, and on a netlist that is missing, empty or holds no cell. The scan shift then
-runs through every chain of the changed netlists.
+runs through every chain of the changed netlists, and flat timing reads the ECO sign-offs' netlists and SPEF with
+the kit update's cell Liberty (``runs/kit_update_eco.rst``).
 
 
 Sizing parameter
@@ -1425,7 +1432,7 @@ reasons:
   products. The extra multipliers would have nothing to multiply, and the extra chains would need more RAM
   bandwidth than the two macros give.
 
-Synthesis at M = 4 gives about 31,500 cells against the planned 17,000, so this document carries the
+Synthesis at M = 4 gives about 31,000 cells against the planned 17,000, so this document carries the
 synthesized size (see the section Partition size). The design is neither padded nor cut.
 
 
@@ -1467,8 +1474,9 @@ and those after the kit update from its ECO (``runs/kit_update_eco.rst``).
      -
      - 130,478 (the top run's all_levels_cells figure)
 
-The oscillator broadcast figures are the flow's, read with sign-off's extraction on the repaired and the ECO
-databases of the top (``runs/top_closure.rst``).
+The oscillator broadcast figures are the flow's, read with sign-off's extraction on the repaired database of the
+top and at the start of its first ECO (``runs/top_closure.rst``). The top's ECO was then rebuilt with the nets at
+the partition pins routed again (``runs/kit_update_eco.rst``), and the broadcast slack was not read again on it.
 
 
 RTL freeze
@@ -1479,8 +1487,10 @@ Both levels were frozen at commit ``5b396f5``, after their first whole sign-off 
 ``8e2d766``, which changed the ring node after the freeze. After a ring reset the node now takes a header only once
 it has sampled an invalid cycle, because under the previous rule a reset that ended inside back-to-back packets let
 A and D words execute as writes and retune a live carrier (finding F1 of the design review, shown by the ring_cut
-run). The top's recorded sign-off runs are on layouts of commit ``5b396f5``, so the top must be rebuilt and signed
-off again from commit ``8e2d766``.
+run). The top was rebuilt from that RTL and signed off in the clean-checkout run of commit ``e1017a8``
+(``runs/signoff_clean_checkout.rst``), and again before and after the kit-update ECO in the clean-checkout run of
+commit ``2fb857b`` (``runs/signoff_clean_checkout_2fb857b.rst``, ``runs/kit_update_eco.rst``). Release 1.0 is the
+ECO build of ``2fb857b`` (``runs/release_1_0.rst``).
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit
 message. Coverage is part of every landing check from the freeze on.

@@ -52,5 +52,6 @@ Flat hold, worst path through a partition   not read     +0.137 ns
 Flat setup, func, slow corner               +0.099 ns    +0.545 ns
 ==========================================  ===========  ===========
 
-Not checked: flat timing of the ECO build (the check reads the kit's Liberty), and flat timing of the partition
-paths in ``shift`` mode beyond the worst slack above.
+Not checked: flat timing of the ECO build (the check then read only the kit's Liberty), and flat timing of the
+partition paths in ``shift`` mode beyond the worst slack above. ``make flat-timing-eco`` has since timed the ECO
+build with the kit update's cell Liberty (``kit_update_eco.rst``).

@@ -74,5 +74,6 @@ The configurations have since taken these entries, and ``make early`` on the
 placed DEFs gives ``SIGNOFF PARTIAL`` at both levels, with lock, sdc,
 constrained and exceptions passing.
 
-Not run: any check beyond the early ones. The partition's abstract carries
-no GDS yet, so a whole run of the top cannot start.
+Not run: any check beyond the early ones. The partition's abstract then
+carried no GDS, so a whole run of the top could not start. Whole runs of both
+levels came later (``signoff_antenna.rst``, ``signoff_top.rst``).

@@ -44,8 +44,8 @@ Setup, func, slow corner        +0.565 ns     +0.603 ns     38 ps
 Hold, func, fast corner         +0.066 ns     +0.068 ns     2 ps
 ==============================  ============  ============  ==========
 
-The figures of the final layouts, flow against sign-off, are in the sign-off records of both levels
-(``signoff_antenna.rst``, ``signoff_top.rst``).
+The figures of the final layouts, flow against sign-off, are in the clean-checkout sign-off record
+(``signoff_clean_checkout.rst``).
 
 What the global-route estimate still misses
 ===========================================

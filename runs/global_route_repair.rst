@@ -47,6 +47,7 @@ violation, and the extracted layout met setup by 0.368 ns and hold by
 0.074 ns at the flow's nominal extraction rules.
 
 The placement itself was not changed. Cells on both sides of state RAM new that
-talk to each other still pay the detour, and the placer cannot see it, since its
-wire estimate ignores the RAM's obstructions. A soft blockage or a region that
-keeps the mixer's inputs near the gap would take the cause away.
+talked to each other still paid the detour, and the placer could not see it, since
+its wire estimate ignores the RAM's obstructions. The placement bands later took
+that cause away, and no routed net of the banded layout goes round state RAM new
+(``placement_bands.rst``).

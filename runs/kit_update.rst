@@ -167,8 +167,9 @@ Target                         Result  Time
 Not checked
 -----------
 
-The updated views have not been through sign-off, and the ECO that uses them is not built, so no timing figure
-of the updated kit exists yet. The signed-off layouts were not extracted with the updated rules. The Liberty
+The updated views had not been through sign-off in this run, and the ECO that uses them was not built, so no
+timing figure of the updated kit existed then. The signed-off layouts were not extracted with the updated rules.
+The ECO and its sign-off came later (``kit_update_eco.rst``). The Liberty
 copies were compared once with a separate script that cut the same cell groups line by line, which gave
 byte-identical files, and that comparison is not part of a make target. The banned-cell check stops on a
 parameterized instance or on an escaped name that holds a semicolon, since it can't read either, and no

@@ -1,9 +1,10 @@
 Own checks of both levels
 =========================
 
-``make own-checks`` runs the four checks that sign-off does not make: the scan
+``make own-checks`` ran four checks that sign-off does not make: the scan
 shift simulation, the four-state reset simulation of the RTL, flat timing of the
-top with its four partitions, and the targets beside sign-off. Each ends with a
+top with its four partitions, and the targets beside sign-off. The scan capture
+was added later (``scan_capture.rst``). Each ends with a
 PASS or FAIL line and fails when its inputs are missing. The first run below is on the
 RTL and flow of commit c3a4637, with the placed netlists
 ``build/hduc_antenna/7_place_detail.v`` and ``build/hduc_top/7_place_detail.v``,
@@ -179,4 +180,5 @@ summed IR drop     not measured   0.179%
 
 The top's setup path across the strip was mended by the deeper repair on its global routes
 (``runs/signoff_top.rst``), and the flat hold margins at the ingress ports are small (5 ps at the fast corner).
-Capture cycles of scan, scan shift with delays and the reset check under traffic are still not checked.
+Scan shift with delays and the reset check under traffic were not checked. Capture cycles of scan were checked
+later (``scan_capture.rst``).

@@ -45,8 +45,9 @@ netlists that the whole sign-off runs exported from the layouts of RTL commit ``
 with no wrong bit in any of the four captures, so no chain has a first wrong flop. Every flop of both levels was
 compared with its D pin in at least one capture, the RAMs' capture flops included. ``make scan-capture`` took
 159 s on 3 threads (the partition about 20 s, the top about 2 min 5 s), and ``make own-checks`` with it took
-3 min 41 s and passed. Note that the top's netlist predates the ring node change of commit ``8e2d766``, so the
-capture has not been run on a layout of the top's current RTL.
+3 min 41 s and passed. Note that the top's netlist predates the ring node change of commit ``8e2d766``, so this
+capture did not run on a layout of the top's current RTL. The clean-checkout run of commit ``e1017a8`` ran it on
+one, and both levels passed (``signoff_clean_checkout.rst``).
 
 .. code-block:: text
 

@@ -96,12 +96,15 @@ Sink clusters of 50 um at most                  not run             -0.652 ns at
 
 The small clusters gave 1,735 new cells and a repair that did not converge.
 The cause is the placement: a capture flop belongs beside its RAM's pins. The
-next step is to place the SRAM capture flops beside the pins that drive them
-before global placement, as the floorplan asks.
+placement in bands (``placement_bands.rst``) later put the engine's registers,
+the capture flops of state RAM new among them, on the RAM's pin side.
 
-The two items now stand in ``signoff/pending``, and a run of ``--only clocks``
-on the same layout reports them as open (``OPEN  clocks  8 of 10 items
-passed``), so every other check of the partition passed in its last whole run.
+The two items were then listed in ``signoff/pending``, and a run of
+``--only clocks`` on the same layout reported them as open (``OPEN  clocks  8 of
+10 items passed``), so every other check of the partition passed in that whole
+run. The rows were taken off once the banded placement had mended the slew, and
+the partition's clean-checkout sign-off passed with 61.0 ps
+(``signoff_clean_checkout.rst``).
 
 =========================  ===========  ===========  ===============
 Figure                     First run    Second run   Limit or target

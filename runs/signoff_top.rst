@@ -80,8 +80,9 @@ at the flow's extraction (0.248 ns before) for 1,114 um2 more cells. A run of
    PASS  slack        45 of 45 items passed, 111 s
    figures: period_ns=7.233 setup_slack_ns=0.47851 hold_slack_ns=0.049625
 
-The flow now uses 0.8 ns at the top, and the rebuilt top's DEF is the same, byte
-for byte, as the scratch build's. No whole run has been made on it yet.
+The flow then used 0.8 ns at the top (0.3 ns since ``flow_prediction.rst``), and
+the rebuilt top's DEF was the same, byte for byte, as the scratch build's. No whole
+run was made on it, because the top was rebuilt again for the RTL below.
 
 ==========================  ===========  ================  =============
 Figure                      First run    Margin 0.8 ns     Limit
@@ -131,5 +132,6 @@ Power of the workload       not judged   142.8 mW
 ==========================  ===========  ================  =============
 
 The setup slack fell from the slack-only run's +0.479 ns to +0.099 ns on the rebuilt layout, on the same snapshot
-path across the strip, so the margin is placement-sensitive. The only open item is the partition's clock slew,
-which its own run must clear before the top can pass ``levels``.
+path across the strip, so the margin is placement-sensitive. The only open item was the partition's clock slew,
+which its own run had to clear before the top could pass ``levels``. The banded placement cleared it, and the top
+passed ``levels`` in the clean-checkout run of commit ``e1017a8`` (``signoff_clean_checkout.rst``).

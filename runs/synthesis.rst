@@ -53,5 +53,5 @@ The equivalence proof of the partition's global placement netlist against its
 RTL passed, and the floorplan checker passed on both levels.
 
 Not run: clock tree, routing, any corner other than slow, and sign-off timing.
-The top reads the partition through its abstract from placement, so the top's
-figures at the partition boundary are estimates.
+The top read the partition through its abstract from placement in this build,
+so the top's figures at the partition boundary are estimates.

@@ -6,8 +6,8 @@ partition is taller than the plan's estimate (1,319 um). Widening the partition
 by one strap pitch would raise the strip to about 480 um. To decide, both placed
 databases were routed globally once in a scratch session (Metal2 to Metal5,
 capacity reductions of 0.5 on Metal2 and 0.3 above), and timed on the global
-routes at the slow corner with ideal clocks. The flow itself has no routing
-stage yet.
+routes at the slow corner with ideal clocks. The flow itself had no routing
+stage then.
 
 ==============  =========================  ================  ======================
 Level           Gcell edges over capacity  Setup WNS placed  Setup WNS global route
@@ -28,8 +28,8 @@ the engine's state input (``u_ingress.read_ptr[4]`` to
 route runs round state RAM new, whose obstructions close Metal1 to Metal4 over
 784 um of the core's width. The next endpoint meets at 0.07 ns. Placement alone
 does not see the detour, since its wire estimate ignores obstructions. Repair on
-the global routes should buffer this net; a routing stage with that repair is the
-next step of the flow, and the path is a candidate for a soft blockage that keeps
-the ingress read logic near the gap beside the RAM.
+the global routes should buffer this net; a routing stage with that repair was the
+next step of the flow (``global_route_repair.rst``), and the detours round the RAM
+were later removed by the placement bands (``placement_bands.rst``).
 
 Not checked: detailed routing, congestion maps, and timing after the clock tree.
