@@ -37,6 +37,7 @@ Power at the workload         30.4 mW            142.6 mW           30.8 mW     
 Flat timing, setup / hold     +0.545 / +0.072 ns (both levels)      +0.381 / +0.067 ns (both levels)
 ============================  =================  =================  =================  =================
 
-Not run in this checkout: ``make handoff`` and ``make handoff-eco`` (run on the build of
+Not run in this checkout during this sign-off: ``make handoff`` (run on the build of
 ``signoff_clean_checkout.rst``), the failing cases of the own checks (they run in CI), and the release
-(``make release``), which ran after it.
+(``make release``). ``make handoff-eco`` and the release ran afterwards in the same checkout
+(``runs/release_1_0.rst``).
