@@ -1,0 +1,37 @@
+// Check of the antenna 3 cut pair
+
+module chain_tag_check (
+    input wire core_clk,
+    input wire core_reset_n
+);
+
+    // Every other input of the miter is left open and made free in proof.sby.
+    wire trigger;
+
+    ant3_miter u_miter (
+        .in_core_clk     (core_clk),
+        .in_core_reset_n (core_reset_n),
+        .trigger         (trigger)
+    );
+
+    // Three input registers of the partition have no reset and take the
+    // shared inputs at every edge, so compare from the edge after the first
+    // reset cycle on. No reset is assumed.
+    reg reset_seen = 1'b0;
+    reg checking = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            reset_seen <= 1'b1;
+        end
+        checking <= reset_seen || !core_reset_n;
+    end
+
+    // compare every output and register
+    always @(*) begin
+        if (checking) begin
+            assert (!trigger);
+        end
+    end
+
+endmodule
