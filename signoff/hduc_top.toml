@@ -98,4 +98,4 @@ sources.VSS = [
 
 # Rule decks
 [decks]
-extra_rules = false                # as at a release: the extra rules run on one core, took 37 minutes on one partition, and would take hours on the whole die; the partition's own run checks them inside each copy
+extra_rules = false                # the layout that ships is the ECO's, whose sign-off runs the extra rules; this one keeps the main deck to save an hour

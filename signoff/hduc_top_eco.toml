@@ -125,5 +125,5 @@ sources.VSS = [
 # Feed points: end of the generated block
 
 # Rule decks
-[decks]
-extra_rules = false                # as at a release: the extra rules run on one core, took 37 minutes on one partition, and would take hours on the whole die; the partition's own run checks them inside each copy
+# The main deck only. signoff/hduc_top_eco_extra.toml adds the kit's extra rules to this configuration; they take
+# over an hour on the whole die on one core each, so make release runs them rather than make signoff.
