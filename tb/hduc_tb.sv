@@ -1161,6 +1161,23 @@ module hduc_tb;
     wait_periods(100);
     check_part_status("chains");
     check_sched_status("chains");
+    test_turn_phase();
+  endtask
+
+  // Start chain 2 as type 2 in a period that is a multiple of 4. A period is 9 cycles and the engine serves one
+  // chain a cycle, so a chain's turns move by one cycle every period. From such a start the output pair of phase
+  // 15 is pushed in the cycle in which the mixer pops the chain's pair FIFO, with one pair in it. Symbols that
+  // are multiples of 4 periods long never start a type 2 chain there, so symbol 1 is made 301 periods long. The
+  // test ends inside symbol 2, also 301 periods long, whose end would miss the chain's input grid.
+  task automatic test_turn_phase();
+    bring_up(301, 312, 3, 0);
+    configure_chain(2, 3, 2, 1, int'(next_random()), 16'hFFFF);
+    standard_chain_plan(2, 36, 4, 32767);
+    if ((model.boundary_of(2) - start_ahead(2)) % 4 != 0) fail("bench: chain 2 does not start in a period of 4");
+    add_carrier(2, 2);
+    wait_periods(100);
+    check_part_status("turn phase");
+    check_sched_status("turn phase");
   endtask
 
   // router lead, late sample, idle antenna, misplaced flag, unmapped tags, release with samples left
