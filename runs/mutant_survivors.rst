@@ -1,56 +1,113 @@
 Surviving mutants
 =================
 
-The sign-off mutant check passes its bars at both levels, but leaves five survivors in the partition
-(``signoff/hduc_antenna.toml``, bench instance ``dut.u_ant0``) and two at the top. Each survivor was traced from
-the changed line to the ports, against the interface specification. None of them can change a port of the top
-under inputs that keep to that specification, so no test was added for them. Where a value is said to be
-reachable or not, it was also checked on a copy of the RTL under ``build/`` with display statements added (not
-committed), running the 12 bench runs. Every run passed on that copy.
+The sign-off mutant check passed its bars at both levels with seven survivors, five in the partition
+(``signoff/hduc_antenna.toml``, bench instance ``dut.u_ant0``) and two at the top. Each survivor now has an answer:
+one is caught by a longer ``chains`` run, and six are proved equal to the RTL by ``make mutant-proofs``. The
+design and the mutant draw are unchanged.
+
+Answers
+-------
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 24 18 58
 
    * - Changed line
-     - Why no port shows it
+     - Answer
+     - What it shows
+   * - ``hduc_pair_fifo.v:36``, ``pop && count != 2'd0`` stuck at 0 in chain 2's output FIFO count
+     - bench run ``chains``
+     - The count rises instead of holding when a push and a pop meet while the FIFO holds a pair. For a type 2
+       chain this happens in phase 15 if the chain starts in a period that is a multiple of 4: a period is 9
+       cycles and the engine serves one chain a cycle, so the chain's first turn then falls in the cycle in
+       which the mixer pops at slot 7. Every earlier run used symbol lengths that are multiples of 4, so no type
+       2 start fell there. The ``chains`` run now ends with a second bring-up in which symbol 1 is 301 periods
+       long and chain 2 starts as type 2 in period 1200. From period 1237 a push meets a pop with one pair in
+       the FIFO every 16 periods, the mutant's read pointer falls out of step, and the run fails on the egress
+       samples from period 1405. The sign-off now catches it (mutant 97).
    * - ``hduc_engine.v:153``, ``stage_count[2]`` stuck at 1 in ``stage_count == 4'd15``
-     - The per-stage write count then saturates at 11 instead of 15. The count is only compared with the schedule's
-       ``new_back`` and ``old_back`` (``back > stage_count`` masks a state word not yet written). Over all 96
-       entries of ``hduc_engine_schedule.v`` the largest ``new_back`` is 7 and the largest ``old_back`` is 10, so a
-       count of 11 or more masks nothing in either design. Counts below 11 are the same in both.
-   * - ``hduc_pair_fifo.v:20``, ``write_ptr`` of chain 2's output FIFO not reset
-     - A core reset clears ``running[2]``, and the engine issues work for a chain only while it is table-active
-       (running and at least 4 periods old), so chain 2 pushes nothing between the reset and its next start. The
-       start (``chain_start[2]``) is the FIFO's ``clear``, which sets ``write_ptr`` to 0 before the first push. The
-       mixer reads the FIFO only while the chain is mix-active (24 periods or more), by which time both entries
-       have been written after the start.
-   * - ``hduc_pair_fifo.v:36``, ``pop && count != 2'd0`` stuck at 0 in the count update
-     - The count then rises instead of holding when a push and a pop meet while the FIFO holds an entry. The count
-       only decides whether a pop moves ``read_ptr``. In no cycle of the 12 runs did a push and a pop meet on any
-       of the 16 output FIFOs (four chains in four antennas, all chain types and turn phases that the runs use),
-       so the count never differs. It was not proved that the schedule keeps every push out of the pop slot for
-       every chain type.
-   * - ``hduc_ingress.v:69``, ``chain_count != 5'd16`` stuck at 1 in the push
-     - The top's port register takes ``valid`` only with ``ready`` high at the pin. When a FIFO reaches 10 entries
-       at edge t, ``ready`` falls at the partition at t + 1 and at the pin at t + 3, so the transfers not yet
-       counted are those sampled at edges t - 2 to t + 3, six in all, and the FIFO holds at most 16. No sample
-       arrives at a full FIFO (no arrival at 15 or more entries after reset in any run). The guard matters only
-       for a source that drives the partition's ``ing_valid`` without the top's ready rule.
-   * - ``hduc_fade_sum.v:82``, ``egress_valid`` not reset
-     - ``sum_done`` is reset, and the synchronized core reset holds the partition for at least two ``core_clk``
-       edges (the specification also asks for running clocks and 16 ``ring_clk`` cycles). The first edge in reset
-       loads 0 from ``sum_done``. Every reader of ``egr_valid`` (the top's ``egress_valid_q``, both egress port
-       registers and the scheduler's symbol check) is held by the same reset, so none samples the old value.
+     - proof ``engine_153``
+     - Miter of the original and the mutant ``hduc_engine`` with every input free and shared, comparing
+       ``new_masked`` and ``old_masked`` in every cycle. These two wires and ``count_next`` are the only readers
+       of the write counts, and no schedule entry looks back more than 10 words, so a count stopped at 11 masks
+       nothing. Assumes reset in the first cycle (interface specification, sections Resets and Core time base
+       at the pins). The differs mutant stops the count at 7.
+   * - ``hduc_pair_fifo.v:20``, ``write_ptr`` of chain 2's output FIFO never reset
+     - proof ``pair_fifo_20``
+     - The whole partition with every input free, reset included, and no assumption. The mutant FIFO's push and
+       clear are driven from the original's (no push or clear net is in the output cone of ``write_ptr``, which
+       a structural check in the proof confirms), and both write pointers are equal at every push from the
+       first reset on. The differs mutant no longer clears ``write_ptr`` at the chain start.
+   * - ``hduc_ingress.v:69``, ``chain_count != 5'd16`` stuck at 1 in chain 3's push
+     - proof ``ingress_69``
+     - Gold and mutant ``hduc_top`` with the real ingress pins, port registers, ready pipeline, reset
+       synchronizer and partition, and the router's valid, slot and data free. No chain 3 sample reaches a FIFO
+       holding 16 entries, and gold and mutant push alike on all four chains. Assumes ``test_mode`` low (section
+       Top-level ports). The differs mutant checks for 15 instead of 16. With the ready threshold raised by one
+       in both copies the invariant fails, so the ready rule leaves no spare entry.
+   * - ``hduc_fade_sum.v:82``, ``egress_valid`` never reset
+     - proof ``fade_sum_82``
+     - Miter of gold and mutant ``hduc_top`` with the reset synchronizer real and the sum stage's inputs shared
+       and free. Every ``egr<a>_valid`` and ``egress_valid_q`` is equal from the first core reset on, with clock
+       and reset pin free. Assumes ``test_mode`` low (section Top-level ports), since test mode bypasses the
+       synchronizer. The differs mutant resets ``egress_valid`` to 1.
    * - ``hduc_sched.v:332``, case item ``3'd5`` becomes ``3'd7``
-     - The change only matters when ``sample_lag`` is 5 or 7. ``sample_lag`` is the number of scheduler periods
-       from the release to antenna 0's first egress sample, which the pipeline fixes at 3 (3 after each of the 73
-       core resets of the reset sweep and in every other run). The items other than 3 are never selected.
-   * - ``hduc_chain_seq.v:45``, ``chain_tag`` of antenna 3 not reset
-     - ``chain_tag`` is read only by the ingress tag match, as ``running[g] && chain_tag[g] == in_slot``. A core
-       reset clears ``running``, and the branch that sets ``running[g]`` loads ``chain_tag[g]`` in the same cycle,
-       so the value held through the reset is never read.
+     - proof ``sched_332``
+     - Miter of the original and mutant scheduler in the place of ``u_sched`` in ``hduc_top``, with each
+       partition's sequencer, mixer and sum stage real, so that antenna 0's first egress sample sets
+       ``sample_lag`` with its real timing. Every other module, the reset synchronizers included, is a black box
+       with free outputs. Every scheduler output and register stays equal from the first reset on, with no
+       assumption, so ``sample_lag`` is never 5 or 7. The differs mutant reads ``history[7]`` for a lag of 3.
+   * - ``hduc_chain_seq.v:45``, ``chain_tag`` of antenna 3 never reset
+     - proof ``chain_seq_45``
+     - Miter of antenna 3's input registers, sequencer and ingress from the original and the mutant top, with
+       the FIFO stores as black boxes whose read data both copies share and whose inputs are compared. Every
+       output and register other than the tag stays equal from the edge after the first reset, with no
+       assumption, because the tag is read only while its chain runs and is loaded in the cycle that the chain
+       starts. The differs mutant reloads the tag from CHAIN_CFG in every cycle.
 
-The partial sign-off runs (design, bench, coverage and mutants) on this state give the same survivors, with 28 of
-30 and 17 of 20 caught in the partition and 2 survivors at the top. The gate-level runs were not repeated, since
-the bench did not change.
+How the proofs run
+------------------
+
+``make mutant-proofs`` (``scripts/mutant_proofs.sh``) copies ``rtl/`` twice for each folder under
+``tests/formal/``, applies ``tests/cases/mutants/NAME.patch`` to the second copy and runs the folder's
+``proof.sby`` with SymbiYosys, which must end PASS. It then repeats with ``NAME_differs.patch``, a mutant that
+does change an output, which must end FAIL with a counterexample trace. An error, a time-out, an undecided
+proof or a missing patch fails the target. Each patch makes the sign-off's mutant at the named instance only
+(a parameter in the mutant copy where the module has several instances). Every proof uses abc pdr on one core.
+Registers start at arbitrary values, so a register that the mutant leaves without reset can hold anything.
+
+The target runs outside CI. Its run on commit ``21ad907`` (``MUTANT PROOFS PASS (6)``, 545 s in all), wall time
+of each proof:
+
+==============  ================  =================
+Proof           Survivor (PASS)   Differs (FAIL)
+==============  ================  =================
+engine_153      28 s              14 s
+pair_fifo_20    2 s               18 s
+ingress_69      107 s             29 s
+fade_sum_82     3 s               4 s
+sched_332       156 s             156 s
+chain_seq_45    17 s              10 s
+==============  ================  =================
+
+What the proofs leave out: they hold from the first reset on and say nothing of a design run without any
+reset. The cuts are smaller than the level, with every cut signal free, which only adds behaviour. The
+``sched_332`` proof reads every file other than ``hduc_sched.v`` from the original copy, which is right only
+because both of its patches change that file alone.
+
+Sign-off figures
+----------------
+
+============  ==================================  ==================================
+Level         Before (clean checkout of 2fb857b)  After (partial runs on 21ad907)
+============  ==================================  ==================================
+Partition     28 of 30, 17 of 20 caught            28 of 30, 18 of 20 caught
+Top           28 of 30, 20 of 20 caught            28 of 30, 20 of 20 caught
+============  ==================================  ==================================
+
+The top's figure is unchanged, since its two survivors are answered by proofs. The six proved survivors stay
+survivors in the sign-off's count, because its own equivalence analysis assumes no input rule and does not
+decide them in its time. The partial runs (design, bench, coverage and mutants, on the working copy at
+``21ad907``) are confirmed by the clean-checkout sign-off in ``runs/release_1_0_1.rst``.
