@@ -32,11 +32,11 @@ inside partition copies, which it treats as black boxes. They were in the 1.0 ru
 three in the ECO top), and the partition's own runs have none. Each is a 0.11 um edge pair at y = 1317.7 um, 9 um
 below the partition's north edge, in ``u_ant1`` (x = 1705.2 um) and ``u_ant2`` (x = 2285.6 and 2345.1 um). All
 four copies have the same Metal1 there: a via landing beside a scan flop's pin. The copy of the GDS that the check
-reads keeps only windows of the partition's metal near the top's shapes, and the markers sit at the edge of such
-a window, where the cut leaves a notch. A flat Metal1 space and notch check at 0.18 um on the merged
+reads (``drc/checked.gds``) holds only part of the partition's metal at these places and none at the same place
+in ``u_ant0``, and the same space check run on that copy reproduces the markers as notches. A flat Metal1 space and notch check at 0.18 um on the merged
 ``final.gds`` of the top (KLayout, a 6 x 6 um window at each marker and at the same place in the other copies)
-finds nothing. They are therefore an effect of the check's windowing and not a fault of the layout, the abstract
-or the GDS merge, and nothing was changed.
+finds nothing. They therefore come from the partial copy of the partition's metal in the checked GDS, not from the layout, the
+abstract or the GDS merge, and nothing was changed.
 
 Result
 ------
