@@ -29,7 +29,7 @@ STAGES := 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swa
     5_grid:grid 6_place_global:place_global 7_place_detail:place_detail
 FLOW_COMMON := flow/common.tcl flow/views.tcl flow/bands.tcl
 
-.PHONY: all place eco detours ci signoff release release-runs drc-extra-rules own-checks-eco flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early mutant-proofs pictures pictures-eco versions clean FORCE
+.PHONY: all place eco detours ci signoff release own-checks-eco flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early mutant-proofs pictures pictures-eco versions clean FORCE
 
 all: place check-floorplan pictures
 
@@ -182,30 +182,9 @@ signoff: partition top
 	grep -Eq '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff_$(TOP)_eco.log
 	$(MAKE) own-checks-eco
 
-# The delivered layout against the kit's extra DRC rules as well, on the top's ECO build. Over an hour on the
-# whole die, so it runs at each release, beside the release runs, and is redone only when a GDS or the
-# configuration changes.
-EXTRA_RULES := $(BUILD)/signoff/$(TOP)_eco_extra
-$(EXTRA_RULES).stamp: $(ECO)/$(TOP)/final.gds $(ECO)/$(PART)/final.gds signoff/$(TOP)_eco.toml \
-    signoff/$(TOP)_eco_extra.toml signoff/$(TOP).limits.toml FORCE
-	$(stamp)
-$(EXTRA_RULES).passed: $(EXTRA_RULES).stamp
-	signoff run signoff/$(TOP)_eco_extra.toml --only drc --out $(EXTRA_RULES) -j $(THREADS) -v \
-	    > $(EXTRA_RULES).log 2>&1 || { tail -20 $(EXTRA_RULES).log; exit 1; }
-	grep -E '^(PASS|FAIL|N/A) +drc|^SIGNOFF' $(EXTRA_RULES).log
-	grep -Eq '^PASS +drc' $(EXTRA_RULES).log
-	grep -q '^SIGNOFF PARTIAL' $(EXTRA_RULES).log
-	touch $@
-drc-extra-rules: $(EXTRA_RULES).passed
-
 # Release: the release bars on each level's ECO configuration, once both levels have passed and their figures
-# are recorded, and the extra DRC rules on the top; an open item fails it
+# are recorded; an open item fails it
 release:
-	$(MAKE) drc-extra-rules > $(BUILD)/release_extra_rules.log 2>&1 & extra=$$!; \
-	$(MAKE) release-runs; status=$$?; \
-	wait $$extra || { echo "release: the extra DRC rules failed, see $(EXTRA_RULES).log"; exit 1; }; \
-	cat $(BUILD)/release_extra_rules.log; exit $$status
-release-runs:
 	signoff run signoff/$(PART)_eco.toml --release --out $(BUILD)/signoff/$(PART)_eco_release -j $(THREADS) \
 	    | tee $(BUILD)/release_$(PART).log
 	grep -q '^SIGNOFF PASS' $(BUILD)/release_$(PART).log

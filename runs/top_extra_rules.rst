@@ -41,8 +41,15 @@ abstract or the GDS merge, and nothing was changed.
 Result
 ------
 
-The delivered layout is clean against the whole rule deck. Because the extra rules take about 90 minutes on the
-whole die, ``make signoff`` keeps the main deck for both top configurations. ``signoff/hduc_top_eco_extra.toml``
-adds the extra rules to the ECO configuration, ``make drc-extra-rules`` runs its DRC on the ECO build, and
-``make release`` runs it beside the release sign-offs and fails if it does not pass. The pre-ECO top keeps the
-main deck only, with the reason beside its key. Not run: the density rules, at either level.
+The delivered layout is clean against the whole rule deck, so the top's ECO configuration keeps the extra rules
+in ``make signoff`` (``extra_rules = true`` in ``signoff/hduc_top_eco.toml``). They make that sign-off about 75
+minutes longer, which ``make signoff`` can take. The pre-ECO top keeps the main deck only, with the reason beside
+its key, since the layout that ships is the ECO's. A release leaves the extra rules out at this size, so they run
+in the sign-off that precedes each release.
+
+Commit ``b496a92`` had first put the extra rules into a configuration of their own, with a make target beside
+``make release``, and taken the key out of the ECO configuration. The key's default is on, so the ECO
+configuration still ran the extra rules in the clean-checkout ``make signoff`` of ``21ad907``
+(``runs/release_1_0_1.rst``), and the separate target failed when it was started while the partition's ECO
+sign-off was rewriting the report that it reads. The separate configuration and target were then removed and the
+key written out. Not run: the density rules, at either level.

@@ -98,4 +98,4 @@ sources.VSS = [
 
 # Rule decks
 [decks]
-extra_rules = false                # the layout that ships is the ECO's, whose sign-off runs the extra rules; this one keeps the main deck to save an hour
+extra_rules = false                # the layout that ships is the ECO's, whose sign-off runs the extra rules; this one keeps the main deck, which saves about 75 minutes

@@ -125,5 +125,5 @@ sources.VSS = [
 # Feed points: end of the generated block
 
 # Rule decks
-# The main deck only. signoff/hduc_top_eco_extra.toml adds the kit's extra rules to this configuration; they take
-# over an hour on the whole die on one core each, so make release runs them rather than make signoff.
+[decks]
+extra_rules = true                 # the delivered layout gets the whole deck; the extra rules add about 75 minutes (runs/top_extra_rules.rst)
