@@ -32,3 +32,7 @@ clean_checkout_2fb857b,hduc_antenna,signoff,0.619,0.000,0.094,0,0,656874.5
 clean_checkout_2fb857b,hduc_top,signoff,0.695,0.000,0.100,0,0,347555.6
 clean_checkout_2fb857b,hduc_antenna_eco,signoff,0.536,0.000,0.095,0,0,656976.1
 clean_checkout_2fb857b,hduc_top_eco,signoff,0.380,0.000,0.098,0,0,347650
+clean_checkout_21ad907,hduc_antenna,signoff,0.619,0.000,0.094,0,0,656874.5
+clean_checkout_21ad907,hduc_top,signoff,0.695,0.000,0.100,0,0,347555.6
+clean_checkout_21ad907,hduc_antenna_eco,signoff,0.536,0.000,0.095,0,0,656976.1
+clean_checkout_21ad907,hduc_top_eco,signoff,0.380,0.000,0.098,0,0,347650

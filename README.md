@@ -15,18 +15,19 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-Both levels are **signed off**, on the installed kit and after the kit update: one `make signoff` from a clean
-checkout of commit `2fb857b`, with `build/` empty, gave `SIGNOFF PASS` at `hduc_antenna` and `hduc_top`, then
-built the kit-update ECO of both levels and gave `SIGNOFF PASS` at `hduc_antenna_eco` and `hduc_top_eco`, and
-every own check passed before and after the ECO (`runs/signoff_clean_checkout_2fb857b.rst`). `signoff/pending`
-is empty. **Release 1.0** is made from the ECO build of that checkout: `make release` gave `SIGNOFF PASS` at
-`hduc_antenna_eco` and `hduc_top_eco` (`runs/release_1_0.rst`).
+Both levels are **signed off**, on the installed kit and after the kit update, and **release 1.0.1** is made.
+One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `21ad907`, with `build/` empty, gave
+`SIGNOFF PASS` at `hduc_antenna`, `hduc_top`, `hduc_antenna_eco` and `hduc_top_eco`, the last with the kit's
+extra DRC rules, and every own check passed before and after the ECO. The release bars in the same checkout
+(`make release-runs` of that commit, which is `make release` since commit `dbac416`) then gave `SIGNOFF PASS` on
+both ECO configurations (`runs/release_1_0_1.rst`).
+`signoff/pending` is empty.
 
-The figures below come from that run (`runs/signoff.csv`, `runs/kit_update_eco.rst`). Its layouts and figures
-are identical to those of the earlier clean-checkout run of commit `e1017a8` (`runs/signoff_clean_checkout.rst`).
-The partition's RTL is unchanged since commit `5b396f5`; the top's RTL is frozen at commit `8e2d766`, which changed
-the ring node's framing after a ring reset (design review F1). The kit-update column is the ECO build, timed with
-the updated views.
+The figures below come from that run (`runs/signoff.csv`, `runs/release_1_0_1.rst`). The layouts are the same
+files as those of release 1.0 (commit `2fb857b`): every DEF has the same SHA-256, and each GDS is the same
+stream apart from its dates, which the GDS writer now leaves out. The partition's RTL is unchanged since commit
+`5b396f5` and the top's since commit `8e2d766`. The kit-update column is the ECO build, timed with the updated
+views.
 
 | Target (specification) | Limit | Signed-off build | After the kit update (ECO) |
 |---|---|---|---|
@@ -58,35 +59,44 @@ RAM new (`runs/placement_bands.rst`), pins, power grid, scan, clock trees, routi
 extracted layout, fill and GDS of both levels, the partition's abstract, the whole sign-off of both levels, the
 project's own checks (`make own-checks`: scan shift and scan capture through every chain, the four-state reset
 check, flat timing in both modes, and the targets that sign-off does not measure), the kit update's scripts
-(`runs/kit_update.rst`), the kit-update ECO of both levels with its own sign-off configurations and own checks (banned cells, scan shift,
-flat timing), and the hand-off
-views (`make handoff` on the build of the `e1017a8` run, `make handoff-eco` on the build of the `2fb857b` run, 21
-views a set, each SDC read back).
+(`runs/kit_update.rst`), the kit-update ECO of both levels with its own sign-off configurations and own checks
+(banned cells, scan shift, flat timing), the kit's extra DRC rules on the top's delivered layout
+(`runs/top_extra_rules.rst`), and the hand-off views (`make handoff` on the build of the `e1017a8` run, `make
+handoff-eco` on the build of the `2fb857b` run, 21 views a set, each SDC read back).
+
+Every mutant that survived the testbench is answered (`runs/mutant_survivors.rst`). The output FIFO's count
+mutant (`hduc_pair_fifo.v:36`) is now caught by the `chains` run, and the other six are proved equal to the RTL
+from reset by `make mutant-proofs`, each proof also failing on a mutant that does differ. The sign-off still counts
+those six as survivors (partition 28 of 30 and 18 of 20 caught, top 28 of 30 and 20 of 20), because its own
+analysis assumes no input rule.
 
 Open:
 
 - The flow's last timing reads setup 72 ps (partition) and 79 ps (top) below sign-off on the worst paths, which
   are reset recovery and port paths (`runs/signoff_clean_checkout.rst`); hold agrees within 18 ps.
-- 67 nets still detour round the coefficient RAM, none on a failing path.
-- Mutants that survive the testbench, within the bars but not yet answered by a better test: at the partition
-  `rtl/antenna/hduc_engine.v:153`, `rtl/antenna/hduc_pair_fifo.v:20` and `:36`, `rtl/antenna/hduc_ingress.v:69`
-  and `rtl/antenna/hduc_fade_sum.v:82` (28 of 30 and 17 of 20 caught); at the top `rtl/top/hduc_sched.v:332` and
-  `rtl/antenna/hduc_chain_seq.v:45` (28 of 30 and 20 of 20). `runs/mutant_survivors.rst` traces why no port shows six of them;
-  the FIFO count survivor (`hduc_pair_fifo.v:36`) rests on the runs only, not on a proof.
+- 67 nets detoured round the coefficient RAM in the placement-bands run (`runs/placement_bands.rst`), none on a
+  failing path. `make detours` has not been rerun on the signed-off layouts.
 - The top's IR figure rests on an assumed TopMetal2 grid of the chip (151.2 um), stated in
   [doc/integration.rst](doc/integration.rst).
+- The kit's density rules are not run at either level.
 
 ## Release note
 
-Release 1.0 is the kit-update ECO build of commit `2fb857b`, closed on the updated kit (banned cells removed,
-wire capacitance raised by 10% on Metal1 to Metal5 and 5% on TopMetal1). Its figures are in the table above, and
-`make handoff-eco` gives its views.
+Release 1.0.1 is the kit-update ECO build of commit `21ad907`. Its layouts are those of release 1.0 (commit
+`2fb857b`), closed on the updated kit (banned cells removed, wire capacitance raised by 10% on Metal1 to Metal5
+and 5% on TopMetal1), and its figures are in the table above. Its hand-off views are the release 1.0 set
+(`make handoff-eco`), which was not written again, since the layouts are the same files. It adds to release 1.0:
 
-- Closed: every target of the specification at both levels before and after the update, the release bars on
-  both ECO configurations, and every own check.
-- Open: the items listed above. None of them is a missed target.
-- Not run: the kit's extra DRC rules at the top, in any run (they run inside each partition copy's own
-  sign-off), and in the partition's release run, which leaves them out at this size. Silicon is not measured.
+- the kit's whole rule deck on the top's delivered layout: the extra rules, which no top run had applied, found
+  nothing (862 rules). The top's ECO sign-off in `make signoff` now runs them.
+- an answer to each of the seven surviving mutants: one longer bench run and six decided proofs
+  (`make mutant-proofs`).
+- GDS streams without dates, so that a rebuild gives the same file.
+- status text in the plan, the integration notes and the run records brought up to date with the runs.
+
+Closed: every target of the specification at both levels before and after the update, the release bars on both
+ECO configurations, the extra DRC rules at the top, and every own check. Open: the items listed above, none of
+them a missed target. Silicon is not measured.
 
 ## Building and testing
 
@@ -95,14 +105,15 @@ the `signoff` command, which is the project's sign-off and which the project doe
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off of the design, bench, coverage and mutants at both levels, the partition's flow through global placement, the equivalence proof, the floorplan checker and its failing case, and the early sign-off of both levels. This is the project's test command. |
-| `make all` | both levels through detailed placement, the checker and the pictures |
+| `make ci` | the landing checks: sign-off of the design, bench, coverage and mutants at both levels, the partition's flow through global placement, the equivalence proof, the floorplan checker and its failing case, and the early sign-off of both levels, and a test of the GDS digest. This is the project's test command. |
+| `make all` | both levels to GDS, the floorplan checker and the pictures |
 | `make partition`, `make top` | one level to GDS, with the partition's abstract for the top |
-| `make signoff` | both levels to GDS, the whole sign-off of each, the own checks, then the kit-update ECO of both levels, its sign-off and its own checks (about 2 hours) |
+| `make signoff` | both levels to GDS, the whole sign-off of each, the own checks, then the kit-update ECO of both levels, its sign-off and its own checks (about 3 hours 20 minutes, of which the extra DRC rules at the top take about 85) |
 | `make own-checks` | scan shift and scan capture through every chain, the four-state reset check, flat timing and the targets |
 | `make kit-update` | the kit update's views in `build/kit_update` (Liberty without the banned cells, layer RC and extraction rules with the raised capacitance) |
 | `make eco` | the kit-update ECO of both levels in `build/eco` |
 | `make release` | the release bars on both ECO configurations, once their figures are recorded |
+| `make mutant-proofs` | the proofs that each surviving mutant equals the RTL, and the failing proof of a mutant that differs, for each (about 10 minutes, outside CI) |
 | `make pictures-eco` | the pictures of the ECO layouts |
 | `make handoff`, `make handoff-eco` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels, before and after the ECO, in `build/handoff` |
 | `make detours` | the nets whose routes go round a macro, on the final layouts |
@@ -120,7 +131,7 @@ content of an input changes.
 |---|---|
 | `workload` | three carriers on all four antennas, sustained, and the throughput figure |
 | `handover` | add, retune, resize and remove, at both ends of a long symbol |
-| `chains` | every chain type and the worst mix of four chains at full rate |
+| `chains` | every chain type and the worst mix of four chains at full rate, then a type 2 chain started in a period that is a multiple of 4, whose output pair is pushed in the cycle of the mixer's pop |
 | `ingress` | the router's lead, a late sample, an idle antenna, a misplaced symbol flag, unmapped tags |
 | `regs` | every writable register group, write then read in back-to-back packets |
 | `errors` | unmapped and write-only reads, refused handovers, accesses during reset |
@@ -162,4 +173,5 @@ No run exercises these outcomes of the interface specification:
 | `scripts/` | generators of the engine schedule and the fade table, checkers, the landing script |
 | `signoff/` | sign-off configurations and the list of open items |
 | `runs/` | the run table, run records and layout pictures |
-| `tests/cases/` | inputs that the checkers must reject |
+| `tests/cases/` | inputs that the checkers must reject, and the mutant patches of the proofs |
+| `tests/formal/` | the mutant proofs |
