@@ -245,7 +245,8 @@ detours: $(BUILD)/$(PART)/final.gds $(BUILD)/$(TOP)/final.gds
 	$(call DETOURS,$(PART),$(BUILD)/$(PART)/final.def,$(BUILD)/detours/$(PART).tsv) | grep "^DETOURS"
 	$(call DETOURS,$(TOP),$(BUILD)/$(TOP)/final.def,$(BUILD)/detours/$(TOP).tsv) | grep "^DETOURS"
 
-# Sequential equivalence of each surviving mutant with the RTL, and a failing proof of a mutant that differs
+# Sequential equivalence of each surviving mutant with the RTL, and a failing proof of a mutant that differs.
+# Rule proofs (tests/formal/rule_*) must pass on the RTL and fail with a trace on a copy that breaks the rule.
 mutant-proofs:
 	BUILD=$(BUILD) bash scripts/mutant_proofs.sh $(PROOF)
 

@@ -1,9 +1,15 @@
 #!/usr/bin/env bash
-# Mutant equivalence proofs
+# Mutant and rule proofs
 #
-# For each folder tests/formal/NAME: copy rtl/ twice into build/formal/NAME/VARIANT (gold/ and mutant/), apply
-# tests/cases/mutants/NAME.patch to the mutant copy and run the folder's proof.sby there, which must end PASS.
-# Then repeat with NAME_differs.patch, a mutant that does change an output, which must end FAIL with a trace.
+# Mutant proofs, folders tests/formal/NAME: copy rtl/ twice into build/formal/NAME/VARIANT (gold/ and mutant/),
+# apply tests/cases/mutants/NAME.patch to the mutant copy and run the folder's proof.sby there, which must end
+# PASS. Then repeat with NAME_differs.patch, a mutant that does change an output, which must end FAIL with a trace.
+#
+# Rule proofs, folders tests/formal/rule_NAME: copy rtl/ once into build/formal/rule_NAME/VARIANT (rtl/) and run
+# the folder's proof.sby on the unpatched copy, which must end PASS. Then apply tests/cases/rules/NAME_breaks.patch,
+# a copy of the RTL that breaks the rule, and run it again, which must end FAIL with a trace. Each further
+# NAME_breaks_*.patch breaks the rule in another way and must end FAIL with a trace as well.
+#
 # Any other ending (error, time-out, unknown, a missing file) fails the target.
 set -u
 cd "$(dirname "$0")/.."
@@ -13,25 +19,41 @@ only=${1:-}
 status=0
 count=0
 
+patch_copy() {
+    local label=$1 patch=$2 copy=$3 reference=$4
+    if [ ! -f "$patch" ]; then
+        echo "  $label: missing $patch"
+        return 1
+    fi
+    if ! patch -s -p1 -d "$copy" < "$patch"; then
+        echo "  $label: $patch does not apply"
+        return 1
+    fi
+    if diff -rq "$reference" "$copy/rtl" > /dev/null; then
+        echo "  $label: $patch changes nothing"
+        return 1
+    fi
+}
+
 prepare() {
     local name=$1 variant=$2 patch=$3 work=$4
     rm -rf "$work"
-    mkdir -p "$work/gold" "$work/mutant"
+    mkdir -p "$work"
     cp -r "tests/formal/$name/." "$work/"
-    cp -r rtl "$work/gold/"
-    cp -r rtl "$work/mutant/"
-    if [ ! -f "$patch" ]; then
-        echo "  $name/$variant: missing $patch"
-        return 1
-    fi
-    if ! patch -s -p1 -d "$work/mutant" < "$patch"; then
-        echo "  $name/$variant: $patch does not apply"
-        return 1
-    fi
-    if diff -rq "$work/gold" "$work/mutant" > /dev/null; then
-        echo "  $name/$variant: $patch changes nothing"
-        return 1
-    fi
+    case $name in
+        rule_*)
+            cp -r rtl "$work/"
+            if [ -n "$patch" ]; then
+                patch_copy "$name/$variant" "$patch" "$work" rtl || return 1
+            fi
+            ;;
+        *)
+            mkdir -p "$work/gold" "$work/mutant"
+            cp -r rtl "$work/gold/"
+            cp -r rtl "$work/mutant/"
+            patch_copy "$name/$variant" "$patch" "$work/mutant" rtl || return 1
+            ;;
+    esac
 }
 
 run_one() {
@@ -47,7 +69,7 @@ run_one() {
     if [ "$expect" = FAIL ] && [ "$verdict" = FAIL ] && ! ls "$work"/proof/engine_*/trace*.vcd > /dev/null 2>&1; then
         verdict=FAIL_WITHOUT_TRACE
     fi
-    printf '  %-16s %-8s expected %-4s got %-18s %5d s\n' "$name" "$variant" "$expect" "$verdict" $((end - begin))
+    printf '  %-22s %-16s expected %-4s got %-18s %5d s\n' "$name" "$variant" "$expect" "$verdict" $((end - begin))
     [ "$verdict" = "$expect" ]
 }
 
@@ -57,8 +79,21 @@ for folder in tests/formal/*/; do
     [ -n "$only" ] && [ "$name" != "$only" ] && continue
     [ -f "$folder/proof.sby" ] || { echo "  $name: no proof.sby"; status=1; continue; }
     count=$((count + 1))
-    run_one "$name" survivor PASS "tests/cases/mutants/$name.patch" || status=1
-    run_one "$name" differs FAIL "tests/cases/mutants/${name}_differs.patch" || status=1
+    case $name in
+        rule_*)
+            run_one "$name" rtl PASS "" || status=1
+            run_one "$name" breaks FAIL "tests/cases/rules/${name#rule_}_breaks.patch" || status=1
+            for extra in tests/cases/rules/"${name#rule_}"_breaks_*.patch; do
+                [ -f "$extra" ] || continue
+                variant=$(basename "$extra" .patch)
+                run_one "$name" "${variant#"${name#rule_}"_}" FAIL "$extra" || status=1
+            done
+            ;;
+        *)
+            run_one "$name" survivor PASS "tests/cases/mutants/$name.patch" || status=1
+            run_one "$name" differs FAIL "tests/cases/mutants/${name}_differs.patch" || status=1
+            ;;
+    esac
 done
 
 if [ "$count" -eq 0 ]; then

@@ -113,7 +113,7 @@ the `signoff` command, which is the project's sign-off and which the project doe
 | `make kit-update` | the kit update's views in `build/kit_update` (Liberty without the banned cells, layer RC and extraction rules with the raised capacitance) |
 | `make eco` | the kit-update ECO of both levels in `build/eco` |
 | `make release` | the release bars on both ECO configurations, once their figures are recorded |
-| `make mutant-proofs` | the proofs that each surviving mutant equals the RTL, and the failing proof of a mutant that differs, for each (about 10 minutes, outside CI) |
+| `make mutant-proofs` | the proofs that each surviving mutant equals the RTL, and the failing proof of a mutant that differs, for each, and the rule proofs of the interface specification, each passing on the RTL and failing on a copy that breaks the rule (about 10 minutes, outside CI) |
 | `make pictures-eco` | the pictures of the ECO layouts |
 | `make handoff`, `make handoff-eco` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels, before and after the ECO, in `build/handoff` |
 | `make detours` | the nets whose routes go round a macro, on the final layouts |
@@ -173,5 +173,5 @@ No run exercises these outcomes of the interface specification:
 | `scripts/` | generators of the engine schedule and the fade table, checkers, the landing script |
 | `signoff/` | sign-off configurations and the list of open items |
 | `runs/` | the run table, run records and layout pictures |
-| `tests/cases/` | inputs that the checkers must reject, and the mutant patches of the proofs |
-| `tests/formal/` | the mutant proofs |
+| `tests/cases/` | inputs that the checkers must reject, the mutant patches of the proofs and the patches that break each proved rule |
+| `tests/formal/` | the mutant proofs, and the rule proofs (`rule_*`) |
