@@ -43,14 +43,14 @@
     "seconds": 40,
     "plusargs": {
       "workload": "+test=workload",
-      "handover+timebase": "+test=handover,timebase",
+      "handover+timebase": "+test=handover,timebase,handover_commands,long_every",
       "chains": "+test=chains",
-      "ingress": "+test=ingress",
-      "regs+errors": "+test=regs,errors",
+      "ingress": "+test=ingress,discard_race",
+      "regs+errors": "+test=regs,errors,write_order",
       "reset_core+reset_ring": "+test=reset_core,reset_ring",
       "reset_sweep": "+test=reset_sweep",
-      "coef": "+test=coef",
-      "requests": "+test=requests",
+      "coef": "+test=coef,coef_bank",
+      "requests": "+test=requests,fifo_full",
       "ring_cut": "+test=ring_cut",
       "drop_saturation": "+test=drop_saturation",
       "same_tag": "+test=same_tag"

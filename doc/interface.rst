@@ -240,6 +240,8 @@ Samples that are not used
      - no transfer. The sample is not accepted, and the router sends it again once ready is 1.
    * - a pop and an arriving sample of the same tag in one cycle, while a discard is pending
      - the arriving sample is the one discarded
+   * - a sample that arrives in the cycle of a pop that finds its chain's FIFO empty, with no discard pending
+     - the arriving sample is the missed one and is discarded, so the next input takes the next sample
    * - two running chains with the same tag
      - the chain with the lower index takes every sample of that tag
 
@@ -744,6 +746,46 @@ contents. Coefficient writes pass a 4-entry buffer that
 drains into free coefficient RAM cycles. The buffer absorbs one write every 16 core cycles sustained and a burst
 of 4 back to back. A write that finds it full is dropped and sets PART_STATUS[5].
 
+A running chain reads its coefficients from the RAM in every period, so a write to its bank changes its output
+while it runs. Let W be the cycle in which the broadcast write is at the partition's pins, and p the period at
+those pins that contains W. The write enters the buffer at the end of cycle W + 1. It is written into the RAM in
+the first cycle from W + 2 on in which no engine turn reads the RAM, after the writes already in the buffer, and
+every engine turn after that cycle uses the new value. Index 1 to 4 of stage 0 sit in two RAM words and take two
+such cycles. With the buffer empty and no other chain running the RAM write ends by cycle W + 4, and the broadcast
+write reaches the pins about 3 ``ring_clk`` cycles and 6 core cycles (14 or 15 cycles at the nominal clocks)
+after the ``ring_clk`` edge that samples the header at ``ring_in``. The chain's egress samples then change over as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Coefficient
+     - Old value alone
+     - New value alone
+   * - stage 0 of type 0
+     - up to period p + 2
+     - from period p + 6
+   * - stage 1 of type 1, stage 2 of type 2
+     - up to period p + 2
+     - from period p + 5
+   * - stage 0 of type 1
+     - up to period p + 7
+     - from period p + 16
+   * - stage 1 of type 2
+     - up to period p + 5
+     - from period p + 17
+   * - stage 0 of type 2
+     - up to period p + 9
+     - from period p + 31
+
+The samples between mix both values. Engine turns of other chains can hold the RAM write back by up to one period
+for each RAM word, and writes waiting in the buffer by the cycles they take, and the change-over moves later by
+the same time. The write changes nothing else. The other chains, the other bank, the chain's filter state and its
+sample count stay as they are. You should therefore not write the bank of a chain while it is audible. Write it
+while the chain is in its warm-up, at least the periods above before its boundary, or load the other bank and
+switch banks at the chain's next start.
+
 
 Resets
 ======
@@ -862,7 +904,8 @@ Requests that meet
      - allowed. It is written after the last lookup of every audible chain in its period, and those chains use it
        from the next period on.
    * - coefficient write to a bank that a running chain uses
-     - the host must not do this. The chain's outputs change from an unspecified sample on.
+     - the chain changes over to the new value within a few periods (section Partition registers), and the
+       samples in between mix both values. The host should not do this while the chain is audible.
    * - CHAIN_CFG write while the chain runs
      - takes effect at the chain's next start
    * - symbol register write while the time base runs

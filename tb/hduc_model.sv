@@ -422,8 +422,9 @@ package hduc_model_pkg;
       end else if (address == 16'h0015) begin
         ho_symbol = int'(value);
       end else if (address == 16'h0016) begin
-        if (value[0]) arm();
+        // Take the cancel before the arm, because a write of both replaces an armed handover.
         if (value[1]) cancel();
+        if (value[0]) arm();
       end else if (address == 16'h0017) begin
         if (value[2]) refused = 0;
         if (value[3]) cancel_late = 0;
@@ -462,6 +463,10 @@ package hduc_model_pkg;
         index = cfg & 7;
         if (stage < 3 && index < stage_pairs(stage)) begin
           coef[bank][chain][stage][index] = int'($signed(value));
+          // a chain running on this bank takes the value within a few periods, as the partition does
+          if (running[chain] && run_bank[chain] == bank) begin
+            for (int a = 0; a < ANTENNAS; a++) cascade[a][chain].set_coef(stage, index, int'($signed(value)));
+          end
         end
       end
     endfunction
@@ -524,6 +529,8 @@ package hduc_model_pkg;
 
     function void cancel();
       if (ho_armed) begin
+        // the old chain keeps running, so its planned release goes
+        if (ho_old_valid && ho_boundary >= 0) planned_release[ho_old] = -1;
         ho_armed = 0;
       end else if (ho_active) begin
         cancel_late = 1;
@@ -533,7 +540,8 @@ package hduc_model_pkg;
     // Time base
 
     function int symbol_length(int number);
-      if (sym_long_every != 0 && (number % sym_long_every) == 0) return sym_long_len;
+      if (sym_long_every == 0) return (number == 0) ? sym_long_len : sym_len;
+      if ((number % sym_long_every) == 0) return sym_long_len;
       return sym_len;
     endfunction
 

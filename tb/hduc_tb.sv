@@ -310,6 +310,8 @@ module hduc_tb;
       end
       if (model.planned_release[c] >= 0) begin
         for (int a = 0; a < 4; a++) stream_stop[a][c] = model.planned_release[c] - 3;
+      end else if (model.running[c]) begin
+        for (int a = 0; a < 4; a++) stream_stop[a][c] = 32'h7FFF_FFFF;
       end
     end
   endfunction
@@ -2127,6 +2129,9 @@ module hduc_tb;
     finish();
   end
 
+  `include "hduc_tb_handover.svh"
+  `include "hduc_tb_writes.svh"
+
   task automatic run_test(string name);
     note($sformatf("run %s", name));
     offer_while_not_ready = 0;
@@ -2147,6 +2152,12 @@ module hduc_tb;
       "ring_cut": test_ring_cut();
       "drop_saturation": test_drop_saturation();
       "same_tag": test_same_tag();
+      "handover_commands": test_handover_commands();
+      "long_every": test_long_every();
+      "write_order": test_write_order();
+      "fifo_full": test_fifo_full();
+      "discard_race": test_discard_race();
+      "coef_bank": test_coef_bank();
       default: fail($sformatf("unknown test %s", name));
     endcase
     if (name == "workload") $display("FIGURE egress_cycles_per_sample %0.3f", egress_cycles_per_sample());

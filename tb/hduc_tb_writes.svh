@@ -1,0 +1,352 @@
+// Write order, write FIFO, discard and coefficient bank runs
+
+  // write a register in back-to-back packets, then read it in the next one
+  task automatic write_twice(int address, int first, int second);
+    int id;
+    id = queue_packet(NODE, OP_WRITE, address, first, 0);
+    id = queue_packet(NODE, OP_WRITE, address, second, 0);
+    id = queue_packet(NODE, OP_READ, address, 0, 0);
+    wait_packet(id);
+    if (packets[id].read_data != second) begin
+      fail($sformatf("write order: 0x%04h read back 0x%04h after 0x%04h and 0x%04h", address, packets[id].read_data,
+                     first, second));
+    end
+  endtask
+
+  task automatic ring_reset_and_snapshot();
+    wait_ns(2000.0);
+    assert_ring_reset();
+    wait_ns(RESET_MIN_NS);
+    release_ring_reset();
+    wait_snapshot();
+  endtask
+
+  // back-to-back writes to core registers and to RING_STATUS
+  task automatic test_write_order();
+    int id;
+    int value;
+    int symbol;
+    bringup_with_one_chain();
+
+    // gain and frequency of a chain in its warm-up, which is running but not yet heard
+    load_coefficients(0, 1, 0);
+    configure_chain(1, 2, 0, 0, frequency_word(-2.2e6), 16'h2000);
+    standard_chain_plan(1, 101, 3, 12000);
+    arm_handover(1, 1, 0, 0, model.symbol + 2);
+    while (!model.running[1]) @(negedge core_clk);
+    write_twice(ADDR_GAIN + 1, 16'h3000, 16'h7000);
+    write_twice(2, frequency_word(3.1e6) & 16'hFFFF, frequency_word(-1.7e6) & 16'hFFFF);
+    write_twice(3, (frequency_word(3.1e6) >> 16) & 16'hFFFF, (frequency_word(-1.7e6) >> 16) & 16'hFFFF);
+    if (model.period >= model.ho_boundary - 4) fail("bench: chain 1 became audible before its writes");
+    note($sformatf("chain 1 gain and frequency written twice in its warm-up, audible from period %0d",
+                   model.ho_boundary));
+    wait_handover_idle();
+    wait_periods(60);
+
+    // symbol length that the next short symbol latches
+    wait_symbol_position(30, 100);
+    if ((model.symbol + 1) % 3 == 0) begin
+      wait_periods(model.sym_length - 50);
+      wait_symbol_position(30, 100);
+    end
+    symbol = model.symbol;
+    write_twice(ADDR_SYM_LEN, 340, 320);
+    note($sformatf("SYM_LEN written twice in symbol %0d", symbol));
+    if (model.boundary_of(symbol + 2) - model.boundary_of(symbol + 1) != 320) begin
+      fail("bench: symbol after the writes is not 320 periods long");
+    end
+    load_coefficients(0, 2, 0);
+    configure_chain(2, 3, 0, 0, frequency_word(4.3e6), 16'h5000);
+    standard_chain_plan(2, 102, 3, 12000);
+    add_carrier(2, symbol + 2);
+    wait_periods(40);
+
+    // core values through a fresh snapshot
+    ring_reset_and_snapshot();
+    read_images();
+    note("core registers hold the later values after a new snapshot");
+
+    // RING_STATUS set and clear in either order, during a core reset
+    assert_core_reset();
+    wait_ns(200.0);
+    id = queue_packet(NODE, OP_WRITE, ADDR_GAIN + 3, 16'h1111, 0);
+    id = queue_packet(NODE, OP_WRITE, ADDR_RING_STATUS, 16'h0001, 0);
+    id = queue_packet(NODE, OP_READ, ADDR_RING_STATUS, 0, 0);
+    wait_packet(id);
+    if (packets[id].read_data != 0) begin
+      fail($sformatf("RING_STATUS 0x%04h after refusal then clear", packets[id].read_data));
+    end
+    id = queue_packet(NODE, OP_WRITE, ADDR_RING_STATUS, 16'h0001, 0);
+    id = queue_packet(NODE, OP_WRITE, ADDR_GAIN + 3, 16'h2222, 0);
+    id = queue_packet(NODE, OP_READ, ADDR_RING_STATUS, 0, 0);
+    wait_packet(id);
+    if (packets[id].read_data != 1) begin
+      fail($sformatf("RING_STATUS 0x%04h after clear then refusal", packets[id].read_data));
+    end
+    id = queue_packet(NODE, OP_WRITE, ADDR_RING_STATUS, 16'h0001, 0);
+    id = queue_packet(NODE, OP_WRITE, ADDR_RING_STATUS, 16'h0002, 0);
+    id = queue_packet(NODE, OP_READ, ADDR_RING_STATUS, 0, 0);
+    wait_packet(id);
+    if (packets[id].read_data != 0) fail($sformatf("RING_STATUS 0x%04h after two clears", packets[id].read_data));
+    note("RING_STATUS follows packet order");
+    wait_ns(RESET_MIN_NS);
+    release_core_reset();
+    wait_timeline();
+    wait_snapshot();
+    read_reg(ADDR_RING_STATUS, value);
+    wait_periods(20);
+  endtask
+
+  // table high halves back to back until the write FIFO is full
+  task automatic test_fifo_full();
+    int entry;
+    int first;
+    int last;
+    int id;
+    int value;
+    int refused;
+    int first_refused;
+    bit refused_before;
+    bring_up(304, 312, 3, 1);
+    load_coefficients(0, 3, 0);
+    load_coefficients(0, 0, 0);
+
+    // chain 3 heard at 0 Hz, which reads only table entries 0 and 255
+    configure_chain(3, 4, 0, 0, 0, 16'h6000);
+    standard_chain_plan(3, 111, 3, 9000);
+    add_carrier(3, 1);
+
+    // two passes over the table with GAIN[1] writes between them
+    refused_before = ring.refused_sticky;
+    ring_loose = 1;
+    first = queue_packet(NODE, OP_WRITE, ADDR_TABLE + 2, FLAT_SLOPE, 0);
+    for (int k = 0; k < 380; k++) begin
+      entry = 1 + k % 254;
+      if (k < 254) value = upper16(modified_table_entry(entry));
+      else value = upper16(intended_table_entry(entry)) / 2 + entry;
+      last = queue_packet(NODE, OP_WRITE, ADDR_TABLE + 2 * entry + 1, value & 16'hFFFF, 0);
+      if (k % 29 == 28) last = queue_packet(NODE, OP_WRITE, ADDR_GAIN + 1, 16'h1000 + k, 0);
+    end
+    ring_loose = 0;
+    wait_packet(last);
+
+    // answers: done up to the first refusal, then about one write in 13 refused
+    refused = 0;
+    first_refused = -1;
+    for (id = first; id <= last; id++) begin
+      if (packets[id].error) begin
+        note($sformatf("write %0d to 0x%04h refused", id - first, packets[id].address));
+        refused++;
+        if (first_refused < 0) first_refused = id - first;
+      end
+    end
+    note($sformatf("%0d writes back to back: %0d refused, the first one being write %0d, GAIN[1] now 0x%04h",
+                   last - first + 1, refused, first_refused, model.gain[1]));
+    if (refused == 0) fail("no write found the write FIFO full");
+    if (first_refused >= 0 && (first_refused < 60 || first_refused > 200)) begin
+      fail($sformatf("first write refused for a full FIFO was write %0d, expected about 100", first_refused));
+    end
+    if (refused > (last - first + 1 - first_refused) / 8) begin
+      fail($sformatf("%0d writes refused after the FIFO filled", refused));
+    end
+
+    // a full FIFO sets RING_STATUS[1] and not RING_STATUS[0]
+    ring.refused_sticky = refused_before;
+    ring.overflow_sticky = (refused > 0);
+    read_reg(ADDR_RING_STATUS, value);
+    if (value != 16'h0006) fail($sformatf("RING_STATUS 0x%04h after the FIFO was full, expected 0x0006", value));
+    write_reg(ADDR_RING_STATUS, 16'h0002);
+    read_reg(ADDR_RING_STATUS, value);
+
+    // core values through a fresh snapshot
+    ring_reset_and_snapshot();
+    read_images();
+
+    // sweep the table with chain 0 at full scale
+    configure_chain(0, 1, 0, 0, frequency_word(1.2345678e6), 16'h7000);
+    standard_chain_plan(0, 112, 3, 12000);
+    add_carrier(0, model.symbol + 2);
+    wait_periods(400);
+    check_part_status("fifo_full");
+    check_sched_status("fifo_full");
+  endtask
+
+  // Pin cycle, counted from period_base, in which chain c pops its FIFO in period p. The engine serves chain
+  // decode_chain in each cycle, which counts from the first cycle after the partition's reset, and pops in the
+  // chain's first turn of the period.
+  function automatic int pop_cycle(int c, int p);
+    return 2 + 9 * p + ((c - 3 - p) % 4 + 4) % 4;
+  endfunction
+
+  // drive one sample of the stream at the pins in this cycle
+  function automatic void drive_stream_sample(int a, int c, int index);
+    int data;
+    int when;
+    bit flag;
+    data = stream_sample(a, c, index);
+    when = stream_start[a][c] + 24 + stream_ratio[a][c] * index + stream_delay[a][c];
+    flag = model.is_boundary(when);
+    ing_valid[a] = 1;
+    ing_data[32 * a +: 32] = data;
+    ing_slot[3 * a +: 3] = 3'(stream_tag[a][c]);
+    ing_symbol[a] = flag;
+    model.ingress(a, stream_tag[a][c], data, flag, pin_period());
+  endfunction
+
+  // Underrun of input i, then sample i written into the FIFO in the cycle of the pop of input i + 1
+  task automatic test_discard_race();
+    int c;
+    int index;
+    int pop_period;
+    int target;
+    int offset[4] = '{0, -1, 1, -3};
+    bit stopped[4];
+    bring_up(304, 312, 3, 1);
+    c = 2;
+    load_coefficients(0, c, 0);
+    configure_chain(c, 3, 1, 0, frequency_word(2.7e6), 16'h6000);
+    standard_chain_plan(c, 121, 3, 12000);
+    add_carrier(c, 1);
+    wait_periods(80);
+
+    // stop every antenna's stream before input index
+    index = stream_next[0][c] + 2;
+    for (int a = 0; a < 4; a++) stopped[a] = 0;
+    while (!(stopped[0] && stopped[1] && stopped[2] && stopped[3])) begin
+      @(negedge core_clk);
+      #(core_period_ns / 4.0);
+      for (int a = 0; a < 4; a++) begin
+        if (!stopped[a] && stream_next[a][c] == index) begin
+          stream_idle[a][c] = 1;
+          stopped[a] = 1;
+        end else if (!stopped[a] && stream_next[a][c] > index) begin
+          fail($sformatf("bench: antenna %0d sent input %0d before the stop", a, index));
+          stopped[a] = 1;
+        end
+      end
+    end
+    pop_period = model.start_period[c] + 4 + stream_ratio[0][c] * (index + 1);
+    target = pop_cycle(c, pop_period);
+    note($sformatf("input %0d of chain %0d missed, sample %0d to arrive with the pop of period %0d (cycle %0d)",
+                   index, c, index, pop_period, target));
+
+    // the late sample on each antenna, at the pop cycle or next to it
+    for (int step = -3; step <= 3; step++) begin
+      while (core_cycle - period_base < target + step) @(negedge core_clk);
+      #(core_period_ns / 4.0);
+      if (core_cycle - period_base != target + step) fail("bench: discard race cycle missed");
+      for (int a = 0; a < 4; a++) begin
+        if (!ing_ready[a]) fail($sformatf("ing%0d_ready low in the discard race", a));
+        if (step == offset[a]) drive_stream_sample(a, c, index);
+        if (step == 3) drive_stream_sample(a, c, index + 1);
+      end
+    end
+    @(negedge core_clk);
+    #(core_period_ns / 4.0);
+    for (int a = 0; a < 4; a++) begin
+      stream_next[a][c] = index + 2;
+      stream_idle[a][c] = 0;
+    end
+    wait_periods(120);
+    check_part_status("discard_race");
+    check_sched_status("discard_race");
+    write_reg(ADDR_PART + CFG_PART_STATUS, 16'h00FF);
+    late_sample_at_pop(c);
+    wait_periods(120);
+    check_part_status("late sample at the pop");
+    check_sched_status("late sample at the pop");
+  endtask
+
+  // Input i missed with no discard pending, and sample i written into the FIFO in the cycle of that pop or later.
+  // The arriving sample is the missed one and is discarded, so input i + 1 takes sample i + 1.
+  task automatic late_sample_at_pop(int c);
+    int index;
+    int pop_period;
+    int target;
+    int offset[4] = '{0, 1, 2, 4};
+    bit stopped[4];
+    index = stream_next[0][c] + 2;
+    for (int a = 0; a < 4; a++) stopped[a] = 0;
+    while (!(stopped[0] && stopped[1] && stopped[2] && stopped[3])) begin
+      @(negedge core_clk);
+      #(core_period_ns / 4.0);
+      for (int a = 0; a < 4; a++) begin
+        if (!stopped[a] && stream_next[a][c] == index) begin
+          stream_idle[a][c] = 1;
+          stopped[a] = 1;
+        end else if (!stopped[a] && stream_next[a][c] > index) begin
+          fail($sformatf("bench: antenna %0d sent input %0d before the stop", a, index));
+          stopped[a] = 1;
+        end
+      end
+    end
+    pop_period = model.start_period[c] + 4 + stream_ratio[0][c] * index;
+    target = pop_cycle(c, pop_period);
+    note($sformatf("input %0d of chain %0d to miss, sample %0d to arrive with its pop in period %0d (cycle %0d)",
+                   index, c, index, pop_period, target));
+    for (int step = 0; step <= 6; step++) begin
+      while (core_cycle - period_base < target + step) @(negedge core_clk);
+      #(core_period_ns / 4.0);
+      if (core_cycle - period_base != target + step) fail("bench: late sample cycle missed");
+      for (int a = 0; a < 4; a++) begin
+        if (!ing_ready[a]) fail($sformatf("ing%0d_ready low with the late sample", a));
+        if (step == offset[a]) drive_stream_sample(a, c, index);
+        if (step == 6) drive_stream_sample(a, c, index + 1);
+      end
+    end
+    @(negedge core_clk);
+    #(core_period_ns / 4.0);
+    for (int a = 0; a < 4; a++) begin
+      stream_next[a][c] = index + 2;
+      stream_idle[a][c] = 0;
+    end
+  endtask
+
+  // Coefficient writes to the bank of a running chain in its warm-up, and to the other bank. The chain is not
+  // heard before its boundary, so the periods in which old and new values mix stay silent.
+  task automatic test_coef_bank();
+    int id;
+    int boundary;
+    int stage[6] = '{0, 0, 1, 2, 0, 2};
+    int index[6] = '{0, 3, 1, 0, 2, 1};
+    int bank[6] = '{0, 0, 0, 0, 1, 1};
+    bring_up(304, 312, 3, 1);
+    load_coefficients(0, 0, 0);
+    load_coefficients(0, 1, 0);
+    load_coefficients(1, 1, 1);
+    load_coefficients(1, 2, 1);
+
+    // chain 0 on bank 0 and chain 2 on bank 1 heard throughout
+    configure_chain(0, 1, 0, 0, frequency_word(-3.3e6), 16'h5000);
+    standard_chain_plan(0, 141, 3, 11000);
+    add_carrier(0, 1);
+    configure_chain(2, 3, 1, 1, frequency_word(2.1e6), 16'h5000);
+    standard_chain_plan(2, 142, 3, 11000);
+    add_carrier(2, 2);
+
+    // chain 1 on bank 0, written about 55 periods before it is heard
+    configure_chain(1, 2, 2, 0, frequency_word(0.9e6), 16'h6000);
+    standard_chain_plan(1, 143, 3, 14000);
+    arm_handover(1, 1, 0, 0, model.symbol + 2);
+    while (!model.running[1] || model.period < model.ho_boundary - 66) @(negedge core_clk);
+    boundary = model.ho_boundary;
+    for (int k = 0; k < 6; k++) begin
+      id = queue_packet(NODE, OP_WRITE, ADDR_PART + CFG_COEF + (bank[k] << 8) + (1 << 6) + (stage[k] << 3) + index[k],
+                        coef_value(1, stage[k], index[k]) & 16'hFFFF, 3);
+    end
+    wait_packet(id);
+    note($sformatf("chain 1 coefficients written in period %0d, heard from period %0d", model.period, boundary));
+    if (model.period > boundary - 40) fail("bench: coefficient writes too close to the boundary");
+    wait_handover_idle();
+    wait_periods(150);
+    check_part_status("coefficients of a running chain");
+
+    // restart chain 1 on the other bank
+    arm_handover(0, 0, 1, 1, model.symbol + 2);
+    wait_handover_idle();
+    write_reg(ADDR_PART + 1, (1 << 8) | (2 << 4) | 2);
+    add_carrier(1, model.symbol + 2);
+    wait_periods(150);
+    check_part_status("coef_bank");
+    check_sched_status("coef_bank");
+  endtask
