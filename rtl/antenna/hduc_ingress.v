@@ -65,7 +65,7 @@ module hduc_ingress (
         for (g = 0; g < 4; g = g + 1) begin : g_ctrl
             wire [4:0] chain_count = count[5*g +: 5];
             wire [4:0] chain_discard = discard[5*g +: 5];
-            wire       arrive = in_valid && hit_any && hit_chain == g;
+            wire       arrive = in_valid && hit_any && hit_chain == g && !underrun_now[g];
             assign push[g] = arrive && chain_discard == 5'd0 && chain_count != 5'd16 && !flush[g];
             assign pop[g] = pop_valid && pop_chain == g && chain_count != 5'd0;
             assign underrun_now[g] = pop_valid && pop_chain == g && chain_count == 5'd0;
@@ -93,12 +93,12 @@ module hduc_ingress (
                     end else if (pop[g] && !push[g]) begin
                         count[5*g +: 5] <= chain_count - 5'd1;
                     end
-                    // Each missed sample costs the next arrival of its tag.
-                    if (underrun_now[g] && !(arrive && chain_discard != 5'd0)) begin
+                    // Each missed sample costs the next arrival of its tag, or the one with the missing pop.
+                    if (underrun_now[g] && !(in_valid && hit_any && hit_chain == g)) begin
                         if (chain_discard != 5'd31) begin
                             discard[5*g +: 5] <= chain_discard + 5'd1;
                         end
-                    end else if (arrive && chain_discard != 5'd0 && !underrun_now[g]) begin
+                    end else if (arrive && chain_discard != 5'd0) begin
                         discard[5*g +: 5] <= chain_discard - 5'd1;
                     end
                 end
