@@ -180,6 +180,9 @@ module hduc_tb;
   int expected_egress[4][$];
   int mismatches = 0;
   int checked_samples = 0;
+  // egress periods that the model does not predict, and that a test checks on its own
+  int unchecked_first = 0;
+  int unchecked_last = -1;
   int first_valid_cycle[4];
   int last_valid_cycle[4];
   int valid_total[4];
@@ -498,7 +501,7 @@ module hduc_tb;
         $display("GOT %0d %0d %0d", egress_count[a], upper16(got), lower16(got));
       end
       checked_samples++;
-      if (got != want) begin
+      if (got != want && (egress_count[a] < unchecked_first || egress_count[a] > unchecked_last)) begin
         mismatches++;
         if (mismatches <= 12) begin
           fail($sformatf("antenna %0d period %0d: egress I %0d Q %0d, expected I %0d Q %0d", a,

@@ -349,4 +349,202 @@
     wait_periods(150);
     check_part_status("coef_bank");
     check_sched_status("coef_bank");
+    check_change_over();
+  endtask
+
+  // Coefficient writes to the bank of an audible chain, checked against replays from a core reset. Slots 0 to 2
+  // of change_trace hold the run with the old value for each chain type, slot 3 the run with the new value
+  // loaded before the start and slot 4 the run with the write while the chain is heard.
+
+  localparam int CHANGE_CHAIN = 1;
+  localparam int CHANGE_WRITE_AFTER = 72;
+  localparam int CHANGE_RECORD = 84;
+  localparam int PARTITION_PERIOD_CYCLE = 20;
+
+  int change_trace[int];
+
+  function automatic int change_key(int slot, int a, int n);
+    return (slot << 24) | (a << 20) | n;
+  endfunction
+
+  // cycle number from the core reset release, valid at the falling edge
+  function automatic int release_cycle();
+    return core_cycle - core_release_cycle + 2;
+  endfunction
+
+  function automatic int change_sample(int slot, int a, int n);
+    if (!change_trace.exists(change_key(slot, a, n))) return 32'h8000_8000;
+    return change_trace[change_key(slot, a, n)];
+  endfunction
+
+  function automatic bit change_same(int slot, int other, int n);
+    for (int a = 0; a < 4; a++) begin
+      if (change_sample(slot, a, n) != change_sample(other, a, n)) return 0;
+    end
+    return 1;
+  endfunction
+
+  // One run from a core reset with chain 1 heard from symbol 1. The coefficient holds start_value at the start,
+  // and with_write sends write_value in period boundary + CHANGE_WRITE_AFTER. The partition-pin cycle of that
+  // write at antenna 0 comes back in write_cycle. The model takes the write only when its answer is back, some
+  // periods after the partition, so its egress is not compared after period p + old_last of that run.
+  task automatic change_run(int slot, int chain_type, int stage, int index, int start_value, bit with_write,
+                            int write_value, int old_last, output int write_cycle);
+    int address;
+    int boundary;
+    int cycle;
+    int id;
+    int n;
+    int last;
+    bit sent;
+    real ring_edge;
+    address = CFG_COEF + (CHANGE_CHAIN << 6) + (stage << 3) + index;
+    assert_core_reset();
+    wait_ns(RESET_MIN_NS);
+
+    // Release the core just after a ring_clk edge. The ring and core clocks then keep one phase in every run,
+    // so the write reaches the partition in the same cycle of its period.
+    forever begin
+      @(posedge ring_clk);
+      ring_edge = $realtime;
+      @(negedge core_clk);
+      if ($realtime - ring_edge >= 0.5 && $realtime - ring_edge < 0.8) break;
+    end
+    release_core_reset();
+    clear_plans();
+    wait_timeline();
+    wait_snapshot();
+    program_symbols(304, 312, 3);
+
+    // reload the bank, which the reset keeps
+    load_coefficients(0, CHANGE_CHAIN, 0);
+    write_reg(ADDR_PART + address, start_value & 16'hFFFF);
+    configure_chain(CHANGE_CHAIN, 2, chain_type, 0, frequency_word(1.7e6), 16'h4000);
+    standard_chain_plan(CHANGE_CHAIN, 151, 3, 8000);
+    add_carrier(CHANGE_CHAIN, 1);
+    boundary = model.boundary_of(1);
+    last = boundary + CHANGE_WRITE_AFTER + CHANGE_RECORD;
+    if (model.period > boundary + CHANGE_WRITE_AFTER - 6) fail("bench: change-over run started too late");
+
+    // record the egress by period, and find the write at the partition's pins
+    sent = 0;
+    write_cycle = -1;
+    n = -1;
+    while (n < last) begin
+      @(negedge core_clk);
+      cycle = release_cycle();
+      if (dut.u_ant0.seq_period && (cycle - PARTITION_PERIOD_CYCLE) % 9 != 0) begin
+        fail($sformatf("bench: seq_period at the partition's pins in cycle %0d", cycle));
+      end
+      if (with_write && write_cycle < 0 && dut.u_ant0.cfg_write && dut.u_ant0.cfg_addr == 10'(address)) begin
+        write_cycle = cycle;
+        unchecked_first = (cycle - PARTITION_PERIOD_CYCLE) / 9 + old_last + 1;
+        unchecked_last = 32'h7FFF_FFFF;
+      end
+      if (egr_valid[0]) begin
+        if ((cycle - FIRST_EGRESS_CYCLE) % 9 != 0) fail($sformatf("bench: egress in cycle %0d", cycle));
+        n = (cycle - FIRST_EGRESS_CYCLE) / 9;
+        for (int a = 0; a < 4; a++) change_trace[change_key(slot, a, n)] = int'(egr_data[32 * a +: 32]);
+      end
+      if (with_write && !sent && model.period >= boundary + CHANGE_WRITE_AFTER) begin
+        id = queue_packet(NODE, OP_WRITE, ADDR_PART + address, write_value & 16'hFFFF, 0);
+        sent = 1;
+      end
+    end
+    if (with_write) begin
+      wait_packet(id);
+      if (write_cycle < 0) fail("bench: coefficient write not seen at the partition's pins");
+    end
+    unchecked_first = 0;
+    unchecked_last = -1;
+  endtask
+
+  // Replay one coefficient of one table row: the old value alone up to period p + old_last, the new value
+  // alone from period p + new_first.
+  task automatic change_row(int chain_type, int stage, int index, int old_last, int new_first,
+                            ref bit baseline_done[3]);
+    int old_value;
+    int new_value;
+    int write_cycle;
+    int p;
+    int boundary;
+    int last;
+    int first_wrong;
+    int differ_mixed;
+    int differ_after;
+    int measured_old;
+    int measured_new;
+    string label;
+    old_value = halfband_coef(stage_pairs(stage), index);
+    new_value = (old_value > 0) ? old_value - 16000 : old_value + 16000;
+    label = $sformatf("type %0d stage %0d index %0d", chain_type, stage, index);
+
+    // old value, new value, then the write while heard
+    if (!baseline_done[chain_type]) begin
+      change_run(chain_type, chain_type, stage, index, old_value, 0, 0, 0, write_cycle);
+      baseline_done[chain_type] = 1;
+    end
+    change_run(3, chain_type, stage, index, new_value, 0, 0, 0, write_cycle);
+    change_run(4, chain_type, stage, index, old_value, 1, new_value, old_last, write_cycle);
+    p = (write_cycle - PARTITION_PERIOD_CYCLE) / 9;
+    boundary = model.boundary_of(1);
+    last = boundary + CHANGE_WRITE_AFTER + CHANGE_RECORD;
+    note($sformatf("%s: 0x%04h written in cycle %0d at the partition's pins (period %0d, cycle %0d of it)", label,
+                   new_value & 16'hFFFF, write_cycle, p, (write_cycle - PARTITION_PERIOD_CYCLE) % 9));
+
+    // the two values must give different samples after the write
+    // The centre-tap output of the last stage takes no coefficient of that stage, so only every second sample
+    // can differ when that stage is written.
+    differ_mixed = 0;
+    differ_after = 0;
+    for (int n = p + old_last + 1; n <= last; n++) begin
+      if (!change_same(chain_type, 3, n)) begin
+        if (n <= p + new_first) differ_mixed++;
+        else differ_after++;
+      end
+    end
+    note($sformatf("%s: old and new values differ in %0d of periods p + %0d to p + %0d and in %0d of the %0d after",
+                   label, differ_mixed, old_last + 1, new_first, differ_after, last - p - new_first));
+    if (differ_mixed == 0 || 3 * differ_after < last - p - new_first) begin
+      fail($sformatf("bench: %s: the old and new values hardly change the egress", label));
+    end
+
+    // old value alone up to p + old_last
+    if (!change_trace.exists(change_key(4, 0, p - 4))) fail($sformatf("bench: %s: p - 4 not recorded", label));
+    first_wrong = -1;
+    for (int n = p - 4; n <= p + old_last; n++) begin
+      if (first_wrong < 0 && !change_same(4, chain_type, n)) first_wrong = n;
+    end
+    if (first_wrong >= 0) begin
+      fail($sformatf("%s: egress of period %0d (p + %0d) differs from the run with the old value (bound p + %0d)",
+                     label, first_wrong, first_wrong - p, old_last));
+    end
+
+    // new value alone from p + new_first
+    first_wrong = -1;
+    for (int n = last; n >= p + new_first; n--) begin
+      if (first_wrong < 0 && !change_same(4, 3, n)) first_wrong = n;
+    end
+    if (first_wrong >= 0) begin
+      fail($sformatf("%s: egress of period %0d (p + %0d) differs from the run with the new value (bound p + %0d)",
+                     label, first_wrong, first_wrong - p, new_first));
+    end
+
+    // report the measured change-over
+    measured_old = p - 4;
+    while (measured_old < last && change_same(4, chain_type, measured_old + 1)) measured_old++;
+    measured_new = last;
+    while (measured_new > p - 4 && change_same(4, 3, measured_new - 1)) measured_new--;
+    note($sformatf("%s: old value alone up to p + %0d, new value alone from p + %0d (bounds p + %0d and p + %0d)",
+                   label, measured_old - p, measured_new - p, old_last, new_first));
+  endtask
+
+  task automatic check_change_over();
+    bit baseline_done[3] = '{0, 0, 0};
+    change_trace.delete();
+    change_row(0, 0, 2, 2, 6, baseline_done);
+    change_row(1, 1, 1, 2, 5, baseline_done);
+    change_row(1, 0, 2, 7, 16, baseline_done);
+    change_row(2, 1, 1, 5, 17, baseline_done);
+    change_row(2, 0, 2, 9, 31, baseline_done);
   endtask
