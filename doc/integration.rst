@@ -387,10 +387,12 @@ Status
    * - Item
      - State
    * - RTL of both levels and the testbench
-     - written. The partition's RTL is unchanged since commit ``5b396f5``. The top's RTL is frozen at commit
+     - written. The partition's RTL changed once after the freeze, in commit ``ce569e3``, so that a sample that
+       reaches its FIFO in the cycle of the pop that misses it is discarded. The top's RTL is frozen at commit
        ``8e2d766``, which changed the ring node after the freeze so that it takes a header only after an invalid
        cycle following a ring reset, because misframed packets could otherwise retune a live carrier. The
-       testbench gained the runs ``ring_cut``, ``drop_saturation`` and ``same_tag`` after the freeze.
+       testbench gained the runs ``ring_cut``, ``drop_saturation``, ``same_tag``, ``handover_commands``,
+       ``long_every``, ``write_order``, ``fifo_full``, ``discard_race`` and ``coef_bank`` after the freeze.
    * - constraints per mode
      - written, and written resolved for the hand-off
    * - synthesis, floorplan, scan swap and stitching, power grid, placement

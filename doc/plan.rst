@@ -1483,14 +1483,19 @@ RTL freeze
 ==========
 
 Both levels were frozen at commit ``5b396f5``, after their first whole sign-off runs. The partition's RTL
-(``rtl/antenna/`` and the wrappers in ``rtl/common/``) has not changed since. The top's RTL is frozen at commit
+(``rtl/antenna/`` and the wrappers in ``rtl/common/``) changed once since, in commit ``ce569e3``. A sample that
+reached its chain's FIFO in the cycle of the pop that missed it was kept for the next input, and the sample after
+it was discarded, where the interface has the arriving sample discarded. The ingress run failed on it
+(``runs/ingress_late_sample.rst``). The top's RTL is frozen at commit
 ``8e2d766``, which changed the ring node after the freeze. After a ring reset the node now takes a header only once
 it has sampled an invalid cycle, because under the previous rule a reset that ended inside back-to-back packets let
 A and D words execute as writes and retune a live carrier (finding F1 of the design review, shown by the ring_cut
 run). The top was rebuilt from that RTL and signed off in the clean-checkout run of commit ``e1017a8``
 (``runs/signoff_clean_checkout.rst``), and again before and after the kit-update ECO in the clean-checkout run of
 commit ``2fb857b`` (``runs/signoff_clean_checkout_2fb857b.rst``, ``runs/kit_update_eco.rst``). Release 1.0 is the
-ECO build of ``2fb857b`` (``runs/release_1_0.rst``).
+ECO build of ``2fb857b`` (``runs/release_1_0.rst``) and release 1.0.1 that of ``21ad907``
+(``runs/release_1_0_1.rst``), with the same layouts. Both levels were built again from the RTL of ``ce569e3`` for
+release 1.0.2 (``runs/release_1_0_2.rst``).
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit
 message. Coverage is part of every landing check from the freeze on.

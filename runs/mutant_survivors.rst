@@ -92,6 +92,14 @@ sched_332       156 s             156 s
 chain_seq_45    17 s              10 s
 ==============  ================  =================
 
+The ingress fix of commit ``ce569e3`` changed the line above the ``ingress_69`` mutant, so its two patches were
+written again to the new context, with the same mutated line. The same target also runs the rule proofs of the
+interface (``tests/formal/rule_*``). Its whole run on the RTL of ``ce569e3`` (commit ``d942777``), with the six
+mutant proofs and six rule proofs, 26 proofs with the breaking patches, ended ``MUTANT PROOFS PASS (12)`` in 9 min
+41 s beside other runs. The six mutant proofs took 24 and 9 s (chain_seq_45), 30 and 18 s (engine_153), 5 and 4 s
+(fade_sum_82), 71 and 46 s (ingress_69), 3 and 37 s (pair_fifo_20) and 170 and 126 s (sched_332), survivor then
+differing mutant. Every rule proof took 14 s or less.
+
 What the proofs leave out: they hold from the first reset on and say nothing of a design run without any
 reset. The cuts are smaller than the level, with every cut signal free, which only adds behaviour. The
 ``sched_332`` proof reads every file other than ``hduc_sched.v`` from the original copy, which is right only
