@@ -75,6 +75,9 @@ module hduc_tb;
   wire [3:0] egr_valid;
   logic [15:0] ring_in_data = 0;
   logic ring_in_valid = 0;
+  // packet and word position of the word at ring_in, -1 for none
+  int ring_in_packet = -1;
+  int ring_in_position = 0;
   wire [15:0] ring_out_data;
   wire ring_out_valid;
   wire [19:0] scan_out;
@@ -628,6 +631,8 @@ module hduc_tb;
       if (ring_queue.size() > 0) word = ring_queue.pop_front();
       ring_in_valid = word.valid;
       ring_in_data = word.data;
+      ring_in_packet = word.valid ? word.packet : -1;
+      ring_in_position = word.position;
       frame_word(word);
       if (word.valid) begin
         flight.cycle = ring_cycle + RING_LATENCY;

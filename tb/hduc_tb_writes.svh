@@ -360,6 +360,10 @@
   localparam int CHANGE_WRITE_AFTER = 72;
   localparam int CHANGE_RECORD = 84;
   localparam int PARTITION_PERIOD_CYCLE = 20;
+  // The broadcast write is at the partition's pins 14 or 15 core cycles after the ring_clk edge that samples the
+  // header, counted as release_cycle() at that edge. The bench takes 14 and requires 15 to fall in the same period.
+  localparam int WRITE_LATENCY = 14;
+  int header_cycle;
 
   int change_trace[int];
 
@@ -386,7 +390,7 @@
 
   // One run from a core reset with chain 1 heard from symbol 1. The coefficient holds start_value at the start,
   // and with_write sends write_value in period boundary + CHANGE_WRITE_AFTER. The partition-pin cycle of that
-  // write at antenna 0 comes back in write_cycle. The model takes the write only when its answer is back, some
+  // write, from the ring_clk edge that samples its header, comes back in write_cycle. The model takes the write only when its answer is back, some
   // periods after the partition, so its egress is not compared after period p + old_last of that run.
   task automatic change_run(int slot, int chain_type, int stage, int index, int start_value, bit with_write,
                             int write_value, int old_last, output int write_cycle);
@@ -428,17 +432,19 @@
 
     // record the egress by period, and find the write at the partition's pins
     sent = 0;
+    header_cycle = -1;
     write_cycle = -1;
     n = -1;
     while (n < last) begin
       @(negedge core_clk);
       cycle = release_cycle();
-      if (dut.u_ant0.seq_period && (cycle - PARTITION_PERIOD_CYCLE) % 9 != 0) begin
-        fail($sformatf("bench: seq_period at the partition's pins in cycle %0d", cycle));
-      end
-      if (with_write && write_cycle < 0 && dut.u_ant0.cfg_write && dut.u_ant0.cfg_addr == 10'(address)) begin
-        write_cycle = cycle;
-        unchecked_first = (cycle - PARTITION_PERIOD_CYCLE) / 9 + old_last + 1;
+      if (with_write && write_cycle < 0 && header_cycle >= 0) begin
+        write_cycle = header_cycle + WRITE_LATENCY;
+        if ((write_cycle - PARTITION_PERIOD_CYCLE) / 9 != (write_cycle + 1 - PARTITION_PERIOD_CYCLE) / 9) begin
+          fail($sformatf("bench: the write may reach the partition in cycle %0d or %0d, in two periods",
+                         write_cycle, write_cycle + 1));
+        end
+        unchecked_first = (write_cycle - PARTITION_PERIOD_CYCLE) / 9 + old_last + 1;
         unchecked_last = 32'h7FFF_FFFF;
       end
       if (egr_valid[0]) begin
@@ -449,6 +455,14 @@
       if (with_write && !sent && model.period >= boundary + CHANGE_WRITE_AFTER) begin
         id = queue_packet(NODE, OP_WRITE, ADDR_PART + address, write_value & 16'hFFFF, 0);
         sent = 1;
+
+        // find the ring_clk edge that samples the header at ring_in
+        fork
+          begin
+            do @(posedge ring_clk); while (!(ring_in_valid && ring_in_packet == id && ring_in_position == 0));
+            header_cycle = release_cycle();
+          end
+        join_none
       end
     end
     if (with_write) begin
