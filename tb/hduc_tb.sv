@@ -78,6 +78,14 @@ module hduc_tb;
   // packet and word position of the word at ring_in, -1 for none
   int ring_in_packet = -1;
   int ring_in_position = 0;
+  // core cycle of the ring_clk edge that samples a packet's header
+  int header_sample_cycle[int];
+
+  always @(posedge ring_clk) begin
+    if (ring_in_valid && ring_in_packet >= 0 && ring_in_position == 0) begin
+      header_sample_cycle[ring_in_packet] = core_cycle;
+    end
+  end
   wire [15:0] ring_out_data;
   wire ring_out_valid;
   wire [19:0] scan_out;

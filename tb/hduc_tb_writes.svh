@@ -456,13 +456,10 @@
         id = queue_packet(NODE, OP_WRITE, ADDR_PART + address, write_value & 16'hFFFF, 0);
         sent = 1;
 
-        // find the ring_clk edge that samples the header at ring_in
-        fork
-          begin
-            do @(posedge ring_clk); while (!(ring_in_valid && ring_in_packet == id && ring_in_position == 0));
-            header_cycle = release_cycle();
-          end
-        join_none
+      end
+      // find the ring_clk edge that samples the header at ring_in
+      if (sent && header_cycle < 0 && header_sample_cycle.exists(id)) begin
+        header_cycle = header_sample_cycle[id] - core_release_cycle + 2;
       end
     end
     if (with_write) begin
