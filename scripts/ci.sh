@@ -58,8 +58,24 @@ step lock signoff lock
 step gds_digest python3 tests/gds_digest_test.py
 step engine_mults bash scripts/check_engine_mults.sh
 step engine_mults_fails engine_mults_fails
-step function_hduc_antenna signoff_function hduc_antenna
-step function_hduc_top signoff_function hduc_top
+# Run the two levels' function checks side by side, each with half the jobs, and count them once both end
+jobs=$(( (jobs + 1) / 2 ))
+step function_hduc_antenna signoff_function hduc_antenna > build/ci/function_hduc_antenna.step &
+antenna_pid=$!
+step function_hduc_top signoff_function hduc_top > build/ci/function_hduc_top.step &
+top_pid=$!
+for level in antenna top; do
+    pid_name=${level}_pid
+    wait "${!pid_name}"
+    cat "build/ci/function_hduc_$level.step"
+    if grep -q "^ci: function_hduc_$level passed" "build/ci/function_hduc_$level.step"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("function_hduc_$level")
+    fi
+done
+jobs="${CI_JOBS:-8}"
 step flow_partition make flow-ci
 step equivalence make equivalence
 step floorplan_partition make check-floorplan-ci
