@@ -43,11 +43,25 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/$s
 
 # Repair on the extracted wires
 # Only new and resized cells may move: every cell that stands is locked through legalization.
+# The kit-update ECO keeps the frozen layout's placement, so there every standing cell keeps its size as well, and
+# repair only adds buffers. A resized cell can overlap its neighbour and be moved by legalization.
 remove_fillers
 global_route -start_incremental
+set kept_size {}
+if {$stage eq "12_eco"} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} {
+            $inst setDoNotTouch 1
+            lappend kept_size $inst
+        }
+    }
+}
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+foreach inst $kept_size {
+    $inst setDoNotTouch 0
+}
 set moved_status [dict create]
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
