@@ -132,6 +132,25 @@ the ECO layout). Extra wire only adds delay to their data paths. The worst hold 
 0.094 ns, is on another path. The top ECO's worst setup slack, 0.380 ns, is on a path that does not pass through
 its three detoured nets.
 
+Release 1.0.2 layouts
+---------------------
+
+The same script on the layouts of the clean-checkout build of commit ``e5f0947``, whose partition RTL has the
+ingress fix, before the ECO:
+
+::
+
+   DETOURS nets_checked 37167 detoured 198 clock_nets 1      partition
+   DETOURS nets_checked 21189 detoured 9 clock_nets 1        top
+
+The partition has 122 at state RAM new and 76 at the coefficient RAM, the pattern of 1.0.1. The top has five at
+the sine table, three between the sine table and partition copies, and one between two partition copies. Each
+level has one clock tree net among them, a branch from a tree buffer to seven leaf buffers
+(``clknet_5_0__f_core_clk`` round the coefficient RAM, 814 um for a 359 um box, and ``clknet_11_23__f_core_clk``
+past the sine table, 869 um for 396 um). Both levels' clock-pin slews pass sign-off (54.2 and
+64.2 ps at the typical corner), and the worst setup slack of the partition is +0.876 ns. The nets were not timed
+one by one on these layouts, and the ECO layouts of 1.0.2 were not run.
+
 Not checked
 -----------
 
