@@ -158,8 +158,8 @@ it:
 The top's sign-off run takes exactly these crossings as ideal sources (the ``[power]`` table of
 ``signoff/hduc_top.toml``, written by ``scripts/gen_power_sources.py`` from the top's routed straps), and the
 partition's run takes its own straps as ideal sources. The static IR drop limit of 2% per rail is split into 1.1%
-inside a partition and 0.8% in the top grid. The measured drops are 0.136% in the partition and 0.077% in the top
-on the signed-off layouts, and 0.137% and 0.081% after the kit-update ECO (``runs/kit_update_eco.rst``). The drop
+inside a partition and 0.8% in the top grid. The measured drops are 0.093% in the partition and 0.085% in the top
+on the signed-off layouts, and 0.094% and 0.088% in the ECO build of the partition and the top (``runs/release_1_0_2.rst``). The drop
 in your TopMetal2 up to the crossings comes on top of that.
 
 If your TopMetal2 grid has another pitch or other rows, regenerate the feed points for it, for example
@@ -309,8 +309,7 @@ The partition's SDC gives the budgets of its ports inside the top, 4.5 ns in and
 These figures come from ``make handoff`` on the layouts built from commit ``5b396f5`` (the sign-off runs
 ``signoff_antenna_2`` and ``signoff_top_2`` in ``runs/runs.csv``), with all three corners and the hand-off SPEF.
 The slacks of the sets written later were not recorded. On the current signed-off layouts sign-off gives
-+0.619 ns and +0.094 ns at the partition and +0.695 ns and +0.100 ns at the top
-(``runs/signoff_clean_checkout.rst``).
++0.876 ns and +0.086 ns at the partition and +0.742 ns and +0.112 ns at the top (``runs/release_1_0_2.rst``).
 
 
 Scan
@@ -401,14 +400,14 @@ Status
      - built at both levels (``runs/clock_tree.rst``, ``runs/global_route_repair.rst``)
    * - hand-off views of the signed-off layouts
      - written by ``make handoff``, 21 views, every SDC read back with the same slacks, on the build of the
-       clean-checkout run of commit ``e1017a8``, after the ring node change
-       (``runs/signoff_clean_checkout_2fb857b.rst``)
+       clean-checkout run of commit ``e5f0947`` (``runs/release_1_0_2.rst``)
    * - kit update scripts
      - written (``runs/kit_update.rst``)
    * - ECO and its hand-off views
-     - built and signed off at both levels (``runs/kit_update_eco.rst``). ``make handoff-eco`` wrote the 21 views
-       of the release build, every SDC read back (``runs/release_1_0.rst``).
+     - built at both levels (``runs/kit_update_eco.rst``, ``runs/release_1_0_2.rst``). The partition's ECO is
+       signed off, and the top's failed its frozen placement (``runs/eco_frozen_resize.rst``). ``make handoff-eco``
+       wrote the 21 views of release 1.0.1's ECO build, which stay the hand-off set.
    * - sign-off
-     - ``SIGNOFF PASS`` at both levels before and after the kit-update ECO, in one ``make signoff`` from a clean
-       checkout of commit ``2fb857b``, with ``signoff/pending`` empty (``runs/signoff_clean_checkout_2fb857b.rst``).
-       Release 1.0 passed the release bars on both ECO configurations (``runs/release_1_0.rst``).
+     - ``SIGNOFF PASS`` at both levels before the kit-update ECO and at the partition after it, in one ``make
+       signoff`` from a clean checkout of commit ``e5f0947`` (``runs/release_1_0_2.rst``). The top's ECO is open,
+       so release 1.0.2 is not made, and release 1.0.1 (commit ``21ad907``) is the latest.

@@ -52,12 +52,12 @@ Levels and units
    * - Antenna partition (hardened)
      - ``hduc_antenna``
      - ``u_ant0`` to ``u_ant3``
-     - 17,000, 31,049
+     - 17,000, 30,691
      - two ``RM_IHPSG13_1P_64x64_c2_bm_bist``, one ``RM_IHPSG13_1P_256x32_c2_bm_bist``
    * - Top
      - ``hduc_top``
      - one
-     - 13,000, 14,575 own cells
+     - 13,000, 14,547 own cells
      - one ``RM_IHPSG13_1P_256x32_c2_bm_bist``
 
 The partition's units, in data-flow order:
@@ -1225,13 +1225,13 @@ IR-drop limit per rail is shared out between the levels:
      - Measured
    * - partition, from its TopMetal1 straps to every cell
      - 1.1%
-     - 0.136%
+     - 0.093%
    * - top, from the TopMetal2 crossings to the partitions' straps and the top's cells
      - 0.8%
-     - 0.077%
+     - 0.085%
    * - sum against the specification's 2%
      - 1.9%
-     - 0.213%
+     - 0.178%
 
 The 0.1% left over covers the difference between the partition's own analysis, which takes its straps as ideal
 sources, and the real strap voltage that the top delivers. The measured figures come from the whole sign-off
@@ -1439,8 +1439,8 @@ synthesized size (see the section Partition size). The design is neither padded 
 Measured figures
 ================
 
-The figures below come from the clean-checkout ``make signoff`` of commit ``e1017a8`` (``runs/signoff_clean_checkout.rst``),
-and those after the kit update from its ECO (``runs/kit_update_eco.rst``).
+The figures below come from the clean-checkout ``make signoff`` of commit ``e5f0947`` (``runs/release_1_0_2.rst``),
+except those marked as from the release 1.0.1 layout, which were not read again.
 
 .. list-table::
    :header-rows: 1
@@ -1451,28 +1451,29 @@ and those after the kit update from its ECO (``runs/kit_update_eco.rst``).
      - Measured
    * - worst setup slack after routing, partition and top, slow corner, both modes
      - 0 or more
-     - +0.619 ns and +0.695 ns
+     - +0.876 ns and +0.742 ns
    * - worst hold slack after routing, slow and fast corners
      - 0 or more
-     - +0.094 ns and +0.100 ns (fast corner)
+     - +0.086 ns and +0.112 ns (fast corner)
    * - hold slack at the SRAM inputs, slow corner
      - 0 or more
-     - +0.275 ns (the partition's worst hold path at the slow corner)
+     - +0.275 ns (the partition's worst hold path at the slow corner, release 1.0.1 layout)
    * - hold buffers in a partition, clock tree stage
      - well under 1,200
-     - 174
+     - 183
    * - SRAM clock arrival against the registers' mean, slow corner
      - earlier
-     - 0.48 to 1.05 ns against a mean of 1.78 ns
+     - 0.48 to 1.05 ns against a mean of 1.78 ns (release 1.0.1 layout)
    * - oscillator broadcast, broadcast register to partition input, after the kit update
      - one period
-     - +0.935 ns of setup slack against the partition's port budget (+1.288 ns before the update)
+     - +0.935 ns of setup slack against the partition's port budget (+1.288 ns before the update), release
+       1.0.1 layout
    * - static IR drop, partition and top
      - 1.1% and 0.8%
-     - 0.136% and 0.077%
+     - 0.093% and 0.085%
    * - routed cells, whole block
      -
-     - 130,478 (the top run's all_levels_cells figure)
+     - 130,034 (the top run's all_levels_cells figure)
 
 The oscillator broadcast figures are the flow's, read with sign-off's extraction on the repaired database of the
 top and at the start of its first ECO (``runs/top_closure.rst``). The top's ECO was then rebuilt with the nets at

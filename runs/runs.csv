@@ -36,3 +36,7 @@ clean_checkout_21ad907,hduc_antenna,signoff,0.619,0.000,0.094,0,0,656874.5
 clean_checkout_21ad907,hduc_top,signoff,0.695,0.000,0.100,0,0,347555.6
 clean_checkout_21ad907,hduc_antenna_eco,signoff,0.536,0.000,0.095,0,0,656976.1
 clean_checkout_21ad907,hduc_top_eco,signoff,0.380,0.000,0.098,0,0,347650
+clean_checkout_e5f0947,hduc_antenna,signoff,0.876,0.000,0.086,0,0,659464
+clean_checkout_e5f0947,hduc_top,signoff,0.742,0.000,0.112,0,0,345531
+clean_checkout_e5f0947,hduc_antenna_eco,signoff,0.806,0.000,0.085,0,0,659594
+clean_checkout_e5f0947,hduc_top_eco,signoff (FAIL: frozen placement),0.428,0.000,0.124,0,0,345679

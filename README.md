@@ -15,88 +15,104 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-Both levels are **signed off**, on the installed kit and after the kit update, and **release 1.0.1** is made.
-One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `21ad907`, with `build/` empty, gave
-`SIGNOFF PASS` at `hduc_antenna`, `hduc_top`, `hduc_antenna_eco` and `hduc_top_eco`, the last with the kit's
-extra DRC rules, and every own check passed before and after the ECO. The release bars in the same checkout
-(`make release-runs` of that commit, which is `make release` since commit `dbac416`) then gave `SIGNOFF PASS` on
-both ECO configurations (`runs/release_1_0_1.rst`).
-`signoff/pending` is empty.
+The partition and the top are **signed off on the installed kit** and the partition also after the kit update, but
+the top's kit-update ECO **is not signed off**, so **release 1.0.2 is not made**. Release 1.0.1 (commit `21ad907`)
+stays the latest release. One `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of commit
+`e5f0947`, with `build/` empty, gave `SIGNOFF PASS` at `hduc_antenna`, `hduc_top` and `hduc_antenna_eco`, and every
+own check passed on the signed-off layouts. `hduc_top_eco` ended `SIGNOFF FAIL` (30 passed, failed: frozen), and
+the ECO's own checks and `make release` were not run. The one failing item is the frozen placement: the ECO's
+repair resized a buffer, and legalization moved it 3.36 um (`runs/eco_frozen_resize.rst`). Commit `ac58976` keeps
+every standing cell's size in the ECO, and the ECO stage alone then adds buffers only and moves nothing. Both ECO
+layouts change with it, and neither has been signed off since. `signoff/pending` lists the item.
 
-The figures below come from that run (`runs/signoff.csv`, `runs/release_1_0_1.rst`). The layouts are the same
-files as those of release 1.0 (commit `2fb857b`): every DEF has the same SHA-256, and each GDS is the same
-stream apart from its dates, which the GDS writer now leaves out. The partition's RTL is unchanged since commit
-`5b396f5` and the top's since commit `8e2d766`. The kit-update column is the ECO build, timed with the updated
-views.
+The figures below come from that run (`runs/signoff.csv`, `runs/release_1_0_2.rst`). The partition's RTL changed
+once since release 1.0.1, in commit `ce569e3`, to discard a late sample that reaches its FIFO in the cycle of the
+pop that misses it, as the interface states (`runs/ingress_late_sample.rst`). Both levels were built again from
+it, so no layout file equals release 1.0.1's. The top's RTL is unchanged since commit `8e2d766`. The kit-update
+column is the ECO build of `e5f0947`, timed with the updated views. Its top-level figures are those of the run
+that failed the frozen placement.
 
 | Target (specification) | Limit | Signed-off build | After the kit update (ECO) |
 |---|---|---|---|
 | Egress throughput, worst antenna | at most 9.0 core cycles a sample | 9.000 (bench `workload`) | 9.000 |
-| Setup slack, func and shift, all corners | 0 or more | partition +0.619 ns, top +0.695 ns | partition +0.536 ns, top +0.380 ns |
-| Hold slack, both modes, all corners | 0 or more | partition +0.094 ns, top +0.100 ns | partition +0.095 ns, top +0.098 ns |
+| Setup slack, func and shift, all corners | 0 or more | partition +0.876 ns, top +0.742 ns | partition +0.806 ns, top +0.428 ns |
+| Hold slack, both modes, all corners | 0 or more | partition +0.086 ns, top +0.112 ns | partition +0.085 ns, top +0.124 ns |
 | Setup uncertainty core / ring, hold uncertainty | 220 / 600 ps, 50 ps | in the SDC, checked by sign-off | same |
 | Input delay ingress, output delay egress, ring | 3.3 ns, 3.6 ns, 8 ns | in the SDC, met at both levels | same |
-| Clock-pin slew at the typical corner | at most 150 ps | partition 61 ps, top 63 ps | partition 62.6 ps, top 59.2 ps |
-| Static IR drop per rail | partition 1.1%, top 0.8%, sum under 2% | 0.136%, 0.077%, sum 0.213% | 0.137%, 0.081%, sum 0.218% |
-| DRC and LVS | no marker | clean at both levels | clean at both levels |
-| Partition starting utilization | 54% | 54.0% (frozen outline 962.80 x 1,315.44 um) | outline held |
+| Clock-pin slew at the typical corner | at most 150 ps | partition 54.2 ps, top 64.2 ps | partition 55.8 ps, top 66.0 ps |
+| Static IR drop per rail | partition 1.1%, top 0.8%, sum under 2% | 0.093%, 0.085%, sum 0.178% | 0.094%, 0.088%, sum 0.182% |
+| DRC and LVS | no marker | clean at both levels | clean at both levels, the top with the extra rules |
+| Partition starting utilization | 54% | 53.9% (frozen outline 962.80 x 1,315.44 um) | outline held |
 | Die outline | about 2.5:1 | 3,931.68 x 1,572.48 um (2.50) | outline held |
 | Channels between partitions | at most 30 um | 20 um | held |
-| Partition cells | 34,000 (17,000 planned) | 31,049 at synthesis | 14 hold buffers added |
-| Top own cells | 26,000 (13,000 planned) | 14,575 at synthesis; 130,478 placed at all levels | 13 hold buffers added |
-| Power of the workload | none stated | 142.6 mW (top run; partition 30.4 mW) | 142.8 mW |
-| Banned cells after the kit update | none at any level | none used (don't-use list) | none in the ECO netlists of both levels (`make own-checks-eco`) |
-| Flat timing across the hierarchy (own check) | 0 or more | setup +0.545 ns, hold +0.072 ns | setup +0.381 ns, hold +0.067 ns (`make flat-timing-eco`) |
+| Partition cells | 34,000 (17,000 planned) | 30,691 at synthesis | 18 hold buffers added |
+| Top own cells | 26,000 (13,000 planned) | 14,547 at synthesis | 19 hold buffers added, 2 buffers resized |
+| Power of the workload | none stated | 143.0 mW (top run; partition 30.8 mW) | 143.3 mW |
+| Banned cells after the kit update | none at any level | none used (don't-use list) | none replaced by the ECO stage at either level; `make own-checks-eco` not run |
+| Flat timing across the hierarchy (own check) | 0 or more | setup +0.594 ns, hold +0.035 ns | not run, since `make signoff` stops at the failing top ECO |
 
 ![Top level after the kit-update ECO](runs/hduc_top_eco.png)
 
 ## Closed and open
 
-Closed: the specification and interface, the reference model and the self-checking testbench (15 runs in 12
-sign-off runs, all passing; line coverage 98.5% and 98.8%, mutant bars met at both levels), the RTL of both levels
-at full size, constraints by mode, synthesis, floorplan with the frozen outlines, placement in bands around state
-RAM new (`runs/placement_bands.rst`), pins, power grid, scan, clock trees, routing, the last repair on the
-extracted layout, fill and GDS of both levels, the partition's abstract, the whole sign-off of both levels, the
-project's own checks (`make own-checks`: scan shift and scan capture through every chain, the four-state reset
-check, flat timing in both modes, and the targets that sign-off does not measure), the kit update's scripts
-(`runs/kit_update.rst`), the kit-update ECO of both levels with its own sign-off configurations and own checks
-(banned cells, scan shift, flat timing), the kit's extra DRC rules on the top's delivered layout
-(`runs/top_extra_rules.rst`), and the hand-off views (`make handoff` on the build of the `e1017a8` run, `make
-handoff-eco` on the build of the `2fb857b` run, 21 views a set, each SDC read back).
+Closed: the specification and interface, the reference model and the self-checking testbench (21 runs in 12
+sign-off runs, all passing; line coverage 98.5% and 98.9%, branches 97.5% at both levels; mutant bars met at both levels), a run or a decided proof for every
+outcome in the interface specification's tables (section Testbench runs), the RTL of both levels at full size,
+constraints by mode, synthesis, floorplan with the frozen outlines, placement in bands around state RAM new
+(`runs/placement_bands.rst`), pins, power grid, scan, clock trees, routing, the last repair on the extracted
+layout, fill and GDS of both levels, the partition's abstract, the whole sign-off of both levels, the project's own
+checks (`make own-checks`: scan shift and scan capture through every chain, the four-state reset check, flat
+timing in both modes, and the targets that sign-off does not measure), the kit update's scripts
+(`runs/kit_update.rst`), the kit-update ECO of the partition (the top's is open, see below), the kit's extra DRC rules on the top's delivered layout
+(`runs/top_extra_rules.rst`), and the hand-off views (`make handoff` on the build of the `e5f0947` run, 21 views, each SDC read back; the ECO set is that of release 1.0.1, since no 1.0.2 ECO layout is signed off).
 
 Every mutant that survived the testbench is answered (`runs/mutant_survivors.rst`). The output FIFO's count
-mutant (`hduc_pair_fifo.v:36`) is now caught by the `chains` run, and the other six are proved equal to the RTL
-from reset by `make mutant-proofs`, each proof also failing on a mutant that does differ. The sign-off still counts
+mutant (`hduc_pair_fifo.v:36`) is caught by the `chains` run, and the other six are proved equal to the RTL from
+reset by `make mutant-proofs`, each proof also failing on a mutant that does differ. The sign-off still counts
 those six as survivors (partition 28 of 30 and 18 of 20 caught, top 28 of 30 and 20 of 20), because its own
 analysis assumes no input rule.
 
 Open:
 
-- The flow's last timing reads setup 72 ps (partition) and 79 ps (top) below sign-off on the worst paths, which
-  are reset recovery and port paths (`runs/signoff_clean_checkout.rst`); hold agrees within 18 ps.
-- 67 nets detoured round the coefficient RAM in the placement-bands run (`runs/placement_bands.rst`), none on a
-  failing path. `make detours` has not been rerun on the signed-off layouts.
+- The top's kit-update ECO (`hduc_top_eco`) fails the frozen placement on one moved buffer, listed in
+  `signoff/pending`. The fix of commit `ac58976` is checked only at the ECO stage, and both ECO layouts of it
+  wait for a whole sign-off, the ECO's own checks, `make release` and `make handoff-eco`.
+- The flow's last timing reads setup 44 ps (partition) and 135 ps (top) below sign-off on the worst paths
+  (`runs/release_1_0_2.rst`), on the safe side.
+- Detoured nets on the signed-off layouts (`runs/detours_signed_off.rst`): 198 nets at the partition (122 at state RAM new, 76 at the coefficient RAM) and 9 at the top,
+  each level with one clock tree branch among them. None lies on a path
+  within 0.5 ns of its limit on the 1.0.1 layouts. The clock tree stage's setup repair places the die again and
+  moves the crossing buffers out of the gap between the placement bands. A run that kept them in place had no
+  detour at state RAM new but was not signed off, and the flow is unchanged.
 - The top's IR figure rests on an assumed TopMetal2 grid of the chip (151.2 um), stated in
   [doc/integration.rst](doc/integration.rst).
 - The kit's density rules are not run at either level.
+- The change-over table of a coefficient write to a running chain's bank (interface, section Partition
+  registers) is checked by the `coef_bank` run at one write phase per row, with one chain running. Other phases
+  were measured by simulation sweeps outside the repository, and a loaded engine was not measured.
 
 ## Release note
 
-Release 1.0.1 is the kit-update ECO build of commit `21ad907`. Its layouts are those of release 1.0 (commit
-`2fb857b`), closed on the updated kit (banned cells removed, wire capacitance raised by 10% on Metal1 to Metal5
-and 5% on TopMetal1), and its figures are in the table above. Its hand-off views are the release 1.0 set
-(`make handoff-eco`), which was not written again, since the layouts are the same files. It adds to release 1.0:
+Release 1.0.2 is not made, because the top's kit-update ECO failed its sign-off on one item. The candidate,
+commit `e5f0947` with the ECO fix of `ac58976`, adds to release 1.0.1:
 
-- the kit's whole rule deck on the top's delivered layout: the extra rules, which no top run had applied, found
-  nothing (862 rules). The top's ECO sign-off in `make signoff` now runs them.
-- an answer to each of the seven surviving mutants: one longer bench run and six decided proofs
-  (`make mutant-proofs`).
-- GDS streams without dates, so that a rebuild gives the same file.
-- status text in the plan, the integration notes and the run records brought up to date with the runs.
+- a bench run or a decided proof for every outcome in the interface specification's tables. Six runs were added
+  (`handover_commands`, `long_every`, `write_order`, `fifo_full`, `discard_race`, `coef_bank`) and six rule
+  proofs (`make mutant-proofs`), each seen to fail on a bad input.
+- one RTL fix in the partition's ingress, which the `discard_race` run found: a late sample that reaches its FIFO
+  in the cycle of the pop that misses it is now discarded, where the block kept it and fed it to the next input.
+- a stated behaviour for a coefficient write to the bank of a running chain, with the periods in which the old
+  and the new value are used (interface, section Partition registers), checked by the `coef_bank` run.
+- the detoured nets of the signed-off layouts, counted and traced to the clock tree stage's repair
+  (`runs/detours_signed_off.rst`).
+- CI with both levels' function checks side by side.
+- an ECO that keeps every standing cell's size, not yet signed off.
 
-Closed: every target of the specification at both levels before and after the update, the release bars on both
-ECO configurations, the extra DRC rules at the top, and every own check. Open: the items listed above, none of
-them a missed target. Silicon is not measured.
+To make it, run `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of this commit, then `make release`
+and `make handoff-eco`.
+
+Earlier releases stay buildable from their commits with `make signoff` and `make release`: release 1.0 from commit
+`2fb857b` (`runs/release_1_0.rst`) and release 1.0.1 from commit `21ad907` (`runs/release_1_0_1.rst`).
 
 ## Building and testing
 
@@ -143,23 +159,35 @@ content of an input changes.
 | `ring_cut` | a minimum-length ring reset that ends at every word of a run of back-to-back packets and at the gap, with A and D words that decode as writes to the live carrier's frequency and gain |
 | `drop_saturation` | more than 255 samples of an unmapped tag, the drop count held at 255, cleared by a PART_STATUS write of 0, and counting again from 0 |
 | `same_tag` | two running chains with one tag, in both start orders, where the lower index takes every sample and the other chain underruns |
+| `handover_commands` | arm and cancel in one HO_CTRL write, with a handover armed and with none, HO_CHAINS and HO_SYMBOL written while a handover is armed and while it runs, and a retune cancelled in symbol S-1, whose old chain keeps running |
+| `long_every` | SYM_LONG_EVERY of 0 (only symbol 0 long) and of 1 (every symbol long), each with a handover that starts in a long symbol |
+| `write_order` | two writes to one register in back-to-back packets, for GAIN, FREQ and SYM_LEN in the core and for RING_STATUS in the ring domain, where the later value stays |
+| `fifo_full` | table high halves back to back behind slot 8 until the write FIFO is full: the refused writes answered with error and RING_STATUS[1], and every accepted write applied in order |
+| `discard_race` | a late sample that reaches the FIFO in the cycle of a pop of its chain, once with a discard pending and once in the cycle of the pop that misses it, each of them discarded |
+| `coef_bank` | coefficient writes to the bank of a running chain in its warm-up and to the other bank, with the other chains audible |
 
 You select a run with `+test=NAME`, or several in turn with `+test=NAME,NAME`. Sign-off takes at most 12 runs of
-a bench, so `designs/*.json` runs `reset_core` with `reset_ring`, `regs` with `errors`, and `handover` with
-`timebase`, as one simulation each.
+a bench, so `designs/*.json` runs `reset_core` with `reset_ring`, `regs` with `errors` and `write_order`,
+`handover` with `timebase`, `handover_commands` and `long_every`, `ingress` with `discard_race`, `coef` with
+`coef_bank`, and `requests` with `fifo_full`, as one simulation each.
 
-No run exercises these outcomes of the interface specification:
+Every outcome in the interface specification's tables now has a run or a proof. Four cannot be reached by a run,
+since a bench that sees only the ports cannot choose the cycle in which a ring write reaches the core, or wait
+72 million periods. Each is proved on the RTL from reset by `make mutant-proofs`, and each proof fails with a
+trace on a copy of the RTL that breaks its rule:
 
-- a w1c clear and a hardware set of the same status bit in one cycle, and a PART_STATUS write in the cycle of a
-  dropped sample, because a ring write reaches the core through the asynchronous write FIFO in a cycle that the
-  bench does not choose
-- a coefficient write to a bank that a running chain uses, whose outcome is not specified
-- an arm that comes too late, which waits 65,536 symbols (about 72 million periods) for the symbol counter to come
-  round
-- arm and cancel in one write, a write of HO_CHAINS or HO_SYMBOL while a handover is armed or in progress,
-  SYM_LONG_EVERY of 0 or 1, two writes to one register in back-to-back packets, a write that finds the write FIFO
-  full, and a sample that arrives in the cycle of a pop of its chain while a discard is pending, for which no run
-  has been written yet
+| Outcome | Proof |
+|---|---|
+| w1c clear and hardware set of one status bit in one cycle | `rule_set_wins_sched`, `rule_set_wins_ring`, `rule_set_wins_part` |
+| PART_STATUS write in the cycle of a dropped sample | `rule_drop_restart` |
+| arm that comes too late for its symbol | `rule_late_arm` from reset, and `rule_late_arm_any_state` for the symbol of the start and of a remove's ramp, which no wrong copy reaches from reset within the engine's depth |
+
+`make ci` runs every bench run at both levels in the function checks, with coverage and mutants. From a clean
+clone of commit `8cc710f` it passed in 26 minutes at `CI_JOBS=4`, beside a whole sign-off of eight threads, with
+the two levels' function checks side by side. With them one after the other it took 34 minutes under the same
+load (commit `e5f0947`). The landing check of release 1.0.1, alone on the machine with eight jobs, took 12
+minutes. A landing check with the longer runs has not yet been timed alone, so the 20-minute aim is not shown to
+be met.
 
 ## Repository
 
