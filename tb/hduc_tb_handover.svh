@@ -1,6 +1,6 @@
 // Handover command and time base runs
 
-  // Helpers
+  // Common steps
 
   function automatic int handover_start(bit new_valid, int new_chain, int symbol);
     int boundary;
