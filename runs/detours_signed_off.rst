@@ -136,7 +136,7 @@ Release 1.0.2 layouts
 ---------------------
 
 The same script on the layouts of the clean-checkout build of commit ``e5f0947``, whose partition RTL has the
-ingress fix, before the ECO:
+ingress fix, before the ECO (the release build of commit ``5072221`` has the same files):
 
 ::
 
@@ -149,7 +149,17 @@ level has one clock tree net among them, a branch from a tree buffer to seven le
 (``clknet_5_0__f_core_clk`` round the coefficient RAM, 814 um for a 359 um box, and ``clknet_11_23__f_core_clk``
 past the sine table, 869 um for 396 um). Both levels' clock-pin slews pass sign-off (54.2 and
 64.2 ps at the typical corner), and the worst setup slack of the partition is +0.876 ns. The nets were not timed
-one by one on these layouts, and the ECO layouts of 1.0.2 were not run.
+one by one on these layouts.
+
+On the ECO layouts of the release build of commit ``5072221``, with the partition's ECO abstract for the top:
+
+::
+
+   DETOURS nets_checked 37185 detoured 198 clock_nets 1      partition after the ECO
+   DETOURS nets_checked 21205 detoured 7 clock_nets 1        top after the ECO
+
+The ECO's added buffers split some nets. The counts were not traced net by net against the layouts before the
+ECO.
 
 Not checked
 -----------

@@ -53,7 +53,29 @@ the same inputs:
      - 36, 0
 
 The partition's ECO layout also differs from the signed-off one, in the place of its added buffers and fill,
-although it resized nothing before, because the repair's choices change with the marks. Both ECO layouts must
-therefore be signed off again. That takes one more ``make signoff`` of about three and a half hours, which was not
-run, so neither ECO layout of ``ac58976`` has a sign-off run, and the top's ECO stage above started from the
-partition abstract of ``e5f0947``.
+although it resized nothing before, because the repair's choices change with the marks. Both ECO layouts were
+therefore signed off again. The top's ECO stage above started from the partition abstract of ``e5f0947``.
+
+Sign-off of the fix
+-------------------
+
+The clean-checkout ``make signoff`` of commit ``5072221`` (``runs/release_1_0_2.rst``) built both ECO layouts
+with the fix. Its ECO stages:
+
+.. code-block:: text
+
+   hduc_antenna  12_eco: 18 added, 0 resized, 0 moved, 0 removed, 36 nets rerouted, 0 router markers,
+                 setup +0.757 ns, hold +0.095 ns (the flow's timing)
+   hduc_top      12_eco: 16 added, 0 resized, 0 moved, 0 removed, 32 nets rerouted, 0 router markers,
+                 setup +0.430 ns, hold +0.095 ns (the flow's timing)
+
+The top's ECO sign-off in that run failed only on the pending row of this failure, under which nothing failed any
+more. With the row removed (commit ``41f7a33``) it gave:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 183 s
+   SIGNOFF PASS hduc_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+and the partition's ECO gave ``SIGNOFF PASS hduc_antenna_eco: 30 passed``. Sign-off reads setup +0.461 ns and
+hold +0.131 ns at the top after the ECO.

@@ -40,3 +40,7 @@ clean_checkout_e5f0947,hduc_antenna,signoff,0.876,0.000,0.086,0,0,659464
 clean_checkout_e5f0947,hduc_top,signoff,0.742,0.000,0.112,0,0,345531
 clean_checkout_e5f0947,hduc_antenna_eco,signoff,0.806,0.000,0.085,0,0,659594
 clean_checkout_e5f0947,hduc_top_eco,signoff (FAIL: frozen placement),0.428,0.000,0.124,0,0,345679
+clean_checkout_5072221,hduc_antenna,signoff,0.876,0.000,0.086,0,0,659464
+clean_checkout_5072221,hduc_top,signoff,0.742,0.000,0.112,0,0,345531
+clean_checkout_5072221,hduc_antenna_eco,signoff,0.806,0.000,0.084,0,0,659594
+clean_checkout_5072221,hduc_top_eco,signoff,0.461,0.000,0.131,0,0,345654

@@ -18,13 +18,13 @@ hduc_antenna_eco,core_area_um2,1.23894e+06
 hduc_antenna_eco,die_area_um2,1.26651e+06
 hduc_antenna_eco,excepted_endpoints,0
 hduc_antenna_eco,exceptions,4
-hduc_antenna_eco,hold_slack_ns,0.085001
+hduc_antenna_eco,hold_slack_ns,0.084388
 hduc_antenna_eco,period_ns,7.233
-hduc_antenna_eco,power_mw,31.1741
-hduc_antenna_eco,setup_slack_ns,0.806164
+hduc_antenna_eco,power_mw,31.1739
+hduc_antenna_eco,setup_slack_ns,0.80617
 hduc_antenna_eco,synth_cells,30691
 hduc_antenna_eco,timed_endpoints,24780
-hduc_antenna_eco,wire_length_um,2.02863e+06
+hduc_antenna_eco,wire_length_um,2.02857e+06
 hduc_top,bench_egress_cycles_per_sample,9
 hduc_top,cell_area_um2,345531
 hduc_top,core_area_um2,6.06207e+06
@@ -40,16 +40,16 @@ hduc_top,synth_cells,14547
 hduc_top,timed_endpoints,15705
 hduc_top,wire_length_um,1.95631e+06
 hduc_top_eco,bench_egress_cycles_per_sample,9
-hduc_top_eco,cell_area_um2,345679
+hduc_top_eco,cell_area_um2,345654
 hduc_top_eco,core_area_um2,6.06207e+06
 hduc_top_eco,die_area_um2,6.18249e+06
 hduc_top_eco,excepted_endpoints,3502
 hduc_top_eco,exceptions,10
-hduc_top_eco,hold_slack_ns,0.123965
+hduc_top_eco,hold_slack_ns,0.13072
 hduc_top_eco,max_delays_ns,47.3
 hduc_top_eco,period_ns,7.233
-hduc_top_eco,power_mw,143.258
-hduc_top_eco,setup_slack_ns,0.428439
+hduc_top_eco,power_mw,143.269
+hduc_top_eco,setup_slack_ns,0.461268
 hduc_top_eco,synth_cells,14547
 hduc_top_eco,timed_endpoints,15705
-hduc_top_eco,wire_length_um,1.95588e+06
+hduc_top_eco,wire_length_um,1.95634e+06
