@@ -399,15 +399,15 @@ Status
    * - clock tree, routing, fill, GDS merge
      - built at both levels (``runs/clock_tree.rst``, ``runs/global_route_repair.rst``)
    * - hand-off views of the signed-off layouts
-     - written by ``make handoff``, 21 views, every SDC read back with the same slacks, on the build of the
-       clean-checkout run of commit ``e5f0947`` (``runs/release_1_0_2.rst``)
+     - written by ``make handoff``, 21 views, every SDC read back with the same slacks, on the release build of
+       commit ``5072221`` (``runs/release_1_0_2.rst``)
    * - kit update scripts
      - written (``runs/kit_update.rst``)
    * - ECO and its hand-off views
-     - built at both levels (``runs/kit_update_eco.rst``, ``runs/release_1_0_2.rst``). The partition's ECO is
-       signed off, and the top's failed its frozen placement (``runs/eco_frozen_resize.rst``). ``make handoff-eco``
-       wrote the 21 views of release 1.0.1's ECO build, which stay the hand-off set.
+     - built and signed off at both levels (``runs/kit_update_eco.rst``, ``runs/eco_frozen_resize.rst``,
+       ``runs/release_1_0_2.rst``). ``make handoff-eco`` wrote the 21 views of the release build's ECO layouts,
+       which are the hand-off set.
    * - sign-off
-     - ``SIGNOFF PASS`` at both levels before the kit-update ECO and at the partition after it, in one ``make
-       signoff`` from a clean checkout of commit ``e5f0947`` (``runs/release_1_0_2.rst``). The top's ECO is open,
-       so release 1.0.2 is not made, and release 1.0.1 (commit ``21ad907``) is the latest.
+     - ``SIGNOFF PASS`` at both levels before and after the kit-update ECO, on the build of a clean checkout of
+       commit ``5072221``, and ``make release`` passed: release 1.0.2, commit ``41f7a33``
+       (``runs/release_1_0_2.rst``).

@@ -1439,7 +1439,7 @@ synthesized size (see the section Partition size). The design is neither padded 
 Measured figures
 ================
 
-The figures below come from the clean-checkout ``make signoff`` of commit ``e5f0947`` (``runs/release_1_0_2.rst``),
+The figures below come from the release 1.0.2 build, a clean checkout of commit ``5072221`` (``runs/release_1_0_2.rst``),
 except those marked as from the release 1.0.1 layout, which were not read again.
 
 .. list-table::

@@ -15,41 +15,40 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The partition and the top are **signed off on the installed kit** and the partition also after the kit update, but
-the top's kit-update ECO **is not signed off**, so **release 1.0.2 is not made**. Release 1.0.1 (commit `21ad907`)
-stays the latest release. One `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of commit
-`e5f0947`, with `build/` empty, gave `SIGNOFF PASS` at `hduc_antenna`, `hduc_top` and `hduc_antenna_eco`, and every
-own check passed on the signed-off layouts. `hduc_top_eco` ended `SIGNOFF FAIL` (30 passed, failed: frozen), and
-the ECO's own checks and `make release` were not run. The one failing item is the frozen placement: the ECO's
-repair resized a buffer, and legalization moved it 3.36 um (`runs/eco_frozen_resize.rst`). Commit `ac58976` keeps
-every standing cell's size in the ECO, and the ECO stage alone then adds buffers only and moves nothing. Both ECO
-layouts change with it, and neither has been signed off since. `signoff/pending` lists the item.
+**Release 1.0.2 is made**, as commit `41f7a33`, from the build of commit `5072221`, which differs from it only in
+`signoff/pending`. Both levels are signed off on the installed kit and after the kit update. One `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of `5072221`, with `build/` empty, gave `SIGNOFF PASS` at
+`hduc_antenna`, `hduc_top` and `hduc_antenna_eco`, and every own check passed. Its top ECO sign-off failed only because the pending list still held the row of the earlier frozen-placement failure,
+under which nothing failed any more. Commit `41f7a33` removed the row and changes nothing else, and the rest of the
+recipe ran from it on the same build: `SIGNOFF PASS` at `hduc_top_eco` (31 passed, the kit's extra DRC rules
+included), `make own-checks-eco` passed, and `make release` gave `SIGNOFF PASS` on both ECO configurations
+(`runs/release_1_0_2.rst`). `signoff/pending` is empty.
 
 The figures below come from that run (`runs/signoff.csv`, `runs/release_1_0_2.rst`). The partition's RTL changed
 once since release 1.0.1, in commit `ce569e3`, to discard a late sample that reaches its FIFO in the cycle of the
 pop that misses it, as the interface states (`runs/ingress_late_sample.rst`). Both levels were built again from
 it, so no layout file equals release 1.0.1's. The top's RTL is unchanged since commit `8e2d766`. The kit-update
-column is the ECO build of `e5f0947`, timed with the updated views. Its top-level figures are those of the run
-that failed the frozen placement.
+ECO keeps every standing cell's size since commit `ac58976` (`runs/eco_frozen_resize.rst`). The kit-update column
+is the ECO build of `5072221`, timed with the updated views.
 
 | Target (specification) | Limit | Signed-off build | After the kit update (ECO) |
 |---|---|---|---|
 | Egress throughput, worst antenna | at most 9.0 core cycles a sample | 9.000 (bench `workload`) | 9.000 |
-| Setup slack, func and shift, all corners | 0 or more | partition +0.876 ns, top +0.742 ns | partition +0.806 ns, top +0.428 ns |
-| Hold slack, both modes, all corners | 0 or more | partition +0.086 ns, top +0.112 ns | partition +0.085 ns, top +0.124 ns |
+| Setup slack, func and shift, all corners | 0 or more | partition +0.876 ns, top +0.742 ns | partition +0.806 ns, top +0.461 ns |
+| Hold slack, both modes, all corners | 0 or more | partition +0.086 ns, top +0.112 ns | partition +0.084 ns, top +0.131 ns |
 | Setup uncertainty core / ring, hold uncertainty | 220 / 600 ps, 50 ps | in the SDC, checked by sign-off | same |
 | Input delay ingress, output delay egress, ring | 3.3 ns, 3.6 ns, 8 ns | in the SDC, met at both levels | same |
-| Clock-pin slew at the typical corner | at most 150 ps | partition 54.2 ps, top 64.2 ps | partition 55.8 ps, top 66.0 ps |
+| Clock-pin slew at the typical corner | at most 150 ps | partition 54.2 ps, top 64.2 ps | partition 55.8 ps, top 66.3 ps |
 | Static IR drop per rail | partition 1.1%, top 0.8%, sum under 2% | 0.093%, 0.085%, sum 0.178% | 0.094%, 0.088%, sum 0.182% |
 | DRC and LVS | no marker | clean at both levels | clean at both levels, the top with the extra rules |
 | Partition starting utilization | 54% | 53.9% (frozen outline 962.80 x 1,315.44 um) | outline held |
 | Die outline | about 2.5:1 | 3,931.68 x 1,572.48 um (2.50) | outline held |
 | Channels between partitions | at most 30 um | 20 um | held |
-| Partition cells | 34,000 (17,000 planned) | 30,691 at synthesis | 18 hold buffers added |
-| Top own cells | 26,000 (13,000 planned) | 14,547 at synthesis | 19 hold buffers added, 2 buffers resized |
-| Power of the workload | none stated | 143.0 mW (top run; partition 30.8 mW) | 143.3 mW |
-| Banned cells after the kit update | none at any level | none used (don't-use list) | none replaced by the ECO stage at either level; `make own-checks-eco` not run |
-| Flat timing across the hierarchy (own check) | 0 or more | setup +0.594 ns, hold +0.035 ns | not run, since `make signoff` stops at the failing top ECO |
+| Partition cells | 34,000 (17,000 planned) | 30,691 at synthesis | 18 buffers added, none resized or moved |
+| Top own cells | 26,000 (13,000 planned) | 14,547 at synthesis | 16 buffers added, none resized or moved |
+| Power of the workload | none stated | 143.0 mW (top run; partition 30.8 mW) | 143.3 mW (partition 31.2 mW) |
+| Banned cells after the kit update | none at any level | none used (don't-use list) | none replaced by the ECO stage at either level; none in any ECO netlist (`make own-checks-eco`) |
+| Flat timing across the hierarchy (own check) | 0 or more | setup +0.594 ns, hold +0.035 ns | setup +0.428 ns, hold +0.031 ns |
 
 ![Top level after the kit-update ECO](runs/hduc_top_eco.png)
 
@@ -63,8 +62,10 @@ constraints by mode, synthesis, floorplan with the frozen outlines, placement in
 layout, fill and GDS of both levels, the partition's abstract, the whole sign-off of both levels, the project's own
 checks (`make own-checks`: scan shift and scan capture through every chain, the four-state reset check, flat
 timing in both modes, and the targets that sign-off does not measure), the kit update's scripts
-(`runs/kit_update.rst`), the kit-update ECO of the partition (the top's is open, see below), the kit's extra DRC rules on the top's delivered layout
-(`runs/top_extra_rules.rst`), and the hand-off views (`make handoff` on the build of the `e5f0947` run, 21 views, each SDC read back; the ECO set is that of release 1.0.1, since no 1.0.2 ECO layout is signed off).
+(`runs/kit_update.rst`), the kit-update ECO of both levels with its sign-off and own checks, the kit's extra DRC
+rules on the top's delivered layout (`runs/top_extra_rules.rst`), the release bars (`make release`), and the
+hand-off views of both sets (`make handoff` and `make handoff-eco` on the release build of `5072221`, 21 views
+each, each SDC read back).
 
 Every mutant that survived the testbench is answered (`runs/mutant_survivors.rst`). The output FIFO's count
 mutant (`hduc_pair_fifo.v:36`) is caught by the `chains` run, and the other six are proved equal to the RTL from
@@ -74,13 +75,13 @@ analysis assumes no input rule.
 
 Open:
 
-- The top's kit-update ECO (`hduc_top_eco`) fails the frozen placement on one moved buffer, listed in
-  `signoff/pending`. The fix of commit `ac58976` is checked only at the ECO stage, and both ECO layouts of it
-  wait for a whole sign-off, the ECO's own checks, `make release` and `make handoff-eco`.
+- Release 1.0.2's four sign-offs come from one build, but not from one `make signoff` command: the top ECO's
+  sign-off and the ECO's own checks ran from commit `41f7a33` after the run of `5072221` stopped on the stale
+  pending row. A single `make signoff` of `41f7a33` has not been run.
 - The flow's last timing reads setup 44 ps (partition) and 135 ps (top) below sign-off on the worst paths
   (`runs/release_1_0_2.rst`), on the safe side.
 - Detoured nets on the signed-off layouts (`runs/detours_signed_off.rst`): 198 nets at the partition (122 at state RAM new, 76 at the coefficient RAM) and 9 at the top,
-  each level with one clock tree branch among them. None lies on a path
+  each level with one clock tree branch among them, and 198 and 7 on the ECO layouts. None lies on a path
   within 0.5 ns of its limit on the 1.0.1 layouts. The clock tree stage's setup repair places the die again and
   moves the crossing buffers out of the gap between the placement bands. A run that kept them in place had no
   detour at state RAM new but was not signed off, and the flow is unchanged.
@@ -93,8 +94,7 @@ Open:
 
 ## Release note
 
-Release 1.0.2 is not made, because the top's kit-update ECO failed its sign-off on one item. The candidate,
-commit `e5f0947` with the ECO fix of `ac58976`, adds to release 1.0.1:
+Release 1.0.2 (commit `41f7a33`, built from `5072221` as described under Status) adds to release 1.0.1:
 
 - a bench run or a decided proof for every outcome in the interface specification's tables. Six runs were added
   (`handover_commands`, `long_every`, `write_order`, `fifo_full`, `discard_race`, `coef_bank`) and six rule
@@ -103,16 +103,18 @@ commit `e5f0947` with the ECO fix of `ac58976`, adds to release 1.0.1:
   in the cycle of the pop that misses it is now discarded, where the block kept it and fed it to the next input.
 - a stated behaviour for a coefficient write to the bank of a running chain, with the periods in which the old
   and the new value are used (interface, section Partition registers), checked by the `coef_bank` run.
+- a kit-update ECO that keeps every standing cell's size and place, so that it only adds buffers
+  (`runs/eco_frozen_resize.rst`).
 - the detoured nets of the signed-off layouts, counted and traced to the clock tree stage's repair
   (`runs/detours_signed_off.rst`).
-- CI with both levels' function checks side by side.
-- an ECO that keeps every standing cell's size, not yet signed off.
+- CI with both levels' function checks side by side, within 20 minutes.
 
-To make it, run `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of this commit, then `make release`
-and `make handoff-eco`.
+Every layout file differs from release 1.0.1's, since the partition's RTL changed. The layouts before the ECO
+equal those of the clean-checkout run of `e5f0947` byte for byte.
 
 Earlier releases stay buildable from their commits with `make signoff` and `make release`: release 1.0 from commit
-`2fb857b` (`runs/release_1_0.rst`) and release 1.0.1 from commit `21ad907` (`runs/release_1_0_1.rst`).
+`2fb857b` (`runs/release_1_0.rst`), release 1.0.1 from commit `21ad907` (`runs/release_1_0_1.rst`) and release
+1.0.2 from commit `41f7a33` (`runs/release_1_0_2.rst`).
 
 ## Building and testing
 
@@ -124,7 +126,7 @@ the `signoff` command, which is the project's sign-off and which the project doe
 | `make ci` | the landing checks: sign-off of the design, bench, coverage and mutants at both levels, the partition's flow through global placement, the equivalence proof, the floorplan checker and its failing case, and the early sign-off of both levels, and a test of the GDS digest. This is the project's test command. |
 | `make all` | both levels to GDS, the floorplan checker and the pictures |
 | `make partition`, `make top` | one level to GDS, with the partition's abstract for the top |
-| `make signoff` | both levels to GDS, the whole sign-off of each, the own checks, then the kit-update ECO of both levels, its sign-off and its own checks (about 3 hours 20 minutes, of which the extra DRC rules at the top take about 85) |
+| `make signoff` | both levels to GDS, the whole sign-off of each, the own checks, then the kit-update ECO of both levels, its sign-off and its own checks (about 4 hours 15 minutes from an empty build, of which the top ECO's DRC with the extra rules takes about 2 hours 15) |
 | `make own-checks` | scan shift and scan capture through every chain, the four-state reset check, flat timing and the targets |
 | `make kit-update` | the kit update's views in `build/kit_update` (Liberty without the banned cells, layer RC and extraction rules with the raised capacitance) |
 | `make eco` | the kit-update ECO of both levels in `build/eco` |
@@ -182,12 +184,10 @@ trace on a copy of the RTL that breaks its rule:
 | PART_STATUS write in the cycle of a dropped sample | `rule_drop_restart` |
 | arm that comes too late for its symbol | `rule_late_arm` from reset, and `rule_late_arm_any_state` for the symbol of the start and of a remove's ramp, which no wrong copy reaches from reset within the engine's depth |
 
-`make ci` runs every bench run at both levels in the function checks, with coverage and mutants. From a clean
-clone of commit `8cc710f` it passed in 26 minutes at `CI_JOBS=4`, beside a whole sign-off of eight threads, with
-the two levels' function checks side by side. With them one after the other it took 34 minutes under the same
-load (commit `e5f0947`). The landing check of release 1.0.1, alone on the machine with eight jobs, took 12
-minutes. A landing check with the longer runs has not yet been timed alone, so the 20-minute aim is not shown to
-be met.
+`make ci` runs every bench run at both levels in the function checks, with coverage and mutants. CI (`.ci/run`)
+on a clean checkout of commit `5072221`, alone on this machine, passed in 1,118 s (18.6 minutes), within the aim
+of 20. From a clean clone of commit `8cc710f` it took 26 minutes at `CI_JOBS=4` beside a whole sign-off of eight
+threads.
 
 ## Repository
 
