@@ -249,6 +249,22 @@ detours: $(BUILD)/$(PART)/final.gds $(BUILD)/$(TOP)/final.gds
 	$(call DETOURS,$(PART),$(BUILD)/$(PART)/final.def,$(BUILD)/detours/$(PART).tsv) | grep "^DETOURS"
 	$(call DETOURS,$(TOP),$(BUILD)/$(TOP)/final.def,$(BUILD)/detours/$(TOP).tsv) | grep "^DETOURS"
 
+# Antenna ratios of the top's merged layouts, before and after the kit update, with each metal step counting only
+# the diodes it reaches; the sign-off's antenna check reads the router's view, which has no gate area inside a
+# partition. About 25 minutes a layout at 2 threads, outside CI.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+antenna-strict: $(BUILD)/$(TOP)/final.gds $(ECO)/$(TOP)/final.gds
+	python3 scripts/antenna_strict.py --gds $(BUILD)/$(TOP)/final.gds --top $(TOP) --out $(BUILD)/antenna_strict/signoff
+	python3 scripts/antenna_strict.py --gds $(ECO)/$(TOP)/final.gds --top $(TOP) --out $(BUILD)/antenna_strict/eco
+
+# The check must find markers on an inverter whose input carries a long wire
+antenna-strict-fails:
+	@mkdir -p $(BUILD)/antenna_strict/fails
+	$(KLAYOUT_PYTHON) tests/cases/antenna_long_wire/make_layout.py $(BUILD)/antenna_strict/fails/antenna_long_wire.gds
+	! python3 scripts/antenna_strict.py --gds $(BUILD)/antenna_strict/fails/antenna_long_wire.gds \
+	    --top antenna_long_wire --out $(BUILD)/antenna_strict/fails --threads 1 | tee $(BUILD)/antenna_strict/fails.log
+	grep -Eq '^ANTENNA STRICT FAIL antenna_long_wire: [1-9][0-9]* markers' $(BUILD)/antenna_strict/fails.log
+
 # Sequential equivalence of each surviving mutant with the RTL, and a failing proof of a mutant that differs.
 # Rule proofs (tests/formal/rule_*) must pass on the RTL and fail with a trace on a copy that breaks the rule.
 mutant-proofs:
