@@ -9,6 +9,10 @@ survivors of release 1.0.1, two of them at new lines, and one is new. The top's 
 an answer: one is caught by a longer ``chains`` run, and seven are proved equal to the RTL by
 ``make mutant-proofs``. The design and the mutant draw are unchanged.
 
+The top's mutant check on the gated build (``runs/gating_build_1_1.rst``) left two survivors in the engine of
+one partition that no proof answered. ``engine_247`` proves the first equal to the RTL. The second changes the
+engine's outputs and stays unanswered, as a listed miss of the bench.
+
 Answers
 -------
 
@@ -86,6 +90,45 @@ Answers
        output and register other than the tag stays equal from the edge after the first reset, with no
        assumption, because the tag is read only while its chain runs and is loaded in the cycle that the chain
        starts. The differs mutant reloads the tag from CHAIN_CFG in every cycle.
+   * - ``hduc_engine.v:247``, ``entry_mode != MODE_HALVES`` stuck at 1 in ``state_old_read`` of
+       ``u_ant1.u_engine`` (top, survivor 1)
+     - proof ``engine_247``
+     - Miter of the original and the mutant engine of antenna 1, each cut out of its own ``hduc_top``, with
+       shared inputs from reset. Every engine output and every register other than the mutated read enable and
+       the output word of state RAM old is equal in every cycle. The mutant also reads the old RAM in HALVES
+       turns, which changes the RAM's output word, but ``old_word`` loads only two cycles after a read of its
+       own turn, so the extra word is never captured. The RAMs are read ports (section RAM model below), and
+       every other register is cut open with its next value compared, the turn pipeline kept. Assumes reset in
+       the first cycle and ``scan_en`` low (func mode, section Top-level ports). With ``scan_en`` free the
+       proof fails at step 3, because the open gate lets ``old_word`` take the extra word. The differs mutant
+       compares with ``MODE_CROSS`` instead, so CROSS turns skip the read, and fails at step 4 on
+       ``old_word``. Alone it took 89 s and 43 s.
+   * - ``hduc_engine.v:172``, bit 1 of ``g_pointers[2].g_stage[0].count`` stuck at 1 in ``u_ant2.u_engine``
+       (top, survivor 31)
+     - not answered, a listed miss of the bench
+     - The mutant changes the engine's outputs. After reset or a chain start the count of chain 2's stage 0
+       reads 2 and then runs ahead of the original (3, 6, 7, 10, 11, 14 and 15 after one to seven writes,
+       against 1 to 7), so words not written since the start are read where the original masks them to zero.
+       The bounded check ``tests/cases/mutants/engine_172_trace/run.sh`` (200 s) finds the shortest trace with
+       type 0 chains: after reset, two write turns of chain 2 (phase 12, turn 0) leave the count at 2 in the
+       original and 4, read as 6, in the mutant. The turn of phase 11, turn 1 (new back 6, old back 7, last,
+       to output) then reads ring word 12 of state RAM new, never written, which the original masks. The
+       result is pushed, and chain 2's FIFO head (``z_head[191:128]``) differs at step 19. The engine's inputs
+       are free in that trace, so its phases do not follow the sequencer. With the mutant's parameter at 0 the
+       check found no trace up to step 25 in 15 min.
+
+       The bench reaches the difference but cannot see it. Each run starts from power-up with the RAMs at
+       zero, so a first start of chain 2 reads zeros in both designs. Chain 2 of antenna 2 starts again after a
+       core reset, with its earlier run's samples still in its rings, in three runs: ``chains`` (type 2, in
+       ``test_turn_phase`` after ``test_chains``), ``ingress`` (type 1, in ``discard_race``) and
+       ``handover+timebase`` (type 1 and type 0, in the later tests). With ``probe.sv`` bound into every engine
+       beside the unchanged bench, the mutant pushes 43, 23 and 24 output pairs of chain 2 that differ from the
+       original's, from 22 to at most 109 periods after the start. The scheduler holds a new chain's fade at 0
+       until its symbol boundary, 67, 113 or 205 periods after the start for types 0, 1 and 2, so every
+       differing pair is mixed with a zero oscillator value and the egress is equal. All twelve runs pass on
+       the mutant. Every start through the scheduler has that lead, and the count runs ahead only until the
+       10th stage-0 write (type 0) or the 7th (types 1 and 2), so the top's outputs may never differ. That was
+       not proved, since the claim spans up to 205 periods of both partitions.
 
 Clock gates in the proofs
 -------------------------
@@ -127,7 +170,8 @@ Each proof handles the gates in one of three ways:
    * - Gated registers in the cone
      - Proofs
    * - loaded through the gate pass
-     - ``engine_153``, ``pair_fifo_20``, ``ingress_76``, ``chain_seq_45``, ``antenna_298``, ``rule_set_wins_part``
+     - ``engine_153``, ``engine_247``, ``pair_fifo_20``, ``ingress_76``, ``chain_seq_45``, ``antenna_298``,
+       ``rule_set_wins_part``
    * - none, the gate cell a black box that must leave the cone
      - ``fade_sum_105``, ``sched_332``, ``rule_drop_restart``
    * - unreset data port registers shared between the copies
@@ -161,17 +205,21 @@ proofs and six rule proofs. On the merged gated RTL (commit ``f8768d3``) it ende
 again, with six mutant proofs (``sched_332`` is retired) and seven rule proofs, in about 6 min. Wall time of each
 mutant proof, survivor then differing mutant, beside the run on the RTL of ``ce569e3`` (commit ``d942777``):
 
-==============  ==================  ==================  ==================
-Proof           ``d942777``         ``1856c41``         ``f8768d3``
-==============  ==================  ==================  ==================
-engine_153      30 s, 18 s          27 s, 16 s          21 s, 15 s
-pair_fifo_20    3 s, 37 s           5 s, 265 s          5 s, 157 s
-ingress_76      71 s, 46 s          64 s, 14 s          35 s, 16 s
-fade_sum_105    5 s, 4 s            5 s, 6 s            6 s, 8 s
-sched_332       170 s, 126 s        179 s, 223 s        retired
-chain_seq_45    24 s, 9 s           25 s, 10 s          18 s, 12 s
-antenna_298                         4 s, 4 s            5 s, 4 s
-==============  ==================  ==================  ==================
+==============  ==================  ==================  ==================  ==================
+Proof           ``d942777``         ``1856c41``         ``f8768d3``         ``3644c6c``
+==============  ==================  ==================  ==================  ==================
+engine_153      30 s, 18 s          27 s, 16 s          21 s, 15 s          24 s, 10 s
+engine_247                                                                  135 s, 44 s
+pair_fifo_20    3 s, 37 s           5 s, 265 s          5 s, 157 s          3 s, 141 s
+ingress_76      71 s, 46 s          64 s, 14 s          35 s, 16 s          26 s, 16 s
+fade_sum_105    5 s, 4 s            5 s, 6 s            6 s, 8 s            5 s, 7 s
+sched_332       170 s, 126 s        179 s, 223 s        retired             retired
+chain_seq_45    24 s, 9 s           25 s, 10 s          18 s, 12 s          19 s, 12 s
+antenna_298                         4 s, 4 s            5 s, 4 s            5 s, 4 s
+==============  ==================  ==================  ==================  ==================
+
+The run on commit ``3644c6c``, with ``engine_247`` added, ended ``MUTANT PROOFS PASS (14)`` in 8 min 28 s:
+seven mutant proofs and seven rule proofs, beside a release run on other cores.
 
 The rule proofs, with their breaking copies, took 16 s or less each in both runs, and the run on ``1856c41``
 took 14 min 56 s beside other runs. The ready rule of ``ingress_76`` was checked again on the gated RTL: with the
@@ -187,10 +235,22 @@ everted, the survivor passes and the differing mutant fails on ``stat_symbol_q``
 What the proofs leave out: they hold from the first reset on and say nothing of a design run without any
 reset. The cuts are smaller than the level, with every cut signal free, which only adds behaviour. The gate pass
 takes the clock as ideal, so a glitch on a gated clock and the gate's enable timing are left to the timing
-checks. ``ingress_76`` does not cover shift mode. The ``sched_332`` proof reads every file other than
-``hduc_sched.v`` from the original copy, and ``antenna_298`` black-boxes every module other than
+checks. ``ingress_76`` and ``engine_247`` do not cover shift mode. The ``sched_332`` proof reads every file other
+than ``hduc_sched.v`` from the original copy, and ``antenna_298`` black-boxes every module other than
 ``hduc_top.v``, ``hduc_antenna.v`` and the clock gate wrapper. Both are right only because their patches change
 those files alone.
+
+RAM model
+---------
+
+The engine proofs before ``engine_247`` removed the RAM macros, whose outputs lay outside their cone. In
+``engine_247`` the extra read changes the old RAM's output word, so the proof replaces both macro types (the
+two state RAMs and the coefficient RAM) by a read port model (``rams.v``). A read loads a free input word into the output register, which holds otherwise, as the
+kit's model holds ``A_DOUT`` while ``A_REN`` is low. The array itself is left out. The copies share the free word,
+so one address read in the same cycle in both returns the same word, and a read in one copy only returns a free
+word. This is sound because both RAMs start with the same contents and the proof compares every write enable,
+write word and address in every cycle, so the arrays stay equal. The output register takes the first cycle's
+word in both copies, like an unreset register. The counterexample search of ``engine_172`` uses the same model.
 
 Sign-off figures
 ----------------

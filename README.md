@@ -83,9 +83,11 @@ Open:
 - Release 1.1 needs one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with `build/` empty, then
   `make release`, `make handoff` and `make handoff-eco`. Neither ECO configuration has been signed off on the
   gated design, and the own checks have not run as a whole on it.
-- Two mutants that survived the top's run have no answer yet: `hduc_engine.v:247` (state RAM old enabled in
-  the turns that read state RAM new alone, which only costs power) and `hduc_engine.v:172` (bit 1 of chain 2's
-  stage-0 write count stuck at 1).
+- Of the two mutants that survived the top's run, `hduc_engine.v:247` (state RAM old enabled in the turns that
+  read state RAM new alone) is proved equal by `engine_247`. `hduc_engine.v:172` (bit 1 of chain 2's stage-0
+  write count stuck at 1) changes the engine's output pairs for up to 109 periods after a chain restarts over
+  an earlier run's RAM words, and is a listed miss of the bench, which sees no egress difference because the
+  new chain's fade is still 0 then (`runs/mutant_survivors.rst`). No proof covers the top's outputs for it.
 - The partition starts at 47.6% utilization in its frozen outline, under the specification's 54%, because the
   gated RTL has 7,670 fewer cells at synthesis and the outline is held (`make check-floorplan` prints it as a
   listed miss).
