@@ -15,48 +15,47 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-**Release 1.1 is not made yet.** It recovers power by clock gating, and its design work is in: the RTL of both
-levels gated, the specification's power budget and clocking, a second design review of the changed clock
-structure (`doc/design_review.rst`, last table), the clock tree stage without a second placement, the own report
-of clock gates, and the partition's power written into the top's configuration from the partition's report.
-The gated design has not yet been through one `make signoff` from a clean checkout, so no release bars were run.
-Release 1.0.2 (commit `41f7a33`) is the latest release.
+**Release 1.1 is made.** It recovers power by clock gating: the RTL of both levels gated, the specification's
+power budget and clocking, a second design review of the changed clock structure (`doc/design_review.rst`, last
+table), the clock tree stage without a second placement, the own report of clock gates, and the partition's
+power written into the top's configuration from the partition's report. Every figure below comes from one `make
+signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of commit `1d6574d` with `build/` empty,
+followed by `make release`, `make handoff-eco` and `make handoff` on the same build (`runs/release_1_1.rst`), and
+the 1.0.2 column from release 1.0.2 (`runs/release_1_0_2.rst`). All four configurations passed sign-off, and
+both release runs passed their bars.
 
-The figures below come from the whole sign-off runs of each level on the build of commit `deb2316`
-(`runs/gating_build_1_1.rst`), each run alone with `signoff run`, and from release 1.0.2
-(`runs/release_1_0_2.rst`). The partition's run passed 29 checks and failed only `record`, because its figures differ from the recorded ones of release 1.0.2, which `--record` renews. The top's run passed 27 checks and failed `record`, and also `drc`, `lvs` and `levels`, because it started before the partition's run had passed: with no passing partition report in the build, the top's DRC looked inside the partitions and flagged the kit SRAMs' Metal1 pin shapes (10,240 markers), and its LVS and level checks found no sign-off of the partition. Release 1.0.2's top run black-boxed the partition on its passing report. The top's LVS, run again alone once the partition's run had ended, passed 11 of 11. Neither ECO configuration was signed off, and the own checks ran in part
-(`make scan-capture` and `make clock-gates` passed on the gated netlists).
-
-| Target (specification) | Limit | Release 1.0.2 | Release 1.1 (gated build) |
+| Target (specification) | Limit | Release 1.0.2 | Release 1.1 |
 |---|---|---|---|
 | Egress throughput, worst antenna | at most 9.0 core cycles a sample | 9.000 | 9.000 (bench `workload`) |
-| Partition power at the `workload` run | at most 23.0 mW | 30.8 mW (31.2 after the ECO) | 19.36 mW |
-| Block power at the `workload` run | at most 110.0 mW | 143.0 mW (143.3 after the ECO) | 91.4 mW (four partitions at 19.36 mW and the top's own 13.97 mW) |
+| Partition power at the `workload` run | at most 23.0 mW | 30.8 mW (31.2 after the ECO) | 19.36 mW (19.60 after the ECO) |
+| Block power at the `workload` run | at most 110.0 mW | 143.0 mW (143.3 after the ECO) | 91.4 mW (92.6 mW after the ECO) |
 | Clock gates, share of flops behind one | none stated | partition 9, 67.6%; top 4, 35.9% | partition 166, 95.2%; top 43, 79.6% |
 | Setup slack, func and shift, all corners | 0 or more | partition +0.876 ns, top +0.742 ns | partition +0.815 ns, top +0.410 ns |
 | Hold slack, both modes, all corners | 0 or more | partition +0.086 ns, top +0.112 ns | partition +0.095 ns, top +0.078 ns |
 | Clock-pin slew at the typical corner | at most 150 ps | partition 54.2 ps, top 64.2 ps | partition 62.2 ps, top 59.7 ps |
 | Static IR drop per rail | partition 1.1%, top 0.8% | 0.093%, 0.085% | 0.109%, 0.078% |
-| DRC and LVS | no marker | clean at both levels | partition clean, top LVS clean (run again alone); DRC to run with a passing partition sign-off in the build |
+| DRC and LVS | no marker | clean at both levels | clean at both levels, the top's ECO with the kit's extra rules |
 | Partition starting utilization | 54% | 53.9% (frozen outline 962.80 x 1,315.44 um) | 47.6% in the frozen outline, a listed miss |
 | Die outline | about 2.5:1 | 3,931.68 x 1,572.48 um (2.50) | held |
 | Partition cells | 34,000 (17,000 planned) | 30,691 at synthesis | 23,021 at synthesis |
 | Top own cells | 26,000 (13,000 planned) | 14,547 at synthesis | 13,481 at synthesis |
 | Cell area, partition and top | none stated | 659,464 and 345,531 um2 | 586,886 and 333,358 um2 |
 | Detoured nets (`make detours`) | none stated | 198 and 9 | 28 and 0 (all 28 at the coefficient RAM) |
-| Banned cells after the kit update | none at any level | none | ECO flow: none replaced, 23 and 14 buffers added, nothing resized or moved; not signed off |
-| Flat timing across the hierarchy (own check) | 0 or more | setup +0.594 ns, hold +0.035 ns | not run |
+| Banned cells after the kit update | none at any level | none | none; the ECO added 23 and 14 buffers and resized, moved or removed nothing |
+| Flat timing across the hierarchy (own check) | 0 or more | setup +0.594 ns, hold +0.035 ns | setup +0.409 ns, hold +0.042 ns (after the ECO +0.286 and +0.040 ns) |
 
-The power of each level by kind (the sign-off's own split):
+The power of each level by kind, from each sign-off run's instance report (`scripts/power_breakdown.py`):
 
 | Level | Sequential | Clock | Combinational | SRAM | Total |
 |---|---|---|---|---|---|
-| partition, 1.0.2 | 14.47 | 6.40 | 5.04 | 4.92 | 30.83 mW |
-| partition, 1.1 | 7.71 | 3.12 | 4.32 | 4.21 | 19.36 mW |
-| top's own, 1.0.2 | 10.50 | 4.92 | 2.34 | 2.85 | 20.60 mW |
-| top's own, 1.1 | 5.44 | 3.57 | 2.12 | 2.85 | 13.97 mW |
+| partition, 1.0.2 | 14.47 | 6.39 | 5.06 | 4.92 | 30.83 mW |
+| partition, 1.1 | 7.71 | 3.10 | 4.34 | 4.21 | 19.36 mW |
+| partition after the ECO, 1.1 | 7.73 | 3.17 | 4.49 | 4.21 | 19.60 mW |
+| top's own, 1.0.2 | 10.50 | 4.91 | 2.35 | 2.85 | 20.60 mW |
+| top's own, 1.1 | 5.44 | 3.56 | 2.12 | 2.85 | 13.97 mW |
+| top's own after the ECO, 1.1 | 5.46 | 3.67 | 2.22 | 2.85 | 14.19 mW |
 
-![Partition of the gated build](runs/hduc_antenna.png)
+![Partition of release 1.1](runs/hduc_antenna.png)
 
 ## Closed and open
 
@@ -64,34 +63,28 @@ Closed: the specification and interface, the reference model and the self-checki
 1.0.2's content), the RTL of both levels at full size with clock gates on every register group that shares a load
 enable, constraints by mode, synthesis, floorplan with the frozen outlines, placement in bands around state RAM
 new, pins, power grid, scan, clock trees built through the gates, routing, the last repair on the extracted
-layout, fill and GDS of both levels, the partition's abstract, the kit update's scripts and the ECO flow of both
-levels. On the gated RTL: the function checks of both levels (bench 15 and 16 of 16, coverage and mutants within
-their bars), `make mutant-proofs` (every survivor answered, `runs/mutant_survivors.rst`), `make scan-capture`
-and `make clock-gates` on the gated netlists, and the whole sign-off of each level on the build of `deb2316`
-(the partition every check but `record`; the top every check but `record`, `drc`, `lvs` and `levels`, which need a passing partition run in the same build, and its LVS passed alone).
+layout, fill and GDS of both levels, the partition's abstract, the kit update and its ECO of both levels, and
+the hand-off views before and after the ECO. All four sign-off configurations pass on one build, as do the own
+checks before and after the ECO (scan shift and capture, the four-state reset check, flat timing, the targets,
+banned cells) and both release runs. `make antenna-strict` found no marker on the top's merged layouts before
+and after the ECO.
 
-Every mutant that survived the testbench is answered by a decided proof in `tests/formal/`. The partition's
-survivors in its last sign-off are `hduc_engine.v:153` (`engine_153`), `hduc_antenna.v:298` (`antenna_298`:
-`stat_underrun` is open at every partition instance of the top), `hduc_ingress.v:76` (`ingress_76`) and
-`hduc_fade_sum.v:105` (`fade_sum_105`), so 28 of 30 and 18 of 20 were caught. The top's run on the same build
-caught 26 of 30 and 20 of 20. Two of its survivors are answered: `hduc_chain_seq.v:45` by `chain_seq_45` and
-`hduc_sched.v:318` by `rule_late_arm` (`runs/top_clock_gating.rst`). Two are new and not yet answered (listed
-below).
+The partition's survivors in its sign-off are `hduc_engine.v:153`, `hduc_antenna.v:298`, `hduc_ingress.v:76`
+and `hduc_fade_sum.v:105`, so 28 of 30 and 18 of 20 were caught, and each is proved equal to the RTL by a
+decided proof in `tests/formal/`. The top caught 26 of 30 and 20 of 20. Three of its survivors are answered:
+`hduc_chain_seq.v:45` by `chain_seq_45`, `hduc_sched.v:318` by `rule_late_arm` and `hduc_engine.v:247` (state
+RAM old enabled in the turns that read state RAM new alone) by `engine_247`. The fourth is open (below).
+`make mutant-proofs` ended MUTANT PROOFS PASS (14) on the RTL of this release (`runs/mutant_survivors.rst`).
 
 Open:
 
-- Release 1.1 needs one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with `build/` empty, then
-  `make release`, `make handoff` and `make handoff-eco`. Neither ECO configuration has been signed off on the
-  gated design, and the own checks have not run as a whole on it.
-- Of the two mutants that survived the top's run, `hduc_engine.v:247` (state RAM old enabled in the turns that
-  read state RAM new alone) is proved equal by `engine_247`. `hduc_engine.v:172` (bit 1 of chain 2's stage-0
-  write count stuck at 1) changes the engine's output pairs for up to 109 periods after a chain restarts over
-  an earlier run's RAM words, and is a listed miss of the bench, which sees no egress difference because the
-  new chain's fade is still 0 then (`runs/mutant_survivors.rst`). No proof covers the top's outputs for it.
+- `hduc_engine.v:172` (bit 1 of chain 2's stage-0 write count stuck at 1) changes the engine's output pairs
+  for up to 109 periods after a chain restarts over an earlier run's RAM words. It is a listed miss of the
+  bench, which sees no egress difference because the new chain's fade is still 0 then
+  (`runs/mutant_survivors.rst`). No proof covers the top's outputs for it, and the bench is locked.
 - The partition starts at 47.6% utilization in its frozen outline, under the specification's 54%, because the
   gated RTL has 7,670 fewer cells at synthesis and the outline is held (`make check-floorplan` prints it as a
   listed miss).
-- CI on the gated design has not been timed alone, so its aim of 20 minutes is not shown.
 - The partition's power figure lies at 19.355 mW, on the edge of the two decimals that the top's configuration
   holds, so a small change of the partition's layout can move the generated value by 0.01 mW, and
   `make signoff` then asks for `make macro-power` again.
@@ -112,12 +105,14 @@ Open:
 
 ## Release note
 
-Release 1.1, once made, changes from release 1.0.2:
+Release 1.1 is built from commit `1d6574d`; later commits add records, proofs and own checks only. It changes from
+release 1.0.2:
 
 - clock gates on every register group that shares a load enable: 166 in the partition (95.2% of its flops) and
   43 at the top (79.6%), each gated register loading on every edge of its gated clock with no hold multiplexer,
-  every gate opened by `scan_en` in shift mode. The partition's power at the `workload` run falls from 30.8 to
-  19.4 mW.
+  every gate opened by `scan_en` in shift mode. At the `workload` run the partition's power falls from 30.8 to
+  19.4 mW (31.2 to 19.6 mW after the kit update) and the block's from 143.0 to 91.4 mW (143.3 to 92.6 mW), within
+  the specification's new power budget of 23.0 and 110.0 mW, which each configuration holds as a goal.
 - state RAM reads skipped where the word is masked before a chain's start, and a stopped chain that takes no
   load from its turns still in the pipeline.
 - the scheduler's symbol-flag history cut to the three periods that `rule_symbol_lag` proves it needs.
@@ -125,11 +120,12 @@ Release 1.1, once made, changes from release 1.0.2:
   its flops before the tree is built, the port nets held to their buffers through placement and repair.
 - the partition's power in the top's configuration written from the partition's own report
   (`make macro-power`), which `make signoff` checks.
-- the own report of clock gates (`make clock-gates`) and a scan capture that forces gate outputs.
+- own checks: the report of clock gates (`make clock-gates`), a scan capture that forces gate outputs, and the
+  antenna check of the top's merged layouts (`make antenna-strict`).
 
-The testbench is unchanged. Earlier releases stay buildable from their commits with `make signoff` and `make
-release`: release 1.0 from commit `2fb857b`, release 1.0.1 from `21ad907` and release 1.0.2 from `41f7a33`
-(`runs/release_1_0_2.rst`).
+Timing, IR drop, DRC, LVS and every other target stay met. The testbench is unchanged. Earlier releases stay
+buildable from their commits with `make signoff` and `make release`: release 1.0 from commit `2fb857b`, release
+1.0.1 from `21ad907` and release 1.0.2 from `41f7a33` (`runs/release_1_0_2.rst`).
 
 ## Building and testing
 
@@ -141,7 +137,7 @@ the `signoff` command, which is the project's sign-off and which the project doe
 | `make ci` | the landing checks: sign-off of the design, bench, coverage and mutants at both levels, the partition's flow through global placement, the equivalence proof, the floorplan checker and its failing case, and the early sign-off of both levels, and a test of the GDS digest. This is the project's test command. |
 | `make all` | both levels to GDS, the floorplan checker and the pictures |
 | `make partition`, `make top` | one level to GDS, with the partition's abstract for the top |
-| `make signoff` | both levels to GDS, the whole sign-off of each, the own checks, then the kit-update ECO of both levels, its sign-off and its own checks (about 4 hours 15 minutes from an empty build, of which the top ECO's DRC with the extra rules takes about 2 hours 15) |
+| `make signoff` | both levels to GDS, the whole sign-off of each, the own checks, then the kit-update ECO of both levels, its sign-off and its own checks (3 hours 49 minutes from an empty build at `THREADS=8` for release 1.1, of which the top ECO's DRC with the extra rules took 1 hour 57) |
 | `make own-checks` | scan shift and scan capture through every chain, the four-state reset check, flat timing, the targets and the clock gate report |
 | `make clock-gates` | each level's clock gates and the share of its flops clocked through one |
 | `make macro-power`, `make macro-power-eco` | write the partition's power from its sign-off report into the top's configuration, which `make signoff` checks |
@@ -152,6 +148,7 @@ the `signoff` command, which is the project's sign-off and which the project doe
 | `make pictures-eco` | the pictures of the ECO layouts |
 | `make handoff`, `make handoff-eco` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels, before and after the ECO, in `build/handoff` |
 | `make detours` | the nets whose routes go round a macro, on the final layouts |
+| `make antenna-strict` | the kit's antenna rules on the top's merged layouts before and after the ECO, each metal step counting only the diodes it reaches (about 25 minutes a layout, outside CI) |
 | `make banned-cells NETLISTS=...` | fails on any banned cell in the given netlists |
 | `make model-check`, `make ring-cut-fails` | the reference model's self-test, and the ring_cut run on the node before the ring reset fix, which must fail |
 | `make early` | early sign-off of both placed levels |
@@ -201,11 +198,11 @@ trace on a copy of the RTL that breaks its rule:
 | PART_STATUS write in the cycle of a dropped sample | `rule_drop_restart` |
 | arm that comes too late for its symbol | `rule_late_arm` from reset, and `rule_late_arm_any_state` for the symbol of the start and of a remove's ramp, which no wrong copy reaches from reset within the engine's depth |
 
-`make ci` runs every bench run at both levels in the function checks, with coverage and mutants. CI (`.ci/run`)
-on a clean checkout of commit `5072221` (release 1.0.2), alone on this machine, passed in 1,118 s. The gated
-bench runs about a third slower in the simulator, and the mutant checks repeat it, so CI now gives the two
-function checks 7 jobs each. On the gated design CI has only run beside whole sign-offs (15 of 15 steps passed in 1,528 s at `CI_JOBS=6` on a clean checkout of commit `8ca30ea`, beside the top's sign-off), so the aim
-of 20 minutes alone is not yet shown.
+`make ci` runs every bench run at both levels in the function checks, with coverage and mutants. The gated
+bench runs about a third slower in the simulator, and the mutant checks repeat it, so CI gives the two function
+checks 7 jobs each. CI (`.ci/run`) on a clean checkout of commit `1d6574d`, the commit that release 1.1 was
+built from, passed in 896 s on this machine, within the aim of 20 minutes (release 1.0.2's commit `5072221`:
+1,118 s).
 
 ## Repository
 
