@@ -253,7 +253,8 @@ handoff`` the 21 views of the layouts before the ECO, each reading its SDC files
 ``make detours``, ``make clock-gates``, ``make pictures`` and ``make pictures-eco`` then ran on the same build.
 The four pictures in ``runs/`` come from it (the two before the ECO reduced to 32 colours), and
 ``runs/eco_changes_hduc_antenna.tsv`` and ``runs/eco_changes_hduc_top.tsv`` are its ECO's change lists. CI
-(``.ci/run``) on a clean checkout of ``1d6574d`` passed in 896 s on this machine.
+(``.ci/run``) on a clean checkout of ``1d6574d`` passed in 896 s on this machine, and on ``833846f``, which adds
+this record, 15 of 15 steps in 968 s, alone with an empty ``HOME``.
 
 ``make mutant-proofs`` ended MUTANT PROOFS PASS (14) on the RTL of this release, with the new proof
 ``engine_247``. The top's survivor ``hduc_engine.v:172`` has no answer and is a listed miss of the bench.

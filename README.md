@@ -201,7 +201,7 @@ trace on a copy of the RTL that breaks its rule:
 `make ci` runs every bench run at both levels in the function checks, with coverage and mutants. The gated
 bench runs about a third slower in the simulator, and the mutant checks repeat it, so CI gives the two function
 checks 7 jobs each. CI (`.ci/run`) on a clean checkout of commit `1d6574d`, the commit that release 1.1 was
-built from, passed in 896 s on this machine, within the aim of 20 minutes (release 1.0.2's commit `5072221`:
+built from, passed in 896 s on this machine, and on commit `833846f` (its record) 15 of 15 steps in 968 s, within the aim of 20 minutes (release 1.0.2's commit `5072221`:
 1,118 s).
 
 ## Repository
