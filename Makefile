@@ -29,7 +29,7 @@ STAGES := 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swa
     5_grid:grid 6_place_global:place_global 7_place_detail:place_detail
 FLOW_COMMON := flow/common.tcl flow/views.tcl flow/bands.tcl
 
-.PHONY: all place eco detours ci signoff release own-checks-eco flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early mutant-proofs pictures pictures-eco versions clean FORCE
+.PHONY: all place eco detours ci signoff release release-build own-checks-eco flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early mutant-proofs pictures pictures-eco versions clean FORCE
 
 all: place check-floorplan pictures
 
@@ -186,6 +186,22 @@ signoff: partition top
 	grep -Eq '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff_$(TOP)_eco.log
 	$(MAKE) own-checks-eco
 
+# Whole release build from an empty build folder, as one command: the recorded sign-off of all four
+# configurations, the release bars, both hand-offs and the figures that the release record quotes. Each step's
+# start, end and exit status go to $(BUILD)/release_build.log.
+RELEASE_STEPS := signoff:SIGNOFF_FLAGS=--record release handoff-eco handoff detours clock-gates pictures pictures-eco
+release-build:
+	@mkdir -p $(BUILD)
+	@echo "start $$(date -u +%FT%TZ) commit $$(git rev-parse HEAD) threads $(THREADS)" | tee $(BUILD)/release_build.log
+	@for step in $(RELEASE_STEPS); do \
+	    target=$${step%%:*}; flags=$$([ "$$step" = "$$target" ] || echo "$${step#*:}"); \
+	    echo "step $$target $$flags start $$(date -u +%FT%TZ)" | tee -a $(BUILD)/release_build.log; \
+	    $(MAKE) $$target $$flags THREADS=$(THREADS); status=$$?; \
+	    echo "step $$target end $$(date -u +%FT%TZ) exit $$status" | tee -a $(BUILD)/release_build.log; \
+	    [ $$status -eq 0 ] || exit $$status; \
+	done
+	@echo "end $$(date -u +%FT%TZ)" | tee -a $(BUILD)/release_build.log
+
 # Release: the release bars on each level's ECO configuration, once both levels have passed and their figures
 # are recorded; an open item fails it
 release:
@@ -216,14 +232,19 @@ check-floorplan: $(BUILD)/$(PART)/7_place_detail.odb $(BUILD)/$(TOP)/7_place_det
 	$(call CHECK_FLOORPLAN,$(PART),$(BUILD)/$(PART))
 	$(call CHECK_FLOORPLAN,$(TOP),$(BUILD)/$(TOP))
 
-# Show that the checker fails on a rotated RAM
+# Show that the checker fails on a rotated RAM, and on a starting utilization below and above its target
 check-floorplan-fails:
 	@mkdir -p $(BUILD)
 	@if $(call CHECK_FLOORPLAN,$(PART),tests/cases/floorplan_rotated_ram) > $(BUILD)/check_floorplan_fails.log 2>&1; then \
 	    echo "check-floorplan-fails: the checker passed a rotated RAM"; exit 1; fi
 	@grep "^FAIL" $(BUILD)/check_floorplan_fails.log
 	@grep -q "rotated by 90 degrees" $(BUILD)/check_floorplan_fails.log
-	@echo "check-floorplan-fails: the checker failed on the bad layout, as it must"
+	@for case in low high; do \
+	    if $(call CHECK_FLOORPLAN,$(PART),tests/cases/floorplan_$${case}_utilization) > $(BUILD)/check_floorplan_$$case.log 2>&1; then \
+	        echo "check-floorplan-fails: the checker passed a $$case starting utilization"; exit 1; fi; \
+	    grep "^FAIL: starting utilization" $(BUILD)/check_floorplan_$$case.log || exit 1; \
+	done
+	@echo "check-floorplan-fails: the checker failed on each bad layout, as it must"
 
 # Pictures of the placed levels
 pictures: runs/$(PART).png runs/$(TOP).png

@@ -1195,66 +1195,50 @@ written once, as data, and the pin placement script reads it.
 Partition size
 --------------
 
-The partition's outline was sized at the RTL freeze for 54% starting utilization, counting the synthesized cells
-and the macros over the core area as the placer does. The plan's estimate and the synthesis recorded in the runs
-record at that time (its counts move by a few hundred cells with each RTL change):
+The partition's outline is sized for 54% starting utilization of the clock-gated netlist of release 1.1, counted
+as the floorplan check counts it: the cells and macros in the floorplan stage's layout over the core area. The
+synthesized partition has 23,021 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 60 40
 
    * - Item
-     - Planned
-     - Synthesized
-   * - cells
-     - 17,000
-     - 31,579
-   * - registers
-     - 4,700
-     - 5,530
-   * - cell area
-     - 450,000 um2
-     - 518,824 um2
+     - Area
+   * - synthesized cells
+     - 439,594.6 um2
    * - two 64 x 64 macros (784.48 x 64.36 um each)
-     - 100,978 um2
-     - 100,978 um2
+     - 100,977.3 um2
    * - one 256 x 32 macro (416.64 x 118.78 um)
-     - 49,489 um2
-     - 49,489 um2
+     - 49,489.5 um2
+   * - total at the floorplan
+     - 590,061.4 um2
    * - core area at 54%
-     - 1.11 mm2
-     - 1.239 mm2
-   * - partition outline
-     - 950 x 1,170 um
-     - 962.80 x 1,315.44 um
+     - 1,092,706 um2
 
-Synthesis gives nearly twice the planned cells, and this document takes its figures. The largest items
-are the ingress FIFOs (4 x 16 entries of 33 bits and their read multiplexers), eight multipliers (four 17 x 16 in
-the engine and four 16 x 18 in the mixer), the per-chain accumulators, pending, centre and input registers, and
-the double set of oscillator registers. Only 3 flop bits were found unread, so no dead logic accounts for the
-gap. The design keeps the size that its function needs, and its cells stay under the limit of 34,000 in the
-partition's sign-off limits. The flow synthesizes without scan flops and swaps them in after the floorplan, so the
-placed cell area is larger (656,874 um2 and 65.2% utilization on the signed-off layout).
-
-The state RAMs are 784 um wide, and the traffic between the interface band and the engine band passes beside
-state RAM new in a gap of at least 100 um, so the core is at least 950 um wide. The partition's width plus one
-channel is also a whole number of TopMetal1 strap pitches, so that the top's straps land on the partition's:
+The state RAMs are 784.48 um wide, and the traffic between the interface band and the engine band passes beside
+state RAM new in a gap of at least 100 um, so the core is at least 884.5 um wide. The partition's width plus one
+channel is a whole number of TopMetal1 strap pitches, so that the top's straps land on the partition's. Thirteen
+pitches, as in release 1.0, make the die about 1.1 mm2 larger than twelve (see Die size), and eleven leave no
+gap, so the width is twelve pitches less one channel of 10 um:
 
 .. code-block:: text
 
-   die width  = 13 x 75.6 - 20 = 962.8 um      (core 952.8 um, margins 4.8 um)
-   core area  = (518,824 + 150,467) / 0.54 = 1,239,428 um2
-   rows       = round(1,239,428 / 952.8 / 3.78) = 344, die height 344 x 3.78 + 2 x 7.56 = 1,315.44 um
+   die width   = 12 x 75.6 - 10 = 897.2 um          core 887.52 um (1,849 sites), margins 4.8 um
+   rows        = 1,092,706 / 887.52 / 3.78 = 325.7, taken as 326
+   die height  = 326 x 3.78 + 2 x 7.56 = 1,247.40 um
+   utilization = 590,061.4 / (887.52 x 1,232.28) = 53.95%   (325 rows give 54.12%)
+   gap         = 887.52 - 784.48 = 103.04 um beside state RAM new
 
-This outline of 962.80 x 1,315.44 um is frozen. The floorplan stage holds it for every netlist and records the
-starting utilization that results, so a later synthesis moves the utilization and never the outline. The stage
-stops if the width plus one channel is not a whole number of strap pitches.
+The outline is 897.20 x 1,247.40 um (1.119 mm2). Releases 1.0 to 1.1 used 962.80 x 1,315.44 um (1.267 mm2),
+sized for the netlist before clock gating, which starts at 47.6% in it. The floorplan stage holds the outline,
+stops if the width plus one channel is not a whole number of strap pitches, and records the starting
+utilization, which the floorplan check holds to 54% within 0.5% either way.
 
-The gap beside state RAM new is 952.8 - 784.48 = 168.32 um wide. The partition has 165 pins, all on its north
-edge, which gives an average pitch of about 5.8 um. The four scan inputs and four scan outputs are placed over the
-columns of their chains, and every other pin is kept 1.92 um (four tracks) clear of each scan pin. Without that
-keep-out two egress pins took the tracks beside a scan pin, and the top's router could reach the three pins only
-with a short.
+The partition has 165 pins, all on its north edge, at an average pitch of about 5.4 um (5.8 um in the earlier
+outline). The four scan inputs and four scan outputs are placed over the columns of their chains, and every other
+pin is kept 1.92 um (four tracks) clear of each scan pin. Without that keep-out two egress pins took the tracks
+beside a scan pin, and the top's router could reach the three pins only with a short.
 
 Partition floorplan, from north to south:
 
@@ -1283,7 +1267,7 @@ placement keep-out of 10 um, and 20 um on its pin side, and its capture flops si
 Placement bands
 ---------------
 
-State RAM new spans 784 um of the core's 953 um, and the placer's wire model does not see it. The model takes a
+State RAM new spans 784 um of the core's 888 um, and the placer's wire model does not see it. The model takes a
 net's length from the box of its pins, as if the net could cross the RAM, but a net between the two bands is
 routed round the RAM's east end, through the gap:
 
@@ -1322,59 +1306,70 @@ goes round a macro on the final layout of each level.
 Die size
 --------
 
+The die is four partitions, three channels of 10 um and two edges of 10.08 um wide, and the top strip takes the
+height that the partitions leave at about 2.5:1. The floorplan check accepts 2.45 to 2.55.
+
+.. code-block:: text
+
+   core width  = 4 x 897.2 + 3 x 10 = 3,618.8 um, taken as 7,540 sites = 3,619.2 um
+   die width   = 3,619.2 + 2 x 10.08 = 3,639.36 um
+   die height  = 392 x 3.78 = 1,481.76 um (2.456:1), core 386 rows = 1,459.08 um
+   top strip   = 1,459.08 - 1,247.40 - 5 (partition keep-out) = 206.68 um
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 30 30
 
    * - Item
-     - Planned
-     - First floorplan
-   * - die width
-     - 3,920 um
-     - 3,931.68 um
-   * - die height
-     - 1,570 um
-     - 1,572.48 um
+     - Releases 1.0 to 1.1
+     - Release 1.2
+   * - partition outline
+     - 962.80 x 1,315.44 um
+     - 897.20 x 1,247.40 um
+   * - channel
+     - 20 um
+     - 10 um
+   * - die
+     - 3,931.68 x 1,572.48 um
+     - 3,639.36 x 1,481.76 um
+   * - die area
+     - 6.182 mm2
+     - 5.393 mm2 (12.8% less)
    * - aspect ratio
      - 2.50
-     - 2.50
-   * - channel between partitions and below the strip
-     - at most 30 um
-     - 20 um
+     - 2.456
    * - top strip height
-     - 340 um
      - 229.36 um
-   * - top's own cells after synthesis
-     - 13,000
-     - 14,344
-   * - top's own cell area after synthesis
-     -
-     - 241,950 um2
+     - 206.68 um
+   * - north pin pitch
+     - 13.44 um
+     - 12.48 um
 
-The die width is four partitions, three channels of 20 um and two edges of 10.08 um. Because the die keeps 2.5:1,
-the height follows from the width, and the top strip gets what the partitions leave. The taller partition of the
-synthesis took 111 um of the planned strip. The next strap-aligned partition width (14 pitches, 1,038.4 um) would
-give a strip of about 480 um. The top's placed timing met with the 229 um strip, and a trial global route found
-27 gcell edges over their adjusted capacity, all with free tracks, with the top's slack unchanged. The narrower
-width is therefore kept. Both outlines were frozen at the RTL freeze. The top's floorplan stage holds
-3,931.68 x 1,572.48 um and stops if four partitions and their channels do not fit its core.
+The height was chosen from two trials of the top through global routing (``runs/outline_1_2.rst``). At
+exactly 2.5:1 (385 rows, 1,455.30 um) the strip is 180.22 um, and global routing left 621 gcell edges short
+of tracks around the table RAM, where the strip's horizontal traffic has only Metal5 over the RAM. The tallest
+die within the check's range, 392 rows, gives the strip 26 um more, and its global route found every gcell edge
+with free tracks. The top routed with no router marker and the flow's setup slack of +0.44 ns, as in release 1.1.
+The partition's width is fixed by the strap rule and the gap, so a still shorter die would come only from a
+shorter strip.
 
 Top strip
 ---------
 
 The ring node is placed at the west end near ``ring_in_*`` and a retiming stage before ``ring_out_*`` at the east
 end. The oscillator, its table and the scheduler are at the middle, so the broadcast reaches each partition in at
-most 1.9 mm. The port flops are along the north edge under their pins, and each antenna's gather and scatter
+most 1.8 mm. The port flops are along the north edge under their pins, and each antenna's gather and scatter
 stage is above its own partition.
 
 The north edge carries 286 pins: 152 ingress pins (4 x 38), 132 egress pins (4 x 33), ``core_clk`` and
-``core_rst_n`` at the middle, at a pitch of 13.44 um. Because of the interleaving, every antenna's bus spreads
+``core_rst_n`` at the middle, at a pitch of 12.48 um. Because of the interleaving, every antenna's bus spreads
 over half the die width and is gathered horizontally to its own partition. The widest vertical cut, at the middle
 of the die, is crossed by the ingress of antennas 2 and 3 (76 wires), the egress of antennas 0 and 1 (66 wires)
-and the broadcast and configuration buses, about 310 wires in all. Metal3 and Metal5 have about 1,000 horizontal
-tracks across the 229 um strip. The top's cells fill about 28% of the strip, so its density stays low. The table
-RAM is centred, with its top 60 um below the core's top.
-
+and the broadcast and configuration buses, about 310 wires in all. Metal3 and Metal5 have about 980 horizontal
+tracks across the 206.68 um strip, but the table RAM blocks Metal1 to Metal4 over 119 um of that height, so
+beside it only Metal5 crosses. The table RAM is centred, with its top 10 um below the core's top, which leaves
+about 60 um of all layers between its pin side and the partitions' keep-out. The top's cells fill about 45% of
+the strip outside the table RAM, and the placement density is 0.45.
 
 Power grid
 ==========

@@ -14,12 +14,12 @@ set synthesis_dont_use {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_
 set resets {core_rst_n}
 
 # Floorplan
-# The outline is the one frozen at RTL freeze; the starting utilization is checked against its target.
-set die_size {962.80 1315.44}
+# The outline is sized for 54% starting utilization of the clock-gated netlist, twelve top straps less one channel wide.
+set die_size {897.20 1247.40}
 set utilization 54.0
 set core_margin 4.8
 set core_margin_y 7.56
-set channel 20.0
+set channel 10.0
 set site CoreSite
 
 # Macros
@@ -66,7 +66,7 @@ set band_widest_net 24
 set port_band interface
 set macro_bands {*u_coef* interface * engine}
 set crossing_buffer sg13g2_buf_4
-set gap_strip 60.0
+set gap_strip 100.0
 
 # Routing
 set signal_layers Metal2-Metal5

@@ -14,11 +14,11 @@ set synthesis_dont_use {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_
 set resets {core_rst_n ring_rst_n}
 
 # Floorplan
-# The outline is the one frozen at RTL freeze, four partitions wide at about 2.5 to 1.
-set die_size {3931.68 1572.48}
+# The outline is four partitions and three channels wide, at about 2.5 to 1.
+set die_size {3639.36 1481.76}
 set core_margin 10.08
 set core_margin_y 11.34
-set channel 20.0
+set channel 10.0
 set site CoreSite
 
 # Macros
@@ -26,7 +26,7 @@ set partition_pattern u_ant*
 set table_ram RM_IHPSG13_1P_256x32_c2_bm_bist
 set partition_halo {10.0 10.0 10.0 5.0}
 set macro_halo {10.0 20.0}
-set table_depth 60.0
+set table_depth 10.0
 
 # Pins
 set pin_layer Metal4

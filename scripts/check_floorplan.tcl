@@ -56,12 +56,9 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set start [expr {100.0 * $area / ([$core dx] * [$core dy] / $dbu / $dbu)}]
-# The outline is frozen, so fewer cells start below the target. That is a listed miss, not a fault.
 if {$level eq "hduc_antenna"} {
-    if {$start - 54.0 > 0.5 || abs($utilization - 54.0) > 1e-6} {
-        fault [format "starting utilization %.2f%% (setting %.1f%%), target 54%%" $start $utilization]
-    } elseif {54.0 - $start > 0.5} {
-        puts [format "MISS: starting utilization %.2f%%, under the target of 54%% in the frozen outline" $start]
+    if {abs($start - 54.0) > 0.5 || abs($utilization - 54.0) > 1e-6} {
+        fault [format "starting utilization %.2f%% (setting %.1f%%), target 54%% within 0.5%%" $start $utilization]
     } else {
         pass [format "starting utilization %.2f%%" $start]
     }

@@ -27,6 +27,6 @@ figure = "bench_egress_cycles_per_sample"
 max = 9.0
 
 [[goal]]
-figure = "die_area_um2"            # outline at 54% starting utilization: 962.80 x 1,315.44 um
-min = 1266000
-max = 1267000
+figure = "die_area_um2"            # outline at 54% +- 0.5% starting utilization of the clock-gated netlist
+min = 1105000                      # (cells, taps and macros of about 590,000 to 595,000 um2 at the floorplan)
+max = 1140000

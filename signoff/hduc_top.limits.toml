@@ -78,6 +78,6 @@ figure = "bench_egress_cycles_per_sample"
 max = 9.0
 
 [[goal]]
-figure = "die_area_um2"            # outline at 2.5:1 over four partitions: 3,931.68 x 1,572.48 um
-min = 6182000
-max = 6183000
+figure = "die_area_um2"            # about 2.5:1 over four partitions of the recovered outline, width about 3,630 to 3,640 um
+min = 5050000
+max = 5550000
