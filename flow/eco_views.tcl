@@ -75,16 +75,52 @@ if {$antenna_nets > 0} {
 }
 record $stage antenna_nets [check_antennas -report_file $build/$stage.antenna]
 
-# Count the router's markers; any one stops the stage
-set markers 0
-if {[file exists $build/$stage.drc]} {
+# Count the router's markers
+proc router_markers {path} {
+    set markers 0
+    if {[file exists $path]} {
+        set file [open $path]
+        foreach line [split [read $file] \n] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr markers
+            }
+        }
+        close $file
+    }
+    return $markers
+}
+
+# Route the nets of any marker again from scratch
+# The router can stop with a knot between two neighbouring partition pins that it does not open from its own wires,
+# so the nets in each marker lose their wires and are routed again, up to three times.
+set markers [router_markers $build/$stage.drc]
+record $stage router_markers_first $markers
+for {set attempt 1} {$markers && $attempt <= 3} {incr attempt} {
     set file [open $build/$stage.drc]
-    foreach line [split [read $file] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
+    set marked {}
+    foreach name [regexp -all -inline {net:\S+} [read $file]] {
+        set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
+        if {$net ne "NULL" && $net ni $marked} {
+            lappend marked $net
         }
     }
     close $file
+    if {![llength $marked]} break
+    global_route -start_incremental
+    foreach net $marked {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/$stage.drc -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer -verbose 1
+    set markers [router_markers $build/$stage.drc]
+    record $stage marker_reroute_${attempt}_nets [llength $marked]
+    record $stage marker_reroute_${attempt}_markers $markers
 }
 record $stage router_markers $markers
 if {$markers} {
