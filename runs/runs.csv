@@ -52,3 +52,10 @@ gates_in_tree,hduc_antenna,signoff (timing checks only),0.781,0.000,0.098,not ru
 gates_in_tree,hduc_top,signoff (timing checks only),0.517,0.000,0.061,not run,not run,not recorded
 gate_trial_161,hduc_antenna,12_repair,0.668,0.000,0.093,not recorded,0,632189.6
 gate_trial_161,hduc_antenna,signoff (timing checks only),0.685,0.000,0.088,not run,not run,not recorded
+outline_gap60,hduc_antenna,6_place_global (FAIL: gap_low_band 112.7%),not reached,not reached,not reached,not reached,not routed,not recorded
+outline_1_2,hduc_antenna,12_repair,0.746,0.000,0.106,2406 (all edges with free tracks),0,586200.0
+outline_strip180_table60,hduc_top,9_route_global,-3.859,-8.248,0.083,9222,not routed,not recorded
+outline_strip180,hduc_top,9_route_global,0.345,0.000,0.073,6161 (621 edges short of tracks),not routed,not recorded
+outline_1_2,hduc_top,12_repair,0.439,0.000,0.087,5607 (all edges with free tracks),0,331801.1
+outline_1_2_eco,hduc_antenna,12_eco,0.503,0.000,0.106,not recorded,0,not recorded
+outline_1_2_eco,hduc_top,12_eco,0.284,0.000,0.102,not recorded,0,not recorded
