@@ -29,7 +29,7 @@ STAGES := 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_scan_swap:scan_swa
     5_grid:grid 6_place_global:place_global 7_place_detail:place_detail
 FLOW_COMMON := flow/common.tcl flow/views.tcl flow/bands.tcl
 
-.PHONY: all place eco detours ci signoff release release-build own-checks-eco flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early mutant-proofs pictures pictures-eco versions clean FORCE
+.PHONY: all place eco detours ci signoff release release-build port-flops port-flops-fails own-checks-eco flow-ci check-floorplan-ci equivalence partition top check-floorplan check-floorplan-fails early mutant-proofs pictures pictures-eco versions clean FORCE
 
 all: place check-floorplan pictures
 
@@ -245,6 +245,17 @@ check-floorplan-fails:
 	    grep "^FAIL: starting utilization" $(BUILD)/check_floorplan_$$case.log || exit 1; \
 	done
 	@echo "check-floorplan-fails: the checker failed on each bad layout, as it must"
+
+# Distances of the top's port flops from their pins, before and after the kit update
+port-flops: $(BUILD)/$(TOP)/final.gds
+	python3 scripts/port_flop_distance.py $(BUILD)/$(TOP)/final.def $(wildcard $(ECO)/$(TOP)/final.def)
+
+# Show that the distance report fails on a layout without the top's ports
+port-flops-fails:
+	@if python3 scripts/port_flop_distance.py tests/cases/floorplan_low_utilization/7_place_detail.def > $(BUILD)/port_flops_fails.log 2>&1; then \
+	    echo "port-flops-fails: the report passed a layout without ports"; exit 1; fi
+	@grep "^FAIL" $(BUILD)/port_flops_fails.log
+	@echo "port-flops-fails: the report failed on the layout without ports, as it must"
 
 # Pictures of the placed levels
 pictures: runs/$(PART).png runs/$(TOP).png
