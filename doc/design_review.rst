@@ -6,8 +6,8 @@ Before design work the plan went through a review that worked concrete cases thr
 implementation specification and the plan alone, to break it. Each fault below comes with the case that shows
 it, and its fix is now part of the design specification and the interface specification. A later change of the
 architecture went through the same review, and its four cases are in the second table. The third table lists
-faults found after the RTL freeze, in the RTL or in the specifications' account of it. The last table is the
-review of the clock gating of release 1.1.
+faults found after the RTL freeze, in the RTL or in the specifications' account of it. Two tables follow for the
+clock gating of release 1.1 and for the smaller outlines of release 1.2.
 
 The testbench is ``tb/hduc_tb.sv``. You select its runs with ``+test=NAME``, and the README lists them with what
 each covers. The run names below are the bench's own.
@@ -337,3 +337,99 @@ crossing (every gate's enable is in its own clock domain), the enable and port t
 history, which ``rule_symbol_lag`` shows equal to release 1.0.2's check in every reachable case. The reviews did
 not check the ingress comparison beyond 10 cycles, the engine or the whole partition by proof, or timing-annotated gate-level
 simulation.
+
+
+Outline review
+==============
+
+Release 1.2 shrinks the outlines around the release 1.1 netlists (design specification, sections Partition size,
+Die size and Top strip). The changed floorplan went through the same kind of review, by a reviewer who had no
+part in it, given the requirements and the changed sections. The cases were worked on the routed layouts of both
+levels before and after the kit-update ECO, and on the same files of release 1.1. The wire and track counts and
+the broadcast and port slacks were measured by scripts outside the repository, with the ECO's updated views and
+each level's extracted parasitics at the slow corner. The sign-off figures of release 1.2 came later, from the
+release build (``runs/release_1_2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - medium
+     - The gap beside state RAM new has no spare vertical tracks. At the cuts through the gap along the RAM's
+       lower and upper edges 408 and 405 routed nets cross. Metal4 carries 218 and 212 of them, more than its 214
+       tracks, because the router packs wires at the 0.415 um minimum pitch off the track grid, and Metal2
+       carries 180 and 187 on 214 tracks. Release 1.1 had 428 crossings on 350 tracks a layer. A later change
+       that adds more than about 20 crossing nets has no room. The plan's 100 um minimum was never derived from
+       the crossing count, and at 90% of the tracks 406 crossings need about 108 um.
+     - None in this release, because the RTL is frozen and the partition routes with no marker before and after
+       the ECO (which rerouted 17 nets there). The design specification now states the headroom, so that an RTL
+       change that adds crossings first cuts others or takes a thirteenth strap pitch. No check compares the
+       crossing count with the gap's tracks.
+     - the router's markers and sign-off's routing and DRC of the partition before and after the ECO; layout
+       figures ``place_global crossing_nets`` (330) and ``crossing_scan_nets`` (83); ``runs/outline_1_2.rst``
+   * - O2
+     - medium
+     - 81 of the partition's 164 neighbouring pin pairs are two tracks (0.96 um) apart on Metal4, as 89 were in
+       release 1.1. In the top's ECO views stage the router left a Metal3 short between the nets of ``u_ant1``
+       pins ``egr_data[13]`` and ``osc_value[1]``, which cleared only once both nets were routed again. The
+       1.92 um keep-out guards only the scan pins.
+     - The ECO views stage routes the nets of any marker again (``flow/eco_views.tcl``). Four tracks between all
+       partition pins (about 315 um of the 817 um that they span) would remove the cause, but changes the
+       partition's abstract and pins, so it is left to the next release that rebuilds the partition. Open.
+     - layout figures ``11_views router_markers_first`` (1) and ``router_markers`` (0) of the top's ECO;
+       ``runs/outline_1_2.rst``
+   * - O3
+     - low
+     - The top's global route exceeds the capacity kept for detailed routing on 2,056 gcell edges by 5,619
+       tracks (1.1: 959 edges, 2,091 tracks), with the tightest area under the table RAM's west end at 126%.
+       Repair after global routing ended at -0.141 ns, and only the later stages brought the top to +0.439 ns.
+       441 routed nets cross the die's middle in the strip, where the plan counted about 310. Over the table
+       RAM only Metal5 crosses, with 133 wires on 282 tracks.
+     - None for this release, because detailed routing leaves no marker before or after the ECO. The design
+       specification gives the measured crossing count, and a shorter strip is ruled out by it and by the trial
+       at 2.5:1.
+     - the top's ``9_route_global.log`` and ``route_global`` figures; the router's markers; ``runs/outline_1_2.rst``
+   * - O4
+     - low
+     - The port flops are still far from their pins, as finding T1 left them. ``make port-flops`` gives antenna
+       0's egress pin flops a median 2,503 um from their pins (largest 3,354 um; 1.1: 2,735 and 3,601 um) and
+       antenna 3's ingress pin flops 1,563 um (2,508 um; 1.1: 2,627 and 3,649 um). After the ECO the worst egress
+       path has +0.85 ns at the slow corner and the worst ingress path +0.98 ns (1.1: +0.81 and +0.79 ns).
+     - None in this release. The port budgets pass, and placing the port flops under their pins stays open.
+     - sign-off's port budgets before and after the ECO; ``make port-flops``
+   * - O5
+     - low
+     - Figures of the design specification differed from the layout. State RAM new's lower edge is 529.20 um
+       above the south edge, not 544.32 um. The table RAM's top is 13.52 um below the core's top, because the
+       macro stage rounds its row down, and its pin side has 74.38 um to the partitions' keep-out, not about 60
+       um. The top's cells fill 44.7% of the strip outside the table RAM at placement and 48.8% at the end.
+     - The sections Placement bands and Top strip give the layout's figures.
+     - layout figures ``macros state_new_y_um``, ``place_detail cell_area_um2`` and ``finish cell_area_um2``
+
+Cases worked and found sound:
+
+- The oscillator broadcast. In the top's ECO layout the worst path into a partition's oscillator pins
+  (``u_ant3/osc_value[3]``) has +1.82 ns at the slow corner, against +2.14 ns before the ECO and +0.79 ns in the
+  ECO layout of release 1.1. The longest broadcast net is 1,318 um (1.1: 1,245 um), with slews up to 1.12 ns under
+  the library's 2.51 ns limit. The scheduler's broadcast has at least +1.61 ns and the configuration broadcast
+  +2.37 ns.
+- The pin pitch at the top. The 286 north pins are exactly 12.48 um (26 tracks) apart, all on the Metal4 track
+  grid. Every partition pin lands on a top Metal4 track in all four placements, where release 1.1 had 330 of 660
+  half a track off in two of them.
+- IR drop with fewer straps, as an estimate. The partition has 12 VDD and 12 VSS TopMetal1 straps (13 and 12 in
+  1.1), each carrying about 1.36 mA against 1.24 and 1.34 mA, which puts its drop near 0.05% and 0.13% against its
+  1.1% share. The top has 480 VDD and 432 VSS feed points under the assumed chip grid (547 and 534 in 1.1), since
+  one TopMetal2 row now lies outside the die, so its drop should stay under 0.1% against the 0.8% share.
+  Sign-off's IR check measures both on the release layouts.
+- The channels and strips. The 10 um channels hold no cell and no strap, the partitions' side keep-outs cover
+  them, the top bridges 288 partition strap pins, and the crossing-buffer strips are 51.5% full (50.4% in 1.1).
+
+The review did not check hold at the fast corner on the broadcast and port paths, or the routing of the
+partition after an RTL change, which exists only as a track count.
+

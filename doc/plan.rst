@@ -1230,6 +1230,10 @@ gap, so the width is twelve pitches less one channel of 10 um:
    utilization = 590,061.4 / (887.52 x 1,232.28) = 53.95%   (325 rows give 54.12%)
    gap         = 887.52 - 784.48 = 103.04 um beside state RAM new
 
+About 410 nets cross the gap (330 signal nets, 83 scan nets and the clock), and the routed layout uses
+nearly all of its 428 vertical Metal2 and Metal4 tracks. An RTL change that adds more than about 20 crossing
+nets must first cut others or take a thirteenth strap pitch.
+
 The outline is 897.20 x 1,247.40 um (1.119 mm2). Releases 1.0 to 1.1 used 962.80 x 1,315.44 um (1.267 mm2),
 sized for the netlist before clock gating, which starts at 47.6% in it. The floorplan stage holds the outline,
 stops if the width plus one channel is not a whole number of strap pitches, and records the starting
@@ -1290,7 +1294,7 @@ the placer can see:
 - The macros stage places state RAM new at the row where the cells of both bands fill the same share of their
   free area. The engine band has the rows between the state RAMs and those beside state RAM old, and the interface
   band the rows above state RAM new less the coefficient RAM and its keep-out. In the current build the lower
-  edge of state RAM new is 544.32 um above the partition's south edge.
+  edge of state RAM new is 529.20 um above the partition's south edge.
 - Global placement fences each band. Every crossing net other than a clock gets two ``sg13g2_buf_4`` in the gap,
   one in a strip along the RAM's edge on the driver's side and one in a strip along its edge on the loads' side.
   Each part of the net then looks as long as its route will be, the placer draws the crossing logic towards the
@@ -1365,11 +1369,12 @@ The north edge carries 286 pins: 152 ingress pins (4 x 38), 132 egress pins (4 x
 ``core_rst_n`` at the middle, at a pitch of 12.48 um. Because of the interleaving, every antenna's bus spreads
 over half the die width and is gathered horizontally to its own partition. The widest vertical cut, at the middle
 of the die, is crossed by the ingress of antennas 2 and 3 (76 wires), the egress of antennas 0 and 1 (66 wires)
-and the broadcast and configuration buses, about 310 wires in all. Metal3 and Metal5 have about 980 horizontal
-tracks across the 206.68 um strip, but the table RAM blocks Metal1 to Metal4 over 119 um of that height, so
-beside it only Metal5 crosses. The table RAM is centred, with its top 10 um below the core's top, which leaves
-about 60 um of all layers between its pin side and the partitions' keep-out. The top's cells fill about 45% of
-the strip outside the table RAM, and the placement density is 0.45.
+and the broadcast and configuration buses, 441 routed nets in all (445 in release 1.1). Metal3 and Metal5
+have about 980 horizontal tracks across the 206.68 um strip, but the table RAM blocks Metal1 to Metal4 over 119 um of that height, so
+over it only Metal5 crosses (133 wires on 282 tracks). The table RAM is centred, with its top 13.52 um below the
+core's top (10 um rounded down to a row), which leaves 74.38 um of all layers between its pin side and the
+partitions' keep-out. The top's cells fill 44.7% of the strip outside the table RAM at placement and 48.8% on
+the routed layout, and the placement density is 0.45.
 
 Power grid
 ==========
