@@ -99,7 +99,10 @@ The ECO set of release 1.0 was written by ``make handoff-eco`` on the ECO build 
 Outline and pins
 ================
 
-The outline is 3,931.68 x 1,572.48 um (2.5:1). The design specification derives it.
+The outline is 3,639.36 x 1,481.76 um (5.393 mm2, 2.456:1), from release 1.2 on. Releases 1.0 to 1.1 were
+3,931.68 x 1,572.48 um. The four antenna partitions, each 897.20 x 1,247.40 um, sit in a row at y = 11.34 um with
+their west edges at x = 10.08 + 907.2 k um (k = 0 to 3), so the channels between them are 10 um wide, and the top
+strip above them is 206.68 um high. The design specification derives both outlines.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +128,7 @@ The outline is 3,931.68 x 1,572.48 um (2.5:1). The design specification derives 
      -
 
 The top's LEF has 364 signal pins. North pins are on Metal4 and side pins on Metal3, and the mean pitch on the
-north edge is 13.44 um. Take the north order from the LEF or from ``flow/hduc_top.north_pins``, which lists the
+north edge is 12.48 um, from x = 41.76 um to 3,598.56 um. Take the north order from the LEF or from ``flow/hduc_top.north_pins``, which lists the
 pins from west to east, and route the sample router's buses to them without crossing. Signals inside the block
 route on Metal2 to Metal5, and TopMetal1 carries the block's straps, so the chip may route over the block on
 TopMetal2 only.
@@ -140,20 +143,18 @@ Power
 
 The block's grid has Metal1 rails, Metal5 horizontal straps over the SRAMs and TopMetal1 vertical straps, and no
 rings. Its supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``, 2.2 um wide, which run over the whole
-height of the block. In block coordinates the ``VDD`` straps lie at x = 28.48 + 75.6 k um (k = 0 to 51) and the
-``VSS`` straps at x = 66.28 + 75.6 k um (k = 0 to 50), on the partitions' own straps. The grid generator adds one
-more ``VDD`` and one more ``VSS`` strap in each of the three 20 um channels between partitions (x = 981.86,
-1,964.54 and 2,947.22 um for ``VDD``, x = 986.42, 1,969.10 and 2,951.78 um for ``VSS``), which run from about
-y = 11 um to 1,335 um, the height of the partition row.
+height of the block. In block coordinates the ``VDD`` straps lie at x = 28.48 + 75.6 k um and the ``VSS`` straps
+at x = 66.28 + 75.6 k um (k = 0 to 47), on the partitions' own straps. Because a partition and its channel are
+exactly twelve strap pitches wide, no strap falls in a channel.
 
 TopMetal2 belongs to the chip. The block's IR figures assume the following chip grid, and the chip must provide
 it:
 
 * TopMetal2 straps run east and west across the whole block, one ``VDD`` and one ``VSS`` strap every 151.2 um.
 * In block coordinates the ``VDD`` straps are centred at y = 75.6 + 151.2 n um (n = 0 to 9) and the ``VSS``
-  straps at y = 151.2 n um (n = 1 to 10).
-* A TopVia2 joins each TopMetal2 strap to every TopMetal1 strap of the same net that it crosses. That gives 547
-  ``VDD`` and 534 ``VSS`` feed points.
+  straps at y = 151.2 n um (n = 1 to 9).
+* A TopVia2 joins each TopMetal2 strap to every TopMetal1 strap of the same net that it crosses. That gives 480
+  ``VDD`` and 432 ``VSS`` feed points.
 
 The top's sign-off run takes exactly these crossings as ideal sources (the ``[power]`` table of
 ``signoff/hduc_top.toml``, written by ``scripts/gen_power_sources.py`` from the top's routed straps), and the
