@@ -1366,15 +1366,15 @@ most 1.8 mm. The port flops are along the north edge under their pins, and each 
 stage is above its own partition.
 
 The north edge carries 286 pins: 152 ingress pins (4 x 38), 132 egress pins (4 x 33), ``core_clk`` and
-``core_rst_n`` at the middle, at a pitch of 12.48 um. Because of the interleaving, every antenna's bus spreads
-over half the die width and is gathered horizontally to its own partition. The widest vertical cut, at the middle
-of the die, is crossed by the ingress of antennas 2 and 3 (76 wires), the egress of antennas 0 and 1 (66 wires)
-and the broadcast and configuration buses, 441 routed nets in all (445 in release 1.1). Metal3 and Metal5
-have about 980 horizontal tracks across the 206.68 um strip, but the table RAM blocks Metal1 to Metal4 over 119 um of that height, so
-over it only Metal5 crosses (133 wires on 282 tracks). The table RAM is centred, with its top 13.52 um below the
+``core_rst_n`` at the middle, at a pitch of 12.48 um. Because of the interleaving, every antenna's bus spreads over
+half the die width and is gathered horizontally to its own partition. The widest vertical cut, at the middle of the
+die, is crossed by the ingress of antennas 2 and 3 (76 wires), the egress of antennas 0 and 1 (66 wires) and the
+broadcast and configuration buses, 441 routed nets in all (445 in release 1.1). Metal3 and Metal5 have about 980
+horizontal tracks across the 206.68 um strip, but the table RAM blocks Metal1 to Metal4 over 119 um of that height,
+so over it only Metal5 crosses (133 wires on 282 tracks). The table RAM is centred, with its top 13.52 um below the
 core's top (10 um rounded down to a row), which leaves 74.38 um of all layers between its pin side and the
-partitions' keep-out. The top's cells fill 44.7% of the strip outside the table RAM at placement and 48.8% on
-the routed layout, and the placement density is 0.45.
+partitions' keep-out. The top's cells fill 44.7% of the strip outside the table RAM at placement and 48.8% on the
+routed layout, and the placement density is 0.45.
 
 Power grid
 ==========
@@ -1457,7 +1457,7 @@ stage's database and writes its own into ``build/<level>/``. The settings of eac
        none of the six cells that the kit update bans
    * - floorplan
      - ``1_floorplan``
-     - the frozen outline, rows, and tracks on the cells' grid, and the starting utilization that results
+     - the outline, rows, and tracks on the cells' grid, and the starting utilization that results
    * - macros
      - ``2_macros``
      - SRAMs found by query and placed with their keep-outs, state RAM new at the height that loads both bands
