@@ -93,7 +93,8 @@ Kit of each set
        cell LEF and SRAM views are unchanged.
 
 The ECO set of release 1.0 was written by ``make handoff-eco`` on the ECO build of commit ``2fb857b``
-(``runs/release_1_0.rst``).
+(``runs/release_1_0.rst``), and that of release 1.2 on the release build of commit ``a82f34b``
+(``runs/release_1_2.rst``).
 
 
 Outline and pins
@@ -310,7 +311,8 @@ The partition's SDC gives the budgets of its ports inside the top, 4.5 ns in and
 These figures come from ``make handoff`` on the layouts built from commit ``5b396f5`` (the sign-off runs
 ``signoff_antenna_2`` and ``signoff_top_2`` in ``runs/runs.csv``), with all three corners and the hand-off SPEF.
 The slacks of the sets written later were not recorded. On the current signed-off layouts sign-off gives
-+0.876 ns and +0.086 ns at the partition and +0.742 ns and +0.112 ns at the top (``runs/release_1_0_2.rst``).
++0.814 ns and +0.098 ns at the partition and +0.488 ns and +0.095 ns at the top, and after the kit update +0.575
+and +0.099 ns and +0.349 and +0.112 ns (``runs/release_1_2.rst``).
 
 
 Scan

@@ -59,3 +59,7 @@ outline_strip180,hduc_top,9_route_global,0.345,0.000,0.073,6161 (621 edges short
 outline_1_2,hduc_top,12_repair,0.439,0.000,0.087,5607 (all edges with free tracks),0,331801.1
 outline_1_2_eco,hduc_antenna,12_eco,0.503,0.000,0.106,not recorded,0,not recorded
 outline_1_2_eco,hduc_top,12_eco,0.284,0.000,0.102,not recorded,0,not recorded
+clean_checkout_a82f34b,hduc_antenna,signoff,0.814,0.000,0.098,2406 (all edges with free tracks),0,586759
+clean_checkout_a82f34b,hduc_top,signoff,0.488,0.000,0.095,5607 (all edges with free tracks),0,333017
+clean_checkout_a82f34b,hduc_antenna_eco,signoff,0.575,0.000,0.099,not recorded,0,586831
+clean_checkout_a82f34b,hduc_top_eco,signoff,0.349,0.000,0.112,not recorded,0,333229

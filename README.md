@@ -15,66 +15,77 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-**Release 1.1 is made.** It recovers power by clock gating: the RTL of both levels gated, the specification's
-power budget and clocking, a second design review of the changed clock structure (`doc/design_review.rst`, last
-table), the clock tree stage without a second placement, the own report of clock gates, and the partition's
-power written into the top's configuration from the partition's report. Every figure below comes from one `make
-signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of commit `1d6574d` with `build/` empty,
-followed by `make release`, `make handoff-eco` and `make handoff` on the same build (`runs/release_1_1.rst`), and
-the 1.0.2 column from release 1.0.2 (`runs/release_1_0_2.rst`). All four configurations passed sign-off, and
-both release runs passed their bars.
+**Release 1.2 is made.** It keeps the RTL, the netlists and the testbench of release 1.1 and recovers area: the
+partition's outline is sized again for 54% starting utilization of the clock-gated netlist, and the die shrinks
+from 6.182 to 5.393 mm2 (12.8%). The outlines are derived in the design specification (sections Partition size and
+Die size), the trials that chose the top's height are in `runs/outline_1_2.rst`, and the changed floorplan went
+through a design review (`doc/design_review.rst`, last table). Every figure below comes from one `make
+release-build THREADS=8` from a clean checkout of commit `a82f34b` with `build/` empty, which runs `make signoff
+SIGNOFF_FLAGS=--record`, `make release`, `make handoff-eco` and `make handoff` in turn (`runs/release_1_2.rst`;
+the steps after `make signoff` were started again with the same commands, after the sequence's shell had been
+stopped by mistake), and the 1.1 column from release 1.1 (`runs/release_1_1.rst`). All four configurations passed sign-off, and both
+release runs passed their bars.
 
-| Target (specification) | Limit | Release 1.0.2 | Release 1.1 |
+| Target (specification) | Limit | Release 1.1 | Release 1.2 |
 |---|---|---|---|
+| Partition outline | 54% starting utilization | 962.80 x 1,315.44 um, 47.6% (a listed miss) | 897.20 x 1,247.40 um, 53.95% |
+| Die outline | about 2.5:1 | 3,931.68 x 1,572.48 um (2.50), 6.182 mm2 | 3,639.36 x 1,481.76 um (2.456), 5.393 mm2 |
+| Channels, top strip | plain, at most 30 um | 20 um, strip 229.36 um | 10 um, strip 206.68 um |
+| Placed utilization, partition (cells and macros over the core) | none stated | 59.5% | 67.4% |
 | Egress throughput, worst antenna | at most 9.0 core cycles a sample | 9.000 | 9.000 (bench `workload`) |
-| Partition power at the `workload` run | at most 23.0 mW | 30.8 mW (31.2 after the ECO) | 19.36 mW (19.60 after the ECO) |
-| Block power at the `workload` run | at most 110.0 mW | 143.0 mW (143.3 after the ECO) | 91.4 mW (92.6 mW after the ECO) |
-| Clock gates, share of flops behind one | none stated | partition 9, 67.6%; top 4, 35.9% | partition 166, 95.2%; top 43, 79.6% |
-| Setup slack, func and shift, all corners | 0 or more | partition +0.876 ns, top +0.742 ns | partition +0.815 ns, top +0.410 ns |
-| Hold slack, both modes, all corners | 0 or more | partition +0.086 ns, top +0.112 ns | partition +0.095 ns, top +0.078 ns |
-| Clock-pin slew at the typical corner | at most 150 ps | partition 54.2 ps, top 64.2 ps | partition 62.2 ps, top 59.7 ps |
-| Static IR drop per rail | partition 1.1%, top 0.8% | 0.093%, 0.085% | 0.109%, 0.078% |
-| DRC and LVS | no marker | clean at both levels | clean at both levels, the top's ECO with the kit's extra rules |
-| Partition starting utilization | 54% | 53.9% (frozen outline 962.80 x 1,315.44 um) | 47.6% in the frozen outline, a listed miss |
-| Die outline | about 2.5:1 | 3,931.68 x 1,572.48 um (2.50) | held |
-| Partition cells | 34,000 (17,000 planned) | 30,691 at synthesis | 23,021 at synthesis |
-| Top own cells | 26,000 (13,000 planned) | 14,547 at synthesis | 13,481 at synthesis |
-| Cell area, partition and top | none stated | 659,464 and 345,531 um2 | 586,886 and 333,358 um2 |
-| Detoured nets (`make detours`) | none stated | 198 and 9 | 28 and 0 (all 28 at the coefficient RAM) |
-| Banned cells after the kit update | none at any level | none | none; the ECO added 23 and 14 buffers and resized, moved or removed nothing |
-| Flat timing across the hierarchy (own check) | 0 or more | setup +0.594 ns, hold +0.035 ns | setup +0.409 ns, hold +0.042 ns (after the ECO +0.286 and +0.040 ns) |
+| Partition power at the `workload` run | at most 23.0 mW | 19.36 mW (19.60 after the ECO) | 19.61 mW (19.87 after the ECO) |
+| Block power at the `workload` run | at most 110.0 mW | 91.4 mW (92.6 after the ECO) | 92.2 mW (93.4 after the ECO) |
+| Setup slack, func and shift, all corners | 0 or more | partition +0.815 ns, top +0.410 ns | partition +0.814 ns, top +0.488 ns |
+| Hold slack, both modes, all corners | 0 or more | partition +0.095 ns, top +0.078 ns | partition +0.098 ns, top +0.095 ns |
+| Clock-pin slew at the typical corner | at most 150 ps | partition 62.2 ps, top 59.7 ps | partition 64.3 ps, top 68.9 ps |
+| Static IR drop per rail | partition 1.1%, top 0.8% | 0.109%, 0.078% | 0.072%, 0.076% |
+| After the ECO: setup, hold | 0 or more | partition +0.766 / +0.100 ns, top +0.286 / +0.079 ns | partition +0.575 / +0.099 ns, top +0.349 / +0.112 ns |
+| After the ECO: slew, IR drop | 150 ps; 1.1% and 0.8% | 63.7 / 62.4 ps; 0.113% / 0.082% | 66.2 / 73.2 ps; 0.074% / 0.082% |
+| DRC and LVS | no marker | clean at both levels, the top's ECO with the kit's extra rules | clean at both levels, the top's ECO with the kit's extra rules (4,696 s in its DRC check) |
+| Global route, tracks over the capacity kept for detailed routing | none stated | 601 and 2,128, all edges with free tracks | 2,406 and 5,607, all edges with free tracks |
+| Detoured nets (`make detours`) | none stated | 28 and 0 | 82 and 5 (80 at the coefficient RAM, 5 at the table RAM) |
+| Port flops from their pins, median (largest): antenna 0 egress, antenna 3 ingress | none stated | 2,735 (3,601) um, 2,627 (3,649) um | 2,503 (3,354) um, 1,563 (2,508) um |
+| Partition and top cells | 34,000 and 26,000 | 23,021 and 13,481 at synthesis | 23,021 (the same netlist) and 13,489 at synthesis |
+| Clock gates, share of flops behind one | none stated | partition 166, 95.2%; top 43, 79.6% | the same |
+| Banned cells after the kit update | none at any level | none; the ECO added 23 and 14 buffers | none; the ECO added 9 and 15 buffers and resized, moved or removed nothing |
+| Flat timing across the hierarchy (own check) | 0 or more | setup +0.409 ns, hold +0.042 ns (after the ECO +0.286 and +0.040 ns) | setup +0.487 ns, hold +0.072 ns (after the ECO +0.350 and +0.051 ns) |
 
 The power of each level by kind, from each sign-off run's instance report (`scripts/power_breakdown.py`):
 
 | Level | Sequential | Clock | Combinational | SRAM | Total |
 |---|---|---|---|---|---|
-| partition, 1.0.2 | 14.47 | 6.39 | 5.06 | 4.92 | 30.83 mW |
 | partition, 1.1 | 7.71 | 3.10 | 4.34 | 4.21 | 19.36 mW |
-| partition after the ECO, 1.1 | 7.73 | 3.17 | 4.49 | 4.21 | 19.60 mW |
-| top's own, 1.0.2 | 10.50 | 4.91 | 2.35 | 2.85 | 20.60 mW |
+| partition, 1.2 | 7.71 | 3.19 | 4.50 | 4.21 | 19.61 mW |
+| partition after the ECO, 1.2 | 7.73 | 3.26 | 4.67 | 4.21 | 19.87 mW |
 | top's own, 1.1 | 5.44 | 3.56 | 2.12 | 2.85 | 13.97 mW |
-| top's own after the ECO, 1.1 | 5.46 | 3.67 | 2.22 | 2.85 | 14.19 mW |
+| top's own, 1.2 | 5.49 | 3.36 | 2.02 | 2.85 | 13.71 mW |
+| top's own after the ECO, 1.2 | 5.52 | 3.45 | 2.12 | 2.85 | 13.94 mW |
 
-![Partition of release 1.1](runs/hduc_antenna.png)
+The partition's synthesized netlist is byte for byte that of release 1.1. The top's synthesis reads the
+partition's timing views, so it ran again on the new ones, from the same RTL and script, and gives 8 more cells
+with the same 2,793 registers.
+
+![Partition of release 1.2](runs/hduc_antenna.png)
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model and the self-checking testbench (locked at release
 1.0.2's content), the RTL of both levels at full size with clock gates on every register group that shares a load
-enable, constraints by mode, synthesis, floorplan with the frozen outlines, placement in bands around state RAM
-new, pins, power grid, scan, clock trees built through the gates, routing, the last repair on the extracted
-layout, fill and GDS of both levels, the partition's abstract, the kit update and its ECO of both levels, and
-the hand-off views before and after the ECO. All four sign-off configurations pass on one build, as do the own
-checks before and after the ECO (scan shift and capture, the four-state reset check, flat timing, the targets,
-banned cells) and both release runs. `make antenna-strict` found no marker on the top's merged layouts before
-and after the ECO.
+enable, constraints by mode, synthesis, floorplan with the outlines of release 1.2 (the partition at 53.95%
+starting utilization, which `make check-floorplan` holds to 54% within 0.5% either way), placement in bands
+around state RAM new, pins, power grid, scan, clock trees built through the gates, routing, the last repair on
+the extracted layout, fill and GDS of both levels, the partition's abstract, the kit update and its ECO of both
+levels, and the hand-off views before and after the ECO. All four sign-off configurations pass on one build, as
+do the own checks before and after the ECO (scan shift and capture, the four-state reset check, flat timing, the
+targets, banned cells) and both release runs. `make antenna-strict` was not run on the layouts of release 1.2.
 
 The partition's survivors in its sign-off are `hduc_engine.v:153`, `hduc_antenna.v:298`, `hduc_ingress.v:76`
 and `hduc_fade_sum.v:105`, so 28 of 30 and 18 of 20 were caught, and each is proved equal to the RTL by a
 decided proof in `tests/formal/`. The top caught 26 of 30 and 20 of 20. Three of its survivors are answered:
 `hduc_chain_seq.v:45` by `chain_seq_45`, `hduc_sched.v:318` by `rule_late_arm` and `hduc_engine.v:247` (state
 RAM old enabled in the turns that read state RAM new alone) by `engine_247`. The fourth is open (below).
-`make mutant-proofs` ended MUTANT PROOFS PASS (14) on the RTL of this release (`runs/mutant_survivors.rst`).
+`make mutant-proofs` ended MUTANT PROOFS PASS (14) on the RTL of release 1.1, which release 1.2 keeps
+(`runs/mutant_survivors.rst`). The sign-off runs of release 1.2 give the same survivors.
 
 Open:
 
@@ -82,21 +93,21 @@ Open:
   for up to 109 periods after a chain restarts over an earlier run's RAM words. It is a listed miss of the
   bench, which sees no egress difference because the new chain's fade is still 0 then
   (`runs/mutant_survivors.rst`). No proof covers the top's outputs for it, and the bench is locked.
-- The partition starts at 47.6% utilization in its frozen outline, under the specification's 54%, because the
-  gated RTL has 7,670 fewer cells at synthesis and the outline is held (`make check-floorplan` prints it as a
-  listed miss).
-- The partition's power figure lies at 19.355 mW, on the edge of the two decimals that the top's configuration
-  holds, so a small change of the partition's layout can move the generated value by 0.01 mW, and
-  `make signoff` then asks for `make macro-power` again.
+- The gap beside state RAM new has no spare tracks: about 410 nets cross it on 428 vertical Metal2 and Metal4
+  tracks, so an RTL change that adds more than about 20 crossing nets needs a wider partition (design review O1).
+- 81 of the partition's 164 neighbouring pin pairs are two tracks apart. One such pair left a short in the top's
+  ECO views stage, which its reroute of marker nets cleared (design review O2). Four tracks between all pins would
+  remove the cause, but changes the partition's pins, so it waits for a release that rebuilds the partition.
+- Detoured nets rose to 82 in the partition (80 round the coefficient RAM, one clock leaf and one crossing net
+  round state RAM new) and 5 at the top (round the table RAM, one of them a `ring_clk` tree net). Timing is met.
 - `scan_en` is not timed in any mode, since case analysis holds it constant (design review G6 and T4). A timing
   of it in shift mode outside the flow missed hold by up to 0.99 ns at flop scan enables and 0.19 ns at gate test
   enables.
 - A clock gate that sticks open in front of a pipeline or data port register (about 1,000 flops of the
   partition) changes no output, so only the netlist's equivalence with the RTL and the power run would show it
   (design review G4). No activity check of each gate is built.
-- The top's port flops are not all under their pins: antenna 0's egress pin flops lie a median 2.8 mm from
-  their pins and antenna 3's ingress pin flops 2.9 mm (design review T1). Timing is met with more than 1 ns of
-  egress slack.
+- The top's port flops are not all under their pins: `make port-flops` gives antenna 0's egress pin flops a median
+  2,503 um from their pins and antenna 3's ingress pin flops 1,563 um (design review T1 and O4). Timing is met.
 - The top's IR figure rests on an assumed TopMetal2 grid of the chip (151.2 um), stated in
   [doc/integration.rst](doc/integration.rst).
 - The kit's density rules are not run at either level.
@@ -105,27 +116,25 @@ Open:
 
 ## Release note
 
-Release 1.1 is built from commit `1d6574d`; later commits add records, proofs and own checks only. It changes from
-release 1.0.2:
+Release 1.2 is built from commit `a82f34b`; later commits add records and documents only. It changes from release
+1.1:
 
-- clock gates on every register group that shares a load enable: 166 in the partition (95.2% of its flops) and
-  43 at the top (79.6%), each gated register loading on every edge of its gated clock with no hold multiplexer,
-  every gate opened by `scan_en` in shift mode. At the `workload` run the partition's power falls from 30.8 to
-  19.4 mW (31.2 to 19.6 mW after the kit update) and the block's from 143.0 to 91.4 mW (143.3 to 92.6 mW), within
-  the specification's new power budget of 23.0 and 110.0 mW, which each configuration holds as a goal.
-- state RAM reads skipped where the word is masked before a chain's start, and a stopped chain that takes no
-  load from its turns still in the pipeline.
-- the scheduler's symbol-flag history cut to the three periods that `rule_symbol_lag` proves it needs.
-- the clock tree stage without a second placement (detoured nets 28 and 0, from 198 and 9), each gate placed at
-  its flops before the tree is built, the port nets held to their buffers through placement and repair.
-- the partition's power in the top's configuration written from the partition's own report
-  (`make macro-power`), which `make signoff` checks.
-- own checks: the report of clock gates (`make clock-gates`), a scan capture that forces gate outputs, and the
-  antenna check of the top's merged layouts (`make antenna-strict`).
+- the partition's outline, 897.20 x 1,247.40 um from 962.80 x 1,315.44 um, sized for 54% starting utilization of
+  the clock-gated netlist (53.95%) at twelve TopMetal1 strap pitches less one 10 um channel, with the gap beside
+  state RAM new at 103.04 um and the crossing buffers' strips along the RAM 100 um deep.
+- the die, 3,639.36 x 1,481.76 um (5.393 mm2, 2.456:1) from 3,931.68 x 1,572.48 um (6.182 mm2), with 10 um
+  channels, a 206.68 um top strip, the table RAM 10 um below the core's top and the north pins at 12.48 um.
+- the floorplan check fails again on a starting utilization more than 0.5% from 54% either way.
+- the top's ECO views stage routes the nets of any router marker again, which cleared one short between two
+  partition pins two tracks apart.
+- `make release-build` runs the whole release sequence as one command, and `make port-flops` reports the port
+  flops' distances from their pins.
 
-Timing, IR drop, DRC, LVS and every other target stay met. The testbench is unchanged. Earlier releases stay
-buildable from their commits with `make signoff` and `make release`: release 1.0 from commit `2fb857b`, release
-1.0.1 from `21ad907` and release 1.0.2 from `41f7a33` (`runs/release_1_0_2.rst`).
+The RTL, the partition's netlist and the testbench are those of release 1.1. Every target stays met before and
+after the kit update, and the power stays within its budget (partition 19.61 mW, block 92.2 mW). Release 1.1
+stays buildable from commit `1d6574d`; its sign-off now fails the lock check, since the locked limits hold the
+release 1.2 outlines, against which its outlines would also fail the die-area goals. Releases 1.0, 1.0.1 and 1.0.2
+stay buildable from `2fb857b`, `21ad907` and `41f7a33` with the same caveat.
 
 ## Building and testing
 
@@ -134,10 +143,11 @@ the `signoff` command, which is the project's sign-off and which the project doe
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off of the design, bench, coverage and mutants at both levels, the partition's flow through global placement, the equivalence proof, the floorplan checker and its failing case, and the early sign-off of both levels, and a test of the GDS digest. This is the project's test command. |
+| `make ci` | the landing checks: sign-off of the design, bench, coverage and mutants at both levels, the partition's flow through global placement, the equivalence proof, the floorplan checker and its failing cases, and the early sign-off of both levels, and a test of the GDS digest. This is the project's test command. |
 | `make all` | both levels to GDS, the floorplan checker and the pictures |
 | `make partition`, `make top` | one level to GDS, with the partition's abstract for the top |
-| `make signoff` | both levels to GDS, the whole sign-off of each, the own checks, then the kit-update ECO of both levels, its sign-off and its own checks (3 hours 49 minutes from an empty build at `THREADS=8` for release 1.1, of which the top ECO's DRC with the extra rules took 1 hour 57) |
+| `make release-build` | the release sequence as one command: `make signoff SIGNOFF_FLAGS=--record`, `make release`, `make handoff-eco`, `make handoff`, `make detours`, `make clock-gates` and the pictures, with each step's times in `build/release_build.log` (for release 1.2 from an empty build at `THREADS=8`, 3 hours 3 minutes of sign-off and 59 minutes for the rest) |
+| `make signoff` | both levels to GDS, the whole sign-off of each, the own checks, then the kit-update ECO of both levels, its sign-off and its own checks (3 hours 3 minutes from an empty build at `THREADS=8` for release 1.2, of which the top ECO's DRC with the extra rules took 1 hour 18 minutes) |
 | `make own-checks` | scan shift and scan capture through every chain, the four-state reset check, flat timing, the targets and the clock gate report |
 | `make clock-gates` | each level's clock gates and the share of its flops clocked through one |
 | `make macro-power`, `make macro-power-eco` | write the partition's power from its sign-off report into the top's configuration, which `make signoff` checks |
@@ -148,6 +158,7 @@ the `signoff` command, which is the project's sign-off and which the project doe
 | `make pictures-eco` | the pictures of the ECO layouts |
 | `make handoff`, `make handoff-eco` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of both levels, before and after the ECO, in `build/handoff` |
 | `make detours` | the nets whose routes go round a macro, on the final layouts |
+| `make port-flops` | the median and largest distance of each antenna's ingress and egress port flops from their pins at the top, before and after the ECO |
 | `make antenna-strict` | the kit's antenna rules on the top's merged layouts before and after the ECO, each metal step counting only the diodes it reaches (about 25 minutes a layout, outside CI) |
 | `make banned-cells NETLISTS=...` | fails on any banned cell in the given netlists |
 | `make model-check`, `make ring-cut-fails` | the reference model's self-test, and the ring_cut run on the node before the ring reset fix, which must fail |
@@ -200,9 +211,9 @@ trace on a copy of the RTL that breaks its rule:
 
 `make ci` runs every bench run at both levels in the function checks, with coverage and mutants. The gated
 bench runs about a third slower in the simulator, and the mutant checks repeat it, so CI gives the two function
-checks 7 jobs each. CI (`.ci/run`) on a clean checkout of commit `1d6574d`, the commit that release 1.1 was
-built from, passed in 896 s on this machine, and on commit `833846f` (its record) 15 of 15 steps in 968 s, within the aim of 20 minutes (release 1.0.2's commit `5072221`:
-1,118 s).
+checks 7 jobs each. CI (`.ci/run`) with an empty `HOME` on a clean checkout of commit `f136bec`, which has the
+code of release 1.2 and its later scripts, passed 15 of 15 steps in 1,223 s on this machine while the release
+build's sign-off ran beside it, over the aim of 20 minutes that it met alone in release 1.1 (968 s on `833846f`).
 
 ## Repository
 
