@@ -323,7 +323,7 @@ those of the layouts before the ECO. The four pictures in ``runs/`` come from th
 ECO reduced to 32 colours), and ``runs/eco_changes_hduc_antenna.tsv`` and ``runs/eco_changes_hduc_top.tsv`` are
 its ECO's change lists. ``make handoff-eco`` and ``make handoff`` wrote 21 views each (04:08 to 04:21 UTC). CI (``.ci/run``) with an empty ``HOME`` on a clean checkout of
 ``f136bec``, which has this release's code and scripts, passed 15 of 15 steps in 1,223 s while this build's
-sign-off ran beside it.
+sign-off ran beside it, and on ``15c47dd``, which adds this record, 15 of 15 steps in 981 s alone.
 
 Not run on this build: ``make antenna-strict``, ``make mutant-proofs`` (the RTL is that of release 1.1, on which
 they passed) and the kit's density rules.

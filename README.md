@@ -15,7 +15,7 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-**Release 1.2 is made.** It keeps the RTL, the netlists and the testbench of release 1.1 and recovers area: the
+**Release 1.2 is made.** It keeps the RTL, the partition's netlist and the testbench of release 1.1 and recovers area: the
 partition's outline is sized again for 54% starting utilization of the clock-gated netlist, and the die shrinks
 from 6.182 to 5.393 mm2 (12.8%). The outlines are derived in the design specification (sections Partition size and
 Die size), the trials that chose the top's height are in `runs/outline_1_2.rst`, and the changed floorplan went
@@ -211,9 +211,9 @@ trace on a copy of the RTL that breaks its rule:
 
 `make ci` runs every bench run at both levels in the function checks, with coverage and mutants. The gated
 bench runs about a third slower in the simulator, and the mutant checks repeat it, so CI gives the two function
-checks 7 jobs each. CI (`.ci/run`) with an empty `HOME` on a clean checkout of commit `f136bec`, which has the
-code of release 1.2 and its later scripts, passed 15 of 15 steps in 1,223 s on this machine while the release
-build's sign-off ran beside it, over the aim of 20 minutes that it met alone in release 1.1 (968 s on `833846f`).
+checks 7 jobs each. CI (`.ci/run`) with an empty `HOME` on a clean checkout of commit `15c47dd`, which records
+release 1.2, passed 15 of 15 steps in 981 s alone on this machine, within the aim of 20 minutes (on `f136bec`,
+beside the release build's sign-off, 1,223 s).
 
 ## Repository
 
