@@ -29,6 +29,7 @@ module hduc_antenna #(
     input  wire [15:0] cfg_wdata,
     output wire [15:0] cfg_rdata,
     output wire        cfg_rvalid,
+    output wire        coef_busy,
     output wire [3:0]  stat_symbol,
     output wire        stat_underrun,
     output wire        stat_saturate
@@ -326,7 +327,8 @@ module hduc_antenna #(
         .coef_write_addr  (coef_write_addr),
         .coef_write_data  (coef_write_data),
         .coef_write_high  (coef_write_high),
-        .coef_write_taken (coef_write_taken)
+        .coef_write_taken (coef_write_taken),
+        .coef_busy        (coef_busy)
     );
 
 endmodule

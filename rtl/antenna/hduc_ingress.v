@@ -55,7 +55,7 @@ module hduc_ingress (
     wire [19:0] count;
     wire [15:0] write_ptr;
     wire [15:0] read_ptr;
-    wire [19:0] discard;
+    wire [63:0] discard;
     wire [3:0]  flush = chain_start | chain_stop;
     wire [3:0]  push;
     wire [3:0]  pop;
@@ -66,21 +66,21 @@ module hduc_ingress (
             reg  [4:0] chain_count;
             reg  [3:0] chain_write_ptr;
             reg  [3:0] chain_read_ptr;
-            reg  [4:0] chain_discard;
+            reg  [15:0] chain_discard;
 
             assign count[5*g +: 5] = chain_count;
             assign write_ptr[4*g +: 4] = chain_write_ptr;
             assign read_ptr[4*g +: 4] = chain_read_ptr;
-            assign discard[5*g +: 5] = chain_discard;
+            assign discard[16*g +: 16] = chain_discard;
             wire       arrive = in_valid && hit_any && hit_chain == g && !underrun_now[g];
-            assign push[g] = arrive && chain_discard == 5'd0 && chain_count != 5'd16 && !flush[g];
+            assign push[g] = arrive && chain_discard == 16'd0 && chain_count != 5'd16 && !flush[g];
             assign pop[g] = pop_valid && pop_chain == g && chain_count != 5'd0;
             assign underrun_now[g] = pop_valid && pop_chain == g && chain_count == 5'd0;
 
             // Each missed sample costs the next arrival of its tag, or the one with the missing pop.
-            wire discard_up = underrun_now[g] && !(in_valid && hit_any && hit_chain == g) && chain_discard != 5'd31;
+            wire discard_up = underrun_now[g] && !(in_valid && hit_any && hit_chain == g) && chain_discard != 16'hffff;
             wire discard_down = !(underrun_now[g] && !(in_valid && hit_any && hit_chain == g)) &&
-                                arrive && chain_discard != 5'd0;
+                                arrive && chain_discard != 16'd0;
             wire write_ptr_clk;
             wire read_ptr_clk;
             wire count_clk;
@@ -143,11 +143,11 @@ module hduc_ingress (
 
             always @(posedge discard_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    chain_discard <= 5'd0;
+                    chain_discard <= 16'd0;
                 end else if (flush[g]) begin
-                    chain_discard <= 5'd0;
+                    chain_discard <= 16'd0;
                 end else begin
-                    chain_discard <= discard_up ? chain_discard + 5'd1 : chain_discard - 5'd1;
+                    chain_discard <= discard_up ? chain_discard + 16'd1 : chain_discard - 16'd1;
                 end
             end
         end

@@ -20,7 +20,8 @@ module hduc_part_regs (
     output wire [7:0]  coef_write_addr,
     output wire [15:0] coef_write_data,
     output wire        coef_write_high,
-    input  wire        coef_write_taken
+    input  wire        coef_write_taken,
+    output reg         coef_busy
 );
 
     localparam ADDR_STATUS = 10'h010;
@@ -182,6 +183,15 @@ module hduc_part_regs (
             end else if (head_done && !accept) begin
                 buffer_count <= buffer_count - 3'd1;
             end
+        end
+    end
+
+    // tell the top that accepted writes still wait for the RAM
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coef_busy <= 1'b0;
+        end else begin
+            coef_busy <= accept || buffer_count > 3'd1 || (buffer_count == 3'd1 && !head_done);
         end
     end
 

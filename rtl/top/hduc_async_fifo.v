@@ -15,6 +15,8 @@ module hduc_async_fifo (
     input  wire        rd_rst_n,
     input  wire        rd_clear,
     input  wire        pop,
+    input  wire        held,
+    input  wire        busy,
     output wire        empty,
     output wire [31:0] rd_data
 );
@@ -27,15 +29,23 @@ module hduc_async_fifo (
     wire [3:0]  read_gray_synced;
     reg  [3:0]  read_gray_delay;
     reg  [3:0]  read_gray_seen;
+    wire [3:0]  done_gray_synced;
+    reg  [3:0]  done_gray_delay;
+    reg  [3:0]  done_gray_seen;
 
     reg  [3:0]  read_binary;
     reg  [3:0]  read_gray;
+    reg  [3:0]  done_binary;
+    reg  [3:0]  done_gray;
     wire [3:0]  write_gray_synced;
     reg  [3:0]  write_gray_delay;
     reg  [3:0]  write_gray_seen;
 
     wire [3:0]  write_binary_next = write_binary + 4'd1;
     wire [3:0]  read_binary_next  = read_binary + 4'd1;
+    wire [3:0]  done_binary_next  = done_binary + 4'd1;
+    wire [3:0]  done_limit        = read_binary - {3'd0, held};
+    wire        done              = !busy && done_binary != done_limit;
 
     // store an entry on a push
     hduc_clock_gate u_entry_gate (
@@ -91,8 +101,34 @@ module hduc_async_fifo (
         end
     end
 
+    // synchronize the done pointer like the read pointer
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_done_sync
+            hduc_sync_bit u_sync (
+                .clk      (wr_clk),
+                .rst_n    (wr_rst_n),
+                .data_in  (done_gray[bit_index]),
+                .data_out (done_gray_synced[bit_index])
+            );
+        end
+    endgenerate
+
+    always @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            done_gray_delay <= 4'd0;
+            done_gray_seen  <= 4'd0;
+        end else if (wr_clear) begin
+            done_gray_delay <= 4'd0;
+            done_gray_seen  <= 4'd0;
+        end else begin
+            done_gray_delay <= done_gray_synced;
+            done_gray_seen  <= done_gray_delay;
+        end
+    end
+
+    // An entry stays pending until the core reports its write done, which may be long after the pop.
     assign full       = write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]};
-    assign wr_pending = write_gray != read_gray_seen;
+    assign wr_pending = write_gray != done_gray_seen;
 
     // advance the read pointer
     always @(posedge rd_clk or negedge rd_rst_n) begin
@@ -105,6 +141,21 @@ module hduc_async_fifo (
         end else if (pop) begin
             read_binary <= read_binary_next;
             read_gray   <= read_binary_next ^ {1'b0, read_binary_next[3:1]};
+        end
+    end
+
+    // Advance the done pointer, one entry a cycle, over the popped entries that have left the reader's hold
+    // register while the reader reports no write still under way.
+    always @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            done_binary <= 4'd0;
+            done_gray   <= 4'd0;
+        end else if (rd_clear) begin
+            done_binary <= 4'd0;
+            done_gray   <= 4'd0;
+        end else if (done) begin
+            done_binary <= done_binary_next;
+            done_gray   <= done_binary_next ^ {1'b0, done_binary_next[3:1]};
         end
     end
 

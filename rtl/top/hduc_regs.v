@@ -10,6 +10,8 @@ module hduc_regs (
     input  wire [31:0]  fifo_data,
     output wire         fifo_pop,
     output wire         fifo_clear,
+    output wire         fifo_held,
+    output wire         fifo_busy,
 
     output wire [27:0]  snapshot_word,
     output wire         snapshot_req,
@@ -28,6 +30,7 @@ module hduc_regs (
     input  wire [15:0]  sched_status,
     input  wire [15:0]  symbol_now,
     input  wire [3:0]   chain_run,
+    input  wire [3:0]   start_window,
 
     output wire [127:0] freq,
     output wire [63:0]  gain,
@@ -41,7 +44,8 @@ module hduc_regs (
     output wire [9:0]   cfg_addr,
     output wire [15:0]  cfg_wdata,
     input  wire [63:0]  cfg_rdata,
-    input  wire [3:0]   cfg_rvalid
+    input  wire [3:0]   cfg_rvalid,
+    input  wire [3:0]   coef_busy
 );
 
     integer index;
@@ -77,6 +81,11 @@ module hduc_regs (
     reg  [7:0]  table_addr_hold;
     reg         table_pending;
     wire        table_clk;
+
+    // writes on their way to an SRAM
+    reg         coef_outstanding;
+    reg  [2:0]  coef_guard;
+    reg         write_busy;
 
     // commands
     reg         arm_pulse;
@@ -117,14 +126,19 @@ module hduc_regs (
     wire execute_chain_cfg = execute_part && execute_addr[9:2] == 8'h00;
     wire execute_part_stat = execute_part && execute_addr[9:0] == 10'h010;
 
-    // A second table word waits until slot 8 has taken the first.
-    wire execute_hold = execute_table && execute_addr[0] && table_pending;
+    // A second table word waits until slot 8 has taken the first. A chain's configuration write waits while the
+    // scheduler decides a start of that chain and until the partitions have taken the start, so that the
+    // scheduler and the partitions start it with the same configuration.
+    wire execute_hold = (execute_table && execute_addr[0] && table_pending)
+                     || (execute_chain_cfg && start_window[execute_addr[1:0]]);
     wire execute_now  = execute_valid && !execute_hold;
     wire config_write = execute_now && (execute_freq || execute_gain || execute_sym || execute_ho_chains || execute_ho_symbol);
     wire table_write  = execute_now && execute_table;
 
     assign fifo_pop   = !fifo_empty && !block && (!execute_valid || execute_now);
     assign fifo_clear = clear;
+    assign fifo_held  = execute_valid;
+    assign fifo_busy  = write_busy || table_pending || coef_outstanding;
 
     // Block on the synchronized ring reset first, clear one cycle later.
     always @(posedge clk or negedge rst_n) begin
@@ -268,6 +282,32 @@ module hduc_regs (
             table_pending <= 1'b1;
         end else if (table_taken) begin
             table_pending <= 1'b0;
+        end
+    end
+
+    // Track writes that have left the execute register but not yet reached their SRAM, so that a core reset
+    // reports them. A coefficient write counts until every partition shows its buffer empty, and the guard
+    // covers the cycles that the write takes to reach the buffers.
+    wire coef_execute = execute_now && execute_part && execute_addr[9];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coef_outstanding <= 1'b0;
+            coef_guard       <= 3'd0;
+            write_busy       <= 1'b0;
+        end else begin
+            if (coef_execute) begin
+                coef_outstanding <= 1'b1;
+                coef_guard       <= 3'd5;
+            end else begin
+                if (coef_guard != 3'd0) begin
+                    coef_guard <= coef_guard - 3'd1;
+                end
+                if (coef_guard == 3'd0 && coef_busy == 4'd0) begin
+                    coef_outstanding <= 1'b0;
+                end
+            end
+            write_busy <= table_pending || coef_outstanding;
         end
     end
 

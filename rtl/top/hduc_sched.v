@@ -30,6 +30,7 @@ module hduc_sched (
     output wire        seq_period,
     output wire [3:0]  seq_start,
     output wire [3:0]  seq_stop,
+    output wire [3:0]  start_window,
 
     output wire [15:0] sched_status,
     output wire [15:0] symbol_now,
@@ -438,6 +439,7 @@ module hduc_sched (
     assign seq_period   = seq_period_q;
     assign seq_start    = seq_start_q;
     assign seq_stop     = seq_stop_q;
+    assign start_window = {4{tick}} | seq_start_pending | seq_start_hold;
     assign sched_status = {4'h0, symbol_error, 3'b000, done, cancel_late, refused, state == STARTED || state == RAMP, state == ARMED};
     assign symbol_now   = symbol;
     assign chain_run    = running;

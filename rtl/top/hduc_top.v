@@ -117,6 +117,9 @@ module hduc_top (
         .snapshot_ack       (snapshot_ack)
     );
 
+    wire        fifo_held;
+    wire        fifo_busy;
+
     hduc_async_fifo u_write_fifo (
         .scan_en    (scan_en),
         .wr_clk     (ring_clk),
@@ -130,6 +133,8 @@ module hduc_top (
         .rd_rst_n   (core_reset_n),
         .rd_clear   (fifo_rd_clear),
         .pop        (fifo_pop),
+        .held       (fifo_held),
+        .busy       (fifo_busy),
         .empty      (fifo_empty),
         .rd_data    (fifo_data)
     );
@@ -160,6 +165,8 @@ module hduc_top (
     wire [15:0]  cfg_wdata;
     reg  [63:0]  cfg_rdata_q;
     reg  [3:0]   cfg_rvalid_q;
+    reg  [3:0]   coef_busy_q;
+    wire [3:0]   start_window;
     reg  [15:0]  stat_symbol_q;
     reg  [3:0]   egress_valid_q;
 
@@ -199,7 +206,11 @@ module hduc_top (
         .cfg_addr       (cfg_addr),
         .cfg_wdata      (cfg_wdata),
         .cfg_rdata      (cfg_rdata_q),
-        .cfg_rvalid     (cfg_rvalid_q)
+        .cfg_rvalid     (cfg_rvalid_q),
+        .coef_busy      (coef_busy_q),
+        .start_window   (start_window),
+        .fifo_held      (fifo_held),
+        .fifo_busy      (fifo_busy)
     );
 
     // scheduler
@@ -238,6 +249,7 @@ module hduc_top (
         .seq_period     (seq_period),
         .seq_start      (seq_start),
         .seq_stop       (seq_stop),
+        .start_window   (start_window),
         .sched_status   (sched_status),
         .symbol_now     (symbol_now),
         .chain_run      (chain_run)
@@ -296,14 +308,17 @@ module hduc_top (
     // register the partition returns
     wire [63:0] cfg_rdata;
     wire [3:0]  cfg_rvalid;
+    wire [3:0]  coef_busy;
     wire [15:0] stat_symbol;
 
     always @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             cfg_rvalid_q   <= 4'd0;
+            coef_busy_q    <= 4'd0;
             egress_valid_q <= 4'd0;
         end else begin
             cfg_rvalid_q   <= cfg_rvalid;
+            coef_busy_q    <= coef_busy;
             egress_valid_q <= part_egr_valid;
         end
     end
@@ -455,6 +470,7 @@ module hduc_top (
         .cfg_wdata     (cfg_wdata),
         .cfg_rdata     (cfg_rdata[15:0]),
         .cfg_rvalid    (cfg_rvalid[0]),
+        .coef_busy     (coef_busy[0]),
         .stat_symbol   (stat_symbol[3:0]),
         /* verilator lint_off PINCONNECTEMPTY */
         .stat_underrun (),
@@ -489,6 +505,7 @@ module hduc_top (
         .cfg_wdata     (cfg_wdata),
         .cfg_rdata     (cfg_rdata[31:16]),
         .cfg_rvalid    (cfg_rvalid[1]),
+        .coef_busy     (coef_busy[1]),
         .stat_symbol   (stat_symbol[7:4]),
         /* verilator lint_off PINCONNECTEMPTY */
         .stat_underrun (),
@@ -523,6 +540,7 @@ module hduc_top (
         .cfg_wdata     (cfg_wdata),
         .cfg_rdata     (cfg_rdata[47:32]),
         .cfg_rvalid    (cfg_rvalid[2]),
+        .coef_busy     (coef_busy[2]),
         .stat_symbol   (stat_symbol[11:8]),
         /* verilator lint_off PINCONNECTEMPTY */
         .stat_underrun (),
@@ -557,6 +575,7 @@ module hduc_top (
         .cfg_wdata     (cfg_wdata),
         .cfg_rdata     (cfg_rdata[63:48]),
         .cfg_rvalid    (cfg_rvalid[3]),
+        .coef_busy     (coef_busy[3]),
         .stat_symbol   (stat_symbol[15:12]),
         /* verilator lint_off PINCONNECTEMPTY */
         .stat_underrun (),
