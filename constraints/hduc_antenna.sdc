@@ -47,7 +47,7 @@ set registered_inputs [get_ports {test_mode scan_en scan_in[*]
     osc_value[*] osc_chain[*] osc_sin osc_valid seq_period seq_start[*] seq_stop[*]
     cfg_write cfg_read cfg_addr[*] cfg_wdata[*]}]
 set registered_outputs [get_ports {scan_out[*] ing_ready egr_data[*] egr_valid
-    cfg_rdata[*] cfg_rvalid stat_symbol[*] stat_underrun stat_saturate}]
+    cfg_rdata[*] cfg_rvalid coef_busy stat_symbol[*] stat_underrun stat_saturate}]
 
 # Drivers and loads
 # The abstract's timing views are written without drivers and loads, so that the top counts its own.

@@ -35,7 +35,7 @@ reason = "the scan chains are stitched after the first global placement, and the
 # Crossings between the core and ring clocks
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.req", "u_ring_node.ack", "u_write_fifo.read_gray", "u_write_fifo.write_gray"]
+from = ["u_regs.req", "u_ring_node.ack", "u_write_fifo.read_gray", "u_write_fifo.done_gray", "u_write_fifo.write_gray"]
 reason = "the snapshot handshake's request and acknowledge, and the write FIFO's Gray-coded pointers, each enter a two-flop synchronizer of the other domain"
 
 [[crossing]]
