@@ -231,7 +231,9 @@ Samples that are not used
      - dropped and counted in PART_STATUS.drop_count (saturating at 255)
    * - FIFO empty when the chain consumes input i (underrun)
      - the chain uses 0 for that input, sets PART_STATUS.underrun[c] and discards the next arriving sample of its
-       tag, once for each missed sample, so the stream keeps its sample count
+       tag, once for each missed sample, so the stream keeps its sample count. Up to 65,535 discards can be
+       pending, which covers 8.5 ms of router outage for a type 0 chain. Missed samples beyond that are not
+       discarded.
    * - symbol flag at another position than the sample count predicts
      - the sample is used, and the scheduler's symbol check flags the antenna (SCHED_STATUS.symbol_error)
    * - samples left in the FIFO at ``seq_stop``
@@ -668,6 +670,10 @@ Partition ports
      - out
      - 16, 1
      - read data, a fixed number of cycles after ``cfg_read``
+   * - ``coef_busy``
+     - out
+     - 1
+     - 1 while an accepted coefficient write has not yet been written into the coefficient RAM
    * - ``stat_symbol``
      - out
      - 4
@@ -727,7 +733,9 @@ Partition registers
      - CHAIN_CFG[c]
      - rw
      - [8] bank, [5:4] type, [2:0] tag, other bits 0. Reset 0. A write while chain c runs takes effect at its
-       next start.
+       next start. The core holds a write to chain c in the last cycle of every period and from the decision
+       that starts chain c until the partitions have taken that start (19 core cycles), so one start never mixes
+       two configurations.
    * - 0x010
      - PART_STATUS
      - r, w
@@ -827,8 +835,9 @@ Core reset alone
        the release.
    * - write FIFO
      - the core end is cleared at once. Two to three ``ring_clk`` cycles later the ring end sees the
-       synchronized core reset, blocks, and is cleared one cycle after that. Writes still in the FIFO are lost,
-       and RING_STATUS[0] is set for them.
+       synchronized core reset, blocks, and is cleared one cycle after that. A write counts as in the FIFO until
+       the core has executed it, and a table or coefficient write until it is in its SRAM. Writes still in the
+       FIFO are lost, and RING_STATUS[0] is set for them.
    * - snapshot handshake
      - both ends cleared. After the release the core starts within 2 cycles and sends a full pass.
    * - ring-domain registers and image

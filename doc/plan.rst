@@ -300,6 +300,11 @@ The scheduler issues the start when the time base is in symbol S-1 at position L
 two lengths, the position uses the length of symbol S-1 itself, so a handover into the symbol after a long one
 starts 8 periods later within symbol S-1 than one after a short symbol.
 
+The scheduler reads the type from the core's copy of CHAIN_CFG when it decides the start, at the end of period
+A - 1, and the partitions take type, bank and tag from their own copies at ``seq_start``, 19 core cycles later.
+The core therefore holds a CHAIN_CFG write to chain c in the last cycle of each period and while a start of
+chain c is on its way, so both copies are equal for every start.
+
 The fade ramp comes from a 64-entry constant table:
 
 .. code-block:: text
@@ -817,8 +822,8 @@ The two modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (`
 ``scan_en`` = 1). Setup uncertainty is 0.22 ns on ``core_clk`` and 0.6 ns on ``ring_clk``, and hold uncertainty
 is 0.05 ns on both, in both modes.
 
-The only crossings are in the top: the write FIFO from the ring node to ``hduc_regs`` (Gray-coded pointers, 8
-entries of address and data), the status snapshot back to the ring node (a request and acknowledge handshake,
+The only crossings are in the top: the write FIFO from the ring node to ``hduc_regs`` (Gray-coded write, read
+and done pointers, 8 entries of address and data), the status snapshot back to the ring node (a request and acknowledge handshake,
 both synchronized), the two reset synchronizers, and each domain's reset synchronized into the other domain. The
 partitions have one clock and no crossing. Their ``core_rst_n`` comes from the top's synchronizer and is timed
 as a synchronous signal (recovery and removal).
@@ -856,7 +861,7 @@ engine's turn control stay on the free clock.
    * - ingress write pointer, read pointer, count, discard count
      - a push, a pop, a change of count or of discard count, or a flush
      - 4 per chain
-     - 4 or 5
+     - 4, 5 or 16
    * - ingress FIFO store
      - a push
      - 1 per chain
@@ -969,6 +974,11 @@ clock. Either reset clears both ends of the write FIFO and of the snapshot hands
 In the surviving domain the synchronized reset of the other domain first blocks FIFO reads (core side) or
 writes (ring side) and snapshot captures, and only then clears that end. The incoming Gray pointer is delayed by
 two flops more than the block, so a half-changed pointer never makes a stale entry look valid.
+
+The ring end judges lost writes at a core reset by a third Gray pointer, the done pointer. The core advances it
+one entry a cycle over the writes that have left its execute register, and only while no table write waits for
+its slot and no partition reports a coefficient write still in its buffer (``coef_busy``). A write therefore
+counts as pending until it is in its SRAM, and a core reset in any cycle before that sets RING_STATUS[0].
 
 The minimum length of each reset is 16 ``ring_clk`` cycles (320 ns). It has to cover the other domain seeing the
 reset, blocking and clearing its end, and a snapshot handshake in flight settling:
