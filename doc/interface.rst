@@ -245,7 +245,8 @@ Samples that are not used
    * - a sample that arrives in the cycle of a pop that finds its chain's FIFO empty, with no discard pending
      - the arriving sample is the missed one and is discarded, so the next input takes the next sample
    * - two running chains with the same tag
-     - the chain with the lower index takes every sample of that tag
+     - the chain with the lower index takes every sample of that tag. Those samples do not use up the other
+       chain's pending discards, which stay pending until it receives samples of that tag.
 
 
 Egress
@@ -408,7 +409,8 @@ Error marking
      - error
      -
      -
-   * - core register, while the core is in reset or before the first snapshot after either reset
+   * - access to a core register that is executed outside reset, while the core is in reset or before the
+       first snapshot after either reset
      - error
      - 0
      - RING_STATUS[0]
@@ -464,12 +466,13 @@ registers live in ``ring_clk``.
      - SYM_LEN
      - rw
      - 1096
-     - short symbol length in periods, at least 300
+     - short symbol length in periods, at least 300 and a multiple of r of every chain type in use (8 with a
+       type 2 chain)
    * - 0x0011
      - SYM_LONG_LEN
      - rw
      - 1104
-     - long symbol length in periods
+     - long symbol length in periods, a multiple of r as for SYM_LEN
    * - 0x0012
      - SYM_LONG_EVERY
      - rw
@@ -479,7 +482,7 @@ registers live in ``ring_clk``.
      - HO_CHAINS
      - rw
      - 0
-     - [7] new_valid, [5:4] new chain, [3] old_valid, [1:0] old chain
+     - [7] new_valid, [5:4] new chain, [3] old_valid, [1:0] old chain. Other bits read as 0.
    * - 0x0015
      - HO_SYMBOL
      - rw
@@ -515,8 +518,8 @@ registers live in ``ring_clk``.
      - TABLE_HI[i]
      - w
      -
-     - high half. The write posts the 32-bit entry, which is written in the next slot free for it (section Table
-       writes).
+     - high half. The write posts entry i with the low half last written to any TABLE_LO address, and the entry
+       is written in the next slot free for it (section Table writes).
    * - 0x0F00
      - RING_STATUS
      - r, w1c
@@ -562,14 +565,17 @@ Handover commands
 
 Write CHAIN_CFG of the new chain, HO_CHAINS and HO_SYMBOL first, then HO_CTRL.arm. The scheduler collects
 commands during a period and acts on them at its end, so a command written in period n acts on period n + 1. It
-starts the new chain when the time base is in symbol S-1 at position L(S-1) - C_t, with C_t taken from the new
-chain's type in CHAIN_CFG at that moment. An arm accepted at the end of a period takes part in that period's
-decisions, so an arm accepted at the end of period A - 1 still starts the new chain in period A = B(S) - C_t (and
-a remove still enters its ramp at B(S)). The arm reaches the scheduler 3 ``ring_clk`` cycles and about 6 core
-cycles (about 110 ns) after the ``ring_clk`` edge that samples the HO_CTRL header at ``ring_in``, and period A - 1
-ends 18 cycles before period A starts at the partition's pins. The HO_CTRL header must therefore be sampled at
-``ring_in`` at least 240 ns before period A starts at the partition's pins. An arm that is later waits until the
-symbol counter comes round to S-1 again, 65,536 symbols later, and refuses every other arm until you cancel it.
+reads HO_CHAINS and HO_SYMBOL when it acts on the arm, so a write to them that the core applies in the period of
+the arm counts for that arm. It starts the new chain when the time base is in symbol S-1 at position
+L(S-1) - C_t, with C_t taken from the new chain's type in CHAIN_CFG at that moment. An arm accepted at the end of
+a period takes part in that period's decisions, so an arm accepted at the end of period A - 1 still starts the
+new chain in period A = B(S) - C_t (and a remove still enters its ramp at B(S)). A cancel taken at the end of
+period A - 1 is applied first, so it removes the arm and the new chain does not start. The arm reaches the
+scheduler 3 ``ring_clk`` cycles and about 6 core cycles (about 110 ns) after the ``ring_clk`` edge that samples
+the HO_CTRL header at ``ring_in``, and period A - 1 ends 18 cycles before period A starts at the partition's
+pins. The HO_CTRL header must therefore be sampled at ``ring_in`` at least 240 ns before period A starts at the
+partition's pins. An arm that is later waits until the symbol counter comes round to S-1 again, 65,536 symbols
+later, and refuses every other arm until you cancel it.
 
 .. list-table::
    :header-rows: 1
@@ -579,8 +585,9 @@ symbol counter comes round to S-1 again, 65,536 symbols later, and refuses every
      - Outcome
    * - arm, nothing armed or in progress, new chain not running, old chain running
      - armed (SCHED_STATUS[0]) until the start. The new chain starts in period B(S) - C_t, and in progress
-       (SCHED_STATUS[1]) holds from then to the end of the ramp. The ramp runs from B(S) to B(S) + 63, the old
-       chain is released in B(S) + 64, and done (SCHED_STATUS[4]) is set in that period.
+       (SCHED_STATUS[1]) holds from then through the decision at the end of period B(S) + 63. The next arm is
+       taken from the end of period B(S) + 64. The ramp runs from B(S) to B(S) + 63, the old chain is released
+       in B(S) + 64, and done (SCHED_STATUS[4]) is set in that period.
    * - arm while a handover is armed or in progress, or a second arm in the same period
      - refused, SCHED_STATUS.refused set. The first handover goes on.
    * - arm with neither chain valid, with new and old the same chain, with a new chain that is already running,
@@ -588,6 +595,8 @@ symbol counter comes round to S-1 again, 65,536 symbols later, and refuses every
      - refused, SCHED_STATUS.refused set
    * - cancel before the new chain has started
      - the armed handover is removed, armed clears, and no chain starts
+   * - cancel while nothing is armed or in progress
+     - ignored, no status bit set
    * - arm and cancel in one write
      - the cancel is applied first, so the write replaces an armed handover with the new one
    * - cancel after the new chain has started
@@ -602,9 +611,9 @@ Symbol check
 
 ``stat_symbol[c]`` of each partition pulses in the period in which chain c's mixed output is the first sample of
 a symbol. The scheduler compares every antenna with its own time base. A flag in a period that is not a boundary
-B(S), or a running chain past its first boundary without a flag at a boundary, sets SCHED_STATUS.symbol_error[a]
-for that antenna. A flag on a warm-up sample also sets it, so the router must not flag the warm-up samples of a
-new chain.
+B(S), or a running chain without a flag at a boundary from B(S) of its start on, sets
+SCHED_STATUS.symbol_error[a] for that antenna. A flag on a warm-up sample also sets it, so the router must not
+flag the warm-up samples of a new chain.
 
 
 Partition ports
@@ -762,7 +771,7 @@ every engine turn after that cycle uses the new value. Index 1 to 4 of stage 0 s
 such cycles. With the buffer empty and no other chain running the RAM write ends by cycle W + 4, and the broadcast
 write reaches the pins about 3 ``ring_clk`` cycles and 6 core cycles (14 or 15 cycles at the nominal clocks)
 after the ``ring_clk`` edge that samples the header at ``ring_in``. The chain's egress samples then change over as
-follows.
+follows, each figure taken at the worst position of W in period p.
 
 .. list-table::
    :header-rows: 1
@@ -775,16 +784,16 @@ follows.
      - up to period p + 2
      - from period p + 6
    * - stage 1 of type 1, stage 2 of type 2
-     - up to period p + 2
+     - up to period p + 1
      - from period p + 5
    * - stage 0 of type 1
-     - up to period p + 7
+     - up to period p + 6
      - from period p + 16
    * - stage 1 of type 2
-     - up to period p + 5
+     - up to period p + 4
      - from period p + 17
    * - stage 0 of type 2
-     - up to period p + 9
+     - up to period p + 8
      - from period p + 31
 
 The samples between mix both values. Engine turns of other chains can hold the RAM write back by up to one period
@@ -867,9 +876,10 @@ Ring reset alone
    * - write FIFO
      - the ring end is cleared at once. Two to three cycles later the core end sees the synchronized ring reset
        and stops taking entries, and from the next cycle its pointers are cleared for as long as the reset is
-       seen. No stale or half-written entry is executed. Writes still in the FIFO are lost, and the first pass
-       after the release sets RING_STATUS[0] for them. An acknowledged write is lost this way only when the FIFO
-       is backed up behind a table write that waits for its slot.
+       seen. No stale or half-written entry is executed. A write that the core has taken from the FIFO is
+       executed, and writes that it has not yet taken are lost. The first pass after the release sets
+       RING_STATUS[0] for them. With no write held ahead of it, a reset up to about 1 ``ring_clk`` cycle after
+       the write's done header appears at ``ring_out`` still comes before the core has taken it.
    * - snapshot handshake
      - both ends cleared. The core sends a full pass once it sees the ring side out of reset.
    * - core, partitions, ingress and egress
@@ -904,7 +914,8 @@ Requests that meet
    * - second arm while a handover is armed or in progress
      - refused, SCHED_STATUS.refused set, the first handover goes on
    * - write of HO_CHAINS or HO_SYMBOL while a handover is armed or in progress
-     - the scheduler latched both at the arm, so the write counts only for the next arm
+     - the scheduler reads both when it acts on the arm at the end of a period. A write that the core applies in
+       the period of the arm counts for that arm, and a later one only for the next arm.
    * - two writes to one register in back-to-back packets
      - the core applies them in packet order, and the later value stays
    * - cancel after the new chain has started
