@@ -409,8 +409,8 @@ Error marking
      - error
      -
      -
-   * - access to a core register that is executed outside reset, while the core is in reset or before the
-       first snapshot after either reset
+   * - access that would be executed outside reset, to a core register, while the core is in reset or before
+       the first snapshot after either reset
      - error
      - 0
      - RING_STATUS[0]
