@@ -92,19 +92,41 @@ proc router_markers {path} {
 
 # Route the nets of any marker again from scratch
 # The router can stop with a knot between two neighbouring partition pins that it does not open from its own wires,
-# so the nets in each marker lose their wires and are routed again, up to three times.
+# so the nets in each marker lose their wires and are routed again, up to three times. Each attempt also takes the
+# nets of the partition pins within 5, 10 and then 20 um of a marker, because a knot beside pins two tracks apart
+# opens only when its neighbours move as well.
 set markers [router_markers $build/$stage.drc]
 record $stage router_markers_first $markers
+set dbu [$block getDbUnitsPerMicron]
 for {set attempt 1} {$markers && $attempt <= 3} {incr attempt} {
     set file [open $build/$stage.drc]
+    set report [read $file]
+    close $file
     set marked {}
-    foreach name [regexp -all -inline {net:\S+} [read $file]] {
+    foreach name [regexp -all -inline {net:\S+} $report] {
         set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
         if {$net ne "NULL" && $net ni $marked} {
             lappend marked $net
         }
     }
-    close $file
+    set reach [expr {round(5 * (1 << ($attempt - 1)) * $dbu)}]
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+        set left [expr {round($x0 * $dbu) - $reach}]
+        set bottom [expr {round($y0 * $dbu) - $reach}]
+        set right [expr {round($x1 * $dbu) + $reach}]
+        set top [expr {round($y1 * $dbu) + $reach}]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ni $blocks} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || $net in $marked} continue
+                set box [$iterm getBBox]
+                if {[$box xMax] >= $left && [$box xMin] <= $right && [$box yMax] >= $bottom && [$box yMin] <= $top} {
+                    lappend marked $net
+                }
+            }
+        }
+    }
     if {![llength $marked]} break
     global_route -start_incremental
     foreach net $marked {
