@@ -20,14 +20,14 @@ module miter (
     input  wire [1:0]   pop_chain,
     input  wire [7:0]   chain_type,
     input  wire [3:0]   chain_bank,
-    input  wire [11:0]  chain_tag
+    input  wire [11:0]  chain_tag,
+    input  wire [63:0]  discard
 );
 
     wire [3:0] gold_push;
     wire [3:0] gold_flush;
     wire       gold_arrive;
     wire [4:0] gold_count;
-    wire [4:0] gold_discard;
     wire [3:0] mutant_push;
 
     gold_cut gold (
@@ -54,8 +54,11 @@ module miter (
         .\u_ant0.u_ingress.push         (gold_push),
         .\u_ant0.u_ingress.flush        (gold_flush),
         .\u_ant0.u_ingress.g_ctrl[3].arrive        (gold_arrive),
-        .\u_ant0.u_ingress.g_ctrl[3].chain_count   (gold_count),
-        .\u_ant0.u_ingress.g_ctrl[3].chain_discard (gold_discard)
+        .\u_ant0.u_ingress.g_ctrl[0].chain_discard (discard[15:0]),
+        .\u_ant0.u_ingress.g_ctrl[1].chain_discard (discard[31:16]),
+        .\u_ant0.u_ingress.g_ctrl[2].chain_discard (discard[47:32]),
+        .\u_ant0.u_ingress.g_ctrl[3].chain_discard (discard[63:48]),
+        .\u_ant0.u_ingress.g_ctrl[3].chain_count   (gold_count)
     );
 
     mutant_cut mutant (
@@ -79,11 +82,15 @@ module miter (
         .\u_ant0.u_regs.chain_type      (chain_type),
         .\u_ant0.u_regs.chain_bank      (chain_bank),
         .\u_ant0.u_regs.chain_tag       (chain_tag),
+        .\u_ant0.u_ingress.g_ctrl[0].chain_discard (discard[15:0]),
+        .\u_ant0.u_ingress.g_ctrl[1].chain_discard (discard[31:16]),
+        .\u_ant0.u_ingress.g_ctrl[2].chain_discard (discard[47:32]),
+        .\u_ant0.u_ingress.g_ctrl[3].chain_discard (discard[63:48]),
         .\u_ant0.u_ingress.push         (mutant_push)
     );
 
     // a chain 3 sample that only the full check keeps out of its FIFO
-    wire gold_full_arrival = gold_arrive && gold_discard == 5'd0 && !gold_flush[3] && gold_count == 5'd16;
+    wire gold_full_arrival = gold_arrive && discard[63:48] == 16'd0 && !gold_flush[3] && gold_count == 5'd16;
 
     // The flag sets at once when the pin reset falls, so the checks cover the reset itself.
     reg reset_seen = 1'b0;

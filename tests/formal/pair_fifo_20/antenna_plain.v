@@ -49,6 +49,7 @@ module antenna_plain (
         .cfg_wdata     (cfg_wdata),
         .cfg_rdata     (),
         .cfg_rvalid    (),
+        .coef_busy     (),
         .stat_symbol   (),
         .stat_underrun (),
         .stat_saturate ()

@@ -46,6 +46,7 @@ module any_state_check (
         .seq_period     (),
         .seq_start      (),
         .seq_stop       (),
+        .start_window   (),
         .sched_status   (sched_status),
         .symbol_now     (symbol_now),
         .chain_run      ()

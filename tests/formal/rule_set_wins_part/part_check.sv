@@ -34,7 +34,8 @@ module part_check (
         .coef_write_addr  (),
         .coef_write_data  (),
         .coef_write_high  (),
-        .coef_write_taken (coef_write_taken)
+        .coef_write_taken (coef_write_taken),
+        .coef_busy        ()
     );
 
     // start in reset

@@ -44,6 +44,7 @@ module sched_check (
         .seq_period     (),
         .seq_start      (),
         .seq_stop       (),
+        .start_window   (),
         .sched_status   (sched_status),
         .symbol_now     (),
         .chain_run      ()

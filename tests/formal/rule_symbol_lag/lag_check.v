@@ -31,6 +31,7 @@ module hduc_sched (
     output wire        seq_period,
     output wire [3:0]  seq_start,
     output wire [3:0]  seq_stop,
+    output wire [3:0]  start_window,
     output wire [15:0] sched_status,
     output wire [15:0] symbol_now,
     output wire [3:0]  chain_run
@@ -63,6 +64,7 @@ module hduc_sched (
         .seq_period     (seq_period),
         .seq_start      (seq_start),
         .seq_stop       (seq_stop),
+        .start_window   (start_window),
         .sched_status   (sched_status),
         .symbol_now     (symbol_now),
         .chain_run      (chain_run),
