@@ -68,7 +68,7 @@ reason = "a FIFO entry is read only once the synchronized Gray write pointer sho
 # Partition power: begin of the block that scripts/gen_macro_power.py writes
 # Generated from the power_mw figure of build/signoff/hduc_antenna/report.json, the partition's own sign-off
 # at its workload, since its timing views carry no power. Run make macro-power after that sign-off.
-macro_mw.hduc_antenna = 19.61
+macro_mw.hduc_antenna = 19.81
 # Partition power: end of the generated block
 # Feed points: begin of the block that scripts/gen_power_sources.py writes
 # Generated from the TopMetal1 straps of build/hduc_top/final.def and an assumed chip TopMetal2 grid: straps east to
