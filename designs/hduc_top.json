@@ -53,7 +53,8 @@
       "requests": "+test=requests,fifo_full",
       "ring_cut": "+test=ring_cut",
       "drop_saturation": "+test=drop_saturation",
-      "same_tag": "+test=same_tag"
+      "same_tag": "+test=same_tag",
+      "reset_inflight": "+test=reset_inflight"
     }
   },
   "spec": "doc/plan.rst",

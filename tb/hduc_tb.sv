@@ -2147,6 +2147,7 @@ module hduc_tb;
 
   `include "hduc_tb_handover.svh"
   `include "hduc_tb_writes.svh"
+  `include "hduc_tb_reset_inflight.svh"
 
   task automatic run_test(string name);
     note($sformatf("run %s", name));
@@ -2174,6 +2175,7 @@ module hduc_tb;
       "fifo_full": test_fifo_full();
       "discard_race": test_discard_race();
       "coef_bank": test_coef_bank();
+      "reset_inflight": test_reset_inflight();
       default: fail($sformatf("unknown test %s", name));
     endcase
     if (name == "workload") $display("FIGURE egress_cycles_per_sample %0.3f", egress_cycles_per_sample());
