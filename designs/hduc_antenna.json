@@ -40,14 +40,13 @@
       "chains": "+test=chains",
       "ingress": "+test=ingress,discard_race",
       "regs+errors": "+test=regs,errors,write_order",
-      "reset_core+reset_ring": "+test=reset_core,reset_ring",
+      "reset_core+reset_ring+reset_inflight": "+test=reset_core,reset_ring,reset_inflight",
       "reset_sweep": "+test=reset_sweep",
       "coef": "+test=coef,coef_bank",
       "requests": "+test=requests,fifo_full",
       "ring_cut": "+test=ring_cut",
       "drop_saturation": "+test=drop_saturation",
-      "same_tag": "+test=same_tag",
-      "reset_inflight": "+test=reset_inflight"
+      "same_tag": "+test=same_tag"
     }
   },
   "spec": "doc/plan.rst",
