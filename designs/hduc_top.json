@@ -53,7 +53,7 @@
       "requests": "+test=requests,fifo_full",
       "ring_cut": "+test=ring_cut",
       "drop_saturation": "+test=drop_saturation",
-      "same_tag": "+test=same_tag"
+      "same_tag+retype_race": "+test=same_tag,retype_race"
     }
   },
   "spec": "doc/plan.rst",

@@ -2148,6 +2148,7 @@ module hduc_tb;
   `include "hduc_tb_handover.svh"
   `include "hduc_tb_writes.svh"
   `include "hduc_tb_reset_inflight.svh"
+  `include "hduc_tb_retype_race.svh"
 
   task automatic run_test(string name);
     note($sformatf("run %s", name));
@@ -2176,6 +2177,7 @@ module hduc_tb;
       "discard_race": test_discard_race();
       "coef_bank": test_coef_bank();
       "reset_inflight": test_reset_inflight();
+      "retype_race": test_retype_race();
       default: fail($sformatf("unknown test %s", name));
     endcase
     if (name == "workload") $display("FIGURE egress_cycles_per_sample %0.3f", egress_cycles_per_sample());
