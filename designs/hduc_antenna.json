@@ -38,7 +38,7 @@
       "workload": "+test=workload",
       "handover+timebase": "+test=handover,timebase,handover_commands,long_every",
       "chains": "+test=chains",
-      "ingress": "+test=ingress,discard_race",
+      "ingress+underrun_long": "+test=ingress,discard_race,underrun_long",
       "regs+errors": "+test=regs,errors,write_order",
       "reset_core+reset_ring+reset_inflight": "+test=reset_core,reset_ring,reset_inflight",
       "reset_sweep": "+test=reset_sweep",
