@@ -1692,11 +1692,10 @@ RTL freeze
 ==========
 
 Both levels were frozen at commit ``5b396f5``, after their first whole sign-off runs. The partition's RTL
-(``rtl/antenna/`` and the wrappers in ``rtl/common/``) changed once since, in commit ``ce569e3``. A sample that
+(``rtl/antenna/`` and the wrappers in ``rtl/common/``) changed first in commit ``ce569e3``. A sample that
 reached its chain's FIFO in the cycle of the pop that missed it was kept for the next input, and the sample after
 it was discarded, where the interface has the arriving sample discarded. The ingress run failed on it
-(``runs/ingress_late_sample.rst``). The top's RTL is frozen at commit
-``8e2d766``, which changed the ring node after the freeze. After a ring reset the node now takes a header only once
+(``runs/ingress_late_sample.rst``). The top's RTL changed first in commit ``8e2d766``, in the ring node. After a ring reset the node now takes a header only once
 it has sampled an invalid cycle, because under the previous rule a reset that ended inside back-to-back packets let
 A and D words execute as writes and retune a live carrier (finding F1 of the design review, shown by the ring_cut
 run). The top was rebuilt from that RTL and signed off in the clean-checkout run of commit ``e1017a8``
@@ -1704,7 +1703,9 @@ run). The top was rebuilt from that RTL and signed off in the clean-checkout run
 commit ``2fb857b`` (``runs/signoff_clean_checkout_2fb857b.rst``, ``runs/kit_update_eco.rst``). Release 1.0 is the
 ECO build of ``2fb857b`` (``runs/release_1_0.rst``) and release 1.0.1 that of ``21ad907``
 (``runs/release_1_0_1.rst``), with the same layouts. Both levels were built again from the RTL of ``ce569e3`` for
-release 1.0.2 (``runs/release_1_0_2.rst``).
+release 1.0.2 (``runs/release_1_0_2.rst``). Release 1.1 put clock gates into both levels
+(``runs/gating_build_1_1.rst``). Release 1.3 changed both levels at commit ``a420cd6`` for three faults against
+the interface specification, each shown by a bench run that fails on the RTL before it (``runs/release_1_3.rst``).
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit
 message. Coverage is part of every landing check from the freeze on.
