@@ -13,6 +13,24 @@ The top's mutant check on the gated build (``runs/gating_build_1_1.rst``) left t
 one partition that no proof answered. ``engine_247`` proves the first equal to the RTL. The second changes the
 engine's outputs and stays unanswered, as a listed miss of the bench.
 
+Release 1.3 changes the RTL of both levels (commit ``a420cd6``). Its recorded sign-off (``runs/release_1_3.rst``)
+leaves the survivors of release 1.2 at the partition, ``hduc_antenna.v:298`` now at line 299, and one new one,
+``hduc_part_regs.v:194`` (below). The top's survivors are those of release 1.2, ``hduc_sched.v:318`` now at line
+319. ``make mutant-proofs`` passes on the RTL of release 1.3, with ``ingress_76`` adapted to the 16-bit discard
+counts: its cut now makes the discard counts free inputs shared by both copies, because with 16-bit counts in both
+copies the solver did not close the push comparison within 15 minutes. A free count only adds behaviour, since a
+count above 0 can only keep an arrival out of the FIFO, so the proof holds for any discard count.
+
+The new survivor, ``'buffer_count == 3'd1'`` stuck at 0 in the partition's ``coef_busy``, clears ``coef_busy``
+while exactly one coefficient write waits in the buffer for a free RAM cycle. The top's done pointer can then pass
+that write, and a core reset before its RAM write loses it without RING_STATUS[0]. For a difference at the ports
+the write must wait alone for longer than the done pointer takes to cross to the ring domain (about 3 core cycles
+and 4 ``ring_clk`` cycles, near 100 ns). A probe run with four type 0 chains audible and a burst of three writes,
+the last of them two RAM words, measured the last write alone in the buffer for up to 18 cycles (130 ns) at 6 of
+the 36 cycle phases of the chains' program and for 10 cycles or less at most others. A bench test built on that
+would cost about 0.6 s of simulator CPU for each reset point and was not finished, so the mutant is unanswered and
+listed as a miss.
+
 Answers
 -------
 

@@ -63,3 +63,11 @@ clean_checkout_a82f34b,hduc_antenna,signoff,0.814,0.000,0.098,2406 (all edges wi
 clean_checkout_a82f34b,hduc_top,signoff,0.488,0.000,0.095,5607 (all edges with free tracks),0,333017
 clean_checkout_a82f34b,hduc_antenna_eco,signoff,0.575,0.000,0.099,not recorded,0,586831
 clean_checkout_a82f34b,hduc_top_eco,signoff,0.349,0.000,0.112,not recorded,0,333229
+rtl_fix_1_3,hduc_antenna,12_repair,0.551,0.000,0.084,2967 (10 edges short of tracks),0,not recorded
+rtl_fix_1_3,hduc_top,12_repair,0.190,0.000,0.085,5147 (3 edges short of tracks),0,not recorded
+rtl_fix_1_3_eco,hduc_antenna,12_eco,0.293,0.000,0.086,not recorded,0,not recorded
+rtl_fix_1_3_eco,hduc_top,12_eco,0.046,0.000,0.083,not recorded,0,not recorded
+clean_checkout_1fbb258,hduc_antenna,signoff,0.567,0.000,0.092,2967 (10 edges short of tracks),0,591533
+clean_checkout_1fbb258,hduc_top,signoff,0.230,0.000,0.081,5147 (3 edges short of tracks),0,338770
+clean_checkout_1fbb258,hduc_antenna_eco,signoff,0.377,0.000,0.094,not recorded,0,591685
+clean_checkout_1fbb258,hduc_top_eco,signoff,0.083,0.000,0.077,not recorded,0,339220

@@ -1,55 +1,55 @@
 name,figure,value
 hduc_antenna,bench_egress_cycles_per_sample,9
-hduc_antenna,cell_area_um2,586759
+hduc_antenna,cell_area_um2,591533
 hduc_antenna,core_area_um2,1.09367e+06
 hduc_antenna,die_area_um2,1.11917e+06
 hduc_antenna,excepted_endpoints,0
 hduc_antenna,exceptions,4
-hduc_antenna,hold_slack_ns,0.098368
+hduc_antenna,hold_slack_ns,0.092106
 hduc_antenna,period_ns,7.233
-hduc_antenna,power_mw,19.6065
-hduc_antenna,setup_slack_ns,0.813478
-hduc_antenna,synth_cells,23021
-hduc_antenna,timed_endpoints,25090
-hduc_antenna,wire_length_um,1.81283e+06
+hduc_antenna,power_mw,19.8108
+hduc_antenna,setup_slack_ns,0.5674
+hduc_antenna,synth_cells,23382
+hduc_antenna,timed_endpoints,25362
+hduc_antenna,wire_length_um,1.8434e+06
 hduc_antenna_eco,bench_egress_cycles_per_sample,9
-hduc_antenna_eco,cell_area_um2,586831
+hduc_antenna_eco,cell_area_um2,591685
 hduc_antenna_eco,core_area_um2,1.09367e+06
 hduc_antenna_eco,die_area_um2,1.11917e+06
 hduc_antenna_eco,excepted_endpoints,0
 hduc_antenna_eco,exceptions,4
-hduc_antenna_eco,hold_slack_ns,0.098677
+hduc_antenna_eco,hold_slack_ns,0.094268
 hduc_antenna_eco,period_ns,7.233
-hduc_antenna_eco,power_mw,19.8712
-hduc_antenna_eco,setup_slack_ns,0.575366
-hduc_antenna_eco,synth_cells,23021
-hduc_antenna_eco,timed_endpoints,25090
-hduc_antenna_eco,wire_length_um,1.8129e+06
+hduc_antenna_eco,power_mw,20.0924
+hduc_antenna_eco,setup_slack_ns,0.376986
+hduc_antenna_eco,synth_cells,23382
+hduc_antenna_eco,timed_endpoints,25362
+hduc_antenna_eco,wire_length_um,1.84355e+06
 hduc_top,bench_egress_cycles_per_sample,9
-hduc_top,cell_area_um2,333017
+hduc_top,cell_area_um2,338770
 hduc_top,core_area_um2,752432
 hduc_top,die_area_um2,5.39266e+06
-hduc_top,excepted_endpoints,3558
+hduc_top,excepted_endpoints,3640
 hduc_top,exceptions,10
-hduc_top,hold_slack_ns,0.095355
+hduc_top,hold_slack_ns,0.080672
 hduc_top,max_delays_ns,47.3
 hduc_top,period_ns,7.233
-hduc_top,power_mw,92.1504
-hduc_top,setup_slack_ns,0.487789
-hduc_top,synth_cells,13489
-hduc_top,timed_endpoints,15676
-hduc_top,wire_length_um,1.9073e+06
+hduc_top,power_mw,93.1635
+hduc_top,setup_slack_ns,0.229762
+hduc_top,synth_cells,13682
+hduc_top,timed_endpoints,15874
+hduc_top,wire_length_um,1.89332e+06
 hduc_top_eco,bench_egress_cycles_per_sample,9
-hduc_top_eco,cell_area_um2,333229
+hduc_top_eco,cell_area_um2,339220
 hduc_top_eco,core_area_um2,752432
 hduc_top_eco,die_area_um2,5.39266e+06
-hduc_top_eco,excepted_endpoints,3558
+hduc_top_eco,excepted_endpoints,3640
 hduc_top_eco,exceptions,10
-hduc_top_eco,hold_slack_ns,0.112479
+hduc_top_eco,hold_slack_ns,0.077086
 hduc_top_eco,max_delays_ns,47.3
 hduc_top_eco,period_ns,7.233
-hduc_top_eco,power_mw,93.4178
-hduc_top_eco,setup_slack_ns,0.349176
-hduc_top_eco,synth_cells,13489
-hduc_top_eco,timed_endpoints,15676
-hduc_top_eco,wire_length_um,1.89547e+06
+hduc_top_eco,power_mw,94.5079
+hduc_top_eco,setup_slack_ns,0.083207
+hduc_top_eco,synth_cells,13682
+hduc_top_eco,timed_endpoints,15874
+hduc_top_eco,wire_length_um,1.88669e+06
