@@ -225,9 +225,9 @@ trace on a copy of the RTL that breaks its rule:
 
 `make ci` runs every bench run at both levels in the function checks, with coverage and mutants. The gated
 bench runs about a third slower in the simulator, and the mutant checks repeat it, so CI gives the two function
-checks 7 jobs each. CI (`.ci/run`) with an empty `HOME` on a clean checkout of commit `3ed4f92`, which holds the code
-and bench of release 1.3, passed 15 of 15 steps in 790 s beside the release build's last sign-off run, within the
-aim of 20 minutes.
+checks 7 jobs each. CI (`.ci/run`) with an empty `HOME` on a clean checkout of commit `246963e`, which records release
+1.3, passed 15 of 15 steps in 816 s alone on this machine, within the aim of 20 minutes (on `3ed4f92`, with the
+same code and bench, beside the release build's last sign-off run, 790 s).
 
 ## Repository
 
