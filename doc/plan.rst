@@ -975,10 +975,15 @@ In the surviving domain the synchronized reset of the other domain first blocks 
 writes (ring side) and snapshot captures, and only then clears that end. The incoming Gray pointer is delayed by
 two flops more than the block, so a half-changed pointer never makes a stale entry look valid.
 
-The ring end judges lost writes at a core reset by a third Gray pointer, the done pointer. The core advances it
-one entry a cycle over the writes that have left its execute register, and only while no table write waits for
-its slot and no partition reports a coefficient write still in its buffer (``coef_busy``). A write therefore
-counts as pending until it is in its SRAM, and a core reset in any cycle before that sets RING_STATUS[0].
+The ring end judges lost writes at a core reset by a third Gray pointer, the done pointer. The core moves it one
+entry a cycle up to the read pointer, and holds it one entry behind the read pointer while a popped write waits in
+the execute register, a table write waits for its slot, or a partition reports a coefficient write still in its
+buffer (``coef_busy``). The ring end therefore sees the write and done pointers equal only once every write it has
+pushed is in its register or SRAM, and a core reset in any cycle before that sets RING_STATUS[0]. The done pointer is
+never more than two entries behind the read pointer, so the write pointer leads it by at most 10 entries, and the
+4-bit pointers of the 8-entry FIFO cannot wrap onto each other however long the core stays busy. A clear at a ring
+reset sets the done pointer one entry behind the cleared read pointer while a write that the core took before the
+reset is still under way, so that a core reset before that write is done still reports it.
 
 The minimum length of each reset is 16 ``ring_clk`` cycles (320 ns). It has to cover the other domain seeing the
 reset, blocking and clearing its end, and a snapshot handshake in flight settling:

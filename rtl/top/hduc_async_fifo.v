@@ -44,8 +44,9 @@ module hduc_async_fifo (
     wire [3:0]  write_binary_next = write_binary + 4'd1;
     wire [3:0]  read_binary_next  = read_binary + 4'd1;
     wire [3:0]  done_binary_next  = done_binary + 4'd1;
-    wire [3:0]  done_limit        = read_binary - {3'd0, held};
-    wire        done              = !busy && done_binary != done_limit;
+    wire        under_way         = held || busy;
+    wire [3:0]  done_limit        = read_binary - {3'd0, under_way};
+    wire        done              = done_binary != done_limit;
 
     // store an entry on a push
     hduc_clock_gate u_entry_gate (
@@ -126,7 +127,7 @@ module hduc_async_fifo (
         end
     end
 
-    // An entry stays pending until the core reports its write done, which may be long after the pop.
+    // A pushed entry stays pending until the reader has popped it and reports no write under way.
     assign full       = write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]};
     assign wr_pending = write_gray != done_gray_seen;
 
@@ -144,15 +145,20 @@ module hduc_async_fifo (
         end
     end
 
-    // Advance the done pointer, one entry a cycle, over the popped entries that have left the reader's hold
-    // register while the reader reports no write still under way.
+    // The done pointer follows the read pointer, one entry a cycle, and stays one entry behind it while the reader
+    // holds a popped write or reports a write still under way. The limit never falls and rises by at most one
+    // entry a cycle, so the pointer is at most one entry behind it and changes one Gray bit at a time. The write
+    // side then sees the two pointers equal only once every pushed write is done, and the write pointer is never
+    // more than 10 entries ahead of the done pointer, so the 4-bit pointers cannot wrap onto each other however
+    // long the reader stays busy. A clear sets the pointer one entry behind the cleared read pointer while a write
+    // taken before it is still under way, so that the write is pending until it is done.
     always @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
             done_binary <= 4'd0;
             done_gray   <= 4'd0;
         end else if (rd_clear) begin
-            done_binary <= 4'd0;
-            done_gray   <= 4'd0;
+            done_binary <= {4{under_way}};
+            done_gray   <= {under_way, 3'd0};
         end else if (done) begin
             done_binary <= done_binary_next;
             done_gray   <= done_binary_next ^ {1'b0, done_binary_next[3:1]};
