@@ -47,7 +47,7 @@
       "chains": "+test=chains",
       "ingress+underrun_long": "+test=ingress,discard_race,underrun_long",
       "regs+errors": "+test=regs,errors,write_order",
-      "reset_core+reset_ring+reset_inflight": "+test=reset_core,reset_ring,reset_inflight",
+      "reset_core+reset_ring+reset_inflight+reset_stream": "+test=reset_core,reset_ring,reset_inflight,reset_stream",
       "reset_sweep": "+test=reset_sweep",
       "coef": "+test=coef,coef_bank",
       "requests": "+test=requests,fifo_full",

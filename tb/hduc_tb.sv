@@ -2150,6 +2150,7 @@ module hduc_tb;
   `include "hduc_tb_reset_inflight.svh"
   `include "hduc_tb_retype_race.svh"
   `include "hduc_tb_underrun_long.svh"
+  `include "hduc_tb_reset_stream.svh"
 
   task automatic run_test(string name);
     note($sformatf("run %s", name));
@@ -2180,6 +2181,7 @@ module hduc_tb;
       "reset_inflight": test_reset_inflight();
       "retype_race": test_retype_race();
       "underrun_long": test_underrun_long();
+      "reset_stream": test_reset_stream();
       default: fail($sformatf("unknown test %s", name));
     endcase
     if (name == "workload") $display("FIGURE egress_cycles_per_sample %0.3f", egress_cycles_per_sample());
