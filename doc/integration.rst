@@ -93,8 +93,8 @@ Kit of each set
        cell LEF and SRAM views are unchanged.
 
 The ECO set of release 1.0 was written by ``make handoff-eco`` on the ECO build of commit ``2fb857b``
-(``runs/release_1_0.rst``), and that of release 1.3 on the release build of commit ``1fbb258``
-(``runs/release_1_3.rst``).
+(``runs/release_1_0.rst``), and that of release 1.4 on the release build of commit ``08c0d3d``
+(``runs/release_1_4.rst``).
 
 
 Outline and pins
@@ -160,9 +160,9 @@ it:
 The top's sign-off run takes exactly these crossings as ideal sources (the ``[power]`` table of
 ``signoff/hduc_top.toml``, written by ``scripts/gen_power_sources.py`` from the top's routed straps), and the
 partition's run takes its own straps as ideal sources. The static IR drop limit of 2% per rail is split into 1.1%
-inside a partition and 0.8% in the top grid. The measured drops are 0.054% in the partition and 0.079% in the top
-on the signed-off layouts, and 0.055% and 0.084% in the ECO build of the partition and the top
-(``runs/release_1_3.rst``). The drop in your TopMetal2 up to the crossings comes on top of that.
+inside a partition and 0.8% in the top grid. The measured drops are 0.054% in the partition and 0.109% in the top
+on the signed-off layouts, and 0.055% and 0.114% in the ECO build of the partition and the top
+(``runs/release_1_4.rst``). The drop in your TopMetal2 up to the crossings comes on top of that.
 
 If your TopMetal2 grid has another pitch or other rows, regenerate the feed points for it, for example
 ``python3 scripts/gen_power_sources.py --pitch 302.4 --vdd-offset 75.6 --vss-offset 226.8
@@ -311,8 +311,8 @@ The partition's SDC gives the budgets of its ports inside the top, 4.5 ns in and
 These figures come from ``make handoff`` on the layouts built from commit ``5b396f5`` (the sign-off runs
 ``signoff_antenna_2`` and ``signoff_top_2`` in ``runs/runs.csv``), with all three corners and the hand-off SPEF.
 The slacks of the sets written later were not recorded. On the current signed-off layouts sign-off gives
-+0.567 ns and +0.092 ns at the partition and +0.230 ns and +0.081 ns at the top, and after the kit update +0.377
-and +0.094 ns and +0.083 and +0.077 ns (``runs/release_1_3.rst``).
++0.567 ns and +0.092 ns at the partition and +0.346 ns and +0.110 ns at the top, and after the kit update +0.377
+and +0.094 ns and +0.105 and +0.113 ns (``runs/release_1_4.rst``).
 
 
 Scan
@@ -389,11 +389,12 @@ Status
    * - Item
      - State
    * - RTL of both levels and the testbench
-     - written. The RTL of release 1.3 (commit ``a420cd6``) discards up to 65,535 late samples after an
+     - written. The RTL of release 1.4 (commit ``11dcbfe``) discards up to 65,535 late samples after an
        underrun, holds a CHAIN_CFG write while a start of its chain is on its way to the partitions, and counts a
-       table or coefficient write as pending until it is in its SRAM, so that a core reset reports it. The
-       design specification's section RTL freeze lists the earlier changes. The testbench has the runs of the
-       README's table, ``underrun_long``, ``retype_race`` and ``reset_inflight`` among them.
+       table or coefficient write as pending until it is in its SRAM, so that a core reset reports it however
+       long the core has been busy. The design specification's section RTL freeze lists the earlier changes. The
+       testbench has the runs of the README's table, ``underrun_long``, ``retype_race``, ``reset_inflight`` and
+       ``reset_stream`` among them.
    * - constraints per mode
      - written, and written resolved for the hand-off
    * - synthesis, floorplan, scan swap and stitching, power grid, placement
@@ -402,13 +403,13 @@ Status
      - built at both levels (``runs/clock_tree.rst``, ``runs/global_route_repair.rst``)
    * - hand-off views of the signed-off layouts
      - written by ``make handoff``, 21 views, every SDC read back with the same slacks, on the release build of
-       commit ``1fbb258`` (``runs/release_1_3.rst``)
+       commit ``08c0d3d`` (``runs/release_1_4.rst``)
    * - kit update scripts
      - written (``runs/kit_update.rst``)
    * - ECO and its hand-off views
      - built and signed off at both levels (``runs/kit_update_eco.rst``, ``runs/eco_frozen_resize.rst``,
-       ``runs/release_1_3.rst``). ``make handoff-eco`` wrote the 21 views of the release build's ECO layouts,
+       ``runs/release_1_4.rst``). ``make handoff-eco`` wrote the 21 views of the release build's ECO layouts,
        which are the hand-off set.
    * - sign-off
      - ``SIGNOFF PASS`` at both levels before and after the kit-update ECO, on the build of a clean checkout of
-       commit ``1fbb258``, and ``make release`` passed: release 1.3 (``runs/release_1_3.rst``).
+       commit ``08c0d3d``, and ``make release`` passed: release 1.4 (``runs/release_1_4.rst``).

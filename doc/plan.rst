@@ -1710,7 +1710,9 @@ ECO build of ``2fb857b`` (``runs/release_1_0.rst``) and release 1.0.1 that of ``
 (``runs/release_1_0_1.rst``), with the same layouts. Both levels were built again from the RTL of ``ce569e3`` for
 release 1.0.2 (``runs/release_1_0_2.rst``). Release 1.1 put clock gates into both levels
 (``runs/gating_build_1_1.rst``). Release 1.3 changed both levels at commit ``a420cd6`` for three faults against
-the interface specification, each shown by a bench run that fails on the RTL before it (``runs/release_1_3.rst``).
+the interface specification, each shown by a bench run that fails on the RTL before it (``runs/release_1_3.rst``). Release
+1.4 changed the top's write FIFO at commit ``11dcbfe``, so that the done pointer stays within two entries of the
+read pointer, shown by the ``reset_stream`` run (``runs/release_1_4.rst``).
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit
 message. Coverage is part of every landing check from the freeze on.

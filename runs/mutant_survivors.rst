@@ -21,9 +21,14 @@ counts: its cut now makes the discard counts free inputs shared by both copies, 
 copies the solver did not close the push comparison within 15 minutes. A free count only adds behaviour, since a
 count above 0 can only keep an arrival out of the FIFO, so the proof holds for any discard count.
 
+Release 1.4 changes the top's write FIFO alone (commit ``11dcbfe``). Its recorded sign-off
+(``runs/release_1_4.rst``) draws the mutants of release 1.3 at both levels and leaves the same survivors, and
+``make mutant-proofs`` passes all 14 proofs on its RTL.
+
 The new survivor, ``'buffer_count == 3'd1'`` stuck at 0 in the partition's ``coef_busy``, clears ``coef_busy``
-while exactly one coefficient write waits in the buffer for a free RAM cycle. The top's done pointer can then pass
-that write, and a core reset before its RAM write loses it without RING_STATUS[0]. For a difference at the ports
+while exactly one coefficient write waits in the buffer for a free RAM cycle. The top's done pointer can then reach
+the read pointer with that write still waiting, and a core reset before its RAM write loses it without
+RING_STATUS[0]. For a difference at the ports
 the write must wait alone for longer than the done pointer takes to cross to the ring domain (about 3 core cycles
 and 4 ``ring_clk`` cycles, near 100 ns). A probe run with four type 0 chains audible and a burst of three writes,
 the last of them two RAM words, measured the last write alone in the buffer for up to 18 cycles (130 ns) at 6 of

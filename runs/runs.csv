@@ -71,3 +71,9 @@ clean_checkout_1fbb258,hduc_antenna,signoff,0.567,0.000,0.092,2967 (10 edges sho
 clean_checkout_1fbb258,hduc_top,signoff,0.230,0.000,0.081,5147 (3 edges short of tracks),0,338770
 clean_checkout_1fbb258,hduc_antenna_eco,signoff,0.377,0.000,0.094,not recorded,0,591685
 clean_checkout_1fbb258,hduc_top_eco,signoff,0.083,0.000,0.077,not recorded,0,339220
+release_1_4_flow,hduc_top,12_repair,0.279,0.000,0.095,5672 (17 edges short of tracks),0,not recorded
+release_1_4_flow_eco,hduc_top,12_eco,0.075,0.000,0.096,not recorded,0,not recorded
+clean_checkout_08c0d3d,hduc_antenna,signoff,0.567,0.000,0.092,2967 (10 edges short of tracks),0,591533
+clean_checkout_08c0d3d,hduc_top,signoff,0.346,0.000,0.110,5672 (17 edges short of tracks),0,334969
+clean_checkout_08c0d3d,hduc_antenna_eco,signoff,0.377,0.000,0.094,not recorded,0,591685
+clean_checkout_08c0d3d,hduc_top_eco,signoff,0.105,0.000,0.113,not recorded,0,335332

@@ -26,30 +26,30 @@ hduc_antenna_eco,synth_cells,23382
 hduc_antenna_eco,timed_endpoints,25362
 hduc_antenna_eco,wire_length_um,1.84355e+06
 hduc_top,bench_egress_cycles_per_sample,9
-hduc_top,cell_area_um2,338770
+hduc_top,cell_area_um2,334969
 hduc_top,core_area_um2,752432
 hduc_top,die_area_um2,5.39266e+06
-hduc_top,excepted_endpoints,3640
+hduc_top,excepted_endpoints,3642
 hduc_top,exceptions,10
-hduc_top,hold_slack_ns,0.080672
+hduc_top,hold_slack_ns,0.110142
 hduc_top,max_delays_ns,47.3
 hduc_top,period_ns,7.233
-hduc_top,power_mw,93.1635
-hduc_top,setup_slack_ns,0.229762
-hduc_top,synth_cells,13682
-hduc_top,timed_endpoints,15874
-hduc_top,wire_length_um,1.89332e+06
+hduc_top,power_mw,93.1575
+hduc_top,setup_slack_ns,0.346264
+hduc_top,synth_cells,13523
+hduc_top,timed_endpoints,15875
+hduc_top,wire_length_um,1.89065e+06
 hduc_top_eco,bench_egress_cycles_per_sample,9
-hduc_top_eco,cell_area_um2,339220
+hduc_top_eco,cell_area_um2,335332
 hduc_top_eco,core_area_um2,752432
 hduc_top_eco,die_area_um2,5.39266e+06
-hduc_top_eco,excepted_endpoints,3640
+hduc_top_eco,excepted_endpoints,3642
 hduc_top_eco,exceptions,10
-hduc_top_eco,hold_slack_ns,0.077086
+hduc_top_eco,hold_slack_ns,0.112846
 hduc_top_eco,max_delays_ns,47.3
 hduc_top_eco,period_ns,7.233
-hduc_top_eco,power_mw,94.5079
-hduc_top_eco,setup_slack_ns,0.083207
-hduc_top_eco,synth_cells,13682
-hduc_top_eco,timed_endpoints,15874
-hduc_top_eco,wire_length_um,1.88669e+06
+hduc_top_eco,power_mw,94.5063
+hduc_top_eco,setup_slack_ns,0.104905
+hduc_top_eco,synth_cells,13523
+hduc_top_eco,timed_endpoints,15875
+hduc_top_eco,wire_length_um,1.88414e+06
